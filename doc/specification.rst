@@ -1,0 +1,301 @@
+Bowline-WGC specification
+=========================
+
+Bowline-WGC checks copper width and gap on a binarized PCB image, one camera line at a
+time. A line of 16,384 pixels arrives as 1,024 beats of 16 pixels. The block stores it,
+cuts it into copper runs, labels the runs by connectivity with the line above, and
+compares each run against the runs of the eight lines before it. A run whose edges lie
+closer than the programmed gap or width limit produces a 64-bit defect record, and every
+line ends with a line record. The block is flat in IHP SG13G2 at 115 MHz, with 15 SRAMs.
+
+This document fixes the function exactly. The Python model in ``model/`` is its
+executable form, and the testbench compares the block's records with the model's.
+Ports and registers are in the interface document (``doc/interface.rst``), and the
+floorplan, clocks and power are in the implementation plan (``doc/plan.rst``).
+
+Image and lines
+---------------
+
+Pixel ``x`` of a line is bit ``x mod 16`` of beat ``x div 16``, so ``pix_tdata[0]`` of the
+first beat is column 0 and the line runs from column 0 (west) to column 16,383. A pixel
+of 1 is copper and a pixel of 0 is background.
+
+A frame starts with a line whose first beat has ``pix_tuser`` set. Lines are numbered
+from 0 at that line, modulo 65,536. After reset and after a memory BIST run, the block
+ignores lines until it sees ``pix_tuser``.
+
+A line normally ends with ``pix_tlast`` on its 1,024th beat. A line that ends early (a
+``pix_tlast`` before beat 1,024) is completed with background. A line without
+``pix_tlast`` on beat 1,024 is ended there, and the beats that follow, up to and
+including the next ``pix_tlast``, are dropped. Both cases set the line's ``error`` flag
+and count in ``FRAME_ERRORS``. ``pix_tuser`` on a beat other than the first beat of a
+line is ignored and also counts as an error of that line.
+
+Runs
+----
+
+A run is a maximal interval ``[start, end]`` of copper pixels in one line. Runs are
+indexed from 0 in order of their start. A line keeps at most 512 runs. A line with more
+is *overflowed*: the runs from index 512 on are dropped, the line's ``overflow`` flag is
+set, and its *cut column* is the start of run 512. A line that the walk cannot finish in
+time is *overrun* (see Line timing) and is cut the same way at the first column that it
+did not deliver. Every other line has the cut column 16,384, which means not cut.
+
+Labels
+------
+
+Runs of one line and the line above are joined by 8-connectivity: run ``a`` of line
+``y`` and run ``b`` of line ``y-1`` touch when ``a.start <= b.end + 1`` and
+``b.start <= a.end + 1``. A label is a 16-bit number given to each kept run. The linker
+treats the runs of line ``y`` in index order. For run ``a`` it takes the touching runs of
+line ``y-1`` in index order:
+
+* The first touching run gives ``a`` its label, ``resolve(b.label)``.
+* Each further touching run ``b`` whose ``resolve(b.label)`` differs from the label of
+  ``a`` is *joined* to it: ``join(resolve(b.label), a.label)``.
+* A run that touches nothing gets a new label: the label counter's value, after which
+  the counter increments modulo 65,536. The counter is loaded from ``LABEL_START`` at
+  the first line of each frame.
+
+Renewal. When the label that ``a`` takes from its first touching run is old, meaning
+``(counter - label) mod 65536 >= 32768``, ``a`` gets a new label ``N`` from the counter
+instead and ``join(old, N)`` is made. This keeps a label from being issued again while a
+run in the window still carries it.
+
+The alias table has 16 entries, each with a *from* label, a *to* label and the line
+number that made it. It is cleared at the first line of each frame, and an entry made by
+line ``c`` is freed at the start of line ``c + 9`` (``DEPTH + 1`` lines later), when no
+run in the window can carry its *from* label any more.
+
+* ``resolve(X)`` is the *to* of the live entry whose *from* is ``X``, else ``X``.
+* ``join(F, T)`` rewrites the *to* of every live entry whose *to* is ``F`` into ``T``, and
+  writes ``(F, T, y)`` into the free entry with the lowest index. Lookups therefore never
+  need more than one step. When no entry is free the join is lost: this is an *alias
+  overflow* (see Suppression).
+
+Because joins are made between resolved labels, a label is the *from* of at most one live
+entry.
+
+Pairs and distances
+-------------------
+
+Line ``y`` is the *checked* line, and each run ``a`` of it is compared with:
+
+* its neighbours in line ``y`` (``k = 0``), and
+* runs ``b`` of the window lines ``y-k`` for ``k = 1`` to ``DEPTH`` (8), as far as those
+  lines belong to the same frame.
+
+Two runs are of the same component when ``resolve(b.label) = a.label``, evaluated with
+the joins of every earlier line and of runs ``0`` to ``i`` of line ``y``, where ``a`` is
+run ``i``. (Joins that later runs of line ``y`` make do not change the outcome for
+``a``.) Distances are squared and counted in pixel pitches. All values below are
+integers.
+
+Gap, ``k = 0``. For consecutive runs ``a_i`` and ``a_(i+1)`` of line ``y``,
+``dx = a_(i+1).start - a_i.end - 1`` (the number of background pixels between them)
+and ``d² = dx²``. It counts for both runs, whatever their labels.
+
+Width, ``k = 0``. The run's own length ``L = end - start + 1`` gives ``d² = L²``.
+
+Gap, ``k >= 1``. For runs of different components,
+``dx = max(0, b.start - a.end - 1, a.start - b.end - 1)`` and
+``d² = dx² + (k - 1)²``. So ``k - 1`` background lines lie between the two runs.
+
+Width, ``k >= 1``. For runs of the same component that overlap in columns, the overlap
+is ``O = min(a.end, b.end) - max(a.start, b.start) + 1`` and ``d² = O² + k²``. A 45°
+trace whose runs are ``L`` long gives its smallest value near ``k = L/2``, which is
+about ``L²/2``, the square of the trace's true width. For ``k = 1`` only, a corner
+contact (``b.end + 1 = a.start`` or ``a.end + 1 = b.start``) counts as a width with
+``d² = 1``. Runs of one component that neither overlap nor touch at a corner make no
+pair.
+
+Window candidates. To keep the lanes small, each lane compares ``a`` with at most four
+runs of its line. Let ``p`` be the lowest index with ``b.end >= a.start - 31`` and
+``q`` the highest index with ``b.start <= a.end + 31``. The lane keeps the last eight
+such runs, so the candidates are runs ``max(p, q-7)`` up to
+``min(q, max(p, q-7) + 3)``, and there are none when ``p > q``. Every run that can give
+``d² <= 960`` lies between ``p`` and ``q``. When more than four do, the candidates are
+the ones nearest ``a.end``, and pairs outside them are not seen. This is a known limit of
+the design (a wide run under a fine comb).
+
+Cut lines. A pair of ``a`` in line ``y`` and ``b`` in line ``y-k`` (``k >= 1``) is
+skipped when ``max(a.end, b.end) + 1 >= cut`` for the smallest cut column among lines
+``y-1`` to ``y-k``. Runs beyond a cut may have lost their links, so their labels say
+nothing.
+
+Suppression. An alias overflow at run ``i`` of line ``y`` makes the gap pairs with
+``k >= 1`` not count for runs ``i`` onward of line ``y`` and for every run of the next
+eight lines. Those nine lines carry the ``alias`` flag in their line records and count
+in ``ALIAS_OVERFLOW_LINES``. Width pairs and ``k = 0`` gaps still count.
+
+Records of a run
+----------------
+
+For each kept run ``a`` the block finds the smallest gap ``d²`` and the smallest width
+``d²`` over all its pairs. Where several pairs give the same value, the smallest ``k``
+is reported. Then:
+
+* a *gap record* is made when the smallest gap ``d²`` is below ``GAP_SQ``, and
+* a *width record* is made when the smallest width ``d²`` is below ``WIDTH_SQ``.
+
+Both limits are 10-bit register fields capped at 961 (a written value above 961 is
+stored as 961). A limit of 0 turns its records off. Since a record needs ``d² <= 960``,
+no pair with ``dx >= 31`` can make one.
+
+Vertical width
+--------------
+
+A horizontal trace two lines thick has long runs, so the rules above never see its
+width. It is caught at its bottom edge instead.
+
+Every kept run ``a`` of line ``y`` carries a *stack height* ``t`` (4 bits) and a *clear*
+bit, found by the linker from the runs of line ``y-1`` that overlap ``a`` in columns (not
+diagonally):
+
+* None overlaps: ``t = 1`` and ``clear = 1``.
+* Exactly one run ``p`` overlaps and it covers ``a`` (``p.start <= a.start`` and
+  ``p.end >= a.end``): ``t = min(p.t + 1, 15)`` and ``clear = p.clear``.
+* Otherwise: ``t = 1`` and ``clear = 0``.
+* In every case ``clear = 0`` when ``a.end + 1 >= cut`` of line ``y-1``.
+
+The first line of a frame has ``t = 1`` and ``clear = 1`` on every run. ``t = 15``
+means 15 lines or more.
+
+A *bottom span* of a run ``b`` of line ``y-1`` is a maximal interval of its columns that
+no run of line ``y`` covers. When line ``y`` is checked, ``b`` makes a *vertical width
+record* with ``d² = t²`` if all of these hold:
+
+* ``b.clear = 1`` and ``b.t < 15``,
+* ``b.t² < WIDTH_SQ``,
+* ``b`` has a bottom span of length ``l`` with ``l² >= WIDTH_SQ``, and
+* ``b.end + 1 < cut`` of line ``y``.
+
+The third condition keeps one-pixel bumps on the edge of a wide trace from being
+reported, and counting ``t`` through the whole stack keeps a tall pad from being
+reported at its bottom edge. A shallow diagonal trace two lines thick has no run that
+the line above covers, so it gets ``clear = 0`` or ``t = 1`` from partial overlaps and is
+not measured vertically. That is a known limit of the design. Runs of the last line of a
+frame have no line below and make no vertical record.
+
+Record formats
+--------------
+
+Records are 64 bits and go out on ``dfx_tdata`` as one beat each.
+
+Defect record:
+
+=========  =======  ==========================================================
+bits       field    value
+=========  =======  ==========================================================
+63:62      kind     0 gap, 1 width, 2 vertical width
+61:46      line     line number of the run (for vertical width, line ``y-1``)
+45:32      start    start column of the run
+31:18      end      end column of the run
+17:14      dy       ``k`` of the reported pair (gap, width), or ``t`` (vertical)
+13:10      zero
+9:0        d2       the squared distance
+=========  =======  ==========================================================
+
+Line record, the last record of each line, with ``dfx_tlast`` set:
+
+=========  =========  ========================================================
+bits       field      value
+=========  =========  ========================================================
+63:62      kind       3
+61:46      line       line number
+45:32      cut        cut column when the line is cut, else 0
+31:22      runs       number of kept runs (0 to 512)
+21         overflow   more than 512 runs
+20         overrun    cut by the walk budget
+19         alias      gap pairs with ``k >= 1`` suppressed on this line
+18         error      line length or ``pix_tuser`` error
+17:11      zero
+10:0       defects    number of defect records of this line
+=========  =========  ========================================================
+
+All records of line ``y`` (its gap and width records, and the vertical width records of
+line ``y-1`` found while checking it) come out before its line record, and after the line
+record of line ``y-1``. Their order within the line follows the walk and is not part of
+this specification, so a checker compares them as a set.
+
+Line timing
+-----------
+
+A line slot is 1,150 cycles of ``clk``. The input stage writes each line into one of the
+two line buffers (``lb0``, ``lb1``) and keeps, for each group of 16 words (512 pixels),
+whether the group is uniform and its value. The extractor scans the line while it
+arrives, one 32-bit word per cycle in the cycles that the input stage does not write. It
+skips a uniform group whose value continues the present state in one cycle, so blank
+and solid regions cost almost nothing.
+
+The linker and the lanes work in lock step on one stream of walk steps. A step either
+visits the next run of line ``y-1`` (which the linker needs before the run of line ``y``
+that it may touch) or checks the next run of line ``y``, so a line takes at most
+``n + m <= 1,024`` steps. Lanes fetch their window runs ahead of the stream and stall it
+only when their line is much denser than the checked line in the same region. The walk
+of a line can run into the next slot, but the next line's runs are already extracted by
+then, so it does not fall further behind.
+
+A line is overrun when the input stage starts writing the line buffer that holds it (two
+lines later) while the extractor has not finished it. The extractor then stops at its
+present place, and the line's cut column is the start of the first run it did not
+deliver, or the first column it did not read. The line record carries the ``overrun``
+flag and the line counts in ``OVERRUN_LINES``. The window lines of the peak-load pattern
+and of ordinary boards never overrun. The design review's case of two window lines dense
+in different halves of the line can.
+
+Records leave through a 256-record FIFO (``rf_lo``, ``rf_hi``). When it is nearly full
+the walk waits. The defect output is an AXI4-Stream master whose ``dfx_tvalid`` and
+``dfx_tdata`` come straight from a register.
+
+Limits written in mid-line take effect from the next line that the walk starts.
+
+Resets
+------
+
+``rst_n`` resets everything on ``clk``: the datapath, the alias table, the record FIFO
+(its records are lost and not counted), the counters and memory BIST. While ``rst_n`` is
+low and in the first cycle after it rises, ``pix_tready`` is low and ``dfx_tvalid`` is
+low. The register file keeps its values. Register reads of counters and BIST status
+return 0 while the ``clk`` domain is in reset. After reset the block waits for
+``pix_tuser``.
+
+``s_axil_aresetn`` resets the register file: limits, ``LABEL_START`` and control bits
+return to their reset values, and the AXI4-Lite channels accept nothing while it is low
+(``awready``, ``wready``, ``arready`` low, ``bvalid``, ``rvalid`` low). The datapath goes
+on, with the new limits from its next line. A BIST run in progress continues.
+
+Memory BIST
+-----------
+
+A BIST run is requested by a write of 1 to ``CTRL.MBIST_START`` or by a rising edge of
+the ``mbist_start`` pin. Requests that arrive while one is pending or running are merged
+into it. The request is taken at the next line boundary of the input stage once no
+output transfer is pending: ``pix_tready`` goes low after the last beat of the present
+line, and the reporter presents no new record once ``dfx_tvalid`` has been accepted. The
+records still queued are then discarded and counted in ``DISCARDED_RECORDS``.
+
+The run applies March C- (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0``) with a
+solid and then a checkerboard background to all 15 memories at once, one access per
+cycle, through their BIST ports. There is an idle cycle before and after each change of
+``A_BIST_EN``. The 256-word FIFO memories finish their elements early and wait. Each
+memory's collar registers the request, registers the read data and then compares it, and
+a mismatch sets that memory's bit in ``MBIST_FAIL``. With ``CTRL.MBIST_INVERT`` set,
+every compare expects the inverted data, so every fail bit sets on good memories.
+
+``mbist_done`` rises when the run ends and stays high until the next request.
+``mbist_fail`` is the OR of the fail bits. While BIST runs, ``pix_tready`` and
+``dfx_tvalid`` are low. Afterwards the datapath starts empty and waits for
+``pix_tuser``.
+
+Known limits
+------------
+
+These are listed here because the function above leaves them out on purpose:
+
+* At most four window runs per lane and checked run are compared (window candidates).
+* Widths with ``k >= 1`` do not check the lines between the two runs, so two arms of one
+  net can show a width across background (a serpentine with arms ``k`` lines apart).
+* A shallow diagonal trace two lines thick is not measured vertically.
+* Label renewals of many long traces on one line can overflow the alias table.
+* Two window lines dense in different halves of the line can overrun.

@@ -62,29 +62,29 @@ address (bits 11:2). The slave takes one write at a time (``awvalid`` and ``wval
 together) and one read at a time. Every response is OKAY. Unmapped addresses read 0 and
 ignore writes. ``wstrb`` is ignored, so every write writes the whole word.
 
-=======  ======================  ====  =======  ===========================================
-offset   name                    type  reset    fields
-=======  ======================  ====  =======  ===========================================
+=======  ======================  ====  ==========  ===========================================
+offset   name                    type  reset       fields
+=======  ======================  ====  ==========  ===========================================
 0x000    ID                      RO    0x42570100  block identifier and version
-0x004    CTRL                    RW    0        bit 0 MBIST_START (write 1 requests a BIST
-                                                run, reads 0); bit 1 MBIST_INVERT (compares
-                                                expect inverted data); bit 2 CLEAR (write 1
-                                                clears the counters, reads 0)
-0x008    STATUS                  RO    0        bit 0 mbist_busy (requested or running);
-                                                bit 1 mbist_done; bit 2 mbist_fail;
-                                                bit 3 frame_active (a frame has started)
-0x00C    GAP_SQ                  RW    0        bits 9:0, gap limit, capped at 961
-0x010    WIDTH_SQ                RW    0        bits 9:0, width limit, capped at 961
-0x014    LABEL_START             RW    0        bits 15:0, first label of each frame
-0x018    MBIST_FAIL              RO    0        bits 14:0, one per memory: lb0, lb1,
-                                                rb0 to rb8, lt0, lt1, rf_lo, rf_hi
-0x020    LINES                   RO    0        line records sent (32 bits, wrapping)
-0x024    OVERFLOW_LINES          RO    0        lines with more than 512 runs
-0x028    OVERRUN_LINES           RO    0        lines cut by the walk budget
-0x02C    ALIAS_OVERFLOW_LINES    RO    0        lines with the ``alias`` flag
-0x030    DISCARDED_RECORDS       RO    0        records dropped when BIST started
-0x034    FRAME_ERRORS            RO    0        lines with the ``error`` flag
-=======  ======================  ====  =======  ===========================================
+0x004    CTRL                    RW    0           bit 0 MBIST_START (write 1 requests a BIST
+                                                   run, reads 0); bit 1 MBIST_INVERT (compares
+                                                   expect inverted data); bit 2 CLEAR (write 1
+                                                   clears the counters, reads 0)
+0x008    STATUS                  RO    0           bit 0 mbist_busy (requested or running);
+                                                   bit 1 mbist_done; bit 2 mbist_fail;
+                                                   bit 3 frame_active (a frame has started)
+0x00C    GAP_SQ                  RW    0           bits 9:0, gap limit, capped at 961
+0x010    WIDTH_SQ                RW    0           bits 9:0, width limit, capped at 961
+0x014    LABEL_START             RW    0           bits 15:0, first label of each frame
+0x018    MBIST_FAIL              RO    0           bits 14:0, one per memory: lb0, lb1,
+                                                   rb0 to rb8, lt0, lt1, rf_lo, rf_hi
+0x020    LINES                   RO    0           line records sent
+0x024    OVERFLOW_LINES          RO    0           lines with more than 512 runs
+0x028    OVERRUN_LINES           RO    0           lines cut by the walk budget
+0x02C    ALIAS_OVERFLOW_LINES    RO    0           lines with the ``alias`` flag
+0x030    DISCARDED_RECORDS       RO    0           records dropped when BIST started
+0x034    FRAME_ERRORS            RO    0           lines with the ``error`` flag
+=======  ======================  ====  ==========  ===========================================
 
 The counters are kept in the ``clk`` domain, count up by one per event, stop at
 ``0xFFFF_FFFF`` and clear on ``rst_n`` or ``CTRL.CLEAR``. They and the BIST status read

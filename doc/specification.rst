@@ -8,10 +8,10 @@ compares each run against the runs of the eight lines before it. A run whose edg
 closer than the programmed gap or width limit produces a 64-bit defect record, and every
 line ends with a line record. The block is flat in IHP SG13G2 at 115 MHz, with 15 SRAMs.
 
-This document fixes the function exactly. The Python model in ``model/`` is its
+This document fixes the function exactly. The Python reference model is its
 executable form, and the testbench compares the block's records with the model's.
-Ports and registers are in the interface document (``doc/interface.rst``), and the
-floorplan, clocks and power are in the implementation plan (``doc/plan.rst``).
+Ports and registers are in the interface document, and the floorplan, clocks and power
+are in the implementation plan.
 
 Image and lines
 ---------------
@@ -39,7 +39,9 @@ indexed from 0 in order of their start. A line keeps at most 512 runs. A line wi
 is *overflowed*: the runs from index 512 on are dropped, the line's ``overflow`` flag is
 set, and its *cut column* is the start of run 512. A line that the walk cannot finish in
 time is *overrun* (see Line timing) and is cut the same way at the first column that it
-did not deliver. Every other line has the cut column 16,384, which means not cut.
+did not deliver. Every other line is not cut, and in the comparisons below its cut
+column counts as 16,385, so that it never skips a pair. A line that ends early is
+clipped at column 16,367 before the 512-run limit applies, and it is not cut.
 
 Labels
 ------
@@ -62,16 +64,18 @@ Renewal. When the label that ``a`` takes from its first touching run is old, mea
 instead and ``join(old, N)`` is made. This keeps a label from being issued again while a
 run in the window still carries it.
 
-The alias table has 16 entries, each with a *from* label, a *to* label and the line
-number that made it. It is cleared at the first line of each frame, and an entry made by
+The alias table has 32 entries, each with a *from* label, a *to* label and the line
+number that made it. The size comes from the worst case that the block must carry
+without loss: a comb of 32 fingers joining a bar (31 joins) within the nine lines that
+an entry lives. It is cleared at the first line of each frame, and an entry made by
 line ``c`` is freed at the start of line ``c + 9`` (``DEPTH + 1`` lines later), when no
 run in the window can carry its *from* label any more.
 
 * ``resolve(X)`` is the *to* of the live entry whose *from* is ``X``, else ``X``.
 * ``join(F, T)`` rewrites the *to* of every live entry whose *to* is ``F`` into ``T``, and
   writes ``(F, T, y)`` into the free entry with the lowest index. Lookups therefore never
-  need more than one step. When no entry is free the join is lost: this is an *alias
-  overflow* (see Suppression).
+  need more than one step. When no entry is free the join is lost, and neither the new
+  entry nor the rewrite is made: this is an *alias overflow* (see Suppression).
 
 Because joins are made between resolved labels, a label is the *from* of at most one live
 entry.
@@ -91,7 +95,7 @@ run ``i``. (Joins that later runs of line ``y`` make do not change the outcome f
 ``a``.) Distances are squared and counted in pixel pitches. All values below are
 integers.
 
-Gap, ``k = 0``. For consecutive runs ``a_i`` and ``a_(i+1)`` of line ``y``,
+Gap, ``k = 0``. For consecutive kept runs ``a_i`` and ``a_(i+1)`` of line ``y``,
 ``dx = a_(i+1).start - a_i.end - 1`` (the number of background pixels between them)
 and ``d² = dx²``. It counts for both runs, whatever their labels.
 
@@ -115,8 +119,8 @@ runs of its line. Let ``p`` be the lowest index with ``b.end >= a.start - 31`` a
 such runs, so the candidates are runs ``max(p, q-7)`` up to
 ``min(q, max(p, q-7) + 3)``, and there are none when ``p > q``. Every run that can give
 ``d² <= 960`` lies between ``p`` and ``q``. When more than four do, the candidates are
-the ones nearest ``a.end``, and pairs outside them are not seen. This is a known limit of
-the design (a wide run under a fine comb).
+the first four of the last eight in reach, and pairs outside them are not seen. This is
+a known limit of the design (a wide run under a fine comb).
 
 Cut lines. A pair of ``a`` in line ``y`` and ``b`` in line ``y-k`` (``k >= 1``) is
 skipped when ``max(a.end, b.end) + 1 >= cut`` for the smallest cut column among lines
@@ -126,7 +130,8 @@ nothing.
 Suppression. An alias overflow at run ``i`` of line ``y`` makes the gap pairs with
 ``k >= 1`` not count for runs ``i`` onward of line ``y`` and for every run of the next
 eight lines. Those nine lines carry the ``alias`` flag in their line records and count
-in ``ALIAS_OVERFLOW_LINES``. Width pairs and ``k = 0`` gaps still count.
+in ``ALIAS_OVERFLOW_LINES``. Width pairs and ``k = 0`` gaps still count. A frame start
+ends suppression, since it clears the table and empties the window.
 
 Records of a run
 ----------------
@@ -138,8 +143,8 @@ is reported. Then:
 * a *gap record* is made when the smallest gap ``d²`` is below ``GAP_SQ``, and
 * a *width record* is made when the smallest width ``d²`` is below ``WIDTH_SQ``.
 
-Both limits are 10-bit register fields capped at 961 (a written value above 961 is
-stored as 961). A limit of 0 turns its records off. Since a record needs ``d² <= 960``,
+Both limits are 10-bit register fields (bits 9:0 of the written word, higher bits
+ignored) capped at 961: a field value above 961 is stored as 961. A limit of 0 turns its records off. Since a record needs ``d² <= 960``,
 no pair with ``dx >= 31`` can make one.
 
 Vertical width
@@ -261,8 +266,9 @@ return 0 while the ``clk`` domain is in reset. After reset the block waits for
 ``pix_tuser``.
 
 ``s_axil_aresetn`` resets the register file: limits, ``LABEL_START`` and control bits
-return to their reset values, and the AXI4-Lite channels accept nothing while it is low
-(``awready``, ``wready``, ``arready`` low, ``bvalid``, ``rvalid`` low). The datapath goes
+return to their reset values, and the AXI4-Lite channels accept nothing while it is low.
+From the first edge at which it is sampled low, ``awready``, ``wready``, ``arready``,
+``bvalid`` and ``rvalid`` are low until the reset ends. The datapath goes
 on, with the new limits from its next line. A BIST run in progress continues.
 
 Memory BIST
@@ -281,7 +287,9 @@ cycle, through their BIST ports. There is an idle cycle before and after each ch
 ``A_BIST_EN``. The 256-word FIFO memories finish their elements early and wait. Each
 memory's collar registers the request, registers the read data and then compares it, and
 a mismatch sets that memory's bit in ``MBIST_FAIL``. With ``CTRL.MBIST_INVERT`` set,
-every compare expects the inverted data, so every fail bit sets on good memories.
+every compare expects the inverted data, so every fail bit sets on good memories. The
+invert bit is sampled when the request is taken, so it must be written before or with
+the request.
 
 ``mbist_done`` rises when the run ends and stays high until the next request.
 ``mbist_fail`` is the OR of the fail bits. While BIST runs, ``pix_tready`` and
@@ -296,6 +304,10 @@ These are listed here because the function above leaves them out on purpose:
 * At most four window runs per lane and checked run are compared (window candidates).
 * Widths with ``k >= 1`` do not check the lines between the two runs, so two arms of one
   net can show a width across background (a serpentine with arms ``k`` lines apart).
-* A shallow diagonal trace two lines thick is not measured vertically.
+* A shallow diagonal trace two lines thick is not measured vertically, and neither is a
+  thin horizontal trace with a bump on its top edge or a notch from above, since a
+  partial overlap with the line above clears the *clear* bit.
 * Label renewals of many long traces on one line can overflow the alias table.
 * Two window lines dense in different halves of the line can overrun.
+* A run reports only its smallest gap and its smallest width. A second defect along one
+  wide run is reported only where another run sees it.

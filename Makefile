@@ -1,0 +1,24 @@
+# Bowline-WGC: build, test and sign-off entry points
+
+SIGNOFF_CONFIG = signoff/bowline_wgc.toml
+
+include flow/flow.mk
+
+.PHONY: ci test model-test cases bench lock
+
+# The test command of the README, and what CI runs
+ci: ci-flow
+
+test: model-test bench
+
+model-test:
+	python3 -m pytest -q model
+
+cases:
+	python3 -m model.cases
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
+
+lock:
+	signoff lock

@@ -1,0 +1,32 @@
+# Scan shift at 25 MHz
+
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name s_axil_aclk -period 40.0 [get_ports s_axil_aclk]
+
+# Shift held on
+# Shift mode is timed with the scan muxes selecting scan_in and every clock gate open, as the tester holds them.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/common.sdc
+
+# Every port at 40% of its clock
+set budget [expr {0.4 * [get_property [get_clocks clk] period]}]
+set core_clock [at_mean_arrival clk]
+set axi_clock [at_mean_arrival s_axil_aclk]
+
+set core_ports {pix_* dfx_* rst_n scan_* test_mode mbist_*}
+set core_inputs [get_ports $core_ports -filter "direction == input"]
+set core_outputs [get_ports $core_ports -filter "direction == output"]
+set_input_delay {*}$core_clock -max $budget $core_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_inputs
+set_output_delay {*}$core_clock -max $budget $core_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+set axi_ports {s_axil_aresetn s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}
+set axi_inputs [get_ports $axi_ports -filter "direction == input"]
+set axi_outputs [get_ports $axi_ports -filter "direction == output"]
+set_input_delay {*}$axi_clock -max $budget $axi_inputs
+set_input_delay {*}$axi_clock -min 0.0 $axi_inputs
+set_output_delay {*}$axi_clock -max $budget $axi_outputs
+set_output_delay {*}$axi_clock -min 0.0 $axi_outputs

@@ -1,0 +1,193 @@
+Bowline-WGC design review
+=========================
+
+The plan was reviewed against the requirements before design work started, by reading
+only. Concrete cases were worked through it step by step, its budgets were recomputed,
+and only faults that could be shown with a failing case were kept. A second review of the
+revised plan added the cases S1 to S6. The table gives each case with its severity, the
+fix or the reason for none, and the bench run or flow run that covers it. Bench runs are
+named by their ``+test`` value, and model tests are the unit tests of the Python model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - case
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - R1
+     - serious
+     - The linker and lane 1 both read the run buffer of line ``y-1`` every cycle, and the
+       macro has one port, so the walk would run at half rate.
+     - The linker takes the runs of line ``y-1`` from lane 1's window stream.
+     - ``peak``, with ``line_cycles`` at most 1,150 and no overrun
+   * - R2
+     - serious
+     - Scanning the stored words came on top of the walk. A 45° bus of 512 traces in one
+       half of the line needed about 1,291 cycles against 1,150.
+     - The extractor scans each line while it arrives, and a walk may run into the next
+       slot, about 900 cycles at most.
+     - ``dense`` (runs in one half only), ``peak``
+   * - R3
+     - serious
+     - A horizontal trace two or three lines thick gave no width record, while the same
+       trace turned vertical was caught.
+     - Vertical width at bottom-edge spans, with the thickness counted from the window
+       lines. A shallow diagonal two lines thick stays a known limit of the
+       specification.
+     - model tests, ``shapes`` (thin horizontal traces, 2-line neck)
+   * - R4
+     - serious
+     - A corner contact between runs on consecutive lines joined two traces with no
+       record.
+     - A corner contact at ``k = 1`` counts as a width with ``d² = 1``.
+     - model tests, ``shapes``
+   * - R5
+     - serious
+     - A 3 px slot was reported in a U but not in an inverted U, because the arms of the
+       inverted U already carried one label.
+     - Pairs in one line always count as gaps, whatever their labels, and the model uses
+       the labels as known when the line is checked.
+     - model tests, ``shapes``
+   * - R6
+     - serious
+     - A comb of 20 fingers joining a bar needs 19 joins against 16 alias entries, and the
+       lost joins gave false gap records.
+     - The table has 32 entries, so a comb of up to 32 fingers fits. On alias overflow,
+       gap records with ``k >= 1`` are suppressed for nine lines, which are flagged and
+       counted.
+     - ``alias`` (a comb that fits, then an overflow with no false record)
+   * - R7
+     - serious
+     - 512 stripes at 2 px pitch put many window runs in reach of each run, and a short
+       prefetch stalled the walk for about 1,536 cycles.
+     - Each window run is fetched once, and a lane compares at most four candidates of
+       its eight runs in reach. The lost pairs under a fine comb are a known limit of the
+       specification.
+     - ``dense`` (2 px stripes with no overrun), model tests
+   * - R8
+     - serious
+     - Lane stalls add up in lock step. Line ``y-3`` dense in columns 0 to 1,023 and
+       line ``y-4`` dense in 8,192 to 9,215 hold the walk for about 1,472 cycles.
+     - None in the walk, since decoupled lanes would need about 60,000 flops of queues.
+       Such a line is cut at its budget, flagged ``overrun`` and counted, and the
+       specification lists it as a known limit.
+     - ``overrun_r8`` (flag, count, no false record)
+   * - R9
+     - serious
+     - Labels issued in turn wrap while a long trace still carries an old label, so a new
+       dot next to it shares the label and its gap is missed.
+     - Labels restart at each frame, and a label 32,768 issues old is renewed through
+       the alias table.
+     - ``labels``
+   * - R10
+     - serious
+     - BIST started while a record is held by back-pressure dropped ``dfx_tvalid``
+       mid-transfer, and after BIST the stored lines and queued records were background
+       data.
+     - The request is taken at a line boundary with no transfer pending, queued records
+       are discarded and counted, and the datapath restarts empty and waits for
+       ``pix_tuser``.
+     - ``bist`` (started mid-traffic under back-pressure)
+   * - R11
+     - serious
+     - A line of 600 runs is cut near column 9,000. A pour beyond the cut gets a new label
+       on the next line, and the lanes report false gaps against its old label.
+     - The cut column is kept, the linker links against nothing beyond it, and lanes
+       skip pairs that span a cut line.
+     - ``overflow`` (copper beyond the cut, no false record)
+   * - R12
+     - serious
+     - The east column needed more height than the core had, and 50 um channels were too
+       narrow for the about 216 nets of a run-buffer pair.
+     - Six run buffers in the west column, three and the FIFO pair in the east, line
+       buffers and label tables in the spine, 80 um channels and 20 um halos.
+     - trial placement with a clean ``check_placement``, floorplan check in CI
+   * - R13
+     - serious
+     - With TopMetal2 running west to east, a VSS tap one strap pitch from a VDD tap
+       landed on the VDD strap.
+     - Each VSS tap sits at the x of its VDD tap, on the VSS strap nearest the edge.
+     - sign-off ``grid`` and ``ir`` with the taps as sources
+   * - R14
+     - minor
+     - Electromigration was budgeted at the SRAM via cuts, while the taps, at about 25 mA
+       each at 1.25 times load, limit first.
+     - The tap straps and their TopVia1 and TopVia2 arrays are sized from each tap's
+       current.
+     - the project's current density script at 1.25 times load
+   * - R15
+     - minor
+     - Hold at the SRAM inputs is about 1 ns at the slow corner, so registers next to the
+       pins miss it by 0.6 to 0.8 ns on about 1,000 nets.
+     - About one delay cell per driven SRAM input net is budgeted in the channels and in
+       the cell count.
+     - hold at the slow corner after placement and in sign-off timing
+   * - R16
+     - minor
+     - Gaps were measured one pixel too long, so 3 background pixels gave ``dx = 4``.
+     - Distances run edge to edge, so G background pixels make a gap of G.
+     - model tests at each limit and one below, ``shapes``
+   * - R17
+     - minor
+     - ``dx`` saturates at 31, so a width limit above 961 flags every wide conductor.
+     - Both limits are capped at 961.
+     - ``registers``
+   * - R18
+     - minor
+     - Counters on ``s_axil_aclk`` miss one-cycle events of ``clk``.
+     - The counters are kept in the ``clk`` domain.
+     - counter checks in ``overflow``, ``overrun_r8`` and ``alias``
+   * - R19
+     - minor
+     - Gating the registered ``pix_tready`` with ``rst_n`` needs 9.13 ns of the 8.695 ns
+       period.
+     - The input logic enters reset one cycle after ``rst_n`` is sampled low, and
+       ``pix_tready`` stays a plain register.
+     - ``resets``, port budgets in sign-off timing
+   * - S1
+     - serious
+     - The thickness rule reported good copper. A one-pixel bump on the edge of a wide
+       trace made a span of thickness 1, and a pad taller than the window counted only
+       eight lines at its bottom edge.
+     - Fixed in the specification. The linker counts the stack height through the whole
+       stack with a clear bit, and a bottom span must be at least the width limit long.
+     - model tests, ``shapes`` (one-pixel bump, tall pad)
+   * - S2
+     - serious
+     - Identical lines of 512 runs behind a blank half-line cost the extractor 256 blank
+       words each, about 1,280 cycles a line, and were cut as overrun.
+     - Fixed. The extractor passes a uniform 512-pixel group in one cycle.
+     - ``dense``
+   * - S3
+     - serious
+     - One record per run hid separate defects. A wide plane under two traces reported
+       only the nearer one, and a run with both a width and a gap fault lost one of them.
+     - Partly fixed. Each run has its own gap record and its own width record. The
+       minimum over a wide run is kept, so a second defect along one run is reported only
+       where the other copper's own runs see it, which in the review's case is never.
+       This part stays open.
+     - model tests and ``random`` for the separate records, none for the open part
+   * - S4
+     - serious
+     - Label renewals of many long traces come in one burst on one line, overflow the
+       alias table and switch off the gap checks with ``k >= 1`` for nine lines.
+     - Still open, listed as a known limit in the specification. A burst needs 32,768
+       label issues and many parallel traces in one frame.
+     - ``labels`` covers a single renewal only
+   * - S5
+     - serious
+     - The chip's TopMetal2 stripes of one rail must cross the block's outermost
+       TopMetal2 strap of the other rail to reach a tap, which is a short. Block sign-off
+       with ideal sources cannot see it.
+     - Still open. The taps sit on the block's own TopMetal2 straps, and how both rails
+       enter is to be settled with chip integration in the power grid stage.
+     - none yet, listed in the integration notes
+   * - S6
+     - serious
+     - A width with ``k >= 1`` is counted between two arms of one net across background,
+       since nothing checks the lines between them.
+     - Still open, listed as a known limit in the specification.
+     - none

@@ -1,0 +1,406 @@
+Bowline-WGC implementation plan
+===============================
+
+Bowline-WGC is built flat in IHP SG13G2 at 115 MHz, with 15 SRAMs and about 33,000 placed
+cells. A line passes through five units in turn. The input stage stores it, the extractor
+cuts it into runs, the linker labels the runs, the lane array compares them with the
+eight lines before, and the reporter sends the records. The function is fixed by the
+specification, and the ports and registers by the interface document. Here we derive the
+main sizes and margins of the implementation, so that a change to one of them can be
+checked against its reason.
+
+Units
+-----
+
+The RTL is cut into the modules below, one module per file in ``rtl/``. The top
+``bowline_wgc`` holds the instances, the registered ``rst_n``, the line buffer
+arbitration and the BIST handshake. ``DEPTH`` (8) is a parameter of ``bw_pkg``, and trial synthesis may set it
+between 6 and 9, with the number of run buffers and lanes following it.
+
+==================  ===================  ===================================================
+unit                module (instance)    function
+==================  ===================  ===================================================
+input stage         ``bw_input``         AXI4-Stream slave with its register at the west
+                    (``u_input``)        pins, packs two beats into a 32-bit word, writes
+                                         ``lb0`` or ``lb1``, keeps the group flags, checks
+                                         line length and ``pix_tuser``
+run extractor       ``bw_extract``       reads the stored line while it arrives, skips
+                    (``u_extract``)      uniform groups, sends runs to the walk through a
+                                         short token FIFO, keeps the first 512 runs
+run linker          ``bw_link``          labels each run from the line above, makes joins
+                    (``u_link``)         and renewals, finds stack height and bottom spans,
+                                         writes the run record and the label table
+alias table         ``bw_alias``         32 entries of joins and renewals, inside the
+                    (``u_alias``)        linker, read by the linker and every lane
+lane array          ``bw_lanes``         ``DEPTH`` lanes (``bw_lane``), the 9:1 run-buffer
+                    (``u_lanes``)        crossbar, the minimum reduction and the record
+                                         formatting
+reporter            ``bw_report``        record FIFO control, output register at the east
+                    (``u_report``)       pins, line and event counters
+registers           ``bw_regs``          AXI4-Lite slave and register file on
+                    (``u_regs``)         ``s_axil_aclk``
+memory BIST         ``bw_mbist``         March C- controller for all 15 memories
+                    (``u_mbist``)
+memory wrappers     ``bw_mem_lb``,       one per SRAM, each with its BIST collar
+                    ``bw_mem_rb``,       (``bw_bist_collar``) and its read register, macro
+                    ``bw_mem_lt``,       instance ``u_sram``
+                    ``bw_mem_rf``
+clock gate          ``bw_clock_gate``    wrapper of ``sg13g2_slgcp_1`` for wide enabled
+                                         register banks
+event counter       ``bw_counter``       saturating 32-bit counter with a clear, used by
+                                         the input stage and the reporter
+==================  ===================  ===================================================
+
+Every unit runs on ``clk`` except ``bw_regs``. Kit cells are instantiated only inside the
+memory wrappers and ``bw_clock_gate``.
+
+Line timing and the walk
+------------------------
+
+A line slot is 1,150 cycles of ``clk``, of which 1,024 carry a beat. We follow one line
+``y`` through the block.
+
+1. The input stage writes a 32-bit word into its line buffer at every second beat, so
+   the 512 words of a line are written in 1,024 cycles. For each group of 16 words it
+   records whether the group is uniform and its value.
+2. The extractor reads the same buffer in the cycles that the input stage leaves free,
+   which is every second cycle while the line arrives and every cycle after it. It never
+   reads a word that is not yet written. A uniform group that continues the present state
+   is passed in one cycle. A word can hold 16 runs, and runs leave at one per cycle into
+   the token FIFO.
+3. The walk takes one step per cycle. A b-step visits the next run of line ``y-1`` when
+   its start is at most ``a.end + 1`` for the next unchecked run ``a`` of line ``y``.
+   Otherwise an a-step checks ``a`` as soon as every lane is ready for it. A line
+   therefore takes ``n + m <= 1,024`` steps.
+4. The linker and the lanes work in lock step on that stream. The linker's loop is the
+   registered label-table read (prefetched in run order), the alias lookup, the overlap
+   compare and label select, and the write of the label table and the alias table, all in
+   one cycle. The linker writes the run record of ``a`` into the run buffer of line ``y``.
+5. Lane ``k`` reads line ``y-k`` from its run buffer through the 9:1 crossbar. The
+   address goes to the selected buffer, the data comes back from the wrapper's read
+   register two cycles later and passes the crossbar register, and a small prefetch FIFO
+   covers that latency. The linker takes the runs of line ``y-1`` from lane 1's stream,
+   because the run buffer has a single port and lane 1 reads it every cycle. A lane keeps
+   the runs within 31 columns of ``a`` (at most eight) and compares the four that the
+   window candidate rule names. It stalls the stream only when its line has many more runs
+   than line ``y`` in the same region.
+6. The reduction keeps, for each run, the smallest gap and the smallest width over
+   ``k = 0`` and the eight lanes, with ties going to the smallest ``k``. The record logic
+   then forms the gap, width and vertical width records and, at the end of the line, the
+   line record with its defect count. Records enter the 256-record FIFO, and the walk
+   waits only when the FIFO is nearly full.
+
+The run buffers rotate by one buffer at each line, so line ``y`` is written while the
+other eight hold lines ``y-1`` to ``y-8``. The label tables swap at each line. The cut
+columns of the eight window lines are kept in registers.
+
+Budget and overrun cut
+~~~~~~~~~~~~~~~~~~~~~~
+
+The worst ordinary line puts all its runs at the east end, so its first run is extracted
+near beat 1,024. Its walk then ends about 1,024 + 1,024 = 2,048 cycles after its first
+beat, which is about 900 cycles into the next slot. The next line's runs are extracted by
+then, and a walk of at most 1,024 steps is 126 cycles shorter than a slot, so the walk
+catches up and never falls further behind. Records of such a line leave about 1,030
+cycles after its last pixel word, plus the few cycles of the reduction pipeline, the FIFO
+and the output register. That is about 1,100 cycles against the 2,400 allowed.
+
+The input stage starts to overwrite the line buffer of line ``y`` at the first beat of
+line ``y+2``, 2,300 cycles after line ``y`` began. The token FIFO is short, so the
+extractor can be ahead of the walk by a few runs only, and a line whose walk has not
+nearly finished by then is cut. The extractor stops where it is, the line keeps its cut
+column and the line record carries ``overrun``. The worst ordinary line leaves about 250
+cycles of lane stalls before this cut. Only window lines that differ strongly in run
+density from region to region use them up, as in the review's case with line ``y-3``
+dense in columns 0 to 1,023 and line ``y-4`` dense in columns 8,192 to 9,215.
+
+Memories
+--------
+
+=====================  ================================  =========================================
+instances              macro                             use
+=====================  ================================  =========================================
+``lb0``, ``lb1``       RM_IHPSG13_1P_512x32_c2_bm_bist   binary line, ping-pong, word ``w`` holds
+                                                         beat ``2w`` in bits 15:0 and beat
+                                                         ``2w+1`` in bits 31:16
+``rb0`` to ``rb8``     RM_IHPSG13_1P_512x64_c2_bm_bist   run records by run index, eight window
+                                                         lines and the line being written
+``lt0``, ``lt1``       RM_IHPSG13_1P_512x16_c2_bm_bist   labels of line ``y-1`` (read) and of
+                                                         line ``y`` (written) by run index
+``rf_lo``, ``rf_hi``   RM_IHPSG13_2P_256x32_c2_bm_bist   record FIFO, bits 31:0 and 63:32 of 256
+                                                         records, written on port A and read on
+                                                         port B
+=====================  ================================  =========================================
+
+A run buffer word holds one run record:
+
+=======  ==========  ===============================================
+bits     field       value
+=======  ==========  ===============================================
+13:0     start       start column
+27:14    end         end column
+43:28    label       label given by the linker
+47:44    t           stack height, 1 to 15
+48       clear       clear bit of the vertical width rule
+53:49    length      run length, saturated at 31
+63:54    unused      written as 0
+=======  ==========  ===============================================
+
+Each macro sits in its wrapper with ``A_DLY`` (and ``B_DLY``) tied to 1, the mask pins
+tied to all ones, and a read register right at its data pins. The clock-to-output of the
+macros is 6.4 to 6.6 ns in the slow Liberty (1.08 V, 125 C). With the 5% late derate and
+0.25 ns of uncertainty, 8.695 - 6.6 x 1.05 - 0.25 = 1.5 ns remain, and the register's setup
+leaves about 1.3 ns for the wire. No logic may therefore sit between an SRAM output and
+its first register, and the crossbar adds a register of its own in front of the lanes.
+
+The slow Liberty asks for about 0.85 to 1.0 ns of hold at the address, data and control
+pins at ordinary slews. We estimate that a register a short wire away arrives after 0.2
+to 0.4 ns, so it misses hold by 0.6 to 0.8 ns. We budget about one delay cell for each
+driven SRAM input net, about 1,000 nets in all, in the channels and in the cell count,
+and hold at the slow corner after placement checks the estimate. The fast corner of the macros is characterized at
+-55 C, not at the -40 C of the standard cells, so the macro figures at the fast corner
+are the nearest that the kit provides.
+
+Clocks, resets and modes
+------------------------
+
+=================  ===============  ================  ==============  ==========================
+clock              port             ``func`` period   ``shift``       domain
+=================  ===============  ================  ==============  ==========================
+``clk``            ``clk``          8.695 ns          40 ns           everything but the
+                                    (115 MHz)                         register file
+``s_axil_aclk``    ``s_axil_aclk``  17.39 ns          40 ns           AXI4-Lite slave and
+                                    (57.5 MHz)                        register file
+=================  ===============  ================  ==============  ==========================
+
+Both clocks come from one source and rise together at the block pins. Paths between them
+are timed at 8.695 ns, and nothing is synchronized. The two clock trees are balanced at
+the interface registers, where the register file's outputs are read by ``clk`` logic and
+the counters and BIST status are read by the register file.
+
+==================  ================  ======================================================
+reset               domain            effect
+==================  ================  ======================================================
+``rst_n``           ``clk``           registered once at the top, so the datapath, alias
+                                      table, record FIFO control, counters and BIST
+                                      controller enter reset one cycle after ``rst_n`` is
+                                      sampled low, and ``pix_tready`` stays a plain register
+``s_axil_aresetn``  ``s_axil_aclk``   register file back to its reset values, AXI4-Lite
+                                      channels quiet, the datapath runs on
+BIST run            ``clk``           the datapath is held in reset while BIST runs, but
+                                      not the BIST controller, the register file, the
+                                      counters or the fail bits
+==================  ================  ======================================================
+
+Both resets are synchronous, active low and timed as inputs.
+
+=========  ===================  ======================  =============================
+mode       SDC                  ``scan_en``,            what is timed
+                                ``test_mode``
+=========  ===================  ======================  =============================
+``func``   ``func.sdc``         0, 0                    the function and memory BIST
+``shift``  ``shift.sdc``        1, 1                    scan shift through the chains
+=========  ===================  ======================  =============================
+
+The flow itself reads a variant of the functional constraints with ``scan_en`` and
+``test_mode`` left free, so that the scan paths also get hold repair.
+
+Ports
+-----
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF. The external delay is the
+part of the period taken outside the block. The last column is what is left inside after
+the 0.25 ns setup uncertainty.
+
+==============  =====  ===============================================  ========  ========
+interface       edge   ports                                            external  left
+==============  =====  ===============================================  ========  ========
+pixel input     west   ``pix_tdata[15:0]``, ``pix_tvalid``,             5.65 ns   2.80 ns
+                       ``pix_tlast``, ``pix_tuser``, ``pix_tready``
+defect output   east   ``dfx_tdata[63:0]``, ``dfx_tvalid``,             3.9 ns    4.55 ns
+                       ``dfx_tlast``, ``dfx_tready``
+AXI4-Lite       south  ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``,    8.7 ns    8.44 ns
+                       ``s_axil_ar*``, ``s_axil_r*``,
+                       ``s_axil_aresetn``
+test, control   south  ``scan_en``, ``test_mode``, ``scan_in[7:0]``,    3.48 ns   4.97 ns
+                       ``scan_out[7:0]``, ``mbist_start``,
+                       ``mbist_done``, ``mbist_fail``, ``rst_n``
+clocks          south  ``clk``, ``s_axil_aclk``
+==============  =====  ===============================================  ========  ========
+
+The pixel budget is 8.695 - 5.65 - 0.25 = 2.8 ns, which is enough only for a register at
+the west pins with nothing in front of it. The input register therefore sits beside the
+pixel pins, and the first logic of the input stage is one cycle later. ``pix_tready``
+and every ``dfx_*`` output come straight from a register at their edge. The AXI4-Lite
+budget is taken from the 17.39 ns period of ``s_axil_aclk``. The test pins have 40% of
+the ``clk`` period, which is 3.48 ns. In ``shift`` every port has 40% of 40 ns, which
+leaves 23.75 ns.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle whose free area, the core less the SRAMs and their 20 um
+halos, is 53% used by the standard cells. The cell area comes from the trial synthesis
+run, and the floorplan script computes the outline from it. Until the measured figure is
+entered here, we use the planned 0.63 mm².
+
+===================================  =====  =====================  ====================
+macro                                count  size with halos (um)   area (mm²)
+===================================  =====  =====================  ====================
+RM_IHPSG13_1P_512x64_c2_bm_bist      9      824.48 x 231.34        1.717
+RM_IHPSG13_1P_512x32_c2_bm_bist      2      456.64 x 231.34        0.211
+RM_IHPSG13_1P_512x16_c2_bm_bist      2      276.80 x 231.34        0.128
+RM_IHPSG13_2P_256x32_c2_bm_bist      2      742.83 x 176.97        0.263
+total                                15                            2.319
+===================================  =====  =====================  ====================
+
+The core area is 2.319 + 0.63 / 0.53 = 3.508 mm². A 3:2 rectangle of that area is
+sqrt(1.5 x 3.508) = 2.294 mm wide and 1.529 mm tall.
+
+The run buffers and the FIFO pair stand in two columns along the west and east edges,
+824.48 um wide with their halos. Macros in a column are placed in pairs that face each
+other across an 80 um channel, one R0 with its pins down and one MX with its pins up. The
+channel width comes from the pins. A run-buffer pair sends about 220 nets along its
+channel, and the 40 um of channel between the two halos gives about 190 horizontal tracks
+on each of Metal3 and Metal5 at their 0.42 um pitch. Every channel opens onto the central
+spine, 2,294 - 2 x 824.48 = 645 um wide, which holds the line buffers, the label tables
+and all the logic.
+
+::
+
+   north: three supply taps per rail (1/6, 1/2, 5/6 of the width)
+   +--------------------+------------------+--------------------+
+   | rb0 (R0)           |  lt0  lt1        | rb6 (R0)           |
+   |  channel           |                  |  channel           |
+   | rb1 (MX)           |  linker, alias,  | rb7 (MX)           |
+   |                    |  crossbar, lanes,|                    |
+   | rb2 (R0)           |  reduction       | rf_hi (R0)         |
+   |  channel  <-- pix  |                  |  channel  dfx -->  |
+   | rb3 (MX)           |  lb0  lb1        | rf_lo (MX)         |
+   |                    |  input, extract, |                    |
+   | rb4 (R0)           |  reporter        | rb8 (R0)           |
+   |  channel           |  registers, BIST |  channel           |
+   | rb5 (MX)           |                  |                    |
+   +--------------------+------------------+--------------------+
+   south: AXI4-Lite, test pins, clocks, resets; two supply taps per
+   rail (1/4, 3/4 of the width)
+       825 um               645 um               825 um
+
+A pair with its channel and outer halos is 2 x 191.34 + 80 + 40 = 502.68 um tall. The west
+column of three pairs is 1,508 um, within the 1,529 um core. The east column holds the
+``rb6`` and ``rb7`` pair, the FIFO pair (393.94 um) and ``rb8`` with a channel of its
+own (311.34 um), 1,208 um in all.
+
+The pixel pins sit on the west edge at the middle channel, with the input register
+beside them. The defect pins sit on the east edge at the FIFO channel. The label tables
+face the linker, so its one-cycle loop stays short. No signal crosses a column, because
+the SRAMs block Metal1 to Metal4 and the grid takes Metal5 and TopMetal1 above them, so
+every net between the columns goes through the spine. Trial placement decides the
+details.
+
+Power grid
+----------
+
+===========  ===========  ==================================================================
+layer        direction    use
+===========  ===========  ==================================================================
+Metal1       west-east    rails of the standard-cell rows
+Metal5       west-east    straps over the SRAM columns, crossing the SRAMs' Metal4 supply
+                          pins (``VDDARRAY`` joins ``VDD``)
+TopMetal1    north-south  straps over the whole core
+TopMetal2    west-east    straps over the whole core, tap straps and the supply pins
+===========  ===========  ==================================================================
+
+Supply enters only at five taps per rail, where the chip's TopMetal2 stripes meet the
+block. Each tap is a TopMetal2 pin on a strap of its own rail, and these points are the
+sign-off's power sources. Each VSS tap sits at the x of a VDD tap, on the VSS strap
+nearest that edge.
+
+==========  ======  ================  ===========================
+rail        edge    x (of the width)  x at the planned width (um)
+==========  ======  ================  ===========================
+VDD, VSS    north   1/6, 1/2, 5/6     382, 1,147, 1,911
+VDD, VSS    south   1/4, 3/4          573, 1,720
+==========  ======  ================  ===========================
+
+The limit is 2% static drop per rail at 1.25 times the peak-load power. Static drop is
+linear in current, so this is 2% / 1.25 = 1.6% at the peak-load power that the sign-off
+simulates, about 19 mV of the 1.2 V supply. Current density must stay under 70% of the
+technology LEF's DC limit on every strap and via at 1.25 times load, and the project's
+own script judges it from the sign-off's current files.
+
+The taps limit first. We estimate about 20 mA per tap at peak load and 25 mA at 1.25
+times load, from an even share of about 100 mA per rail (about 120 mW at 1.2 V). The
+measured peak-load power replaces this estimate once the sign-off's power run gives it.
+A 2 um TopMetal2 strap is 150 squares over 300 um, or 2.2 ohm at 0.0145 ohm per square.
+With 20 mA drawn off evenly along it, it drops 22 mV, more than the whole block budget.
+The tap straps are therefore wide, and each tap's straps and its TopVia1 and TopVia2
+arrays are sized from its current.
+
+One point is not settled. The chip's stripes reach the block on TopMetal2, and so do the
+block's west-east straps. A stripe of one rail that enters at the north edge must cross
+the outermost block strap if that strap belongs to the other rail, and there is no higher
+layer to cross on. Block sign-off puts ideal sources on the straps and cannot see this.
+The entry of both rails at each tap will be agreed with chip integration in the power
+grid stage.
+
+Scan
+----
+
+Scan is inserted in the flow. The scan stage replaces the flops with scan flops before the
+grid is built, and they are then stitched into eight chains balanced to one flop, from
+``scan_in[7:0]`` to ``scan_out[7:0]``. The SRAMs are not in the chains, since memory BIST
+tests them. Clock gates are ``sg13g2_slgcp_1`` inside
+``bw_clock_gate``, with their test enable driven by ``test_mode`` or ``scan_en``, so every
+gate is open during shift. Where a chain passes from the registers of one clock to those
+of the other, a lockup latch is placed between them. Shift runs at 25 MHz on both clocks,
+with ``scan_en`` and ``test_mode`` at 1.
+
+Memory BIST
+-----------
+
+``bw_mbist`` runs March C- with a solid and then a checkerboard background on all 15
+memories at once, one access per cycle, through their BIST ports on ``clk``. March C- is
+10 accesses per word, so the two backgrounds take 2 x 10 x 512 = 10,240 cycles, plus the
+idle cycles around each change of ``A_BIST_EN`` and the collar pipeline. A run takes about
+89 us. The 256-word FIFO memories skip the upper half of each element and wait.
+
+Each wrapper has a three-stage collar: a request register that drives the ``A_BIST_*``
+pins, the read register shared with the function, and a compare register that sets the
+memory's sticky fail bit. The expected value travels with the read through the pipeline,
+so the compare never sits in the SRAM output path. With the invert bit set, every compare
+expects inverted data, so a testbench sees all 15 fail bits set on good memories.
+
+A run is requested by the register or by the ``mbist_start`` pin and is taken at a line
+boundary once no output transfer is pending. From then on the datapath is held in reset,
+the queued records are discarded and counted, and ``pix_tready`` and ``dfx_tvalid`` stay
+low. Afterwards the datapath starts empty and waits for ``pix_tuser``.
+
+Verification
+------------
+
+The Python model in ``model/`` is the executable form of the specification, and its unit
+tests cover each rule at its limit. The top-level testbench compares the block's records
+with the model's for each case in ``tests/cases/`` and has twelve runs.
+
+=================  =========================================================================
+run                content
+=================  =========================================================================
+``peak``           512 runs on every line at the line pitch, the power workload, prints
+                   ``FIGURE line_cycles`` and ``FIGURE report_latency_cycles``
+``random``         random traces with defects against the model
+``shapes``         U and inverted U, thin horizontal traces, 2-line neck, corner contact,
+                   45° traces, defects at every dy, one-pixel bump, tall pad
+``dense``          stripes at 2 px pitch, 512 runs in the east half behind a blank west
+                   half, a 45° bus of 512 traces in the west half, with no overrun
+``overflow``       lines of 600 runs with copper beyond the cut, 512 and 513 runs
+``overrun_r8``     window lines dense in different regions, overrun flag and count, no
+                   false record
+``alias``          a comb that fits the alias table, then an overflow with its flags
+``labels``         label counter wrap and label renewal
+``backpressure``   random stalls of ``dfx_tready``
+``resets``         each reset alone in mid-traffic, and a transfer in the first cycle after
+                   each reset ends
+``registers``      every register, the 961 cap, a write and a read in one cycle, counters
+``bist``           BIST by register and by pin, mid-traffic under back-pressure, fail bits
+=================  =========================================================================

@@ -1,0 +1,65 @@
+# ORFS synthesis settings for bowline_wgc
+
+export DESIGN_NAME = bowline_wgc
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Sources as design.json lists them
+DESIGN_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Memories
+MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist \
+         RM_IHPSG13_1P_512x64_c2_bm_bist \
+         RM_IHPSG13_1P_512x16_c2_bm_bist \
+         RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Corners
+# ABC maps against the slow corner, where setup is signed off, rather than the platform's typical one.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# The block is placed and signed off flat, so we flatten at once and let ABC work across module edges.
+# ABC's area script maps for delay on this kit and closed paths that the speed script missed by over 1 ns.
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# ABC leaves about one buffer for each logic cell, which the floorplan stage removes
+# before it sizes the die from the cell area.
+export REMOVE_ABC_BUFFERS = 1
+
+# Cells kept out of mapping and repair
+# Latches and tri-state drivers never come from synthesis, and clock gates are instantiated in the RTL behind
+# bw_clock_gate. The scan flops stay usable, since scan_replace skips any cell marked dont_use.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                        sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+                        sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 \
+                        sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+
+# Floorplan
+# The outline gives 53% of the core outside the SRAMs and their halos to the synthesized cells. A run-buffer
+# pair sends about 220 nets along its channel, which 80 um leaves room for between the halos.
+export FREE_AREA_UTILIZATION = 53
+export MACRO_PLACE_HALO = 20 20
+export MACRO_CHANNEL = 80
+
+# Placement and routing layers
+export PLACE_DENSITY = 0.65
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan
+export SCAN_CHAINS = 8
+
+export NUM_CORES = 4

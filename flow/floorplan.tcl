@@ -1,0 +1,222 @@
+# Outline from the cell area, SRAM columns and spine, pins by interface
+
+source flow/corners.tcl
+read_db build/flow/synth.odb
+read_sdc constraints/flow.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Tie cells and synthesis buffers
+# Synthesis leaves one tie cell of each kind for the whole netlist, so each load gets its own first. Every
+# flop without a reset holds its reset pin high through one of these.
+foreach tie_cell {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+  set library [get_name [get_property [lindex [get_lib_cells [file dirname $tie_cell]] 0] library]]
+  repair_tie_fanout $library/$tie_cell
+}
+if {$::env(REMOVE_ABC_BUFFERS)} {
+  remove_buffers
+}
+
+# Synthesized cell area
+set cell_area 0.0
+set cell_count 0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  incr cell_count
+}
+puts [format "Standard cells: %d, %.0f um2" $cell_count $cell_area]
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
+if {[llength $macros] != 15} {
+  error "expected 15 SRAMs in the netlist, found [llength $macros]"
+}
+
+# SRAMs by wrapper instance and master
+proc find_macro {wrapper master} {
+  set found {}
+  foreach inst $::macros {
+    if {[regexp "^${wrapper}\[./\]u_sram\$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "found [llength $found] instances of ${wrapper}.u_sram"
+  }
+  set inst [lindex $found 0]
+  if {[[$inst getMaster] getName] ne $master} {
+    error "[$inst getName] is a [[$inst getMaster] getName], not a $master"
+  }
+  return $inst
+}
+set line_buffers {}
+foreach name {u_lb0 u_lb1} {
+  lappend line_buffers [find_macro $name RM_IHPSG13_1P_512x32_c2_bm_bist]
+}
+set run_buffers {}
+foreach name {u_rb0 u_rb1 u_rb2 u_rb3 u_rb4 u_rb5 u_rb6 u_rb7 u_rb8} {
+  lappend run_buffers [find_macro $name RM_IHPSG13_1P_512x64_c2_bm_bist]
+}
+set label_tables {}
+foreach name {u_lt0 u_lt1} {
+  lappend label_tables [find_macro $name RM_IHPSG13_1P_512x16_c2_bm_bist]
+}
+set fifo_high [find_macro u_rf_hi RM_IHPSG13_2P_256x32_c2_bm_bist]
+set fifo_low [find_macro u_rf_lo RM_IHPSG13_2P_256x32_c2_bm_bist]
+
+# Area taken by SRAMs and halos
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set channel $::env(MACRO_CHANNEL)
+set blocked_area 0.0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  set blocked_area [expr {$blocked_area + ($width + 2 * $halo) * ($height + 2 * $halo)}]
+}
+
+# Outline
+# The die is 3:2 and the core sits a few rows inside it. With W = 1.5 H and margins mx and my,
+# (W - 2 mx)(H - 2 my) = A is 1.5 H^2 - (3 my + 2 mx) H + 4 mx my - A = 0.
+set utilization [expr {$::env(FREE_AREA_UTILIZATION) / 100.0}]
+set margin_x [expr {24 * 0.48}]
+set margin_y [expr {3 * 3.78}]
+set free_area [expr {$cell_area / $utilization}]
+set core_target [expr {$free_area + $blocked_area}]
+set linear [expr {3 * $margin_y + 2 * $margin_x}]
+set constant [expr {4 * $margin_x * $margin_y - $core_target}]
+set die_height [expr {($linear + sqrt($linear * $linear - 6 * $constant)) / 3}]
+set die_height [expr {ceil($die_height / 0.02) * 0.02}]
+set die_width [expr {1.5 * $die_height}]
+puts [format "Free area %.0f um2 = %.0f um2 of cells / %.2f" $free_area $cell_area $utilization]
+puts [format "Core %.0f um2 = free area + %.0f um2 of SRAMs with %.0f um halos" $core_target $blocked_area $halo]
+puts [format "Die %.2f x %.2f um (3:2), core margins %.2f and %.2f um" $die_width $die_height $margin_x $margin_y]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+puts [format "Core as built %.2f x %.2f um, free area %.0f um2, %.1f%% used by cells" \
+  [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] [expr {$core_area - $blocked_area}] \
+  [expr {100 * $cell_area / ($core_area - $blocked_area)}]]
+
+# Tracks
+# The platform's tracks miss the cells' grid, so the lower five layers get the site pitch across and the
+# row-rail pitch up. The two top metals keep the platform's tracks.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Macro sizes
+proc size_of {inst} {
+  set master [$inst getMaster]
+  return [list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
+}
+
+# Each SRAM lands on the site grid across, rounded away from its halo's neighbour so that no halo shrinks.
+proc place_sram {inst x y orientation rounding} {
+  set nudge [dict get {floor 1e-6 ceil -1e-6 round 0} $rounding]
+  set x [expr {[tcl::mathfunc::$rounding [expr {$x / 0.48 + $nudge}]] * 0.48}]
+  set y [expr {round($y / 0.005) * 0.005}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+lassign [size_of [lindex $run_buffers 0]] run_width run_height
+lassign [size_of $fifo_high] fifo_width fifo_height
+lassign [size_of [lindex $line_buffers 0]] line_width line_height
+lassign [size_of [lindex $label_tables 0]] label_width label_height
+
+set pair_height [expr {2 * $run_height + $channel + 2 * $halo}]
+if {3 * $pair_height > $core_top - $core_bottom} {
+  error [format "the west column needs %.2f um and the core is %.2f um tall" [expr {3 * $pair_height}] \
+    [expr {$core_top - $core_bottom}]]
+}
+set spine_left [expr {$core_left + $run_width + 2 * $halo}]
+set spine_right [expr {$core_right - $run_width - 2 * $halo}]
+set spine_middle [expr {($spine_left + $spine_right) / 2}]
+if {$spine_right - $spine_left < 2 * ($label_width + 2 * $halo)} {
+  error [format "the spine is %.2f um wide, too narrow for the label tables" [expr {$spine_right - $spine_left}]]
+}
+
+# West column: rb0 to rb5 in three facing pairs, pins into their channels
+set west_x [expr {$core_left + $halo}]
+for {set pair 0} {$pair < 3} {incr pair} {
+  set pair_top [expr {$core_top - $halo - $pair * $pair_height}]
+  place_sram [lindex $run_buffers [expr {2 * $pair}]] $west_x [expr {$pair_top - $run_height}] R0 ceil
+  place_sram [lindex $run_buffers [expr {2 * $pair + 1}]] $west_x [expr {$pair_top - 2 * $run_height - $channel}] \
+    MX ceil
+}
+
+# East column: rb6 and rb7, the record FIFO pair, then rb8 over a channel of its own
+set east_x [expr {$core_right - $halo - $run_width}]
+set fifo_x [expr {$core_right - $halo - $fifo_width}]
+set top [expr {$core_top - $halo}]
+place_sram [lindex $run_buffers 6] $east_x [expr {$top - $run_height}] R0 floor
+place_sram [lindex $run_buffers 7] $east_x [expr {$top - 2 * $run_height - $channel}] MX floor
+set top [expr {$top - $pair_height}]
+place_sram $fifo_high $fifo_x [expr {$top - $fifo_height}] R0 floor
+place_sram $fifo_low $fifo_x [expr {$top - 2 * $fifo_height - $channel}] MX floor
+set top [expr {$top - 2 * $fifo_height - $channel - 2 * $halo}]
+place_sram [lindex $run_buffers 8] $east_x [expr {$top - $run_height}] R0 floor
+
+# Spine: label tables on top facing the linker, line buffers as a pair level with rb2 and rb3
+set label_y [expr {$core_top - $halo - $label_height}]
+place_sram [lindex $label_tables 0] [expr {$spine_middle - $halo - $label_width}] $label_y R0 floor
+place_sram [lindex $label_tables 1] [expr {$spine_middle + $halo}] $label_y R0 ceil
+set middle_top [expr {$core_top - $halo - $pair_height}]
+set line_x [expr {$spine_middle - $line_width / 2}]
+place_sram [lindex $line_buffers 0] $line_x [expr {$middle_top - $line_height}] R0 round
+place_sram [lindex $line_buffers 1] $line_x [expr {$middle_top - 2 * $line_height - $channel}] MX round
+
+# Halos
+# Rows are cut around each SRAM so that no cell lands in its halo. The grid stage records the halos on the
+# instances once its straps are in.
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Pin regions
+proc bounds_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}] \
+    [expr {double([$box xMax]) / $::dbu}] [expr {double([$box yMax]) / $::dbu}]]
+}
+set pixel_low [lindex [bounds_of [lindex $run_buffers 3]] 3]
+set pixel_high [lindex [bounds_of [lindex $run_buffers 2]] 1]
+set defect_low [lindex [bounds_of $fifo_low] 3]
+set defect_high [lindex [bounds_of $fifo_high] 1]
+set clock_left [expr {$spine_middle - 20}]
+set clock_right [expr {$spine_middle + 20}]
+puts [format "Pixel pins on the west edge at y %.2f to %.2f um" $pixel_low $pixel_high]
+puts [format "Defect pins on the east edge at y %.2f to %.2f um" $defect_low $defect_high]
+puts [format "Other pins on the south edge at x %.2f to %.2f um" $spine_left $spine_right]
+
+# Pins by interface
+set pixel_pins [get_ports {pix_*}]
+set defect_pins [get_ports {dfx_*}]
+set clock_pins [get_ports {clk s_axil_aclk}]
+set south_pins [get_ports {rst_n s_axil_aresetn s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* scan_* test_mode mbist_*}]
+set_io_pin_constraint -pin_names $pixel_pins -region left:$pixel_low-$pixel_high
+set_io_pin_constraint -pin_names $defect_pins -region right:$defect_low-$defect_high
+set_io_pin_constraint -pin_names $clock_pins -region bottom:$clock_left-$clock_right
+set_io_pin_constraint -pin_names $south_pins -region bottom:$spine_left-$spine_right
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+if {![check_setup -verbose]} {
+  error "check_setup found unconstrained or unclocked logic"
+}
+write_db build/flow/floorplan.odb

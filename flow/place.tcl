@@ -1,0 +1,78 @@
+# Global placement, repair and legal placement
+
+source flow/corners.tcl
+read_db build/flow/pdn.odb
+read_sdc constraints/flow.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Routing layers
+# Signals stay on Metal2 to Metal5, below the grid's top metals. The placer's congestion model uses the same
+# reductions that global routing will, which keep Metal2 clear for pin access.
+set routing_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $routing_layers -clock $routing_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Global placement
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+
+# Scan chains
+source flow/stitch.tcl
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+global_connect
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name
+}
+
+# Results at the slow corner
+estimate_parasitics -placement
+report_checks -scenes slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+set worst [sta::worst_slack_scene [sta::find_scene slow] max]
+set total [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
+puts [format "Worst setup slack at the slow corner: %.3f ns" [sta::time_sta_ui $worst]]
+puts [format "Total negative setup slack at the slow corner: %.3f ns" [sta::time_sta_ui $total]]
+report_design_area
+if {![check_setup -verbose]} {
+  error "check_setup found unconstrained or unclocked logic"
+}
+
+# Utilisation of the free area
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set blocked_area 0.0
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  if {[$master isBlock]} {
+    set blocked_area [expr {$blocked_area + ($width + 2 * $halo) * ($height + 2 * $halo)}]
+  } else {
+    set cell_area [expr {$cell_area + $width * $height}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "Utilisation of the free area after placement: %.1f%% (%.0f um2 of cells in %.0f um2)" \
+  [expr {100 * $cell_area / ($core_area - $blocked_area)}] $cell_area [expr {$core_area - $blocked_area}]]
+
+write_db build/flow/place.odb
+
+# Picture
+# The image is drawn without a display.
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  build/flow/place.png
+puts "Picture written to build/flow/place.png"

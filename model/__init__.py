@@ -1,0 +1,1 @@
+"""Reference model and case generator of Bowline-WGC."""

@@ -1,0 +1,401 @@
+"""Writes the test cases in tests/cases from the reference model."""
+
+from __future__ import annotations
+
+import pathlib
+import random
+import re
+import sys
+
+from model.bowline import (ALIAS_ENTRIES, WIDTH, Case, Checker, ImageLine, Settings, check,
+                           write_case)
+
+CASE_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+LINE_PITCH = 1150
+COPPER = re.compile(rb"\x01+")
+
+
+class Canvas:
+    """A binary image of whole camera lines, drawn with simple shapes."""
+
+    def __init__(self, height: int) -> None:
+        self.rows = [bytearray(WIDTH) for _ in range(height)]
+        self.frames = {0}
+        self.short = set()
+        self.listed: dict[int, list[tuple[int, int]]] = {}
+
+    @property
+    def height(self) -> int:
+        return len(self.rows)
+
+    def fill(self, x0: int, x1: int, y0: int, y1: int | None = None, value: int = 1) -> None:
+        y1 = y0 if y1 is None else y1
+        x0 = max(x0, 0)
+        x1 = min(x1, WIDTH - 1)
+        if x0 > x1:
+            return
+        for y in range(max(y0, 0), min(y1, self.height - 1) + 1):
+            self.rows[y][x0:x1 + 1] = bytes([value]) * (x1 - x0 + 1)
+
+    def erase(self, x0: int, x1: int, y0: int, y1: int | None = None) -> None:
+        self.fill(x0, x1, y0, y1, value=0)
+
+    def diagonal(self, x: int, y: int, length: int, lines: int, step: int = 1) -> None:
+        for n in range(lines):
+            left = x + step * n
+            self.fill(left, left + length - 1, y + n)
+
+    def ellipse(self, cx: int, cy: int, rx: int, ry: int) -> None:
+        for dy in range(-ry, ry + 1):
+            half = int(rx * (1 - (dy / (ry + 0.5)) ** 2) ** 0.5)
+            self.fill(cx - half, cx + half, cy + dy)
+
+    def set_runs(self, y: int, runs: list[tuple[int, int]]) -> None:
+        """Gives line y exactly these runs, bypassing the raster (used for dense patterns)."""
+        self.listed[y] = list(runs)
+
+    def runs(self, y: int) -> list[tuple[int, int]]:
+        if y in self.listed:
+            return self.listed[y]
+        return [(match.start(), match.end() - 1) for match in COPPER.finditer(bytes(self.rows[y]))]
+
+    def image(self) -> list[ImageLine]:
+        return [ImageLine(self.runs(y), frame=y in self.frames, short=y in self.short)
+                for y in range(self.height)]
+
+
+def make_case(canvas: Canvas, gap_sq: int, width_sq: int, label_start: int = 0,
+              pitch: int = LINE_PITCH) -> Case:
+    settings = Settings(gap_sq, width_sq, label_start, pitch)
+    lines = canvas.image()
+    expected = [record for group in check(lines, settings) for record in group]
+    return Case(settings, lines, expected)
+
+
+# Random boards
+
+def vertical_bus(canvas, rng, x, top, bottom, defects):
+    count = rng.randint(1, 5)
+    for n in range(count):
+        width = rng.randint(6, 12)
+        canvas.fill(x, x + width - 1, top, bottom)
+        if rng.random() < defects:
+            nick_line = rng.randint(top, bottom)
+            depth = rng.randint(width - 4, width - 2)
+            canvas.erase(x, x + depth - 1, nick_line, nick_line + rng.randint(0, 2))
+        x += width + rng.randint(7, 14)
+        if rng.random() < defects:
+            spur = rng.randint(top, bottom)
+            canvas.fill(x - rng.randint(2, 5), x - 1, spur)
+    return x
+
+
+def horizontal_trace(canvas, rng, x, top, defects):
+    length = rng.randint(80, 400)
+    thickness = rng.randint(5, 8)
+    if rng.random() < defects:
+        thickness = rng.randint(1, 4)
+    canvas.fill(x, x + length - 1, top, top + thickness - 1)
+    if rng.random() < defects:
+        dot = rng.randint(x, x + length - 8)
+        gap_lines = rng.randint(1, 5)
+        canvas.fill(dot, dot + rng.randint(0, 6), top - gap_lines - 1)
+    return x + length
+
+
+def diagonal_bus(canvas, rng, x, top, bottom, defects):
+    step = rng.choice((1, -1))
+    count = rng.randint(1, 3)
+    lines = bottom - top + 1
+    origin = x if step > 0 else x + lines
+    for n in range(count):
+        length = rng.randint(8, 12)
+        if rng.random() < defects:
+            length = rng.randint(3, 7)
+        canvas.diagonal(origin, top, length, lines, step)
+        origin += length + rng.randint(10, 16)
+    return max(origin, x + lines) + 20
+
+
+def blob(canvas, rng, x, top, bottom, defects):
+    rx = rng.randint(8, 30)
+    ry = rng.randint(3, 10)
+    cy = rng.randint(top + ry, max(top + ry, bottom - ry))
+    canvas.ellipse(x + rx, cy, rx, ry)
+    if rng.random() < defects:
+        hole = x + rx + rng.randint(-rx // 2, rx // 2)
+        canvas.erase(hole, hole + rng.randint(0, 2), cy, cy + rng.randint(0, 1))
+    if rng.random() < defects:
+        canvas.fill(x + 2 * rx + rng.randint(3, 6), x + 2 * rx + rng.randint(7, 12),
+                    cy - 1, cy + 1)
+    return x + 2 * rx + 14
+
+
+def fork(canvas, rng, x, top, bottom, defects):
+    fingers = rng.choice((2, 2, 3))
+    width = rng.randint(6, 10)
+    slot = rng.randint(6, 14)
+    if rng.random() < defects:
+        slot = rng.randint(2, 5)
+    bar = rng.randint(top + 2, max(top + 2, bottom - 4))
+    thickness = rng.randint(5, 7)
+    above, below = rng.choice(((True, False), (False, True), (True, True)))
+    pitch = width + slot
+    for n in range(fingers):
+        left = x + pitch * n
+        if above:
+            canvas.fill(left, left + width - 1, top, bar - 1)
+        if below:
+            canvas.fill(left, left + width - 1, bar + thickness, bottom)
+    canvas.fill(x, x + pitch * fingers - slot - 1, bar, bar + thickness - 1)
+    return x + pitch * fingers
+
+
+def random_board(rng: random.Random, height: int, defects: float) -> Canvas:
+    canvas = Canvas(height)
+    x = rng.randint(20, 200)
+    while x < WIDTH - 1000:
+        top = rng.randint(0, height // 3)
+        bottom = rng.randint(2 * height // 3, height - 1)
+        shape = rng.choice((vertical_bus, vertical_bus, horizontal_trace, diagonal_bus, blob, blob, fork))
+        if shape is horizontal_trace:
+            x = horizontal_trace(canvas, rng, x, rng.randint(2, height - 9), defects)
+        else:
+            x = shape(canvas, rng, x, top, bottom, defects)
+        x += rng.randint(40, 400)
+    return canvas
+
+
+# Cases
+
+def peak_case() -> Case:
+    canvas = Canvas(24)
+    for y in range(canvas.height):
+        shift = 15 - abs(15 - y % 30)
+        canvas.set_runs(y, [(shift + 32 * j, shift + 32 * j + 15) for j in range(512)])
+    return make_case(canvas, gap_sq=400, width_sq=100)
+
+
+def random_case() -> Case:
+    canvas = random_board(random.Random(4101), 40, defects=0.3)
+    canvas.frames = {2}
+    return make_case(canvas, gap_sq=36, width_sq=25)
+
+
+def shapes_case() -> Case:
+    canvas = Canvas(42)
+
+    # U and inverted U with a 3 px slot
+    canvas.fill(200, 207, 2, 12)
+    canvas.fill(211, 218, 2, 12)
+    canvas.fill(200, 218, 13, 15)
+    canvas.fill(400, 418, 2, 4)
+    canvas.fill(400, 407, 5, 15)
+    canvas.fill(411, 418, 5, 15)
+
+    # Thin horizontal traces, 1 to 3 lines, and 5 lines
+    canvas.fill(600, 800, 3)
+    canvas.fill(900, 1100, 3, 4)
+    canvas.fill(1200, 1400, 3, 5)
+    canvas.fill(1500, 1700, 3, 7)
+
+    # Two-line neck, notched from below
+    canvas.fill(1800, 2200, 2, 7)
+    canvas.erase(1950, 2050, 4, 7)
+
+    # Corner contacts, both directions
+    canvas.fill(2490, 2499, 10, 20)
+    canvas.fill(2500, 2509, 21, 30)
+    canvas.fill(2620, 2629, 10, 20)
+    canvas.fill(2610, 2619, 21, 30)
+
+    # 45-degree traces of run lengths 3 to 8
+    for length in range(3, 9):
+        x = 3000 + 200 * (length - 3)
+        canvas.diagonal(x, 10, length, 20, step=1 if length % 2 else -1)
+
+    # Pads at dy = 1 to 8 above a trace, one background pixel to the side, and one at dy = 0
+    for k in range(1, 9):
+        x = 5000 + 100 * k
+        canvas.fill(x, x + 40, 20, 25)
+        canvas.fill(x + 42, x + 47, 20 - k - 5, 20 - k)
+    canvas.fill(5000, 5040, 20, 25)
+    canvas.fill(5043, 5048, 20, 25)
+
+    # One-pixel bump on a vertical trace
+    canvas.fill(6000, 6009, 2, 30)
+    canvas.fill(6010, 6010, 15)
+
+    # Tall pad
+    canvas.fill(6500, 6599, 2, 40)
+
+    # Two-line pad and trace ending in the last column, two blank lines apart
+    canvas.fill(WIDTH - 8, WIDTH - 1, 2, 3)
+    canvas.fill(WIDTH - 200, WIDTH - 1, 6, 7)
+    return make_case(canvas, gap_sq=36, width_sq=25)
+
+
+def dense_case() -> Case:
+    section = 10
+    canvas = Canvas(3 * section)
+    canvas.frames = {0, section, 2 * section}
+    for n in range(section):
+        canvas.set_runs(n, [(2 * j, 2 * j) for j in range(512)])
+        canvas.set_runs(section + n, [(8196 + 16 * j, 8203 + 16 * j) for j in range(512)])
+        canvas.set_runs(2 * section + n, [(n + 16 * j, n + 16 * j + 6) for j in range(512)])
+    return make_case(canvas, gap_sq=100, width_sq=1)
+
+
+def overflow_case() -> Case:
+    canvas = Canvas(24)
+
+    # Copper pour beyond the cut, and a trace across the cut column
+    canvas.fill(12000, 12999, 0, 14)
+    canvas.fill(9500, 9509, 0, 14)
+    canvas.fill(13003, 13003, 9)
+
+    # Two lines of 600 runs, cut at run 512 (x = 9,000)
+    stripes = [(9000 * j // 512, 9000 * j // 512 + 5) for j in range(600)]
+    stripes = [run for run in stripes if run[1] < 9500 - 1]
+    extra = [(10000 + 20 * j, 10005 + 20 * j) for j in range(600 - len(stripes))]
+    for y in (4, 5):
+        canvas.set_runs(y, sorted(stripes + extra + canvas.runs(y)))
+
+    # Exactly 512 runs, then 513
+    for y in (17, 18):
+        canvas.set_runs(y, [(16 * j, 16 * j + 3) for j in range(512)])
+    for y in (19, 20):
+        canvas.set_runs(y, [(16 * j, 16 * j + 3) for j in range(513)])
+    return make_case(canvas, gap_sq=36, width_sq=4)
+
+
+def overrun_case() -> Case:
+    canvas = Canvas(40)
+    left = [(2 * j, 2 * j) for j in range(512)]
+    middle = [(8192 + 2 * j, 8192 + 2 * j) for j in range(512)]
+    spread = [(1056 + 27 * j, 1056 + 27 * j) for j in range(256)] \
+        + [(9248 + 27 * j, 9248 + 27 * j) for j in range(256)]
+    pattern = (left, middle, spread, spread)
+    for y in range(canvas.height):
+        canvas.set_runs(y, pattern[y % 4])
+    return make_case(canvas, gap_sq=1, width_sq=1)
+
+
+def comb(canvas: Canvas, x: int, top: int, fingers: int) -> None:
+    for n in range(fingers):
+        canvas.fill(x + 12 * n, x + 12 * n + 5, top, top + 5)
+    canvas.fill(x, x + 12 * fingers - 7, top + 6, top + 8)
+
+
+def alias_case() -> Case:
+    canvas = Canvas(45)
+
+    # Comb of 20 fingers: 19 joins at line 6 fit
+    comb(canvas, 2000, 0, 20)
+
+    # Two combs closing three lines apart, with one join more than the table holds
+    first = 20
+    second = ALIAS_ENTRIES - first + 3
+    comb(canvas, 2000, 16, first)
+    comb(canvas, 3000, 19, second)
+
+    # Pad two lines above a stub, beside the fitting comb, and left and right of the
+    # overflow at line 25, inside and after suppression
+    overflow_line = 25
+    pads = [(6000, 6), (1000, overflow_line), (4000, overflow_line), (4200, overflow_line + 4),
+            (4400, overflow_line + 12)]
+    for x, y in pads:
+        canvas.fill(x, x + 5, y - 4, y - 2)
+        canvas.fill(x, x + 5, y, y + 2)
+    return make_case(canvas, gap_sq=25, width_sq=25)
+
+
+def renewal_line(lines: list[ImageLine], settings: Settings) -> int | None:
+    """First line on which the last run of the line above continues under a new label."""
+    checker = Checker(settings)
+    for y, line in enumerate(lines):
+        above = checker.window[0].labels[-1] if checker.window else None
+        checker.check_line(line)
+        if above is not None and checker.window[0].labels[-1] != above:
+            return y
+    return None
+
+
+def labels_image(renewal: int) -> Canvas:
+    canvas = Canvas(80)
+
+    # Comb and U closed on the renewal line, whose joins fill the table
+    fingers = ALIAS_ENTRIES
+    comb_x, u_x, stub_x = 15200, 15650, 15800
+    for n in range(fingers):
+        canvas.fill(comb_x + 12 * n, comb_x + 12 * n + 5, 40, renewal - 1)
+    canvas.fill(comb_x, comb_x + 12 * fingers - 7, renewal, renewal + 2)
+    canvas.fill(u_x, u_x + 7, 40, renewal - 1)
+    canvas.fill(u_x + 11, u_x + 18, 40, renewal - 1)
+    canvas.fill(u_x, u_x + 18, renewal, renewal + 2)
+
+    # Pad two lines above a stub, between the U and the trace
+    canvas.fill(stub_x, stub_x + 5, renewal - 4, renewal - 2)
+    canvas.fill(stub_x, stub_x + 5, renewal, renewal + 2)
+
+    # Isolated dots, a dot beside the trace every ten lines, and the trace
+    for y in range(canvas.height):
+        phase = 11 * (y % 3)
+        dots = [(32 * j + phase, 32 * j + phase) for j in range(464)]
+        extra = [(16098, 16098)] if y % 10 == 5 else []
+        canvas.set_runs(y, dots + canvas.runs(y) + extra + [(16100, 16107)])
+    return canvas
+
+
+def labels_case() -> Case:
+    settings = Settings(gap_sq=2, width_sq=1, label_start=65500)
+    guess = 70
+    for _ in range(8):
+        canvas = labels_image(guess)
+        found = renewal_line(canvas.image(), settings)
+        if found == guess:
+            return make_case(canvas, settings.gap_sq, settings.width_sq, settings.label_start)
+        guess = found
+    raise RuntimeError("no consistent renewal line")
+
+
+def backpressure_case() -> Case:
+    canvas = random_board(random.Random(4102), 30, defects=0.8)
+    return make_case(canvas, gap_sq=36, width_sq=25)
+
+
+def traffic_case() -> Case:
+    canvas = random_board(random.Random(4103), 30, defects=0.2)
+    canvas.frames = {0, 15}
+    canvas.fill(16300, 16375, 5, 10)
+    canvas.short = {7}
+    return make_case(canvas, gap_sq=36, width_sq=25)
+
+
+CASES = {
+    "peak": peak_case,
+    "random": random_case,
+    "shapes": shapes_case,
+    "dense": dense_case,
+    "overflow": overflow_case,
+    "overrun_r8": overrun_case,
+    "alias": alias_case,
+    "labels": labels_case,
+    "backpressure": backpressure_case,
+    "traffic": traffic_case,
+}
+
+
+def main(names=None) -> int:
+    CASE_FOLDER.mkdir(parents=True, exist_ok=True)
+    print(f"{'case':14s} {'lines':>6s} {'runs':>7s} {'records':>8s}")
+    for name in names or CASES:
+        case = CASES[name]()
+        write_case(CASE_FOLDER / f"{name}.hex", case)
+        runs = sum(len(line.runs) for line in case.lines)
+        print(f"{name:14s} {len(case.lines):6d} {runs:7d} {len(case.expected):8d}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

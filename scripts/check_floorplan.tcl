@@ -1,0 +1,346 @@
+# Floorplan and scan targets, held against a placed database and the flow settings
+# Run as: openroad -exit -db build/flow/place.odb scripts/check_floorplan.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "ok    $message"
+  } else {
+    puts "FAIL  $message"
+    incr ::failures
+  }
+}
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Targets
+# The outline may miss 53% by the rounding of the die to the grid and the rows to the core. Scan flops, ties and
+# repair buffers then add area, which at placement may take the figure up to 66%.
+set utilization_target 53.0
+set utilization_tolerance 0.5
+set placed_utilization_limit 66.0
+set halo_target 20.0
+set channel_target 80.0
+set chain_target 8
+set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set orientations {
+  u_rb0 R0 u_rb1 MX u_rb2 R0 u_rb3 MX u_rb4 R0 u_rb5 MX
+  u_rb6 R0 u_rb7 MX u_rb8 R0 u_rf_hi R0 u_rf_lo MX
+  u_lt0 R0 u_lt1 R0 u_lb0 R0 u_lb1 MX
+}
+set west_column {u_rb0 u_rb1 u_rb2 u_rb3 u_rb4 u_rb5}
+set east_column {u_rb6 u_rb7 u_rb8 u_rf_hi u_rf_lo}
+set facing_pairs {u_rb0 u_rb1 u_rb2 u_rb3 u_rb4 u_rb5 u_rb6 u_rb7 u_rf_hi u_rf_lo u_lb0 u_lb1}
+
+# Flow settings
+check {$::env(FREE_AREA_UTILIZATION) == $utilization_target} \
+  "flow sizes the outline for $::env(FREE_AREA_UTILIZATION)% of the free area (target $utilization_target%)"
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+check {$halo_x == $halo_target && $halo_y == $halo_target} "flow keeps halos of $halo_x by $halo_y um"
+check {$::env(MACRO_CHANNEL) == $channel_target} "flow channel setting is $::env(MACRO_CHANNEL) um"
+check {$::env(SCAN_CHAINS) == $chain_target} "flow builds $::env(SCAN_CHAINS) scan chains"
+set tech_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend tech_layers [$layer getName]
+  }
+}
+check {$tech_layers eq $routing_layers} "routing layers are [join $tech_layers {, }]"
+set top_index [lsearch -exact $routing_layers TopMetal2]
+set max_index [lsearch -exact $routing_layers $::env(MAX_ROUTING_LAYER)]
+set min_index [lsearch -exact $routing_layers $::env(MIN_ROUTING_LAYER)]
+check {$min_index >= 0 && $max_index >= $min_index && $max_index <= $top_index} \
+  "flow routes signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), at most TopMetal2"
+
+# Outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+check {abs($die_ratio - 1.5) < 0.001} [format "die %.2f x %.2f um is 3:2 (%.4f)" [microns [$die dx]] \
+  [microns [$die dy]] $die_ratio]
+
+# SRAMs by wrapper instance
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    if {[regexp {^(u_[a-z_]+[0-9]*)[./]u_sram$} [$inst getName] -> wrapper]} {
+      dict set macros $wrapper $inst
+    } else {
+      check 0 "macro [$inst getName] is not a wrapper's u_sram"
+    }
+  }
+}
+check {[dict size $macros] == 15} "[dict size $macros] SRAMs found"
+
+# Utilisation of the free area
+set blocked_area 0.0
+dict for {wrapper inst} $macros {
+  set box [$inst getBBox]
+  set blocked_area [expr {$blocked_area + ([microns [$box getDX]] + 2 * $halo_target) *
+                                          ([microns [$box getDY]] + 2 * $halo_target)}]
+}
+set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $blocked_area}]
+set synthesized [odb::dbDoubleProperty_find $block synthesized_cell_area]
+if {$synthesized eq "NULL"} {
+  check 0 "the floorplan recorded the synthesized cell area"
+} else {
+  set outline_utilization [expr {100 * [$synthesized getValue] / $free_area}]
+  check {abs($outline_utilization - $utilization_target) <= $utilization_tolerance} \
+    [format "synthesized cells use %.2f%% of the free area %.0f um2 (target %.0f%% +- %.1f)" \
+      $outline_utilization $free_area $utilization_target $utilization_tolerance]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller]} {
+    set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set placed_utilization [expr {100 * $placed_area / $free_area}]
+check {$placed_utilization >= $utilization_target - $utilization_tolerance && $placed_utilization <= $placed_utilization_limit} \
+  [format "placed cells use %.2f%% of the free area (at most %.0f%% at this stage)" $placed_utilization \
+    $placed_utilization_limit]
+
+# Orientation and columns
+set west_edge [expr {[microns [$core xMin]] + $halo_target}]
+set east_edge [expr {[microns [$core xMax]] - $halo_target}]
+dict for {wrapper orientation} $orientations {
+  if {![dict exists $macros $wrapper]} {
+    check 0 "$wrapper.u_sram is missing"
+    continue
+  }
+  set inst [dict get $macros $wrapper]
+  set box [$inst getBBox]
+  check {[$inst getOrient] eq $orientation && [$inst isFixed]} \
+    "$wrapper.u_sram is fixed in [$inst getOrient] (planned $orientation)"
+  if {$wrapper in $west_column} {
+    set offset [expr {[microns [$box xMin]] - $west_edge}]
+    check {$offset > -0.001 && $offset < 0.48} "$wrapper.u_sram stands in the west column"
+  } elseif {$wrapper in $east_column} {
+    set offset [expr {$east_edge - [microns [$box xMax]]}]
+    check {$offset > -0.001 && $offset < 0.48} "$wrapper.u_sram stands in the east column"
+  } else {
+    check {[microns [$box xMin]] > $west_edge + 784 && [microns [$box xMax]] < $east_edge - 784} \
+      "$wrapper.u_sram stands in the spine"
+  }
+}
+
+# Facing pairs
+foreach {upper lower} $facing_pairs {
+  if {![dict exists $macros $upper] || ![dict exists $macros $lower]} {
+    continue
+  }
+  set upper_box [[dict get $macros $upper] getBBox]
+  set lower_box [[dict get $macros $lower] getBBox]
+  set gap [microns [expr {[$upper_box yMin] - [$lower_box yMax]}]]
+  check {abs($gap - $channel_target) < 0.006 && [$upper_box xMin] == [$lower_box xMin]} \
+    [format "%s faces %s across a %.2f um channel" $upper $lower $gap]
+}
+
+# Halos
+set halo_dbu [expr {round($halo_target * $dbu)}]
+set intruders 0
+set macro_boxes {}
+dict for {wrapper inst} $macros {
+  set halo [$inst getHalo]
+  check {$halo ne "NULL" && [$halo xMin] == $halo_dbu && [$halo yMin] == $halo_dbu && [$halo xMax] == $halo_dbu &&
+         [$halo yMax] == $halo_dbu} "$wrapper.u_sram keeps a $halo_target um halo"
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keep_out $macro_boxes {
+    lassign $keep_out x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr intruders
+    }
+  }
+}
+check {$intruders == 0} "$intruders standard cells stand inside an SRAM halo"
+set macro_list [dict values $macros]
+set overlaps 0
+for {set i 0} {$i < [llength $macro_list]} {incr i} {
+  set box_i [[lindex $macro_list $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macro_list]} {incr j} {
+    set box_j [[lindex $macro_list $j] getBBox]
+    set apart_x [expr {max([$box_i xMin] - [$box_j xMax], [$box_j xMin] - [$box_i xMax])}]
+    set apart_y [expr {max([$box_i yMin] - [$box_j yMax], [$box_j yMin] - [$box_i yMax])}]
+    if {max($apart_x, $apart_y) < 2 * $halo_dbu} {
+      incr overlaps
+    }
+  }
+}
+check {$overlaps == 0} "$overlaps pairs of SRAMs stand closer than two halos"
+
+# Pins by edge
+set pixel_low [microns [[[dict get $macros u_rb3] getBBox] yMax]]
+set pixel_high [microns [[[dict get $macros u_rb2] getBBox] yMin]]
+set defect_low [microns [[[dict get $macros u_rf_lo] getBBox] yMax]]
+set defect_high [microns [[[dict get $macros u_rf_hi] getBBox] yMin]]
+set spine_left [microns [[[dict get $macros u_rb0] getBBox] xMax]]
+set spine_right [microns [[[dict get $macros u_rb6] getBBox] xMin]]
+set misplaced {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_pins
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set layer [[$box getTechLayer] getName]
+      if {[lsearch -exact $routing_layers $layer] > $top_index} {
+        lappend misplaced "$name on $layer"
+      }
+      if {[string match pix_* $name]} {
+        set planned [expr {[$box xMin] == [$die xMin] && $y > $pixel_low && $y < $pixel_high}]
+      } elseif {[string match dfx_* $name]} {
+        set planned [expr {[$box xMax] == [$die xMax] && $y > $defect_low && $y < $defect_high}]
+      } else {
+        set planned [expr {[$box yMin] == [$die yMin] && $x > $spine_left && $x < $spine_right}]
+      }
+      if {!$planned} {
+        lappend misplaced [format "%s at (%.2f, %.2f)" $name $x $y]
+      }
+    }
+  }
+}
+check {[llength $misplaced] == 0} \
+  "$signal_pins signal pins on their planned edges (pixel west, defect east, the rest south)[join [lrange $misplaced 0 9] {, }]"
+
+# Supply taps
+set die_width [microns [$die dx]]
+set die_middle [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+foreach net_name {VDD VSS} {
+  set taps {}
+  set bterm [$block findBTerm $net_name]
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set edge [expr {$y > $die_middle ? "north" : "south"}]
+        lappend taps [format "%s %.3f %s" $edge [expr {$x / $die_width}] [[$box getTechLayer] getName]]
+      }
+    }
+  }
+  set expected [list [format "north %.3f TopMetal2" [expr {1.0 / 6}]] "north 0.500 TopMetal2" \
+    [format "north %.3f TopMetal2" [expr {5.0 / 6}]] "south 0.250 TopMetal2" "south 0.750 TopMetal2"]
+  check {[lsort $taps] eq [lsort $expected]} "$net_name taps on TopMetal2 at 1/6, 1/2, 5/6 north and 1/4, 3/4 south"
+}
+
+# Wires
+set high_wires 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [lsearch -exact $routing_layers [[$wire getTechLayer] getName]] > $top_index} {
+        incr high_wires
+      }
+    }
+  }
+}
+check {$high_wires == 0} "$high_wires wires above TopMetal2"
+
+# Scan chains
+# A chain is traced from scan_in through buffers, delay cells and lockup latches, flop to flop by the scan data
+# input, until it reaches scan_out.
+proc is_scan_flop {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+proc is_passing {inst} {
+  return [regexp {^sg13g2_(buf|dlygate|dll)} [[$inst getMaster] getName]]
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+proc next_stages {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_scan_flop $inst] && $pin eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[is_passing $inst] && $pin in {A D}} {
+        lappend queue [output_net $inst]
+      }
+    }
+  }
+  return $found
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr scan_flops
+  }
+}
+set lengths {}
+set chained 0
+set broken {}
+for {set chain 0} {$chain < $chain_target} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend broken "scan_in\[$chain\] is missing or unconnected"
+    continue
+  }
+  set length 0
+  set stages [next_stages [$bterm getNet]]
+  while {[llength $stages] == 1 && [lindex $stages 0 0] eq "flop"} {
+    incr length
+    set stages [next_stages [output_net [lindex $stages 0 1]]]
+    if {$length > $scan_flops} {
+      break
+    }
+  }
+  if {$stages ne [list [list port "scan_out\[$chain\]"]]} {
+    lappend broken "chain $chain stops after $length flops"
+  }
+  lappend lengths $length
+  incr chained $length
+}
+check {[llength $broken] == 0} "$chain_target chains run from scan_in to scan_out [join $broken {, }]"
+if {[llength $lengths]} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  check {$spread <= 1} "chain lengths [join $lengths { }] are balanced to one flop"
+}
+check {$chained == $scan_flops && $scan_flops > 0} "$chained of $scan_flops scan flops are on a chain"
+
+if {$failures} {
+  error "$failures floorplan or scan targets missed"
+}
+puts "All floorplan and scan targets met"

@@ -72,12 +72,12 @@ offset   name                    type  reset       fields
                                                    clears the counters, reads 0)
 0x008    STATUS                  RO    0           bit 0 mbist_busy (requested or running);
                                                    bit 1 mbist_done; bit 2 mbist_fail;
-                                                   bit 3 frame_active (a frame has started)
+                                                   bit 3 frame_active (``pix_tuser`` seen since the last reset or BIST run)
 0x00C    GAP_SQ                  RW    0           bits 9:0, gap limit, capped at 961
 0x010    WIDTH_SQ                RW    0           bits 9:0, width limit, capped at 961
 0x014    LABEL_START             RW    0           bits 15:0, first label of each frame
-0x018    MBIST_FAIL              RO    0           bits 14:0, one per memory: lb0, lb1,
-                                                   rb0 to rb8, lt0, lt1, rf_lo, rf_hi
+0x018    MBIST_FAIL              RO    0           bits 12:0, one per memory: lb0, lb1,
+                                                   rb0 to rb6, lt0, lt1, rf_lo, rf_hi
 0x020    LINES                   RO    0           line records sent
 0x024    OVERFLOW_LINES          RO    0           lines with more than 512 runs
 0x028    OVERRUN_LINES           RO    0           lines cut by the walk budget
@@ -87,8 +87,11 @@ offset   name                    type  reset       fields
 =======  ======================  ====  ==========  ===========================================
 
 The counters are kept in the ``clk`` domain, count up by one per event, stop at
-``0xFFFF_FFFF`` and clear on ``rst_n`` or ``CTRL.CLEAR``. They and the BIST status read
-0 while the ``clk`` domain is in reset.
+``0xFFFF_FFFF`` and clear on ``rst_n`` or ``CTRL.CLEAR``, never on a BIST run. The line
+counters (``LINES`` and the three flag counters) count a line record when it is sent on
+``dfx_tdata``. ``FRAME_ERRORS`` counts a line with the ``error`` flag when its last beat
+arrives. Lines before the first ``pix_tuser`` are not stored and not counted. They and the BIST status read 0 while the ``clk`` domain
+is in reset.
 
 Test and control pins
 ---------------------

@@ -4,9 +4,13 @@ Bowline-WGC specification
 Bowline-WGC checks copper width and gap on a binarized PCB image, one camera line at a
 time. A line of 16,384 pixels arrives as 1,024 beats of 16 pixels. The block stores it,
 cuts it into copper runs, labels the runs by connectivity with the line above, and
-compares each run against the runs of the eight lines before it. A run whose edges lie
+compares each run against the runs of the six lines before it. A run whose edges lie
 closer than the programmed gap or width limit produces a 64-bit defect record, and every
-line ends with a line record. The block is flat in IHP SG13G2 at 115 MHz, with 15 SRAMs.
+line ends with a line record. The block is flat in IHP SG13G2 at 115 MHz, with 13 SRAMs.
+
+The window depth ``DEPTH`` is 6 lines. The plan allowed 6 to 9 and asked for the depth
+that comes nearest the planned 33,000 cells at trial synthesis, and every depth gave
+more cells than planned, so the smallest was taken.
 
 This document fixes the function exactly. The Python reference model is its
 executable form, and the testbench compares the block's records with the model's.
@@ -66,9 +70,9 @@ run in the window still carries it.
 
 The alias table has 32 entries, each with a *from* label, a *to* label and the line
 number that made it. The size comes from the worst case that the block must carry
-without loss: a comb of 32 fingers joining a bar (31 joins) within the nine lines that
+without loss: a comb of 32 fingers joining a bar (31 joins) within the seven lines that
 an entry lives. It is cleared at the first line of each frame, and an entry made by
-line ``c`` is freed at the start of line ``c + 9`` (``DEPTH + 1`` lines later), when no
+line ``c`` is freed at the start of line ``c + 7`` (``DEPTH + 1`` lines later), when no
 run in the window can carry its *from* label any more.
 
 * ``resolve(X)`` is the *to* of the live entry whose *from* is ``X``, else ``X``.
@@ -86,7 +90,7 @@ Pairs and distances
 Line ``y`` is the *checked* line, and each run ``a`` of it is compared with:
 
 * its neighbours in line ``y`` (``k = 0``), and
-* runs ``b`` of the window lines ``y-k`` for ``k = 1`` to ``DEPTH`` (8), as far as those
+* runs ``b`` of the window lines ``y-k`` for ``k = 1`` to ``DEPTH`` (6), as far as those
   lines belong to the same frame.
 
 Two runs are of the same component when ``resolve(b.label) = a.label``, evaluated with
@@ -129,7 +133,7 @@ nothing.
 
 Suppression. An alias overflow at run ``i`` of line ``y`` makes the gap pairs with
 ``k >= 1`` not count for runs ``i`` onward of line ``y`` and for every run of the next
-eight lines. Those nine lines carry the ``alias`` flag in their line records and count
+six lines. Those seven lines carry the ``alias`` flag in their line records and count
 in ``ALIAS_OVERFLOW_LINES``. Width pairs and ``k = 0`` gaps still count. A frame start
 ends suppression, since it clears the table and empties the window.
 
@@ -259,9 +263,10 @@ Resets
 ------
 
 ``rst_n`` resets everything on ``clk``: the datapath, the alias table, the record FIFO
-(its records are lost and not counted), the counters and memory BIST. While ``rst_n`` is
-low and in the first cycle after it rises, ``pix_tready`` is low and ``dfx_tvalid`` is
-low. The register file keeps its values. Register reads of counters and BIST status
+(its records are lost and not counted), the counters and memory BIST. ``pix_tready`` and
+``dfx_tvalid`` come from registers, so they fall at the first edge at which ``rst_n`` is
+sampled low. They stay low while it is low and in the first cycle after the edge at which
+it is sampled high. The register file keeps its values. Register reads of counters and BIST status
 return 0 while the ``clk`` domain is in reset. After reset the block waits for
 ``pix_tuser``.
 
@@ -282,11 +287,12 @@ line, and the reporter presents no new record once ``dfx_tvalid`` has been accep
 records still queued are then discarded and counted in ``DISCARDED_RECORDS``.
 
 The run applies March C- (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0``) with a
-solid and then a checkerboard background to all 15 memories at once, one access per
+solid and then a checkerboard background to all 13 memories at once, one access per
 cycle, through their BIST ports. There is an idle cycle before and after each change of
 ``A_BIST_EN``. The 256-word FIFO memories finish their elements early and wait. Each
 memory's collar registers the request, registers the read data and then compares it, and
-a mismatch sets that memory's bit in ``MBIST_FAIL``. With ``CTRL.MBIST_INVERT`` set,
+a mismatch sets that memory's bit in ``MBIST_FAIL``. The fail bits clear when a run
+starts and hold their values after it ends. With ``CTRL.MBIST_INVERT`` set,
 every compare expects the inverted data, so every fail bit sets on good memories. The
 invert bit is sampled when the request is taken, so it must be written before or with
 the request.

@@ -7,8 +7,8 @@ import random
 import re
 import sys
 
-from model.bowline import (ALIAS_ENTRIES, WIDTH, Case, Checker, ImageLine, Settings, check,
-                           write_case)
+from model.bowline import (ALIAS_ENTRIES, DEPTH, REACH, WIDTH, Case, Checker, ImageLine, Settings,
+                           check, write_case)
 
 CASE_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 LINE_PITCH = 1150
@@ -214,8 +214,8 @@ def shapes_case() -> Case:
         x = 3000 + 200 * (length - 3)
         canvas.diagonal(x, 10, length, 20, step=1 if length % 2 else -1)
 
-    # Pads at dy = 1 to 8 above a trace, one background pixel to the side, and one at dy = 0
-    for k in range(1, 9):
+    # Pads at dy = 1 to DEPTH above a trace, one background pixel to the side, and one at dy = 0
+    for k in range(1, DEPTH + 1):
         x = 5000 + 100 * k
         canvas.fill(x, x + 40, 20, 25)
         canvas.fill(x + 42, x + 47, 20 - k - 5, 20 - k)
@@ -288,10 +288,12 @@ def comb(canvas: Canvas, x: int, top: int, fingers: int) -> None:
 
 
 def alias_case() -> Case:
-    canvas = Canvas(45)
+    canvas = Canvas(50)
+    canvas.frames = {0, 36, 45}
 
-    # Comb of 20 fingers: 19 joins at line 6 fit
+    # Combs of 20 and 14 fingers closing on one line: 19 and 13 joins fill the table exactly
     comb(canvas, 2000, 0, 20)
+    comb(canvas, 3000, 0, ALIAS_ENTRIES - 18)
 
     # Two combs closing three lines apart, with one join more than the table holds
     first = 20
@@ -299,15 +301,122 @@ def alias_case() -> Case:
     comb(canvas, 2000, 16, first)
     comb(canvas, 3000, 19, second)
 
-    # Pad two lines above a stub, beside the fitting comb, and left and right of the
-    # overflow at line 25, inside and after suppression
+    # Pad two lines above a stub, beside the full table, left and right of the overflow at
+    # line 25, on the last line of suppression and on the first line after it
     overflow_line = 25
-    pads = [(6000, 6), (1000, overflow_line), (4000, overflow_line), (4200, overflow_line + 4),
-            (4400, overflow_line + 12)]
+    pads = [(6000, 6), (1000, overflow_line), (4000, overflow_line), (4200, overflow_line + DEPTH),
+            (4400, overflow_line + DEPTH + 1)]
     for x, y in pads:
         canvas.fill(x, x + 5, y - 4, y - 2)
         canvas.fill(x, x + 5, y, y + 2)
+
+    # Second frame: a comb that overflows on its line 6, cut short by a third frame on line 45
+    comb(canvas, 2000, 36, ALIAS_ENTRIES + 2)
+    canvas.fill(3000, 3005, 39, 41)
+    canvas.fill(3000, 3005, 43, 44)
+    canvas.fill(5000, 5005, 45)
+    canvas.fill(5000, 5005, 47, 49)
     return make_case(canvas, gap_sq=25, width_sq=25)
+
+
+def window_pairs(canvas: Canvas, rng: random.Random, bands: list[int]) -> None:
+    """Pairs of runs k lines apart, one pair in each slot, with nothing else in reach.
+
+    The pairs alternate between bands, each ending on the given line, which leaves about
+    200 pixels between the pairs of one band."""
+    deep = [(k, dx) for k in (DEPTH, DEPTH - 1) for dx in range(-REACH - 1, REACH + 2)]
+    shallow = [(k, rng.randint(-REACH, REACH)) for k in range(1, DEPTH - 1) for _ in range(8)]
+    pairs = deep + shallow
+    slots = (len(pairs) + len(bands) - 1) // len(bands)
+    pitch = (WIDTH - 100) // slots
+    for number, (k, dx) in enumerate(pairs):
+        x = 50 + pitch * (number // len(bands))
+        lower_line = bands[number % len(bands)]
+        upper = rng.randint(1, 12)
+        lower = rng.randint(1, 12)
+        canvas.fill(x, x + upper - 1, lower_line - k)
+        if dx >= 0:
+            start = x + upper + dx
+        else:
+            start = x + dx - lower
+        canvas.fill(start, start + lower - 1, lower_line)
+
+
+def slanted_trace(canvas: Canvas, x: int, top: int, length: int, slope: int, lines: int,
+                  neighbours: int) -> None:
+    """A trace moving slope pixels a line, trailed by single-pixel runs of other components."""
+    step = abs(slope)
+    for n in range(lines):
+        left = x + slope * n
+        canvas.fill(left, left + length - 1, top + n)
+        for j in range(neighbours):
+            if slope > 0:
+                column = left - step - 2 - 3 * j
+            else:
+                column = left + length - 1 + step + 2 + 3 * j
+            canvas.fill(column, column, top + n)
+
+
+def comb_in_reach(canvas: Canvas, x: int, checked_line: int, k: int) -> None:
+    """Checked runs k lines below fine combs that end exactly at their reach or one pixel past it."""
+    window_line = checked_line - k
+
+    # Six runs in reach, the first at the left end of reach or one pixel beyond it
+    for offset, edge in ((0, REACH), (120, REACH + 1)):
+        start = x + offset
+        for n in range(6 + edge - REACH):
+            canvas.fill(start - edge + 2 * n, start - edge + 2 * n, window_line)
+        canvas.fill(start, start + 7, checked_line)
+
+    # Fifteen runs in reach, the last at the right end of reach or one pixel short of it
+    for offset, edge in ((240, REACH), (360, REACH - 1)):
+        start = x + offset
+        end = start + 7
+        for n in range(16):
+            column = end + edge + 2 - 2 * n
+            canvas.fill(column, column, window_line)
+        canvas.fill(start, end, checked_line)
+
+    # Checked runs walking along one long comb, some with both ends of reach on a comb tooth
+    start = x + 480
+    for n in range(120):
+        canvas.fill(start + 2 * n, start + 2 * n, window_line)
+    for n, length in enumerate((1, 3, 5, 2, 4)):
+        left = start + 33 + 41 * n
+        canvas.fill(left, left + length - 1, checked_line)
+
+
+def window_case() -> Case:
+    """Deep lanes: gaps and widths found only k lines up, and candidate windows at their edges."""
+    rng = random.Random(4104)
+    pair_lines = DEPTH + 1
+    trace_lines = 16
+    canvas = Canvas(2 * pair_lines + trace_lines + DEPTH + 1)
+    trace_top = 2 * pair_lines
+    comb_top = trace_top + trace_lines
+    canvas.frames = {0, pair_lines, trace_top, comb_top}
+
+    # Pairs across every dx in lanes DEPTH - 1 and DEPTH, and a few in the others
+    window_pairs(canvas, rng, [pair_lines - 1, 2 * pair_lines - 1])
+
+    # Slanted traces whose smallest width lies in a deep lane, with neighbours moving the
+    # trace's own run through the candidate slots
+    x = 100
+    for slope, length in ((1, 4), (1, 6), (1, 8), (1, 9), (1, 10), (1, 11), (2, 12), (2, 13),
+                          (2, 14), (2, 15), (3, 16), (3, 17), (3, 19)):
+        for neighbours in range(4):
+            for direction in (1, -1):
+                origin = x + 12 if direction > 0 else x + 12 + slope * (trace_lines - 1)
+                slanted_trace(canvas, origin, trace_top, length, direction * slope, trace_lines,
+                              neighbours)
+                x += slope * (trace_lines - 1) + length + 24 + 40
+    if x > WIDTH:
+        raise RuntimeError("slanted traces do not fit in a line")
+
+    # Fine combs in every lane, each on its own line
+    for k in range(1, DEPTH + 1):
+        comb_in_reach(canvas, 300 + 1400 * (k - 1), comb_top + DEPTH, k)
+    return make_case(canvas, gap_sq=961, width_sq=64)
 
 
 def renewal_line(lines: list[ImageLine], settings: Settings) -> int | None:
@@ -383,6 +492,7 @@ CASES = {
     "labels": labels_case,
     "backpressure": backpressure_case,
     "traffic": traffic_case,
+    "window": window_case,
 }
 
 

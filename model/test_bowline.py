@@ -63,6 +63,16 @@ def test_gap_to_window_line_at_limit():
     assert summary(found) == [(KIND_GAP, 3, 112, 121, 3, 8)]
 
 
+@pytest.mark.parametrize("k", range(1, bowline.DEPTH + 2))
+def test_gap_at_every_window_line(k):
+    lines = [[(100, 109)]] + [[] for _ in range(k - 1)] + [[(120, 129)]]
+    found = [r for r in defects(run_lines(lines, gap_sq=961)) if r["line"] == k]
+    if k <= bowline.DEPTH:
+        assert summary(found) == [(KIND_GAP, k, 120, 129, k, 100 + (k - 1) ** 2)]
+    else:
+        assert found == []
+
+
 def test_width_to_window_line_at_limit():
     lines = [[(100, 104)], [(102, 106)]]
     assert defects(run_lines(lines, width_sq=10)) == []
@@ -210,6 +220,10 @@ def test_same_component_uses_joins_up_to_run():
 
 # Labels and the alias table
 
+def test_window_and_table_sizes():
+    assert (bowline.DEPTH, bowline.ALIAS_ENTRIES, bowline.ALIAS_LIFETIME) == (6, 32, 7)
+
+
 def test_alias_table_rules():
     table = AliasTable()
     assert table.join(1, 2, 0)
@@ -218,18 +232,18 @@ def test_alias_table_rules():
     assert table.entries[:3] == [[1, 4, 0], [3, 4, 0], [2, 4, 1]]
     assert [table.resolve(label) for label in (1, 2, 3, 4, 5)] == [4, 4, 4, 4, 5]
 
-    table.expire(8)
+    table.expire(bowline.ALIAS_LIFETIME - 1)
     assert table.live() == 3
-    table.expire(9)
+    table.expire(bowline.ALIAS_LIFETIME)
     assert table.entries[:3] == [None, None, [2, 4, 1]]
-    assert table.join(6, 7, 9)
-    assert table.entries[0] == [6, 7, 9]
+    assert table.join(6, 7, 7)
+    assert table.entries[0] == [6, 7, 7]
 
     for label in range(100, 100 + bowline.ALIAS_ENTRIES - 2):
-        assert table.join(label, 4, 9)
+        assert table.join(label, 4, 7)
     assert table.live() == bowline.ALIAS_ENTRIES
     before = [list(entry) for entry in table.entries]
-    assert not table.join(4, 99, 9)
+    assert not table.join(4, 99, 7)
     assert table.entries == before
 
 
@@ -254,14 +268,14 @@ def test_comb_that_fills_the_table():
     assert checker.alias.live() == bowline.ALIAS_ENTRIES
 
 
-@pytest.mark.parametrize("spacing,overflow", [(8, True), (9, False)])
-def test_joins_add_up_within_nine_lines(spacing, overflow):
+@pytest.mark.parametrize("spacing,overflow", [(6, True), (7, False)])
+def test_joins_add_up_within_seven_lines(spacing, overflow):
     canvas = Canvas(40)
     comb(canvas, 2000, 0, 20)
     comb(canvas, 3000, spacing, 20)
     groups = run_canvas(canvas, gap_sq=25, width_sq=25)
     flagged = [y for y, record in enumerate(line_records(groups)) if record["alias"]]
-    assert flagged == (list(range(6 + spacing, 15 + spacing)) if overflow else [])
+    assert flagged == (list(range(6 + spacing, 13 + spacing)) if overflow else [])
     assert defects(groups) == []
 
 
@@ -285,10 +299,10 @@ def u_after_full_table():
     return canvas
 
 
-def test_alias_overflow_suppresses_nine_lines(monkeypatch):
+def test_alias_overflow_suppresses_seven_lines(monkeypatch):
     canvas = u_after_full_table()
     groups = run_canvas(canvas, gap_sq=25, width_sq=25)
-    assert [y for y, record in enumerate(line_records(groups)) if record["alias"]] == list(range(10, 19))
+    assert [y for y, record in enumerate(line_records(groups)) if record["alias"]] == list(range(10, 17))
     assert [r for r in defects(groups, KIND_GAP) if r["dy"] >= 1] == []
 
     # Without suppression the lost join gives false gaps
@@ -303,18 +317,18 @@ def test_comb_one_finger_too_many_overflows():
     canvas = Canvas(24)
     comb(canvas, 2000, 0, OVERFLOWING_COMB)
     groups = run_canvas(canvas, gap_sq=25, width_sq=25)
-    assert [y for y, record in enumerate(line_records(groups)) if record["alias"]] == list(range(6, 15))
+    assert [y for y, record in enumerate(line_records(groups)) if record["alias"]] == list(range(6, 13))
     assert defects(groups) == []
 
 
 def test_suppression_starts_at_overflow_run():
     canvas = Canvas(42)
     comb(canvas, 2000, 18, OVERFLOWING_COMB)
-    for x, y in ((1000, 24), (3000, 24), (3000, 28), (3000, 36)):
+    for x, y in ((1000, 24), (3000, 24), (3100, 30), (3200, 31)):
         canvas.fill(x, x + 5, y - 4, y - 2)
         canvas.fill(x, x + 5, y, y + 2)
     found = [r for r in defects(run_canvas(canvas, gap_sq=25, width_sq=0), KIND_GAP) if r["dy"] == 2]
-    assert [(r["line"], r["start"]) for r in found] == [(24, 1000), (36, 3000)]
+    assert [(r["line"], r["start"]) for r in found] == [(24, 1000), (31, 3200)]
 
 
 def test_new_frame_clears_labels_window_and_suppression():
@@ -322,14 +336,14 @@ def test_new_frame_clears_labels_window_and_suppression():
     comb(canvas, 2000, 0, OVERFLOWING_COMB)
     canvas.fill(5000, 5009, 8)
     canvas.fill(5000, 5009, 10)
-    canvas.fill(6000, 6009, 11)
-    canvas.fill(6000, 6009, 13)
+    canvas.fill(6000, 6009, 10)
+    canvas.fill(6000, 6009, 12)
     canvas.frames = {0, 9}
     groups = run_canvas(canvas, gap_sq=25, width_sq=0)
     records = line_records(groups)
     assert [record["line"] for record in records] == list(range(9)) + list(range(15))
     assert [y for y, record in enumerate(records) if record["alias"]] == [6, 7, 8]
-    assert summary(defects(groups, KIND_GAP)) == [(KIND_GAP, 4, 6000, 6009, 2, 1)]
+    assert summary(defects(groups, KIND_GAP)) == [(KIND_GAP, 3, 6000, 6009, 2, 1)]
 
     canvas.frames = {0}
     assert defects(run_canvas(canvas, gap_sq=25, width_sq=0), KIND_GAP) == []
@@ -486,6 +500,23 @@ def test_window_candidates_under_fine_comb():
     assert [(r["dy"], r["d2"]) for r in found if r["line"] == 2] == [(2, 10)]
 
 
+
+@pytest.mark.parametrize("k", [bowline.DEPTH - 1, bowline.DEPTH])
+def test_reach_edges_move_the_candidates(k):
+    def smallest_gap(window_runs):
+        lines = [window_runs] + [[] for _ in range(k - 1)] + [[(1000, 1007)]]
+        found = [r for r in defects(run_lines(lines, gap_sq=961)) if r["line"] == k]
+        return [(r["dy"], r["d2"]) for r in found]
+
+    # Runs ending at a.start - 31 are in reach, so the first four start there
+    assert smallest_gap([(x, x) for x in range(969, 981, 2)]) == [(k, 24 * 24 + (k - 1) ** 2)]
+    assert smallest_gap([(x, x) for x in range(968, 982, 2)]) == [(k, 23 * 23 + (k - 1) ** 2)]
+
+    # Runs starting at a.end + 31 are in reach, so the last eight end there
+    assert smallest_gap([(x, x) for x in range(1010, 1039, 2)]) == [(k, 16 * 16 + (k - 1) ** 2)]
+    assert smallest_gap([(x, x) for x in range(1010, 1041, 2)]) == [(k, 16 * 16 + (k - 1) ** 2)]
+    assert smallest_gap([(x, x) for x in range(1009, 1040, 2)]) == [(k, 15 * 15 + (k - 1) ** 2)]
+
 # Line length errors
 
 def test_short_line_ends_at_beat_1023():
@@ -552,3 +583,43 @@ def test_peak_case_load():
     assert [len(line.runs) for line in case.lines] == [512] * 24
     groups = check(case.lines, case.settings)
     assert all(len(group) > 1 for group in groups)
+
+
+def test_alias_case_fills_and_overflows_the_table():
+    case = cases.alias_case()
+    checker = Checker(case.settings)
+    live = []
+    for line in case.lines:
+        checker.check_line(line)
+        live.append(checker.alias.live())
+    assert live[6] == bowline.ALIAS_ENTRIES
+
+    groups = [[decode(record) for record in group] for group in check(case.lines, case.settings)]
+    flagged = [y for y, group in enumerate(groups) if group[-1]["alias"]]
+    assert flagged == list(range(25, 32)) + [42, 43, 44]
+    gaps = {(y, r["start"], r["dy"]) for y, group in enumerate(groups) for r in group[:-1]
+            if r["kind"] == KIND_GAP}
+    assert {(6, 6000, 2), (25, 1000, 2), (32, 4200, 3), (32, 4400, 2), (47, 5000, 2)} <= gaps
+    assert not any(y in range(25, 32) and start > 3000 for y, start, _ in gaps)
+
+
+def test_window_case_reaches_the_deepest_lanes():
+    case = cases.window_case()
+    groups = [[decode(record) for record in group] for group in check(case.lines, case.settings)]
+    records = [r for group in groups for r in group[:-1]]
+
+    # Every dx of reach on both sides, in lanes DEPTH - 1 and DEPTH
+    for k in (bowline.DEPTH - 1, bowline.DEPTH):
+        values = sorted(r["d2"] - (k - 1) ** 2 for y in (bowline.DEPTH, 2 * bowline.DEPTH + 1)
+                        for r in groups[y] if r["kind"] == KIND_GAP and r["dy"] == k)
+        assert values == sorted([0] + [dx * dx for dx in range(1, 31)] * 2)
+
+    # Smallest widths found in the two deepest lanes
+    widths = {(r["dy"], r["d2"]) for r in records if r["kind"] == KIND_WIDTH}
+    assert {(5, 26), (5, 29), (5, 34), (5, 50), (5, 61), (6, 37), (6, 40), (6, 45)} <= widths
+
+    # Candidate windows at the edges of reach, in every lane
+    last = groups[-1]
+    for k in range(1, bowline.DEPTH + 1):
+        found = [r["d2"] - (k - 1) ** 2 for r in last if r["kind"] == KIND_GAP and r["dy"] == k]
+        assert found[:4] == [24 * 24, 23 * 23, 16 * 16, 15 * 15]

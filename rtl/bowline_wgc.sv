@@ -80,7 +80,7 @@ module bowline_wgc
   logic [31:0] discarded_records;
   logic [31:0] frame_errors;
   logic        mbist_busy;
-  logic [14:0] mbist_fail_bits;
+  logic [MEMORIES-1:0] mbist_fail_bits;
   logic        frame_active;
 
   bw_regs u_regs (
@@ -134,7 +134,7 @@ module bowline_wgc
   logic        bist_checker;
   logic        bist_invert;
   logic        bist_clear;
-  logic [14:0] memory_fail;
+  logic [MEMORIES-1:0] memory_fail;
 
   bw_mbist u_mbist (
     .clk(clk),
@@ -672,46 +672,6 @@ module bowline_wgc
     .bist_fail(memory_fail[8])
   );
 
-  bw_mem_rb u_rb7 (
-    .clk(clk),
-    .resetn(rst_n_q),
-    .test_enable(test_enable),
-    .enable(buffer_enable[7]),
-    .write(buffer_write[7]),
-    .address(buffer_address[7]),
-    .write_data(buffer_write_data),
-    .read_data(buffer_read_data[7]),
-    .bist_mode(bist_mode),
-    .bist_valid(bist_valid),
-    .bist_write(bist_write),
-    .bist_address(bist_address),
-    .bist_value(bist_value),
-    .bist_checker(bist_checker),
-    .bist_invert(bist_invert),
-    .bist_clear(bist_clear),
-    .bist_fail(memory_fail[9])
-  );
-
-  bw_mem_rb u_rb8 (
-    .clk(clk),
-    .resetn(rst_n_q),
-    .test_enable(test_enable),
-    .enable(buffer_enable[8]),
-    .write(buffer_write[8]),
-    .address(buffer_address[8]),
-    .write_data(buffer_write_data),
-    .read_data(buffer_read_data[8]),
-    .bist_mode(bist_mode),
-    .bist_valid(bist_valid),
-    .bist_write(bist_write),
-    .bist_address(bist_address),
-    .bist_value(bist_value),
-    .bist_checker(bist_checker),
-    .bist_invert(bist_invert),
-    .bist_clear(bist_clear),
-    .bist_fail(memory_fail[10])
-  );
-
   // label tables
   bw_mem_lt u_lt0 (
     .clk(clk),
@@ -730,7 +690,7 @@ module bowline_wgc
     .bist_checker(bist_checker),
     .bist_invert(bist_invert),
     .bist_clear(bist_clear),
-    .bist_fail(memory_fail[11])
+    .bist_fail(memory_fail[9])
   );
 
   bw_mem_lt u_lt1 (
@@ -750,7 +710,7 @@ module bowline_wgc
     .bist_checker(bist_checker),
     .bist_invert(bist_invert),
     .bist_clear(bist_clear),
-    .bist_fail(memory_fail[12])
+    .bist_fail(memory_fail[10])
   );
 
   // record FIFO
@@ -772,7 +732,7 @@ module bowline_wgc
     .bist_checker(bist_checker),
     .bist_invert(bist_invert),
     .bist_clear(bist_clear),
-    .bist_fail(memory_fail[13])
+    .bist_fail(memory_fail[11])
   );
 
   bw_mem_rf u_rf_hi (
@@ -793,7 +753,7 @@ module bowline_wgc
     .bist_checker(bist_checker),
     .bist_invert(bist_invert),
     .bist_clear(bist_clear),
-    .bist_fail(memory_fail[14])
+    .bist_fail(memory_fail[12])
   );
 
 endmodule

@@ -13,10 +13,10 @@ module bw_alias
   input  logic                     clear,
   input  logic                     advance,
 
-  // join of a resolved label into another; the from label is the head's or, with join_carried, the carried run's
+  // join, whose from label is the next above run's or, on an a-step, the carried run's
   input  logic                     join_valid,
   input  logic                     join_carried,
-  input  logic [15:0]              head_resolved,
+  input  logic [15:0]              above_resolved,
   input  logic [15:0]              carry_resolved,
   input  logic [15:0]              join_to,
   output logic                     join_lost,
@@ -51,36 +51,36 @@ module bw_alias
   logic                     allocate;
 
   // lowest free entry
+  assign free_first = ~live & (live + ALIASES'(1));
+  assign any_free = ~&live;
+
   always_comb begin
-    free_first = '0;
     free_index = '0;
-    any_free = 1'b0;
-    for (int e = ALIASES - 1; e >= 0; e--) begin
-      if (!live[e]) begin
-        free_first = '0;
-        free_first[e] = 1'b1;
-        free_index = ALIAS_BITS'(e);
-        any_free = 1'b1;
-      end
+    for (int e = 0; e < ALIASES; e++) begin
+      free_index = free_index | (free_first[e] ? ALIAS_BITS'(e) : '0);
     end
   end
 
   assign allocate = join_valid & any_free;
   assign join_lost = join_valid & ~any_free;
-  assign join_from = join_carried ? carry_resolved : head_resolved;
+  assign join_from = join_carried ? carry_resolved : above_resolved;
 
+  // A label is the from label of at most one live entry, so the lookup is an OR of the matching to labels.
   // Both possible from labels are compared with every to label ahead of the step decision, which only selects.
   always_comb begin
-    lookup_result = lookup_label;
+    lookup_result = '0;
     for (int e = 0; e < ALIASES; e++) begin
       lookup_match[e] = live[e] & (from_labels[e] == lookup_label);
-      if (lookup_match[e]) begin
-        lookup_result = to_labels[e];
-      end
+      lookup_result = lookup_result | (lookup_match[e] ? to_labels[e] : 16'd0);
+    end
+    if (lookup_match == '0) begin
+      lookup_result = lookup_label;
+    end
+    for (int e = 0; e < ALIASES; e++) begin
       to_equals[e] = live[e] & (to_labels[e] == compare_label);
-      to_head[e] = to_labels[e] == head_resolved;
+      to_head[e] = to_labels[e] == above_resolved;
       to_carry[e] = to_labels[e] == carry_resolved;
-      rewrite[e] = allocate & live[e] & (join_carried ? to_carry[e] : to_head[e]);
+      rewrite[e] = allocate & live[e] & ((join_carried & to_carry[e]) | (~join_carried & to_head[e]));
       allocate_entry[e] = allocate & free_first[e];
     end
   end

@@ -1,8 +1,7 @@
-// A lane compares each checked run with the runs of window line y-k. It fetches that line in run order into a small
-// queue and keeps a tail of the last eight absorbed runs whose start lies within 31 columns after the checked run,
-// dropping from the front those that end more than 31 columns before it. The first four tail runs are the candidates,
-// and the lane gives the smallest squared gap and width among them four cycles after the step. Lane 1 also passes
-// every run of the line above to the linker.
+// A lane compares each checked run with the runs of window line y-k. It fetches that line in run order and keeps a
+// tail of the last eight runs that start at most 31 columns after the checked run, dropping from its front those
+// that end more than 31 columns before it. The first four tail runs are the candidates, and the smallest squared gap
+// and width among them leave the lane four cycles after the step. Lane 1 also passes every run to the linker.
 module bw_lane
   import bw_pkg::*;
 #(
@@ -65,7 +64,6 @@ module bw_lane
 );
 
   localparam bit ABOVE = DISTANCE == 1;
-  localparam int QUEUE_BITS = $clog2(QUEUE);
   localparam logic [9:0] GAP_BASE = 10'((DISTANCE - 1) * (DISTANCE - 1));
   localparam logic [9:0] WIDTH_BASE = 10'(DISTANCE * DISTANCE);
 
@@ -83,8 +81,7 @@ module bw_lane
   localparam logic [1:0] PAIR_GAP = 2'd1;
   localparam logic [1:0] PAIR_WIDTH = 2'd2;
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // Fetch: a read reaches the lane five cycles after it is issued, so the queue with its head holds six runs
+  // A read reaches the lane five cycles after it is issued, so six runs are held to fetch one run a cycle.
 
   localparam int BODY = QUEUE - 1;
   localparam int BODY_BITS = $clog2(BODY);
@@ -93,6 +90,12 @@ module bw_lane
   logic [2:0]            pending;
   logic [BODY_BITS:0]    body_count;
   logic [3:0]            held;
+  run_word_t             head;
+  run_word_t             head_next;
+  logic                  head_valid;
+  logic                  head_valid_next;
+  logic                  head_free;
+  logic                  pop;
 
   assign held = 4'(body_count) + 4'(head_valid) + 4'(pending[0]) + 4'(pending[1]) + 4'(pending[2])
               + 4'(fetched_valid);
@@ -116,8 +119,7 @@ module bw_lane
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // Queue body and head register; a fetched run goes straight to the head when the body is empty
+  // queue body and head register
 
   run_word_t [BODY-1:0]  body;
   logic [BODY_BITS-1:0]  body_write;
@@ -125,12 +127,6 @@ module bw_lane
   logic [BODY-1:0]       body_clock;
   logic                  body_store;
   logic                  body_load;
-  run_word_t             head;
-  run_word_t             head_next;
-  logic                  head_valid;
-  logic                  head_valid_next;
-  logic                  head_free;
-  logic                  pop;
 
   function automatic logic [BODY_BITS-1:0] body_step(input logic [BODY_BITS-1:0] position);
     return (position == BODY_BITS'(BODY - 1)) ? '0 : position + 1'b1;
@@ -154,10 +150,13 @@ module bw_lane
 
   for (genvar j = 0; j < BODY; j++) begin : g_body
     run_word_t entry;
+    logic      take;
+
+    assign take = body_store & (body_write == BODY_BITS'(j));
 
     bw_clock_gate u_gate (
       .clk(clk),
-      .enable(body_store & (body_write == BODY_BITS'(j))),
+      .enable(take),
       .test_enable(test_enable),
       .gated_clk(body_clock[j])
     );
@@ -193,7 +192,6 @@ module bw_lane
 
   assign done = (remaining == 10'd0) & ~busy & ~head_valid & (body_count == '0);
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Tail
 
   tail_t [TAIL-1:0]   tail;
@@ -203,7 +201,7 @@ module bw_lane
   logic [TAIL-1:0]    tail_clock;
   logic [TAIL-1:0]    tail_take;
   logic [TAIL-1:0]    tail_join;
-  logic [TAIL-1:0][13:0] tail_end_after;
+  logic [13:0]        tail_end_after;
   tail_t              entering;
   logic               absorb;
   logic               drop;
@@ -221,6 +219,7 @@ module bw_lane
   assign shift = drop | (absorb & (tail_count == 4'(TAIL)));
   assign tail_slot = 3'(shift ? tail_count - 4'd1 : tail_count);
   assign tail_count_after = tail_count + 4'(absorb) - 4'(shift);
+  assign tail_end_after = tail_take[0] ? head.run_end : shift ? tail[1].run_end : tail[0].run_end;
 
   // alias entry of the entering run
   always_comb begin
@@ -229,15 +228,12 @@ module bw_lane
     entering.label = head.label;
     entering.length = head.length;
     entering.beyond = {1'b0, head.run_end} + 15'd1 >= window_cut;
-    entering.aliased = 1'b0;
     entering.alias_index = '0;
     for (int e = 0; e < ALIASES; e++) begin
       entering_match[e] = alias_live[e] & (alias_from[e] == head.label);
-      if (entering_match[e]) begin
-        entering.aliased = 1'b1;
-        entering.alias_index = ALIAS_BITS'(e);
-      end
+      entering.alias_index = entering.alias_index | (entering_match[e] ? ALIAS_BITS'(e) : '0);
     end
+    entering.aliased = entering_match != '0;
   end
 
   // Runs already in the tail take each new alias entry a cycle after the linker makes it.
@@ -258,8 +254,6 @@ module bw_lane
     assign moved_join = (shift && j + 1 < TAIL) ? tail_join[(j + 1) % TAIL] : tail_join[j];
     assign moved_aliased = (shift && j + 1 < TAIL) ? tail[(j + 1) % TAIL].aliased : tail[j].aliased;
     assign moved_index = (shift && j + 1 < TAIL) ? tail[(j + 1) % TAIL].alias_index : tail[j].alias_index;
-    assign tail_end_after[j] = tail_take[j] ? head.run_end : (shift && j + 1 < TAIL) ? tail[(j + 1) % TAIL].run_end
-                                                                                    : tail[j].run_end;
 
     bw_clock_gate u_gate (
       .clk(clk),
@@ -309,8 +303,7 @@ module bw_lane
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // Readiness for the target of the next cycle, which is the present target or, after a step, the next run
+  // Readiness is predicted for the next cycle's target, which after a step is the next run.
 
   logic                  exhausted_after;
   logic [9:0]            remaining_after;
@@ -323,94 +316,81 @@ module bw_lane
 
   always_ff @(posedge clk) begin
     ready_target <= (exhausted_after | (head_valid_next & (head_next.run_start > target_reach_end)))
-                  & ((tail_count_after == 4'd0) | (tail_end_after[0] >= target_reach_start));
+                  & ((tail_count_after == 4'd0) | (tail_end_after >= target_reach_start));
     ready_next <= ~next_run
                 | ((exhausted_after | (head_valid_next & (head_next.run_start > next_reach_end)))
-                   & ((tail_count_after == 4'd0) | (tail_end_after[0] >= next_reach_start)));
+                   & ((tail_count_after == 4'd0) | (tail_end_after >= next_reach_start)));
   end
 
   assign ready = step_run ? ready_next : ready_target;
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Candidates of the checked run. With right = a.end - b.start and left = b.end - a.start, the runs overlap when
   // both are non-negative, the overlap is min(right, left) + 1, and otherwise the gap is ~right or ~left.
 
-  logic [CANDIDATES-1:0][14:0] right;
-  logic [CANDIDATES-1:0][14:0] left;
-  logic [CANDIDATES-1:0][4:0]  right_length;
-  logic [CANDIDATES-1:0][4:0]  left_length;
-  logic [CANDIDATES-1:0][4:0]  right_gap;
-  logic [CANDIDATES-1:0][4:0]  left_gap;
-  logic [CANDIDATES-1:0][4:0]  gap_length;
-  logic [CANDIDATES-1:0][4:0]  reach_length;
-  logic [CANDIDATES-1:0][4:0]  run_length;
-  logic [CANDIDATES-1:0][4:0]  overlap_length;
-  logic [CANDIDATES-1:0]       overlap;
-  logic [CANDIDATES-1:0]       corner;
-  logic [CANDIDATES-1:0]       same;
-  logic [CANDIDATES-1:0]       counted;
-  logic [CANDIDATES-1:0][1:0]  kind;
-  logic [CANDIDATES-1:0][1:0]  pair_kind;
-  logic [CANDIDATES-1:0][4:0]  pair_length;
-  logic                        step_beyond;
+  logic [CANDIDATES-1:0][1:0] pair_kind;
+  logic [CANDIDATES-1:0][4:0] pair_length;
+  logic                       step_beyond;
 
   assign step_beyond = {1'b0, step_end} + 15'd1 >= window_cut;
 
-  always_comb begin
-    for (int c = 0; c < CANDIDATES; c++) begin
-      right[c] = {1'b0, step_end} - {1'b0, tail[c].run_start};
-      left[c] = {1'b0, tail[c].run_end} - {1'b0, step_start};
-      overlap[c] = ~right[c][14] & ~left[c][14];
-      corner[c] = ABOVE & ((&right[c]) | (&left[c]));
-      same[c] = tail[c].aliased ? step_to_equals[tail[c].alias_index] : (tail[c].label == step_label);
-      counted[c] = step_run & (4'(c) < tail_count) & ~tail[c].beyond & ~step_beyond;
+  for (genvar c = 0; c < CANDIDATES; c++) begin : g_candidate
+    tail_t       run;
+    logic [14:0] right;
+    logic [14:0] left;
+    logic [4:0]  right_length;
+    logic [4:0]  left_length;
+    logic [4:0]  reach_length;
+    logic [4:0]  run_length;
+    logic [4:0]  overlap_length;
+    logic [4:0]  right_gap;
+    logic [4:0]  left_gap;
+    logic [4:0]  gap_length;
+    logic        overlap;
+    logic        corner;
+    logic        same;
+    logic        counted;
+    logic [1:0]  kind;
 
-      // overlap, saturated at 31
-      right_length[c] = (right[c][13:5] != 9'd0) ? 5'd30 : right[c][4:0];
-      left_length[c] = (left[c][13:5] != 9'd0) ? 5'd30 : left[c][4:0];
-      right_length[c] = (right_length[c] == 5'd31) ? 5'd30 : right_length[c];
-      left_length[c] = (left_length[c] == 5'd31) ? 5'd30 : left_length[c];
-      reach_length[c] = ((left_length[c] < right_length[c]) ? left_length[c] : right_length[c]) + 5'd1;
-      run_length[c] = (tail[c].length < step_length) ? tail[c].length : step_length;
-      overlap_length[c] = (run_length[c] < reach_length[c]) ? run_length[c] : reach_length[c];
+    assign run = tail[c];
+    assign right = {1'b0, step_end} - {1'b0, run.run_start};
+    assign left = {1'b0, run.run_end} - {1'b0, step_start};
+    assign overlap = ~right[14] & ~left[14];
+    assign corner = ABOVE & ((&right) | (&left));
+    assign same = run.aliased ? step_to_equals[run.alias_index] : (run.label == step_label);
+    assign counted = step_run & (4'(c) < tail_count) & ~run.beyond & ~step_beyond;
 
-      // gap, saturated at 31
-      right_gap[c] = (~right[c][13:5] != 9'd0) ? 5'd31 : ~right[c][4:0];
-      left_gap[c] = (~left[c][13:5] != 9'd0) ? 5'd31 : ~left[c][4:0];
-      if (overlap[c]) begin
-        gap_length[c] = 5'd0;
-      end else if (right[c][14]) begin
-        gap_length[c] = right_gap[c];
-      end else begin
-        gap_length[c] = left_gap[c];
-      end
+    // overlap, saturated at 31
+    assign right_length = (right[13:5] != 9'd0 || right[4:0] == 5'd31) ? 5'd30 : right[4:0];
+    assign left_length = (left[13:5] != 9'd0 || left[4:0] == 5'd31) ? 5'd30 : left[4:0];
+    assign reach_length = ((left_length < right_length) ? left_length : right_length) + 5'd1;
+    assign run_length = (run.length < step_length) ? run.length : step_length;
+    assign overlap_length = (run_length < reach_length) ? run_length : reach_length;
 
-      kind[c] = PAIR_NONE;
-      if (counted[c]) begin
-        if (same[c]) begin
-          if (overlap[c] | corner[c]) begin
-            kind[c] = PAIR_WIDTH;
+    // gap, saturated at 31
+    assign right_gap = (~right[13:5] != 9'd0) ? 5'd31 : ~right[4:0];
+    assign left_gap = (~left[13:5] != 9'd0) ? 5'd31 : ~left[4:0];
+    assign gap_length = overlap ? 5'd0 : right[14] ? right_gap : left_gap;
+
+    always_comb begin
+      kind = PAIR_NONE;
+      if (counted) begin
+        if (same) begin
+          if (overlap | corner) begin
+            kind = PAIR_WIDTH;
           end
         end else if (!step_suppress) begin
-          kind[c] = PAIR_GAP;
+          kind = PAIR_GAP;
         end
       end
     end
-  end
 
-  // A corner contact counts as a width of overlap 0, which gives d2 = 1 in lane 1.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CANDIDATES; c++) begin
-      pair_kind[c] <= kind[c];
-      if (same[c]) begin
-        pair_length[c] <= overlap[c] ? overlap_length[c] : 5'd0;
-      end else begin
-        pair_length[c] <= gap_length[c];
-      end
+    // A corner contact counts as a width of overlap 0, which gives d2 = 1 in lane 1.
+    always_ff @(posedge clk) begin
+      pair_kind[c] <= kind;
+      pair_length[c] <= !same ? gap_length : overlap ? overlap_length : 5'd0;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Smallest pair of each kind: within one lane the squared distance grows with the gap or overlap length
 
   logic       gap_any;

@@ -88,8 +88,7 @@ module bw_lanes
     logic [15:0] tag;
   } slot_t;
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // Window lines: lane k reads line y-k, and its cut is the smallest over lines y-1 to y-k
+  // Window lines, with the smallest cut over lines y-1 to y-k for lane k
 
   logic [DEPTH:1]       window_valid;
   logic [DEPTH:1][9:0]  window_runs;
@@ -116,8 +115,7 @@ module bw_lanes
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // Buffer rotation: the checked line is written into the buffer marked in written
+  // Buffer rotation
 
   logic [BUFFERS-1:0]            written;
   logic [DEPTH:1][BUFFERS-1:0]   source;
@@ -136,8 +134,7 @@ module bw_lanes
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // Buffer requests, driven from registers
+  // Buffer requests
 
   logic [DEPTH:1]      fetch;
   logic [DEPTH:1]      read_due;
@@ -182,7 +179,6 @@ module bw_lanes
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Crossbar register in front of each lane
 
   logic [DEPTH:1]             crossed_valid;
@@ -233,15 +229,19 @@ module bw_lanes
     assign crossed[k] = entry;
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Lanes
 
+  logic [DEPTH:1]         lane_valid;
+  logic                   step_run;
   logic [DEPTH:1]         ready;
   logic [DEPTH:1]         pass_valid;
   logic [DEPTH:1]         done;
   run_word_t [DEPTH:1]    pass_data;
   logic [DEPTH:1][9:0]    lane_gap;
   logic [DEPTH:1][9:0]    lane_width;
+
+  assign lane_valid = window_valid & ~{DEPTH{line_frame}};
+  assign step_run = step_kind == STEP_RUN;
 
   for (genvar k = 1; k <= DEPTH; k++) begin : g_lane
     bw_lane #(
@@ -252,7 +252,7 @@ module bw_lanes
       .test_enable(test_enable),
       .open(line_open),
       .close(line_close),
-      .window_valid(window_valid[k] & ~line_frame),
+      .window_valid(lane_valid[k]),
       .window_runs(window_runs[k]),
       .window_cut(window_cut[k]),
       .fetch(fetch[k]),
@@ -277,7 +277,7 @@ module bw_lanes
       .pass_ready(above_ready),
       .pass_data(pass_data[k]),
       .done(done[k]),
-      .step_run(step_kind == STEP_RUN),
+      .step_run(step_run),
       .step_start(step_start),
       .step_end(step_end),
       .step_label(step_label),
@@ -298,8 +298,7 @@ module bw_lanes
   assign above_clear = pass_data[1].clear;
   assign above_done = done[1];
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // Step pipeline beside the lanes, with the checked line's own gap and width (k = 0)
+  // Step pipeline and the checked line's own gap and width (k = 0)
 
   slot_t       slot_1;
   slot_t       slot_2;
@@ -323,7 +322,7 @@ module bw_lanes
   assign slot_1.run_end = step_end;
   assign slot_1.tag = (step_kind == STEP_VERTICAL) ? {12'd0, step_height} : step_label;
 
-  // background columns to the neighbours in the checked line
+  // gaps to the neighbours
   assign previous_gap = {1'b0, step_start} - {1'b0, step_previous_end} - 15'd1;
   assign next_gap = {1'b0, step_next_start} - {1'b0, step_end} - 15'd1;
   assign previous_length = (previous_gap > 15'd31) ? 5'd31 : previous_gap[4:0];
@@ -383,8 +382,7 @@ module bw_lanes
     own_width_d2_held <= own_width_d2;
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // Smallest over k in two stages. Sources are ordered by k and a later one wins only when strictly smaller.
+  // Smallest over k in two stages. Sources are in order of k and a later one wins only when strictly smaller.
 
   logic [SOURCES-1:0][9:0] gap_source;
   logic [SOURCES-1:0][9:0] width_source;
@@ -451,13 +449,14 @@ module bw_lanes
   assign {gap_best_k, gap_best} = least_of_four(gap_group_held, gap_group_k_held);
   assign {width_best_k, width_best} = least_of_four(width_group_held, width_group_k_held);
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Records
 
   logic [15:0] line;
   logic [9:0]  gap_limit;
   logic [9:0]  width_limit;
   logic [10:0] defects;
+  logic        gap_below;
+  logic        width_below;
   logic        gap_record;
   logic        width_record;
   logic [63:0] first_record;
@@ -468,8 +467,18 @@ module bw_lanes
   logic [3:0]  height;
   logic [9:0]  height_d2;
 
-  assign gap_record = (slot_5.kind == STEP_RUN) & (gap_best < gap_limit);
-  assign width_record = (slot_5.kind == STEP_RUN) & (width_best < width_limit);
+  // The smallest value is below a limit when any group's is, so the limits are compared beside the last selection.
+  always_comb begin
+    gap_below = 1'b0;
+    width_below = 1'b0;
+    for (int g = 0; g < 4; g++) begin
+      gap_below = gap_below | (gap_group_held[g] < gap_limit);
+      width_below = width_below | (width_group_held[g] < width_limit);
+    end
+  end
+
+  assign gap_record = (slot_5.kind == STEP_RUN) & gap_below;
+  assign width_record = (slot_5.kind == STEP_RUN) & width_below;
   assign line_above = line - 16'd1;
   assign height = slot_5.tag[3:0];
   assign height_d2 = {6'd0, height} * {6'd0, height};
@@ -516,7 +525,6 @@ module bw_lanes
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Record queue
 
   logic [RESULTS-1:0][63:0] results;

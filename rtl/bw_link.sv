@@ -1,8 +1,8 @@
 // The linker walks the checked line against the line above in one stream of steps. A b-step visits the next run of
 // the line above (from lane 1) while its start is within one column of the next unchecked run, and an a-step checks
-// that run once every lane is ready for it. Each step resolves one label, makes at most one join and writes the run
-// record, and it also follows the bottom spans of the runs above for vertical width. The resolved labels of the
-// label-table head and of the last visited run are kept corrected for each join, so the loop needs no second lookup.
+// that run once every lane is ready for it. Each step resolves one label, makes at most one join and follows the
+// bottom spans of the line above, and each a-step writes the run record. The resolved labels of the label-table head
+// and of the last visited run are corrected for every join, so the one-cycle loop needs no second lookup.
 module bw_link
   import bw_pkg::*;
 (
@@ -102,7 +102,7 @@ module bw_link
     CLOSE
   } state_t;
 
-  // A line end carries its cut column and flags in the run fields.
+  // A line end carries its cut column and flags in the run fields, and an uncut line compares as column 16,385.
   typedef struct packed {
     logic        eol;
     logic        frame;
@@ -123,22 +123,21 @@ module bw_link
 
   state_t state;
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Token queue
 
   token_t [TOKENS-1:0] tokens;
   logic [2:0]          token_count;
   token_t              incoming;
-  token_t              cur;
+  token_t              current;
   token_t              next;
   logic                token_push;
   logic                token_pop;
-  logic                cur_valid;
-  logic                cur_run;
-  logic                cur_eol;
+  logic                current_valid;
+  logic                current_run;
+  logic                current_eol;
   logic                next_valid;
-  logic [14:0]         cur_end_after;
-  logic [14:0]         cur_cut;
+  logic [14:0]         current_end_after;
+  logic [14:0]         current_cut;
 
   assign token_ready = token_count != 3'(TOKENS);
   assign token_push = token_valid & token_ready;
@@ -181,28 +180,26 @@ module bw_link
     end
   end
 
-  assign cur = tokens[0];
+  assign current = tokens[0];
   assign next = tokens[1];
-  assign cur_valid = token_count != 3'd0;
+  assign current_valid = token_count != 3'd0;
   assign next_valid = token_count > 3'd1;
-  assign cur_eol = cur_valid & cur.eol;
-  assign cur_run = cur_valid & ~cur.eol;
-  assign cur_end_after = {1'b0, cur.run_end} + 15'd1;
-  assign cur_cut = {cur.run_end[0], cur.run_start};
+  assign current_eol = current_valid & current.eol;
+  assign current_run = current_valid & ~current.eol;
+  assign current_end_after = {1'b0, current.run_end} + 15'd1;
+  assign current_cut = {current.run_end[0], current.run_start};
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Line state
 
   logic        frame_open;
+  logic        line_advance;
   logic        above_line;
-  logic [9:0]  above_runs;
+  logic [9:0]  above_line_runs;
   logic [14:0] above_cut;
   logic [9:0]  last_runs;
   logic [14:0] last_cut;
   logic        last_line;
   logic [15:0] line_number;
-  logic [9:0]  gap_limit;
-  logic [9:0]  width_limit;
   logic [4:0]  width_root;
   logic [4:0]  width_root_next;
   logic [3:0]  suppress;
@@ -211,7 +208,7 @@ module bw_link
   logic [9:0]  run_index;
   logic        fresh;
 
-  // smallest span length l with l * l >= width_sq
+  // shortest span l with l * l >= width_sq
   always_comb begin
     width_root_next = (width_sq == 10'd0) ? 5'd0 : 5'd1;
     for (int l = 1; l < 31; l++) begin
@@ -221,16 +218,15 @@ module bw_link
     end
   end
 
-  assign frame_open = state == OPEN & cur.frame;
+  assign frame_open = state == OPEN & current.frame;
+  assign line_advance = state == OPEN & ~current.frame;
 
   always_ff @(posedge clk) begin
     if (state == OPEN) begin
-      above_line <= last_line & ~cur.frame;
-      above_runs <= cur.frame ? 10'd0 : last_runs;
+      above_line <= last_line & ~current.frame;
+      above_line_runs <= current.frame ? 10'd0 : last_runs;
       above_cut <= last_cut;
-      line_number <= cur.line;
-      gap_limit <= gap_sq;
-      width_limit <= width_sq;
+      line_number <= current.line;
       width_root <= width_root_next;
     end
   end
@@ -249,39 +245,44 @@ module bw_link
   always_ff @(posedge clk) begin
     if (state == CLOSE && result_room) begin
       last_runs <= run_index;
-      last_cut <= cur_cut;
+      last_cut <= current_cut;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // Runs of the line above: lane 1 pushes into a queue whose head is a register
+  // Runs of the line above from lane 1
 
   above_t [ABOVE_RUNS-1:0] above_queue;
   logic [3:0]              above_write;
   logic [3:0]              above_read;
-  logic [4:0]              above_count;
-  above_t                  lag;
-  logic                    lag_valid;
+  logic [4:0]              above_queued;
+  above_t                  above_run;
+  above_t                  above_run_next;
+  token_t                  current_next;
+  logic                    above_due;
+  logic                    above_run_valid;
   logic                    above_push;
   logic                    above_store;
-  logic                    lag_free;
-  logic                    lag_load;
-  logic                    lag_bypass;
+  logic                    above_free;
+  logic                    above_load;
+  logic                    above_bypass;
   logic [ABOVE_RUNS-1:0]   above_clock;
 
-  assign above_ready = above_count != 5'(ABOVE_RUNS);
+  assign above_ready = above_queued != 5'(ABOVE_RUNS);
   assign above_push = above_valid & above_ready;
-  assign above_store = above_push & ~lag_bypass;
+  assign above_store = above_push & ~above_bypass;
 
   for (genvar j = 0; j < ABOVE_RUNS; j++) begin : g_above
+    above_t entry;
+    logic   take;
+
+    assign take = above_store & (above_write == 4'(j));
+
     bw_clock_gate u_gate (
       .clk(clk),
-      .enable(above_store & above_write == 4'(j)),
+      .enable(take),
       .test_enable(test_enable),
       .gated_clk(above_clock[j])
     );
-
-    above_t entry;
 
     always_ff @(posedge above_clock[j]) begin
       entry <= {above_start, above_end, above_height, above_clear};
@@ -290,8 +291,7 @@ module bw_link
     assign above_queue[j] = entry;
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // Labels of the line above, read from the label table in run order
+  // Label prefetch of the line above
 
   logic [LABELS-1:0][15:0] label_queue;
   logic [2:0]              label_count;
@@ -299,13 +299,13 @@ module bw_link
   logic [2:0]              label_pending;
   logic                    label_fetch;
   logic                    label_load;
-  logic                    head_valid;
-  logic [15:0]             head_resolved;
+  logic                    label_valid;
+  logic [15:0]             above_resolved;
   logic [15:0]             lookup_result;
 
-  assign label_fetch = (state == WALK) & (label_fetched != above_runs)
-                     & (3'(label_count) + 3'(label_pending[0]) + 3'(label_pending[1]) + 3'(label_pending[2])
-                        < 3'(LABELS));
+  assign label_fetch = (state == WALK) & (label_fetched != above_line_runs)
+                     & (4'(label_count) + 4'(label_pending[0]) + 4'(label_pending[1]) + 4'(label_pending[2])
+                        < 4'(LABELS));
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
@@ -323,7 +323,6 @@ module bw_link
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Steps
 
   logic step_b;
@@ -332,12 +331,11 @@ module bw_link
   logic b_due;
   logic line_done;
 
-  assign b_due = (state == WALK) & cur_valid & lag_valid & head_valid
-               & (cur.eol | ({1'b0, lag.run_start} <= cur_end_after));
-  assign b_block = lag_valid ? (cur.eol | ({1'b0, lag.run_start} <= cur_end_after)) : (above_count != 5'd0);
+  assign b_due = (state == WALK) & current_valid & above_run_valid & label_valid & above_due;
+  assign b_block = above_run_valid ? above_due : (above_queued != 5'd0);
   assign step_b = b_due & result_room;
-  assign step_a = (state == WALK) & cur_run & next_valid & lanes_ready & ~fresh & ~b_block & result_room;
-  assign line_done = (state == WALK) & cur_eol & ~lag_valid & (above_count == 5'd0) & above_done;
+  assign step_a = (state == WALK) & current_run & next_valid & lanes_ready & ~fresh & ~b_block & result_room;
+  assign line_done = (state == WALK) & current_eol & ~above_run_valid & (above_queued == 5'd0) & above_done;
 
   assign token_pop = step_a | (state == CLOSE & result_room);
 
@@ -347,7 +345,7 @@ module bw_link
     end else begin
       case (state)
         IDLE: begin
-          if (cur_valid && lanes_idle) begin
+          if (current_valid && lanes_idle) begin
             state <= OPEN;
           end
         end
@@ -373,59 +371,79 @@ module bw_link
     end
   end
 
-  // lane readiness is predicted a cycle ahead, so it is not valid in the first cycle of a line
+  // Lane readiness is predicted a cycle ahead, so it is not valid in the first cycle of a line.
   always_ff @(posedge clk) begin
     fresh <= state == OPEN;
   end
 
-  // above queue and its head register, which a run from lane 1 enters directly when the queue is empty
-  assign lag_free = ~lag_valid | step_b;
-  assign lag_load = (above_count != 5'd0) & lag_free;
-  assign lag_bypass = (above_count == 5'd0) & lag_free & above_push;
+  // above queue and head register
+  assign above_free = ~above_run_valid | step_b;
+  assign above_load = (above_queued != 5'd0) & above_free;
+  assign above_bypass = (above_queued == 5'd0) & above_free & above_push;
 
   always_ff @(posedge clk) begin
     if (!resetn || state == OPEN) begin
       above_write <= '0;
       above_read <= '0;
-      above_count <= '0;
-      lag_valid <= 1'b0;
+      above_queued <= '0;
+      above_run_valid <= 1'b0;
     end else begin
       if (above_store) begin
         above_write <= above_write + 4'd1;
       end
-      if (lag_load) begin
+      if (above_load) begin
         above_read <= above_read + 4'd1;
       end
-      above_count <= above_count + 5'(above_store) - 5'(lag_load);
-      if (lag_load | lag_bypass) begin
-        lag_valid <= 1'b1;
+      above_queued <= above_queued + 5'(above_store) - 5'(above_load);
+      if (above_load | above_bypass) begin
+        above_run_valid <= 1'b1;
       end else if (step_b) begin
-        lag_valid <= 1'b0;
+        above_run_valid <= 1'b0;
       end
+    end
+  end
+
+  always_comb begin
+    above_run_next = above_run;
+    if (above_load) begin
+      above_run_next = above_queue[above_read];
+    end else if (above_bypass) begin
+      above_run_next = {above_start, above_end, above_height, above_clear};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lag_load) begin
-      lag <= above_queue[above_read];
-    end else if (lag_bypass) begin
-      lag <= {above_start, above_end, above_height, above_clear};
+    above_run <= above_run_next;
+  end
+
+  // The above run is due when the checked run is the line end or when the above run starts at most one column after
+  // it. The compare is made on next-cycle values, so the step decision starts from a register.
+  always_comb begin
+    current_next = current;
+    if (token_pop) begin
+      current_next = (token_push && token_count == 3'd1) ? incoming : next;
+    end else if (token_push && token_count == 3'd0) begin
+      current_next = incoming;
     end
   end
 
-  // label queue and its head register with the resolved label
-  assign label_load = (label_count != 3'd0) & (~head_valid | step_b);
+  always_ff @(posedge clk) begin
+    above_due <= current_next.eol | ({1'b0, above_run_next.run_start} <= {1'b0, current_next.run_end} + 15'd1);
+  end
+
+  // label queue and head register
+  assign label_load = (label_count != 3'd0) & (~label_valid | step_b);
 
   always_ff @(posedge clk) begin
     if (!resetn || state == OPEN) begin
       label_count <= '0;
-      head_valid <= 1'b0;
+      label_valid <= 1'b0;
     end else begin
       label_count <= label_count + 3'(label_pending[2]) - 3'(label_load);
       if (label_load) begin
-        head_valid <= 1'b1;
+        label_valid <= 1'b1;
       end else if (step_b) begin
-        head_valid <= 1'b0;
+        label_valid <= 1'b0;
       end
     end
   end
@@ -444,7 +462,6 @@ module bw_link
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Labels and joins
 
   logic        run_labeled;
@@ -461,40 +478,42 @@ module bw_link
   logic        carry_touch;
   logic        carry_overlap;
   logic        carry_covers;
-  logic        head_old;
+  logic        above_old;
   logic        carry_old;
   logic        first_b;
   logic        further_b;
   logic        first_carry;
   logic        join_valid;
   logic [15:0] join_to;
+  logic [15:0] join_to_b;
   logic        join_lost;
   logic        join_done;
   logic        commit_new;
   logic [15:0] commit_label;
-  logic [15:0] head_difference;
+  logic [15:0] above_difference;
   logic [15:0] carry_difference;
 
-  assign b_touch = cur_run & ({1'b0, lag.run_end} + 15'd1 >= {1'b0, cur.run_start});
-  assign b_overlap = cur_run & (lag.run_start <= cur.run_end) & (lag.run_end >= cur.run_start);
-  assign b_covers = (lag.run_start <= cur.run_start) & (lag.run_end >= cur.run_end);
+  assign b_touch = current_run & ({1'b0, above_run.run_end} + 15'd1 >= {1'b0, current.run_start});
+  assign b_overlap = current_run & (above_run.run_start <= current.run_end) & (above_run.run_end >= current.run_start);
+  assign b_covers = (above_run.run_start <= current.run_start) & (above_run.run_end >= current.run_end);
 
   assign carry_touch = carry_valid & ~next.eol & ({1'b0, carry.run_end} + 15'd1 >= {1'b0, next.run_start});
   assign carry_overlap = carry_valid & ~next.eol & (carry.run_end >= next.run_start);
   assign carry_covers = (carry.run_start <= next.run_start) & (carry.run_end >= next.run_end);
 
-  // a label is old when 32,768 or more labels have been issued since
-  assign head_difference = counter - head_resolved;
+  // a label is old once 32,768 labels have been issued since
+  assign above_difference = counter - above_resolved;
   assign carry_difference = counter - carry_resolved;
-  assign head_old = head_difference[15];
+  assign above_old = above_difference[15];
   assign carry_old = carry_difference[15];
 
   assign first_b = step_b & b_touch & ~run_labeled;
   assign further_b = step_b & b_touch & run_labeled;
   assign first_carry = step_a & carry_touch;
 
-  assign join_valid = (first_b & head_old) | (further_b & (head_resolved != run_label)) | (first_carry & carry_old);
-  assign join_to = (first_b | first_carry) ? counter : run_label;
+  assign join_valid = (first_b & above_old) | (further_b & (above_resolved != run_label)) | (first_carry & carry_old);
+  assign join_to_b = run_labeled ? run_label : counter;
+  assign join_to = step_a ? counter : join_to_b;
   assign join_done = join_valid & ~join_lost;
 
   assign commit_new = step_a & ~run_labeled;
@@ -507,10 +526,10 @@ module bw_link
     .resetn(resetn),
     .test_enable(test_enable),
     .clear(frame_open),
-    .advance(state == OPEN & ~cur.frame),
+    .advance(line_advance),
     .join_valid(join_valid),
     .join_carried(step_a),
-    .head_resolved(head_resolved),
+    .above_resolved(above_resolved),
     .carry_resolved(carry_resolved),
     .join_to(join_to),
     .join_lost(join_lost),
@@ -528,7 +547,7 @@ module bw_link
   always_ff @(posedge clk) begin
     if (frame_open) begin
       counter <= label_start;
-    end else if (commit_new | (first_b & head_old) | (first_carry & carry_old)) begin
+    end else if (commit_new | (first_b & above_old) | (first_carry & carry_old)) begin
       counter <= counter + 16'd1;
     end
   end
@@ -538,45 +557,51 @@ module bw_link
       run_labeled <= 1'b0;
     end else if (first_b) begin
       run_labeled <= 1'b1;
-      run_label <= head_old ? counter : head_resolved;
+      run_label <= above_old ? counter : above_resolved;
     end else if (step_a) begin
       run_labeled <= carry_touch;
       run_label <= carry_old ? counter : carry_resolved;
     end
   end
 
-  // Resolved label of the label-table head, corrected for this cycle's join. A join of a b-step has the head's own
-  // label as its from label, and one of an a-step the carried run's, so every compare starts at registers.
-  logic lookup_joined;
-  logic head_joined;
+  // Resolved label of the label-table head, corrected for this cycle's join. A b-step joins the head's own label
+  // and an a-step the carried run's label, so both corrections are formed from registers and the step decision
+  // only selects one of them.
+  logic [15:0] lookup_after_b;
+  logic [15:0] lookup_after_a;
+  logic [15:0] resolved_after_a;
 
-  assign lookup_joined = join_done & (step_a ? (lookup_result == carry_resolved) : (lookup_result == head_resolved));
-  assign head_joined = join_done & step_a & (head_resolved == carry_resolved);
+  assign lookup_after_b = (lookup_result == above_resolved) ? join_to_b : lookup_result;
+  assign lookup_after_a = (lookup_result == carry_resolved) ? counter : lookup_result;
+  assign resolved_after_a = (above_resolved == carry_resolved) ? counter : above_resolved;
 
   always_ff @(posedge clk) begin
     if (label_load) begin
-      head_resolved <= lookup_joined ? join_to : lookup_result;
-    end else if (head_joined) begin
-      head_resolved <= join_to;
+      if (join_done) begin
+        above_resolved <= step_a ? lookup_after_a : lookup_after_b;
+      end else begin
+        above_resolved <= lookup_result;
+      end
+    end else if (join_done && step_a) begin
+      above_resolved <= resolved_after_a;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // Last visited run of the line above, its bottom spans and its vertical width
+  // Bottom spans and vertical width of the last visited run
 
   logic wide_now;
   logic cut_clear;
   logic vertical;
 
   always_comb begin
-    if (cur_run && cur.run_start <= carry.run_end) begin
-      wide_now = {1'b0, cur.run_start} >= carry_limit;
+    if (current_run && current.run_start <= carry.run_end) begin
+      wide_now = {1'b0, current.run_start} >= carry_limit;
     end else begin
       wide_now = {1'b0, carry.run_end} + 15'd1 >= carry_limit;
     end
   end
 
-  assign cut_clear = ~cur_eol | ({1'b0, carry.run_end} + 15'd1 < cur_cut);
+  assign cut_clear = ~current_eol | ({1'b0, carry.run_end} + 15'd1 < current_cut);
   assign vertical = carry_valid & carry.clear & (carry.height != STACK_MAX) & (5'(carry.height) < width_root)
                   & (carry_wide | wide_now) & cut_clear;
 
@@ -590,22 +615,21 @@ module bw_link
 
   always_ff @(posedge clk) begin
     if (step_b) begin
-      carry <= lag;
-      carry_resolved <= join_done ? join_to : head_resolved;
-      carry_limit <= {1'b0, lag.run_start} + 15'(width_root);
+      carry <= above_run;
+      carry_resolved <= join_done ? join_to : above_resolved;
+      carry_limit <= {1'b0, above_run.run_start} + 15'(width_root);
       carry_wide <= 1'b0;
     end else begin
       if (join_done) begin
         carry_resolved <= join_to;
       end
-      if (step_a && carry.run_start <= cur.run_end && carry.run_end >= cur.run_start) begin
-        carry_limit <= cur_end_after + 15'(width_root);
-        carry_wide <= carry_wide | ({1'b0, cur.run_start} >= carry_limit);
+      if (step_a && carry.run_start <= current.run_end && carry.run_end >= current.run_start) begin
+        carry_limit <= current_end_after + 15'(width_root);
+        carry_wide <= carry_wide | ({1'b0, current.run_start} >= carry_limit);
       end
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Stack height and clear of the checked run
 
   logic [1:0] overlaps;
@@ -627,8 +651,8 @@ module bw_link
     end else if (step_b && b_overlap) begin
       overlaps <= (overlaps == 2'd0) ? 2'd1 : 2'd2;
       if (overlaps == 2'd0) begin
-        overlap_height <= lag.height;
-        overlap_clear <= lag.clear;
+        overlap_height <= above_run.height;
+        overlap_clear <= above_run.clear;
         overlap_covers <= b_covers;
       end
     end
@@ -637,10 +661,9 @@ module bw_link
   assign covered = (overlaps == 2'd1) & overlap_covers;
   assign commit_height = !covered ? 4'd1 : (overlap_height == STACK_MAX) ? STACK_MAX : overlap_height + 4'd1;
   assign commit_clear = ((overlaps == 2'd0) | (covered & overlap_clear))
-                      & ~(above_line & (cur_end_after >= above_cut));
+                      & ~(above_line & (current_end_after >= above_cut));
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // Suppression after an alias overflow: the rest of this line and the next DEPTH lines
+  // Suppression after an alias overflow
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
@@ -654,7 +677,6 @@ module bw_link
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Run records and labels of the checked line
 
   logic [13:0] previous_end;
@@ -667,7 +689,7 @@ module bw_link
     end else if (step_a) begin
       run_index <= run_index + 10'd1;
       previous_valid <= 1'b1;
-      previous_end <= cur.run_end;
+      previous_end <= current.run_end;
     end
   end
 
@@ -682,11 +704,11 @@ module bw_link
   always_ff @(posedge clk) begin
     if (step_a) begin
       run_write_index <= run_index[8:0];
-      run_write_data <= {10'd0, cur.length, commit_clear, commit_height, commit_label, cur.run_end, cur.run_start};
+      run_write_data <= {10'd0, current.length, commit_clear, commit_height, commit_label, current.run_end, current.run_start};
     end
   end
 
-  // label table requests: reads on the side of the line above, writes on the side of the checked line
+  // label table requests
   always_ff @(posedge clk) begin
     if (!resetn) begin
       label_enable <= '0;
@@ -709,9 +731,8 @@ module bw_link
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Steps toward the record stage. An open step carries the line number in its label and the limits in its run
-  // fields, and a close step carries the line record fields in the same way.
+  // fields, and a close step carries the fields of the line record in the same places.
 
   logic [2:0] step_kind_next;
 
@@ -739,12 +760,12 @@ module bw_link
   always_ff @(posedge clk) begin
     case (step_kind_next)
       STEP_RUN: begin
-        step_start <= cur.run_start;
-        step_end <= cur.run_end;
+        step_start <= current.run_start;
+        step_end <= current.run_end;
         step_label <= commit_label;
         step_to_equals <= step_to_equals_next;
         step_suppress <= suppress != 4'd0;
-        step_length <= cur.length;
+        step_length <= current.length;
         step_previous_valid <= previous_valid;
         step_previous_end <= previous_end;
         step_next_valid <= ~next.eol;
@@ -756,33 +777,32 @@ module bw_link
         step_height <= carry.height;
       end
       STEP_OPEN: begin
-        step_label <= cur.line;
+        step_label <= current.line;
         step_start <= {4'd0, gap_sq};
         step_end <= {4'd0, width_sq};
       end
       STEP_CLOSE: begin
         step_label <= line_number;
-        step_start <= cur_cut[14] ? 14'd0 : cur_cut[13:0];
-        step_end <= {run_index, cur.run_end[1], cur.run_end[2], suppress != 4'd0, cur.run_end[3]};
+        step_start <= current_cut[14] ? 14'd0 : current_cut[13:0];
+        step_end <= {run_index, current.run_end[1], current.run_end[2], suppress != 4'd0, current.run_end[3]};
       end
       default: begin
       end
     endcase
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
   // Line control and target of the lanes
 
   assign line_open = state == OPEN;
-  assign line_frame = cur.frame;
+  assign line_frame = current.frame;
   assign line_close = state == CLOSE & result_room;
   assign line_runs = run_index;
-  assign line_cut = cur_cut;
+  assign line_cut = current_cut;
 
-  assign target_run = (state == WALK) & cur_run;
-  assign target_final = (state == WALK) & cur_eol;
-  assign target_reach_start = cur.reach_start;
-  assign target_reach_end = cur.reach_end;
+  assign target_run = (state == WALK) & current_run;
+  assign target_final = (state == WALK) & current_eol;
+  assign target_reach_start = current.reach_start;
+  assign target_reach_end = current.reach_end;
   assign next_run = next_valid & ~next.eol;
   assign next_reach_start = next.reach_start;
   assign next_reach_end = next.reach_end;

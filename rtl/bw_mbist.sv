@@ -1,4 +1,4 @@
-// bw_mbist runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all fifteen memories at once,
+// bw_mbist runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all memories at once,
 // first on a solid and then on a checkerboard background, with one access per cycle on a bus that every collar shares.
 // A request from the pin or the register waits until the datapath is quiet, then holds the datapath in reset, clears
 // the collars and moves the macros onto their BIST ports with idle cycles on either side. The collars' fail bits are
@@ -24,13 +24,13 @@ module bw_mbist (
   output logic        bist_checker,
   output logic        bist_invert,
   output logic        bist_clear,
-  input  logic [14:0] fail,
+  input  logic [bw_pkg::MEMORIES-1:0] fail,
 
   // status
   output logic        busy,
   output logic        done,
   output logic        failed,
-  output logic [14:0] fail_bits
+  output logic [bw_pkg::MEMORIES-1:0] fail_bits
 );
 
   typedef enum logic [2:0] {
@@ -189,7 +189,7 @@ module bw_mbist (
 
   always_ff @(posedge clk) begin
     if (!rst_n_q || take) begin
-      fail_bits <= 15'd0;
+      fail_bits <= '0;
     end else if (read_back) begin
       fail_bits <= fail;
     end

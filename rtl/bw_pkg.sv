@@ -2,8 +2,9 @@
 package bw_pkg;
 
   // Window and line sizes
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 6;
   localparam int BUFFERS = DEPTH + 1;
+  localparam int MEMORIES = BUFFERS + 6;
   localparam int RUNS = 512;
   localparam int ALIASES = 32;
   localparam int ALIAS_BITS = $clog2(ALIASES);
@@ -11,7 +12,7 @@ package bw_pkg;
   localparam int TAIL = 8;
   localparam int CANDIDATES = 4;
 
-  // Label renewal and alias lifetime
+  // Lifetimes and saturation
   localparam logic [3:0] ALIAS_LAST_AGE = 4'(DEPTH);
   localparam logic [3:0] STACK_MAX = 4'd15;
   localparam logic [3:0] SUPPRESS_LINES = 4'(DEPTH + 1);

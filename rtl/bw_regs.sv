@@ -42,7 +42,7 @@ module bw_regs (
   input  logic        mbist_busy,
   input  logic        mbist_done,
   input  logic        mbist_failed,
-  input  logic [14:0] mbist_fail_bits,
+  input  logic [bw_pkg::MEMORIES-1:0] mbist_fail_bits,
   input  logic        frame_active,
   input  logic        clk_in_reset
 );
@@ -158,7 +158,7 @@ module bw_regs (
       GAP_SQ_WORD: read_value[9:0] = gap_sq;
       WIDTH_SQ_WORD: read_value[9:0] = width_sq;
       LABEL_START_WORD: read_value[15:0] = label_start;
-      MBIST_FAIL_WORD: read_value[14:0] = mbist_fail_bits;
+      MBIST_FAIL_WORD: read_value[bw_pkg::MEMORIES-1:0] = mbist_fail_bits;
       LINES_WORD: read_value = lines;
       OVERFLOW_LINES_WORD: read_value = overflow_lines;
       OVERRUN_LINES_WORD: read_value = overrun_lines;

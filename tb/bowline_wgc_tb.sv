@@ -19,7 +19,7 @@ module bowline_wgc_tb;
   localparam logic [31:0] CTRL_MBIST_START = 32'h1;
   localparam logic [31:0] CTRL_MBIST_INVERT = 32'h2;
   localparam logic [31:0] CTRL_CLEAR = 32'h4;
-  localparam logic [14:0] ALL_MEMORIES = 15'h7FFF;
+  localparam logic [12:0] ALL_MEMORIES = 13'h1FFF;
 
   // Case file sizes
   localparam int CASE_WORDS = 1 << 19;
@@ -33,6 +33,7 @@ module bowline_wgc_tb;
   localparam logic [2:0] DROP_GAP = 3'b001;
   localparam logic [2:0] DROP_ALL = 3'b111;
 
+  // Awaited line
   typedef struct packed {
     logic [15:0] line;
     logic [2:0]  drop_old;
@@ -258,6 +259,8 @@ module bowline_wgc_tb;
     end
     $display("test %s: %0d line groups checked, %0d records taken, %0d cycles", test_name, groups_checked,
              records_taken, cycle);
+    $display("line records since the last counter clear: %0d, with overflow %0d, overrun %0d, alias %0d, error %0d",
+             seen_lines, seen_overflow, seen_overrun, seen_alias, seen_errors);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -331,6 +334,7 @@ module bowline_wgc_tb;
     // Lines
     at = 5;
     frame_count = 0;
+    error_line = -1;
     for (int line = 0; line < line_count; line++) begin
       header_at[line] = at;
       group_first[line] = -1;
@@ -534,11 +538,10 @@ module bowline_wgc_tb;
       mask[20] = 1'b0;
       mask[10:0] = '0;
     end
-    if (relaxed && (line_record[31:22] > expected_line[31:22] || line_record[45:32] == '0)) begin
+    if (relaxed && !overrun_cut_fits(line, line_record)) begin
       differences++;
       if (report) begin
-        error_note($sformatf("case line %0d: overrun %s keeps more runs than the line has, or no cut column", line,
-                             describe(line_record)));
+        error_note($sformatf("case line %0d: overrun %s does not fit the line's runs", line, describe(line_record)));
       end
     end
     if (((line_record ^ expected_line) & mask) != '0) begin
@@ -549,6 +552,28 @@ module bowline_wgc_tb;
       end
     end
     return differences;
+  endfunction
+
+  // An overrun line keeps its first runs and is cut after the last of them, at or before the first one dropped
+  function automatic bit overrun_cut_fits(int line, logic [63:0] line_record);
+    int at;
+    int runs;
+    int kept;
+    int cut;
+    at = header_at[line];
+    runs = int'(case_words[at][15:0]);
+    kept = int'(line_record[31:22]);
+    cut = int'(line_record[45:32]);
+    if (kept > runs || cut == 0) begin
+      return 1'b0;
+    end
+    if (kept > 0 && cut <= int'(case_words[at + kept][13:0])) begin
+      return 1'b0;
+    end
+    if (kept < runs && cut > int'(case_words[at + 1 + kept][29:16])) begin
+      return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   // Partial group check
@@ -828,6 +853,7 @@ module bowline_wgc_tb;
       end
     end
     pix_tvalid = 1'b0;
+    pix_tdata = 16'hFFFF;
     pix_tlast = 1'b0;
     pix_tuser = 1'b0;
   endtask
@@ -885,8 +911,10 @@ module bowline_wgc_tb;
 
   // Register master
   // Every task starts and ends at a rising edge of s_axil_aclk, so a caller can offer a transfer in the first
-  // cycle after a reset by releasing it at such an edge.
+  // cycle after a reset by releasing it at such an edge. Address and data lines are inverted once taken, so that a
+  // slave which samples them outside a handshake shows it.
   localparam int AXIL_TIMEOUT = 64;
+  int response_hold = 0;
 
   task automatic axil_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
     bit address_taken;
@@ -908,10 +936,12 @@ module bowline_wgc_tb;
       if (!address_taken && s_axil_awready) begin
         address_taken = 1'b1;
         s_axil_awvalid = 1'b0;
+        s_axil_awaddr = ~address;
       end
       if (!data_taken && s_axil_wready) begin
         data_taken = 1'b1;
         s_axil_wvalid = 1'b0;
+        s_axil_wdata = ~data;
       end
     end
     if (!(address_taken && data_taken)) begin
@@ -920,6 +950,7 @@ module bowline_wgc_tb;
       s_axil_wvalid = 1'b0;
       return;
     end
+    s_axil_bready = response_hold == 0;
     waited = 0;
     do begin
       @(posedge s_axil_aclk);
@@ -927,9 +958,17 @@ module bowline_wgc_tb;
     end while (!s_axil_bvalid && waited < AXIL_TIMEOUT);
     if (!s_axil_bvalid) begin
       error_note($sformatf("no write response for 0x%03h", address));
-    end else if (s_axil_bresp != 2'b00) begin
-      error_note($sformatf("write to 0x%03h answered with bresp %0d", address, s_axil_bresp));
+    end else begin
+      if (response_hold > 0) begin
+        repeat (response_hold) @(posedge s_axil_aclk);
+        s_axil_bready = 1'b1;
+        @(posedge s_axil_aclk);
+      end
+      if (s_axil_bresp != 2'b00) begin
+        error_note($sformatf("write to 0x%03h answered with bresp %0d", address, s_axil_bresp));
+      end
     end
+    s_axil_bready = 1'b1;
   endtask
 
   task automatic axil_read(logic [11:0] address, output logic [31:0] data);
@@ -945,10 +984,12 @@ module bowline_wgc_tb;
       waited++;
     end while (!s_axil_arready && waited < AXIL_TIMEOUT);
     s_axil_arvalid = 1'b0;
+    s_axil_araddr = ~address;
     if (!s_axil_arready) begin
       error_note($sformatf("read of 0x%03h not accepted", address));
       return;
     end
+    s_axil_rready = response_hold == 0;
     waited = 0;
     do begin
       @(posedge s_axil_aclk);
@@ -956,7 +997,13 @@ module bowline_wgc_tb;
     end while (!s_axil_rvalid && waited < AXIL_TIMEOUT);
     if (!s_axil_rvalid) begin
       error_note($sformatf("no read data for 0x%03h", address));
+      s_axil_rready = 1'b1;
       return;
+    end
+    if (response_hold > 0) begin
+      repeat (response_hold) @(posedge s_axil_aclk);
+      s_axil_rready = 1'b1;
+      @(posedge s_axil_aclk);
     end
     if (s_axil_rresp != 2'b00) begin
       error_note($sformatf("read of 0x%03h answered with rresp %0d", address, s_axil_rresp));
@@ -1012,10 +1059,12 @@ module bowline_wgc_tb;
       if (s_axil_awvalid && !address_taken && s_axil_awready) begin
         address_taken = 1'b1;
         s_axil_awvalid = 1'b0;
+        s_axil_awaddr = ~address;
       end
       if (s_axil_wvalid && !data_taken && s_axil_wready) begin
         data_taken = 1'b1;
         s_axil_wvalid = 1'b0;
+        s_axil_wdata = ~data;
       end
       if (address_taken && data_taken && write_edge < 0) begin
         write_edge = edge_count;
@@ -1024,6 +1073,7 @@ module bowline_wgc_tb;
         read_taken = 1'b1;
         read_edge = edge_count;
         s_axil_arvalid = 1'b0;
+        s_axil_araddr = ~address;
       end
       if (s_axil_bvalid && write_edge >= 0 && write_edge < edge_count) begin
         response_taken = 1'b1;
@@ -1075,12 +1125,17 @@ module bowline_wgc_tb;
     if (ignored_error_lines == 0) begin
       expect_register(ADDR_FRAME_ERRORS, 32'(seen_errors), {what, ": FRAME_ERRORS"});
     end
+    expect_register(12'h01C, 32'h0, {what, ": unmapped 0x01C"});
+    expect_register(12'h038, 32'h0, {what, ": unmapped 0x038"});
+    expect_register(12'h03C, 32'h0, {what, ": unmapped 0x03C"});
   endtask
 
   // Both resets from time zero
   task automatic start_block();
     rst_n = 1'b0;
     s_axil_aresetn = 1'b0;
+    frame_open = 1'b0;
+    clear_mirrors();
     repeat (4) @(posedge clk);
     monitor_on = 1'b1;
     repeat (12) @(posedge clk);
@@ -1328,6 +1383,15 @@ module bowline_wgc_tb;
     axil_write(ADDR_CTRL, 32'h0);
     expect_register(ADDR_CTRL, 32'h0, "CTRL.MBIST_INVERT cleared");
 
+    // Responses held by the master
+    response_hold = 3;
+    axil_write(ADDR_GAP_SQ, 32'h0000_0155);
+    axil_write(ADDR_WIDTH_SQ, 32'h0000_02AA);
+    expect_register(ADDR_GAP_SQ, 32'h0000_0155, "GAP_SQ with held responses");
+    expect_register(ADDR_WIDTH_SQ, 32'h0000_02AA, "WIDTH_SQ with held responses");
+    expect_register(ADDR_ID, ID_VALUE, "ID with held responses");
+    response_hold = 0;
+
     // Byte strobes are ignored
     axil_write(ADDR_GAP_SQ, 32'h0000_0123, 4'b0000);
     expect_register(ADDR_GAP_SQ, 32'h0000_0123, "GAP_SQ written with no strobe");
@@ -1458,12 +1522,23 @@ module bowline_wgc_tb;
     end
   endtask
 
-  task automatic expect_bist_result(string what, logic [14:0] fail_bits);
+  // One access per cycle, March C- of ten operations a word over 512 words and two backgrounds
+  localparam int BIST_ACCESSES = 10 * 512 * 2;
+  localparam int BIST_OVERHEAD = 256;
+
+  task automatic expect_bist_length(string what);
+    if (cycle - bist_request_cycle < BIST_ACCESSES || cycle - bist_request_cycle > BIST_ACCESSES + BIST_OVERHEAD) begin
+      error_note($sformatf("%s took %0d cycles, outside %0d to %0d", what, cycle - bist_request_cycle, BIST_ACCESSES,
+                           BIST_ACCESSES + BIST_OVERHEAD));
+    end
+  endtask
+
+  task automatic expect_bist_result(string what, logic [12:0] fail_bits);
     if (mbist_fail != (fail_bits != '0)) begin
       error_note($sformatf("%s: mbist_fail is %0d", what, mbist_fail));
     end
     expect_register(ADDR_STATUS, {29'h0, fail_bits != '0, 1'b1, 1'b0}, {what, ": STATUS after BIST"}, 32'h7);
-    expect_register(ADDR_MBIST_FAIL, {17'h0, fail_bits}, {what, ": MBIST_FAIL"});
+    expect_register(ADDR_MBIST_FAIL, {19'h0, fail_bits}, {what, ": MBIST_FAIL"});
   endtask
 
   task automatic run_bist();
@@ -1498,6 +1573,7 @@ module bowline_wgc_tb;
     repeat (8) @(posedge s_axil_aclk);
     s_axil_aresetn = 1'b1;
     wait_bist_done("BIST by register", 16);
+    expect_bist_length("BIST by register");
     first_run = cycle - bist_request_cycle;
     expect_bist_result("BIST by register", '0);
     wait_cycles(300);
@@ -1580,6 +1656,7 @@ module bowline_wgc_tb;
       error_note("mbist_done still high after a new request");
     end
     wait_bist_done("BIST by pin and register together", 16);
+    expect_bist_length("BIST by pin and register together");
     if (cycle - bist_request_cycle > first_run + first_run / 4) begin
       error_note($sformatf("pin and register together took %0d cycles against %0d for one run",
                            cycle - bist_request_cycle, first_run));
@@ -1596,6 +1673,7 @@ module bowline_wgc_tb;
     axil_write(ADDR_CTRL, CTRL_MBIST_INVERT | CTRL_MBIST_START);
     expect_register(ADDR_CTRL, CTRL_MBIST_INVERT, "CTRL with MBIST_INVERT");
     wait_bist_done("BIST with MBIST_INVERT", 16);
+    expect_bist_length("BIST with MBIST_INVERT");
     expect_bist_result("BIST with MBIST_INVERT", ALL_MEMORIES);
 
     // rst_n after BIST
@@ -1617,6 +1695,10 @@ module bowline_wgc_tb;
   endtask
 
   // Test selection
+  function automatic longint case_cycles();
+    return longint'(line_count) * (pitch > 1150 ? pitch : 1150) * 3 / 2 + 40000;
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "peak";
@@ -1638,8 +1720,16 @@ module bowline_wgc_tb;
     load_case();
 
     case (test_name)
-      "peak", "random", "shapes", "dense", "overflow", "overrun_r8", "alias", "labels", "backpressure": begin
-        watchdog_cycles = longint'(line_count) * (pitch > 1150 ? pitch : 1150) * 3 / 2 + 40000;
+      "peak", "random", "dense", "overflow", "overrun_r8", "alias", "labels", "backpressure": begin
+        watchdog_cycles = case_cycles();
+        run_case();
+      end
+      "shapes": begin
+        watchdog_cycles = case_cycles();
+        run_case();
+        case_name = "window";
+        load_case();
+        watchdog_cycles = cycle + case_cycles();
         run_case();
       end
       "resets": begin

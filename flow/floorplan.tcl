@@ -9,11 +9,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Tie cells and synthesis buffers
-# Synthesis leaves one tie cell of each kind for the whole netlist, so each load gets its own first. Every
-# flop without a reset holds its reset pin high through one of these.
+# Synthesis leaves one tie cell of each kind for the whole netlist. Every flop without a reset holds its reset
+# pin high through one of these, so we split the loads into groups of eight, the kit's fanout limit, rather
+# than give each load its own tie cell, which cost 13,565 cells in the first placed run.
 foreach tie_cell {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   set library [get_name [get_property [lindex [get_lib_cells [file dirname $tie_cell]] 0] library]]
-  repair_tie_fanout $library/$tie_cell
+  repair_tie_fanout -max_fanout 8 $library/$tie_cell
 }
 if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
@@ -22,6 +23,7 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 # Synthesized cell area
 set cell_area 0.0
 set cell_count 0
+set tie_count 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -31,12 +33,12 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   incr cell_count
+  if {[string match sg13g2_tie* [$master getName]]} {
+    incr tie_count
+  }
 }
-puts [format "Standard cells: %d, %.0f um2" $cell_count $cell_area]
+puts [format "Standard cells: %d (%d of them ties), %.0f um2" $cell_count $tie_count $cell_area]
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
-if {[llength $macros] != 15} {
-  error "expected 15 SRAMs in the netlist, found [llength $macros]"
-}
 
 # SRAMs by wrapper instance and master
 proc find_macro {wrapper master} {
@@ -59,9 +61,15 @@ set line_buffers {}
 foreach name {u_lb0 u_lb1} {
   lappend line_buffers [find_macro $name RM_IHPSG13_1P_512x32_c2_bm_bist]
 }
+
+# The run buffers follow the window depth, which may be 6 to 9, so there are 7 to 10 of them from u_rb0 up.
+set run_count [expr {[llength $macros] - 6}]
+if {$run_count < 7 || $run_count > 10} {
+  error "found [llength $macros] SRAMs, which is not 6 plus 7 to 10 run buffers"
+}
 set run_buffers {}
-foreach name {u_rb0 u_rb1 u_rb2 u_rb3 u_rb4 u_rb5 u_rb6 u_rb7 u_rb8} {
-  lappend run_buffers [find_macro $name RM_IHPSG13_1P_512x64_c2_bm_bist]
+for {set index 0} {$index < $run_count} {incr index} {
+  lappend run_buffers [find_macro u_rb$index RM_IHPSG13_1P_512x64_c2_bm_bist]
 }
 set label_tables {}
 foreach name {u_lt0 u_lt1} {
@@ -132,7 +140,7 @@ proc place_sram {inst x y orientation rounding} {
   set nudge [dict get {floor 1e-6 ceil -1e-6 round 0} $rounding]
   set x [expr {[tcl::mathfunc::$rounding [expr {$x / 0.48 + $nudge}]] * 0.48}]
   set y [expr {round($y / 0.005) * 0.005}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 lassign [size_of [lindex $run_buffers 0]] run_width run_height
 lassign [size_of $fifo_high] fifo_width fifo_height
@@ -160,17 +168,23 @@ for {set pair 0} {$pair < 3} {incr pair} {
     MX ceil
 }
 
-# East column: rb6 and rb7, the record FIFO pair, then rb8 over a channel of its own
+# East column: the other run buffers in facing pairs, an odd one over a channel of its own, then the FIFO pair
 set east_x [expr {$core_right - $halo - $run_width}]
 set fifo_x [expr {$core_right - $halo - $fifo_width}]
 set top [expr {$core_top - $halo}]
-place_sram [lindex $run_buffers 6] $east_x [expr {$top - $run_height}] R0 floor
-place_sram [lindex $run_buffers 7] $east_x [expr {$top - 2 * $run_height - $channel}] MX floor
-set top [expr {$top - $pair_height}]
+set east_buffers [lrange $run_buffers 6 end]
+while {[llength $east_buffers] >= 2} {
+  place_sram [lindex $east_buffers 0] $east_x [expr {$top - $run_height}] R0 floor
+  place_sram [lindex $east_buffers 1] $east_x [expr {$top - 2 * $run_height - $channel}] MX floor
+  set east_buffers [lrange $east_buffers 2 end]
+  set top [expr {$top - $pair_height}]
+}
+if {[llength $east_buffers]} {
+  place_sram [lindex $east_buffers 0] $east_x [expr {$top - $run_height}] R0 floor
+  set top [expr {$top - $run_height - $channel - 2 * $halo}]
+}
 place_sram $fifo_high $fifo_x [expr {$top - $fifo_height}] R0 floor
 place_sram $fifo_low $fifo_x [expr {$top - 2 * $fifo_height - $channel}] MX floor
-set top [expr {$top - 2 * $fifo_height - $channel - 2 * $halo}]
-place_sram [lindex $run_buffers 8] $east_x [expr {$top - $run_height}] R0 floor
 
 # Spine: label tables on top facing the linker, line buffers as a pair level with rb2 and rb3
 set label_y [expr {$core_top - $halo - $label_height}]

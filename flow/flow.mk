@@ -21,8 +21,7 @@ STAGE_SETTINGS = eval "$$($(ORFS) -s DESIGN_FILES=none $(addprefix print-,$(STAG
 # A stage reruns when the hash of its inputs changes, whatever the dates of files under build/.
 # Each hash takes in the previous stage's, so a change anywhere upstream reaches every later stage.
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk constraints/flow.sdc constraints/func_ports.sdc \
-               constraints/common.sdc
+SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk
 FLOORPLAN_INPUTS = $(FLOW_DIR)/synth.hash flow/floorplan.tcl flow/corners.tcl flow/config.mk \
                    constraints/flow.sdc constraints/func_ports.sdc constraints/common.sdc
 SCAN_INPUTS = $(FLOW_DIR)/floorplan.hash flow/scan.tcl flow/corners.tcl
@@ -91,13 +90,14 @@ place: $(FLOW_DIR)/place.odb
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl $(FLOW_DIR)/place.odb
+	@$(STAGE_SETTINGS); $(OPENROAD) -db $(FLOW_DIR)/place.odb scripts/check_floorplan.tcl
 
 signoff-early: $(FLOW_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
+	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
 
 ci-flow:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	signoff run -j 8 $(SIGNOFF_CONFIG) --only mutants --out build/signoff/ci_mutants
 	python3 -m pytest -q model
 	$(MAKE) place
 	$(MAKE) signoff-early

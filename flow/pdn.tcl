@@ -18,8 +18,6 @@ set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 
 # Core grid
-# Metal1 rails reach TopMetal1 through via stacks kept to four cuts across, so that each stack blocks only a
-# few Metal2 and Metal4 tracks under the straps.
 set strap_width 6.0
 set strap_pitch 90.0
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
@@ -37,7 +35,7 @@ set straps [expr {int(($core_height - $tap_width) / ($strap_pitch / 2)) + 1}]
 set tap_offset [expr {($core_height - ($straps - 1) * $strap_pitch / 2 - $tap_width) / 2}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $tap_width -spacing $tap_spacing -pitch $strap_pitch \
   -offset $tap_offset -number_of_straps [expr {($straps + 1) / 2}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grid

@@ -8,13 +8,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Routing layers
-# Signals stay on Metal2 to Metal5, below the grid's top metals. The placer's congestion model uses the same
-# reductions that global routing will, which keep Metal2 clear for pin access.
+# Signals stay on Metal2 to Metal5, below the grid's top metals. The placer's congestion model gets only the
+# platform's light capacity reduction. The heavier per-layer reductions that speed up routing made it inflate
+# the spine's cells towards 90% density, which cost 0.1 ns of slack, so they are left to the routing stage.
 set routing_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $routing_layers -clock $routing_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment $routing_layers 0.05
 
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
@@ -34,6 +33,26 @@ optimize_mirroring
 check_placement -verbose
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
+}
+
+# Supply pins
+# check_power_grid looks only at what is on the supply nets, so a cell whose supply pin is on no net, or on the
+# other rail, is caught here.
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "$floating supply pins are on no net or on the wrong rail"
 }
 
 # Results at the slow corner

@@ -1,7 +1,7 @@
-# Scan chains stitched by location, balanced to one flop, with a lockup latch where a chain changes clock
-# Sourced by place.tcl after global placement.
+# Scan chains by location after global placement, balanced to one flop, with lockup latches
 
 set block [ord::get_db_block]
+set band_height [expr {40 * [$block getDbUnitsPerMicron]}]
 
 # Clock of each scan flop
 # The clock pin is traced back through clock gates and buffers to a clock port.
@@ -38,7 +38,7 @@ proc serpentine {insts} {
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set band [expr {$y / 40000}]
+    set band [expr {$y / $::band_height}]
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $inst]
   }

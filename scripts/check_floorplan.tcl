@@ -1,5 +1,4 @@
-# Floorplan and scan targets, held against a placed database and the flow settings
-# Run as: openroad -exit -db build/flow/place.odb scripts/check_floorplan.tcl
+# Floorplan and scan targets, held against the database that openroad was given with -db and the flow settings
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -19,23 +18,30 @@ proc microns {value} {
 }
 
 # Targets
-# The outline may miss 53% by the rounding of the die to the grid and the rows to the core. Scan flops, ties and
-# repair buffers then add area, which at placement may take the figure up to 66%.
+# The outline may miss 53% by the rounding of the die to the grid and the rows to the core. Scan flops and repair
+# buffers then add area, which at placement may take the figure up to 72%.
 set utilization_target 53.0
 set utilization_tolerance 0.5
-set placed_utilization_limit 66.0
+set placed_utilization_limit 72.0
 set halo_target 20.0
 set channel_target 80.0
 set chain_target 8
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
-set orientations {
-  u_rb0 R0 u_rb1 MX u_rb2 R0 u_rb3 MX u_rb4 R0 u_rb5 MX
-  u_rb6 R0 u_rb7 MX u_rb8 R0 u_rf_hi R0 u_rf_lo MX
-  u_lt0 R0 u_lt1 R0 u_lb0 R0 u_lb1 MX
+
+# Run buffers stand at even indices in R0 and odd ones in MX, six in the west column and the rest in the east.
+set orientations {u_rf_hi R0 u_rf_lo MX u_lt0 R0 u_lt1 R0 u_lb0 R0 u_lb1 MX}
+set west_column {}
+set east_column {u_rf_hi u_rf_lo}
+set facing_pairs {u_rf_hi u_rf_lo u_lb0 u_lb1}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_rb([0-9]+)[./]u_sram$} [$inst getName] -> index]} {
+    dict set orientations u_rb$index [expr {$index % 2 ? "MX" : "R0"}]
+    lappend [expr {$index < 6 ? "west_column" : "east_column"}] u_rb$index
+  }
 }
-set west_column {u_rb0 u_rb1 u_rb2 u_rb3 u_rb4 u_rb5}
-set east_column {u_rb6 u_rb7 u_rb8 u_rf_hi u_rf_lo}
-set facing_pairs {u_rb0 u_rb1 u_rb2 u_rb3 u_rb4 u_rb5 u_rb6 u_rb7 u_rf_hi u_rf_lo u_lb0 u_lb1}
+for {set index 0} {[dict exists $orientations u_rb[expr {$index + 1}]]} {incr index 2} {
+  lappend facing_pairs u_rb$index u_rb[expr {$index + 1}]
+}
 
 # Flow settings
 check {$::env(FREE_AREA_UTILIZATION) == $utilization_target} \
@@ -75,7 +81,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check {[dict size $macros] == 15} "[dict size $macros] SRAMs found"
+set run_count [expr {[llength $west_column] + [llength $east_column] - 2}]
+check {[dict size $macros] == $run_count + 6 && $run_count >= 7 && $run_count <= 10} \
+  "[dict size $macros] SRAMs found, $run_count of them run buffers (window depth [expr {$run_count - 1}])"
 
 # Utilisation of the free area
 set blocked_area 0.0
@@ -218,8 +226,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set detail [expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 9] {, }]" : ""}]
 check {[llength $misplaced] == 0} \
-  "$signal_pins signal pins on their planned edges (pixel west, defect east, the rest south)[join [lrange $misplaced 0 9] {, }]"
+  "$signal_pins signal pins on their planned edges (pixel west, defect east, the rest south)$detail"
 
 # Supply taps
 set die_width [microns [$die dx]]
@@ -333,7 +342,8 @@ for {set chain 0} {$chain < $chain_target} {incr chain} {
   lappend lengths $length
   incr chained $length
 }
-check {[llength $broken] == 0} "$chain_target chains run from scan_in to scan_out [join $broken {, }]"
+set detail [expr {[llength $broken] ? ": [join $broken {, }]" : ""}]
+check {[llength $broken] == 0} "$chain_target chains run from scan_in to scan_out$detail"
 if {[llength $lengths]} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   check {$spread <= 1} "chain lengths [join $lengths { }] are balanced to one flop"

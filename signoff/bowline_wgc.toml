@@ -34,3 +34,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added in the flow after synthesis"
+
+# A chain that passes from s_axil_aclk flops to clk flops holds its data for half a cycle in a lockup latch.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latch where a chain passes from s_axil_aclk flops to clk flops"

@@ -9,12 +9,51 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Tie cells and synthesis buffers
-# Synthesis leaves one tie cell of each kind for the whole netlist. Every flop without a reset holds its reset
-# pin high through one of these, so we split the loads into groups of eight, the kit's fanout limit, rather
-# than give each load its own tie cell, which cost 13,565 cells in the first placed run.
+# Synthesis leaves one tie cell of each kind for the whole netlist, so each load gets its own first. Every
+# flop without a reset holds its reset pin high through one of these.
 foreach tie_cell {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   set library [get_name [get_property [lindex [get_lib_cells [file dirname $tie_cell]] 0] library]]
-  repair_tie_fanout -max_fanout 8 $library/$tie_cell
+  repair_tie_fanout $library/$tie_cell
+}
+
+# Tie cells in groups of eight
+# One tie cell for each reset pin cost 13,565 cells in the first placed run, and repair_tie_fanout here ignores
+# its -max_fanout. So we hand each tie cell eight loads, the kit's fanout limit. Loads are taken in order of
+# their instance names, which keeps the bits of one register together, and the placer puts the tie cell
+# among them.
+foreach {master_name pin_name} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads [list [[$iterm getInst] getName] $iterm $inst $net]
+      }
+    }
+  }
+  set kept 0
+  set removed 0
+  set index 0
+  foreach load [lsort -index 0 $loads] {
+    lassign $load name iterm inst net
+    if {$index % 8 == 0} {
+      set group_net $net
+      incr kept
+    } else {
+      $iterm disconnect
+      $iterm connect $group_net
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+    incr index
+  }
+  puts "Tie cells $master_name: $kept kept for [llength $loads] loads, $removed removed"
 }
 if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers

@@ -1,4 +1,4 @@
-// Bowline-WGC top level: the datapath units, the register file, memory BIST and the 15 memory wrappers
+// Bowline-WGC top level: the datapath units, the register file, memory BIST and the memory wrappers
 module bowline_wgc
   import bw_pkg::*;
 (

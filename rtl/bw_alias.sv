@@ -1,6 +1,6 @@
 // The alias table maps a joined label (from) to the label of its component (to). A join rewrites every entry that
 // points at its from label and takes the lowest free entry, so a lookup is always one step. An entry is freed when
-// the ninth line after the one that made it starts, and a frame start clears the table. A join that finds no free
+// line DEPTH + 1 after the one that made it starts, and a frame start clears the table. A join that finds no free
 // entry changes nothing and is reported as lost.
 module bw_alias
   import bw_pkg::*;

@@ -1,5 +1,5 @@
 // The lane array holds one lane per window line, the run buffer requests and the crossbar that brings buffer
-// (y-k) mod 9 to lane k, and the record stage. Each step from the linker travels down a fixed pipeline: the lanes
+// (y-k) mod (DEPTH + 1) to lane k, and the record stage. Each step from the linker travels down a fixed pipeline: the lanes
 // compare a checked run with their candidates, the smallest gap and width over the lanes and the checked line's own
 // neighbours are found with ties to the smaller k, and the records are formatted into a small queue. Every step is
 // admitted only while the queue has room for all the records that the steps in flight can still make.

@@ -1,0 +1,28 @@
+Runs
+====
+
+Every flow run that decided something, newest last. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates, 0.25 ns setup uncertainty and ideal clocks, from
+placement parasitics. Cells are standard cells after the floorplan stage, ABC buffers
+removed. Hold, overflow and DRC are not measured before the clock tree and routing.
+
+=====================  =======  =========  ========  ========  ====  ========  ===  ========  =======  =======
+run                    commit   stage      WNS (ns)  TNS (ns)  hold  overflow  DRC  area mm²  cells    placed
+=====================  =======  =========  ========  ========  ====  ========  ===  ========  =======  =======
+trial_place_d8_first   note 1   placement  -2.168    -7,277    --    --        --   1.519     111,482  137,833
+trial_place_d8         note 2   placement  -0.420    -27.5     --    --        --   1.502     108,398  --
+trial_place_d6         note 3   placement  -0.297    -5.82     --    --        --   1.264     89,119   102,448
+trial_place_d6_ties    fd832e7  placement  -0.138    -2.33     --    --        --   1.178     77,250   89,829
+=====================  =======  =========  ========  ========  ====  ========  ===  ========  =======  =======
+
+Notes on the commits. Runs before the first commit of the flow came from the working
+tree while the walk was being written, and cannot be rebuilt from a commit:
+
+1. First integration at depth 8, before ``709f463``.
+2. Depth 8 with the walk's retimed linker and lanes, between ``709f463`` and
+   ``896239b``.
+3. The RTL of ``896239b`` with the flow scripts that ``73b29a8`` committed, less the
+   grouping of tie cells.
+
+Records: ``trial_synthesis.rst`` (the cell count and the window depth) and
+``trial_placement.rst`` (the placed trial netlist).

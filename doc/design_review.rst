@@ -4,9 +4,11 @@ Bowline-WGC design review
 The plan was reviewed against the requirements before design work started, by reading
 only. Concrete cases were worked through it step by step, its budgets were recomputed,
 and only faults that could be shown with a failing case were kept. A second review of the
-revised plan added the cases S1 to S6. The table gives each case with its severity, the
-fix or the reason for none, and the bench run or flow run that covers it. Bench runs are
-named by their ``+test`` value, and model tests are the unit tests of the Python model.
+revised plan added the cases S1 to S6. Trial synthesis then showed that the design is
+far larger than planned, and that finding is entered as T1. The table gives each case
+with its severity, the fix or the reason for none, and the bench run or flow run that
+covers it, and it says where that run has not been made yet. Bench runs are named by
+their ``+test`` value, and model tests are the unit tests of the Python model.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +58,7 @@ named by their ``+test`` value, and model tests are the unit tests of the Python
      - A comb of 20 fingers joining a bar needs 19 joins against 16 alias entries, and the
        lost joins gave false gap records.
      - The table has 32 entries, so a comb of up to 32 fingers fits. On alias overflow,
-       gap records with ``k >= 1`` are suppressed for nine lines, which are flagged and
+       gap records with ``k >= 1`` are suppressed for seven lines, which are flagged and
        counted.
      - ``alias`` (a comb that fits, then an overflow with no false record)
    * - R7
@@ -102,29 +104,33 @@ named by their ``+test`` value, and model tests are the unit tests of the Python
      - serious
      - The east column needed more height than the core had, and 50 um channels were too
        narrow for the about 216 nets of a run-buffer pair.
-     - Six run buffers in the west column, three and the FIFO pair in the east, line
-       buffers and label tables in the spine, 80 um channels and 20 um halos.
-     - trial placement with a clean ``check_placement``, floorplan check in CI
+     - Six run buffers in the west column, the rest with the FIFO pair in the east, line
+       buffers and label tables in the spine, 80 um channels and 20 um halos. At depth 6
+       the east column holds only ``rb6`` and the FIFO pair.
+     - trial placement run (``runs/trial_placement.rst``), with a clean
+       ``check_placement`` and every floorplan target met, and the floorplan check in CI
    * - R13
      - serious
      - With TopMetal2 running west to east, a VSS tap one strap pitch from a VDD tap
        landed on the VDD strap.
      - Each VSS tap sits at the x of its VDD tap, on the VSS strap nearest the edge.
-     - sign-off ``grid`` and ``ir`` with the taps as sources
+     - sign-off ``grid`` and ``ir`` with the taps as sources, not run yet
    * - R14
      - minor
      - Electromigration was budgeted at the SRAM via cuts, while the taps, at about 25 mA
        each at 1.25 times load, limit first.
      - The tap straps and their TopVia1 and TopVia2 arrays are sized from each tap's
        current.
-     - the project's current density script at 1.25 times load
+     - the project's current density script at 1.25 times load, not run yet
    * - R15
      - minor
      - Hold at the SRAM inputs is about 1 ns at the slow corner, so registers next to the
-       pins miss it by 0.6 to 0.8 ns on about 1,000 nets.
+       pins miss it by 0.6 to 0.8 ns on about 1,000 nets (1,502 driven input pins in
+       the trial netlist at depth 6, the BIST ports included).
      - About one delay cell per driven SRAM input net is budgeted in the channels and in
        the cell count.
-     - hold at the slow corner after placement and in sign-off timing
+     - hold at the slow corner after placement and in sign-off timing, pending because
+       hold has not been run yet
    * - R16
      - minor
      - Gaps were measured one pixel too long, so 3 background pixels gave ``dx = 4``.
@@ -150,8 +156,8 @@ named by their ``+test`` value, and model tests are the unit tests of the Python
    * - S1
      - serious
      - The thickness rule reported good copper. A one-pixel bump on the edge of a wide
-       trace made a span of thickness 1, and a pad taller than the window counted only
-       eight lines at its bottom edge.
+       trace made a span of thickness 1, and a pad taller than the window counted only the
+       window's lines at its bottom edge.
      - Fixed in the specification. The linker counts the stack height through the whole
        stack with a clear bit, and a bottom span must be at least the width limit long.
      - model tests, ``shapes`` (one-pixel bump, tall pad)
@@ -173,7 +179,7 @@ named by their ``+test`` value, and model tests are the unit tests of the Python
    * - S4
      - serious
      - Label renewals of many long traces come in one burst on one line, overflow the
-       alias table and switch off the gap checks with ``k >= 1`` for nine lines.
+       alias table and switch off the gap checks with ``k >= 1`` for seven lines.
      - Still open, listed as a known limit in the specification. A burst needs 32,768
        label issues and many parallel traces in one frame.
      - ``labels`` covers a single renewal only
@@ -191,3 +197,12 @@ named by their ``+test`` value, and model tests are the unit tests of the Python
        since nothing checks the lines between them.
      - Still open, listed as a known limit in the specification.
      - none
+   * - T1
+     - serious
+     - At depth 6 the trial netlist has 75,582 cells, about 2.3 times the planned 33,000.
+       The walk alone takes about 58,000, mainly for the lanes' four candidate
+       evaluators, their label matching against the 32 alias entries and 922 flops of
+       queue and tail per lane.
+     - None yet. Depth 6 is the smallest allowed, and the finding stands open in the
+       README with its figure.
+     - trial synthesis and the trial placement run

@@ -4,8 +4,11 @@ Bowline-WGC integration notes
 Bowline-WGC is a hard block in IHP SG13G2 that takes binarized camera lines on its west
 edge and sends defect records from its east edge, with its registers, test pins, clocks
 and resets on the south edge. These notes give what the chip must provide at the block's
-boundary. The ports and registers are specified in the interface document, and the
-floorplan and power grid are derived in the implementation plan.
+boundary. Figures given for the trial die come from the trial placement run at window
+depth 6, whose die is 2,575.08 by 1,716.72 um. The outline is fixed only at RTL freeze,
+so positions in um will move, while the edges and fractions stay. The ports and
+registers are specified in the interface document, and the floorplan and power grid are
+derived in the implementation plan.
 
 Clocks
 ------
@@ -90,31 +93,38 @@ edge. Min delays are 0 on every port.
 Supply taps
 -----------
 
-Supply enters only at five taps per rail. Each tap is a TopMetal2 pin of the block on a
-TopMetal2 strap of its own rail. The VSS taps sit at the x of the VDD taps, each on the
-VSS strap nearest that edge. The LEF gives the exact pin shapes.
+Supply enters only at five taps per rail. Each tap is a 12 by 12 um TopMetal2 pin of the
+block on the outermost TopMetal2 strap of its own rail along that edge. The VSS taps sit
+at the x of the VDD taps, each on the VSS strap nearest that edge. The LEF gives the
+exact pin shapes.
 
-==========  ======  ================  ===========================
-rail        edge    x (of the width)  x at the planned width (um)
-==========  ======  ================  ===========================
-VDD, VSS    north   1/6, 1/2, 5/6     382, 1,147, 1,911
-VDD, VSS    south   1/4, 3/4          573, 1,720
-==========  ======  ================  ===========================
+=====  ======  ================  ==========================  ==================
+rail   edge    x (of the width)  x, trial die (um)           y, trial die (um)
+=====  ======  ================  ==========================  ==================
+VDD    north   1/6, 1/2, 5/6     429.18, 1,287.54, 2,145.90  1,684.56
+VSS    north   1/6, 1/2, 5/6     429.18, 1,287.54, 2,145.90  1,639.56
+VDD    south   1/4, 3/4          643.77, 1,931.31            64.56
+VSS    south   1/4, 3/4          643.77, 1,931.31            19.56
+=====  ======  ================  ==========================  ==================
 
-The block's TopMetal2 straps run west to east and alternate between the rails. A chip
-stripe of one rail that comes in across the north or south edge must therefore cross the
-outermost block strap of the other rail on the same layer to reach its tap, which is a
-short. Block sign-off uses ideal sources on the straps and cannot show this. How both
-rails enter at each tap is still open, and we will settle it with chip integration in
-the power grid stage, before the block's grid is frozen.
+The block's TopMetal2 straps are 12 um wide, run west to east and alternate between the
+rails every 45 um. On the trial grid the outermost strap is VDD at the north edge and VSS
+at the south edge. A chip VSS stripe that comes in across the north edge, or a VDD stripe
+across the south edge, must therefore cross a block strap of the other rail on the same
+layer to reach its tap, which is a short. Block sign-off uses ideal sources on the straps
+and cannot show this. How both rails enter at each tap is still open, and we will settle
+it with chip integration in the power grid stage, before the block's grid is frozen.
 
 Power and IR drop
 -----------------
 
 Peak load is the sustained peak-load workload, 512 runs on every line, with every lane
 and run buffer active each cycle. Its power is measured by the sign-off at the typical
-corner and is given in the README's table. The grid was sized from an estimate of about
-120 mW, or about 20 mA per tap and rail, and 25 mA at 1.25 times load.
+corner and will be given in the README's table. It has not been measured yet. The grid
+was sized from an estimate of about 120 mW, or about 20 mA per tap and rail, and 25 mA at
+1.25 times load. That estimate was made for the planned 33,000 cells, and the trial
+netlist has about 2.3 times as many, so the chip should expect more current at the taps
+than this.
 
 The block's own static drop, from ideal sources at its five taps, is held within 1.6% of
 the supply at peak load, which is 2% at 1.25 times peak load because static drop is
@@ -126,9 +136,10 @@ At the limit nothing would remain.
 Scan
 ----
 
-The block has eight scan chains, balanced to one flop, with lockup latches where a chain
-passes between the two clock domains. The SRAMs are not in the chains, since memory BIST
-tests them.
+The block has eight scan chains, balanced to one flop. In the trial placement they hold
+11,985 scan flops, 1,499 in one chain and 1,498 in each of the others, with one lockup
+latch where a chain passes from the ``s_axil_aclk`` flops to the ``clk`` flops. The
+SRAMs are not in the chains, since memory BIST tests them.
 
 =================  ====  ==================================================
 port               dir   use
@@ -140,14 +151,17 @@ port               dir   use
 =================  ====  ==================================================
 
 In functional use ``scan_en`` and ``test_mode`` must be held at 0, which is how the
-functional mode is timed. Shift is timed at 25 MHz with both at 1. Capture is not timed
-as a mode of its own, so it should run at the shift rate with ``test_mode`` at 1. The
-chain order is in the final netlist.
+functional mode is timed. Shift is timed at 25 MHz with both at 1. The trees behind the
+two pins reach every scan flop and clock gate and are built to settle within three
+``clk`` cycles, not one. The test controller should therefore change them at least three
+``clk`` cycles, or one shift cycle, before the first clock edge that must see the new
+value. Capture is not timed as a mode of its own, so it should run at the shift rate
+with ``test_mode`` at 1. The chain order is in the final netlist.
 
 Memory BIST
 -----------
 
-A BIST run tests all 15 SRAMs at once with March C-, with a solid and then a checkerboard
+A BIST run tests all 13 SRAMs at once with March C-, with a solid and then a checkerboard
 background. It is started in one of two ways:
 
 * a write of 1 to ``CTRL.MBIST_START``, or
@@ -161,14 +175,16 @@ low until the run ends. A run takes about 10,300 cycles of ``clk``, about 89 us.
 
 At the end ``mbist_done`` rises and stays high until the next request, and ``mbist_fail``
 is high if any memory failed. ``STATUS`` gives the same bits, and ``MBIST_FAIL`` has one
-bit per memory. Afterwards the block starts empty, and the next frame must begin with
-``pix_tuser``. ``CTRL.MBIST_INVERT`` makes every compare fail on good memories, which
-checks the fail path from the test controller.
+bit per memory, 13 in all. Afterwards the block starts empty, and the next frame must
+begin with ``pix_tuser``. ``CTRL.MBIST_INVERT`` makes every compare fail on good
+memories, which checks the fail path from the test controller.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout and the installed tools.
+The Makefile will build every view from a clean checkout and the installed tools. The
+design has been taken through placement so far, and none of these views has been built
+yet.
 
 ==========  ===================================================================
 view        content

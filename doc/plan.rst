@@ -1,10 +1,10 @@
 Bowline-WGC implementation plan
 ===============================
 
-Bowline-WGC is built flat in IHP SG13G2 at 115 MHz, with 15 SRAMs and about 33,000 placed
-cells. A line passes through five units in turn. The input stage stores it, the extractor
-cuts it into runs, the linker labels the runs, the lane array compares them with the
-eight lines before, and the reporter sends the records. The function is fixed by the
+Bowline-WGC is built flat in IHP SG13G2 at 115 MHz, with a window of six lines and 13
+SRAMs. A line passes through five units in turn. The input stage stores it, the extractor
+cuts it into runs, the linker labels the runs, the lane array compares them with the six
+lines before, and the reporter sends the records. The function is fixed by the
 specification, and the ports and registers by the interface document. Here we derive the
 main sizes and margins of the implementation, so that a change to one of them can be
 checked against its reason.
@@ -14,8 +14,8 @@ Units
 
 The RTL is cut into the modules below, one module per file in ``rtl/``. The top
 ``bowline_wgc`` holds the instances, the registered ``rst_n``, the line buffer
-arbitration and the BIST handshake. ``DEPTH`` (8) is a parameter of ``bw_pkg``, and trial synthesis may set it
-between 6 and 9, with the number of run buffers and lanes following it.
+arbitration and the BIST handshake. ``DEPTH`` is a parameter of ``bw_pkg``, and the
+number of lanes and run buffers follows it.
 
 ==================  ===================  ===================================================
 unit                module (instance)    function
@@ -32,14 +32,14 @@ run linker          ``bw_link``          labels each run from the line above, ma
                                          writes the run record and the label table
 alias table         ``bw_alias``         32 entries of joins and renewals, inside the
                     (``u_alias``)        linker, read by the linker and every lane
-lane array          ``bw_lanes``         ``DEPTH`` lanes (``bw_lane``), the 9:1 run-buffer
+lane array          ``bw_lanes``         six lanes (``bw_lane``), the 7:1 run-buffer
                     (``u_lanes``)        crossbar, the minimum reduction and the record
                                          formatting
 reporter            ``bw_report``        record FIFO control, output register at the east
                     (``u_report``)       pins, line and event counters
 registers           ``bw_regs``          AXI4-Lite slave and register file on
                     (``u_regs``)         ``s_axil_aclk``
-memory BIST         ``bw_mbist``         March C- controller for all 15 memories
+memory BIST         ``bw_mbist``         March C- controller for all 13 memories
                     (``u_mbist``)
 memory wrappers     ``bw_mem_lb``,       one per SRAM, each with its BIST collar
                     ``bw_mem_rb``,       (``bw_bist_collar``) and its read register, macro
@@ -53,6 +53,34 @@ event counter       ``bw_counter``       saturating 32-bit counter with a clear,
 
 Every unit runs on ``clk`` except ``bw_regs``. Kit cells are instantiated only inside the
 memory wrappers and ``bw_clock_gate``.
+
+Window depth and size
+---------------------
+
+The window depth was to be set between 6 and 9 lines at trial synthesis, to come nearest
+the planned 33,000 placed cells. In trial synthesis the walk alone (the linker and the
+lane array) took about 72,000 cells at depth 8 and about 58,000 at depth 6, so no depth
+reaches the plan and we took the smallest. ``DEPTH`` is therefore 6, with six lanes,
+seven run buffers ``rb0`` to ``rb6`` and 13 SRAMs.
+
+The trial netlist at depth 6 has the figures below. They come from the trial placement
+run (``runs/trial_placement.rst``), which synthesizes the RTL, removes the buffers that
+ABC leaves and sizes the outline from the remaining cells.
+
+==================================================  ==============
+quantity                                            trial netlist
+==================================================  ==============
+standard cells after synthesis, less ABC buffers    75,582
+flops                                               11,985
+clock gates (``sg13g2_slgcp_1``)                    199
+standard cell area before placement                 1.264 mm²
+==================================================  ==============
+
+That is about 2.3 times the planned cell count. Most of the walk's cells are in the
+lanes. Each lane has four candidate evaluators, matches every candidate's label against
+the 32 alias entries, and holds 922 flops of prefetch queue and tail. We have no fix yet,
+and the README lists it as an open finding with its figure. The outline below follows
+the measured area, and it will be restated at RTL freeze.
 
 Line timing and the walk
 ------------------------
@@ -76,7 +104,7 @@ A line slot is 1,150 cycles of ``clk``, of which 1,024 carry a beat. We follow o
    registered label-table read (prefetched in run order), the alias lookup, the overlap
    compare and label select, and the write of the label table and the alias table, all in
    one cycle. The linker writes the run record of ``a`` into the run buffer of line ``y``.
-5. Lane ``k`` reads line ``y-k`` from its run buffer through the 9:1 crossbar. The
+5. Lane ``k`` reads line ``y-k`` from its run buffer through the 7:1 crossbar. The
    address goes to the selected buffer, the data comes back from the wrapper's read
    register two cycles later and passes the crossbar register, and a small prefetch FIFO
    covers that latency. The linker takes the runs of line ``y-1`` from lane 1's stream,
@@ -85,14 +113,14 @@ A line slot is 1,150 cycles of ``clk``, of which 1,024 carry a beat. We follow o
    window candidate rule names. It stalls the stream only when its line has many more runs
    than line ``y`` in the same region.
 6. The reduction keeps, for each run, the smallest gap and the smallest width over
-   ``k = 0`` and the eight lanes, with ties going to the smallest ``k``. The record logic
+   ``k = 0`` and the six lanes, with ties going to the smallest ``k``. The record logic
    then forms the gap, width and vertical width records and, at the end of the line, the
    line record with its defect count. Records enter the 256-record FIFO, and the walk
    waits only when the FIFO is nearly full.
 
 The run buffers rotate by one buffer at each line, so line ``y`` is written while the
-other eight hold lines ``y-1`` to ``y-8``. The label tables swap at each line. The cut
-columns of the eight window lines are kept in registers.
+other six hold lines ``y-1`` to ``y-6``. The label tables swap at each line. The cut
+columns of the six window lines are kept in registers.
 
 Budget and overrun cut
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -123,7 +151,7 @@ instances              macro                             use
 ``lb0``, ``lb1``       RM_IHPSG13_1P_512x32_c2_bm_bist   binary line, ping-pong, word ``w`` holds
                                                          beat ``2w`` in bits 15:0 and beat
                                                          ``2w+1`` in bits 31:16
-``rb0`` to ``rb8``     RM_IHPSG13_1P_512x64_c2_bm_bist   run records by run index, eight window
+``rb0`` to ``rb6``     RM_IHPSG13_1P_512x64_c2_bm_bist   run records by run index, six window
                                                          lines and the line being written
 ``lt0``, ``lt1``       RM_IHPSG13_1P_512x16_c2_bm_bist   labels of line ``y-1`` (read) and of
                                                          line ``y`` (written) by run index
@@ -155,11 +183,12 @@ its first register, and the crossbar adds a register of its own in front of the 
 
 The slow Liberty asks for about 0.85 to 1.0 ns of hold at the address, data and control
 pins at ordinary slews. We estimate that a register a short wire away arrives after 0.2
-to 0.4 ns, so it misses hold by 0.6 to 0.8 ns. We budget about one delay cell for each
-driven SRAM input net, about 1,000 nets in all, in the channels and in the cell count,
-and hold at the slow corner after placement checks the estimate. The fast corner of the macros is characterized at
--55 C, not at the -40 C of the standard cells, so the macro figures at the fast corner
-are the nearest that the kit provides.
+to 0.4 ns, so it misses hold by 0.6 to 0.8 ns. The trial netlist drives 1,502 SRAM input
+pins from logic, the BIST ports included, and we budget about one delay cell for each of
+them in the channels and in the cell count. Hold has not been run yet, so this estimate
+is still open. The fast corner of the macros is characterized at -55 C, not at the
+-40 C of the standard cells, so the macro figures at the fast corner are the nearest that
+the kit provides.
 
 Clocks, resets and modes
 ------------------------
@@ -202,8 +231,14 @@ mode       SDC                  ``scan_en``,            what is timed
 ``shift``  ``shift.sdc``        1, 1                    scan shift through the chains
 =========  ===================  ======================  =============================
 
-The flow itself reads a variant of the functional constraints with ``scan_en`` and
-``test_mode`` left free, so that the scan paths also get hold repair.
+The flow itself reads ``flow.sdc``, the functional constraints with ``scan_en`` and
+``test_mode`` left free, so that the scan paths also get hold repair. In that file only,
+the two pins have a setup multicycle of three ``clk`` cycles with hold at the launch
+edge. They change only around a scan shift at 25 MHz, and without the exception the flow
+would build their trees, which reach every scan flop and clock gate, for a single
+8.695 ns cycle. Three cycles less the 40% input delay leave 22.4 ns, which is still within
+the 23.75 ns that ``shift`` allows. The sign-off modes hold both pins constant and carry
+no such exception.
 
 Ports
 -----
@@ -239,89 +274,131 @@ leaves 23.75 ns.
 Floorplan
 ---------
 
+Outline
+~~~~~~~
+
 The outline is a 3:2 rectangle whose free area, the core less the SRAMs and their 20 um
-halos, is 53% used by the standard cells. The cell area comes from the trial synthesis
-run, and the floorplan script computes the outline from it. Until the measured figure is
-entered here, we use the planned 0.63 mm².
+halos, is 53% used by the standard cells. The floorplan script computes it from the
+synthesized cell area, and the figures here are those of the trial placement run at
+depth 6.
 
 ===================================  =====  =====================  ====================
 macro                                count  size with halos (um)   area (mm²)
 ===================================  =====  =====================  ====================
-RM_IHPSG13_1P_512x64_c2_bm_bist      9      824.48 x 231.34        1.717
+RM_IHPSG13_1P_512x64_c2_bm_bist      7      824.48 x 231.34        1.335
 RM_IHPSG13_1P_512x32_c2_bm_bist      2      456.64 x 231.34        0.211
 RM_IHPSG13_1P_512x16_c2_bm_bist      2      276.80 x 231.34        0.128
 RM_IHPSG13_2P_256x32_c2_bm_bist      2      742.83 x 176.97        0.263
-total                                15                            2.319
+total                                13                            1.937
 ===================================  =====  =====================  ====================
 
-The core area is 2.319 + 0.63 / 0.53 = 3.508 mm². A 3:2 rectangle of that area is
-sqrt(1.5 x 3.508) = 2.294 mm wide and 1.529 mm tall.
+The core needs 1.264 / 0.53 + 1.937 = 4.323 mm². The script keeps the die at 3:2 with
+a core margin of 24 sites (11.52 um) at the sides and three rows (11.34 um) at the top
+and bottom, and rounds the height up to 0.02 um. That gives a die of 2,575.08 by
+1,716.72 um and a core of 2,551.68 by 1,693.44 um, whose free area of 2.384 mm² is 53.0%
+used. These figures will change with the netlist until RTL freeze fixes the outline.
 
-The run buffers and the FIFO pair stand in two columns along the west and east edges,
-824.48 um wide with their halos. Macros in a column are placed in pairs that face each
-other across an 80 um channel, one R0 with its pins down and one MX with its pins up. The
-channel width comes from the pins. A run-buffer pair sends about 220 nets along its
-channel, and the 40 um of channel between the two halos gives about 190 horizontal tracks
-on each of Metal3 and Metal5 at their 0.42 um pitch. Every channel opens onto the central
-spine, 2,294 - 2 x 824.48 = 645 um wide, which holds the line buffers, the label tables
-and all the logic.
+Macros
+~~~~~~
+
+The run buffers stand in a west column and the FIFO pair in an east column, each column
+824.48 um wide with its halos. Macros in a column are placed in pairs that face each
+other across an 80 um channel, one R0 with its pins down over one MX with its pins up.
+A run-buffer pair sends about 220 nets along its channel. The halos keep cells out of
+the channel's outer 20 um on each side but not wires, so the 80 um between the macros
+gives about 190 horizontal tracks on each of Metal3 and Metal5 at their 0.42 um pitch.
+Every channel opens onto the central spine, 2,551.68 - 2 x 824.48 = 902.72 um wide,
+which holds the line buffers, the label tables and most of the logic.
 
 ::
 
-   north: three supply taps per rail (1/6, 1/2, 5/6 of the width)
-   +--------------------+------------------+--------------------+
-   | rb0 (R0)           |  lt0  lt1        | rb6 (R0)           |
-   |  channel           |                  |  channel           |
-   | rb1 (MX)           |  linker, alias,  | rb7 (MX)           |
-   |                    |  crossbar, lanes,|                    |
-   | rb2 (R0)           |  reduction       | rf_hi (R0)         |
-   |  channel  <-- pix  |                  |  channel  dfx -->  |
-   | rb3 (MX)           |  lb0  lb1        | rf_lo (MX)         |
-   |                    |  input, extract, |                    |
-   | rb4 (R0)           |  reporter        | rb8 (R0)           |
-   |  channel           |  registers, BIST |  channel           |
-   | rb5 (MX)           |                  |                    |
-   +--------------------+------------------+--------------------+
-   south: AXI4-Lite, test pins, clocks, resets; two supply taps per
-   rail (1/4, 3/4 of the width)
-       825 um               645 um               825 um
+              north: VDD and VSS taps at 1/6, 1/2 and 5/6 of the width
+           +-------------------+-------------------------+-------------------+
+           | rb0 (R0)          |  lt0 (R0)   lt1 (R0)    | rb6 (R0)          |
+           |   channel         |                         |   channel         |
+           | rb1 (MX)          |  linker, alias table,   | rf_hi (R0)        |
+           |                   |  crossbar, lanes        |   channel         | dfx -->
+           | rb2 (R0)          |  lb0 (R0)               | rf_lo (MX)        |
+   pix --> |   channel         |    channel              |                   |
+           | rb3 (MX)          |  lb1 (MX)               |                   |
+           |                   |  input, extractor,      |  standard cells   |
+           | rb4 (R0)          |  reporter, registers,   |                   |
+           |   channel         |  BIST                   |                   |
+           | rb5 (MX)          |                         |                   |
+           |  standard cells   |                         |                   |
+           +-------------------+-------------------------+-------------------+
+              south: AXI4-Lite, test pins, clocks, resets; taps at 1/4 and 3/4
+                  824 um                  903 um                   824 um
 
-A pair with its channel and outer halos is 2 x 191.34 + 80 + 40 = 502.68 um tall. The west
-column of three pairs is 1,508 um, within the 1,529 um core. The east column holds the
-``rb6`` and ``rb7`` pair, the FIFO pair (393.94 um) and ``rb8`` with a channel of its
-own (311.34 um), 1,208 um in all.
+The picture shows each unit near the memories and pins that it uses. The floorplan sets
+no placement regions, so the placer puts each cell by its connections and timing.
 
-The pixel pins sit on the west edge at the middle channel, with the input register
-beside them. The defect pins sit on the east edge at the FIFO channel. The label tables
-face the linker, so its one-cycle loop stays short. No signal crosses a column, because
-the SRAMs block Metal1 to Metal4 and the grid takes Metal5 and TopMetal1 above them, so
-every net between the columns goes through the spine. Trial placement decides the
-details.
+The west column holds ``rb0`` to ``rb5`` in three facing pairs from the top, ``rb0``,
+``rb2`` and ``rb4`` in R0 over ``rb1``, ``rb3`` and ``rb5`` in MX. A pair with its
+channel and outer halos is 2 x 191.34 + 80 + 40 = 502.68 um tall, so the column is
+1,508.04 um of the 1,693.44 um core, and a strip of about 185 um below ``rb5`` is left
+to standard cells. The east column has ``rb6`` at the top in R0 with a channel of its
+own under it (311.34 um with its halos), then the FIFO pair, ``rf_hi`` in R0 over
+``rf_lo`` in MX (393.94 um). It ends 705.28 um below the core top, and the lower part of
+the east column, about 990 um tall, is open to standard cells.
+
+In the spine, ``lt0`` and ``lt1`` stand side by side at the top, both in R0, so their
+pins face the linker below them and its one-cycle loop stays short. ``lb0`` in R0 over
+``lb1`` in MX form a facing pair in the middle of the spine, level with ``rb2`` and
+``rb3``.
+
+Pins
+~~~~
+
+==============================  =====  =============================================  ======
+pins                            edge   place on the trial die                         layer
+==============================  =====  =============================================  ======
+pixel input                     west   y 910.76 to 990.76 um, the ``rb2`` and         Metal3
+                                       ``rb3`` channel
+defect output                   east   y 1,156.47 to 1,236.47 um, the FIFO channel    Metal3
+clocks                          south  x 1,267.36 to 1,307.36 um, mid-spine           Metal2
+AXI4-Lite, test, BIST, resets   south  x 836.00 to 1,738.72 um, the spine's width     Metal2
+==============================  =====  =============================================  ======
+
+The pixel pins, the ``rb2`` and ``rb3`` channel and the line buffers' channel lie at one
+height, so the input register sits beside the pins and its words run straight east to
+``lb0`` and ``lb1``. The defect pins sit at the FIFO channel, next to the output register.
+No signal crosses a column, because the SRAMs block Metal1 to Metal4 and the grid takes
+Metal5 and TopMetal1 above them, so every net between the columns goes through the spine
+or around the open ends of the columns.
 
 Power grid
 ----------
 
-===========  ===========  ==================================================================
-layer        direction    use
-===========  ===========  ==================================================================
-Metal1       west-east    rails of the standard-cell rows
-Metal5       west-east    straps over the SRAM columns, crossing the SRAMs' Metal4 supply
-                          pins (``VDDARRAY`` joins ``VDD``)
-TopMetal1    north-south  straps over the whole core
-TopMetal2    west-east    straps over the whole core, tap straps and the supply pins
-===========  ===========  ==================================================================
+=============  ===========  =========================================================
+layer          direction    straps
+=============  ===========  =========================================================
+Metal1         west-east    0.44 um rails along the standard-cell rows
+Metal5         west-east    2 um straps at a 20 um pitch per rail over each SRAM,
+                            crossing the SRAMs' Metal4 supply pins (``VDDARRAY``
+                            joins ``VDD``)
+TopMetal1      north-south  6 um straps at a 90 um pitch per rail over the whole core
+TopMetal2      west-east    12 um straps at a 90 um pitch per rail over the whole core
+=============  ===========  =========================================================
+
+The Metal1 rails connect to TopMetal1 through via stacks, the SRAM straps connect to the
+Metal4 pins below and to TopMetal1 above, and TopMetal1 connects to TopMetal2. VDD and
+VSS straps alternate on each layer, 45 um apart on TopMetal1 and TopMetal2.
 
 Supply enters only at five taps per rail, where the chip's TopMetal2 stripes meet the
-block. Each tap is a TopMetal2 pin on a strap of its own rail, and these points are the
-sign-off's power sources. Each VSS tap sits at the x of a VDD tap, on the VSS strap
-nearest that edge.
+block. Each tap is a 12 by 12 um TopMetal2 pin on the outermost strap of its own rail
+along its edge, and these points are the sign-off's power sources. Each VSS tap sits at
+the x of a VDD tap, on the VSS strap nearest that edge. The positions are fractions of
+the die width, and on the trial die they are these:
 
-==========  ======  ================  ===========================
-rail        edge    x (of the width)  x at the planned width (um)
-==========  ======  ================  ===========================
-VDD, VSS    north   1/6, 1/2, 5/6     382, 1,147, 1,911
-VDD, VSS    south   1/4, 3/4          573, 1,720
-==========  ======  ================  ===========================
+=====  ======  ================  ==========================  =================
+rail   edge    x (of the width)  x on the trial die (um)     y of the tap (um)
+=====  ======  ================  ==========================  =================
+VDD    north   1/6, 1/2, 5/6     429.18, 1,287.54, 2,145.90  1,684.56
+VSS    north   1/6, 1/2, 5/6     429.18, 1,287.54, 2,145.90  1,639.56
+VDD    south   1/4, 3/4          643.77, 1,931.31            64.56
+VSS    south   1/4, 3/4          643.77, 1,931.31            19.56
+=====  ======  ================  ==========================  =================
 
 The limit is 2% static drop per rail at 1.25 times the peak-load power. Static drop is
 linear in current, so this is 2% / 1.25 = 1.6% at the peak-load power that the sign-off
@@ -329,37 +406,58 @@ simulates, about 19 mV of the 1.2 V supply. Current density must stay under 70% 
 technology LEF's DC limit on every strap and via at 1.25 times load, and the project's
 own script judges it from the sign-off's current files.
 
-The taps limit first. We estimate about 20 mA per tap at peak load and 25 mA at 1.25
-times load, from an even share of about 100 mA per rail (about 120 mW at 1.2 V). The
-measured peak-load power replaces this estimate once the sign-off's power run gives it.
-A 2 um TopMetal2 strap is 150 squares over 300 um, or 2.2 ohm at 0.0145 ohm per square.
-With 20 mA drawn off evenly along it, it drops 22 mV, more than the whole block budget.
-The tap straps are therefore wide, and each tap's straps and its TopVia1 and TopVia2
-arrays are sized from its current.
+The taps limit first. We estimated about 20 mA per tap at peak load and 25 mA at 1.25
+times load, from an even share of about 100 mA per rail (about 120 mW at 1.2 V). That
+estimate was made for the planned 33,000 cells, and the trial netlist is about 2.3
+times larger, so the tap currents will be higher. The measured peak-load power replaces
+the estimate once the sign-off's power run gives it. A 2 um TopMetal2 strap is 150
+squares over 300 um, or 2.2 ohm at 0.0145 ohm per square, and with 20 mA drawn off
+evenly along it, it drops 22 mV, more than the whole block budget. We therefore make
+every TopMetal2 strap 12 um wide, as wide as a tap strap, so that a tap can land on the
+outermost strap of its rail at any x. Over 300 um that strap is 25 squares and drops
+3.6 mV under the same load. At 70% of the LEF's 16 mA/um it carries 134 mA, several
+times the estimated tap current. The TopVia1 and TopVia2 arrays are filled at every
+strap crossing by the grid generator and are judged by the current density script,
+which has not run yet.
 
 One point is not settled. The chip's stripes reach the block on TopMetal2, and so do the
-block's west-east straps. A stripe of one rail that enters at the north edge must cross
-the outermost block strap if that strap belongs to the other rail, and there is no higher
-layer to cross on. Block sign-off puts ideal sources on the straps and cannot see this.
-The entry of both rails at each tap will be agreed with chip integration in the power
-grid stage.
+block's west-east straps. On the trial grid the outermost strap is VDD at the north edge
+and VSS at the south edge, so a chip VSS stripe entering from the north, or a VDD stripe
+entering from the south, must cross a strap of the other rail on the same layer, and
+there is no higher layer to cross on. Block sign-off puts ideal sources on the straps and
+cannot see this. The entry of both rails at each tap will be agreed with chip
+integration in the power grid stage.
 
 Scan
 ----
 
-Scan is inserted in the flow. The scan stage replaces the flops with scan flops before the
-grid is built, and they are then stitched into eight chains balanced to one flop, from
-``scan_in[7:0]`` to ``scan_out[7:0]``. The SRAMs are not in the chains, since memory BIST
-tests them. Clock gates are ``sg13g2_slgcp_1`` inside
-``bw_clock_gate``, with their test enable driven by ``test_mode`` or ``scan_en``, so every
-gate is open during shift. Where a chain passes from the registers of one clock to those
-of the other, a lockup latch is placed between them. Shift runs at 25 MHz on both clocks,
-with ``scan_en`` and ``test_mode`` at 1.
+Scan is inserted in the flow. The scan stage replaces every flop with its scan twin on
+the bare floorplan, before the grid is built. After global placement the scan flops are
+stitched by location into eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Each
+clock's flops are walked in 40 um bands from south to north, alternately east and west,
+with the ``s_axil_aclk`` flops first, so that only one chain passes from one clock to the
+other. At that point a lockup latch (``sg13g2_dllrq_1``, open while ``s_axil_aclk`` is
+low) holds the last register-file bit until the next ``clk`` edge. The SRAMs are not in
+the chains, since memory BIST tests them.
+
+=====================================  ====================
+quantity                               trial placement
+=====================================  ====================
+scan flops                             11,985
+chains                                 8
+chain length                           1,499 (one chain),
+                                       1,498 (seven chains)
+lockup latches                         1
+=====================================  ====================
+
+The 199 clock gates are ``sg13g2_slgcp_1`` inside ``bw_clock_gate``, with their test
+enable driven by ``test_mode`` or ``scan_en``, so every gate is open during shift. Shift
+runs at 25 MHz on both clocks, with ``scan_en`` and ``test_mode`` at 1.
 
 Memory BIST
 -----------
 
-``bw_mbist`` runs March C- with a solid and then a checkerboard background on all 15
+``bw_mbist`` runs March C- with a solid and then a checkerboard background on all 13
 memories at once, one access per cycle, through their BIST ports on ``clk``. March C- is
 10 accesses per word, so the two backgrounds take 2 x 10 x 512 = 10,240 cycles, plus the
 idle cycles around each change of ``A_BIST_EN`` and the collar pipeline. A run takes about
@@ -369,7 +467,7 @@ Each wrapper has a three-stage collar: a request register that drives the ``A_BI
 pins, the read register shared with the function, and a compare register that sets the
 memory's sticky fail bit. The expected value travels with the read through the pipeline,
 so the compare never sits in the SRAM output path. With the invert bit set, every compare
-expects inverted data, so a testbench sees all 15 fail bits set on good memories.
+expects inverted data, so a testbench sees all 13 fail bits set on good memories.
 
 A run is requested by the register or by the ``mbist_start`` pin and is taken at a line
 boundary once no output transfer is pending. From then on the datapath is held in reset,

@@ -102,5 +102,36 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
+	$(MAKE) reset-xcheck
+
+# Clock tree and global route
+CTS_INPUTS = $(FLOW_DIR)/place.hash flow/cts.tcl flow/corners.tcl constraints/flow.sdc \
+             constraints/func_ports.sdc constraints/common.sdc
+GRT_INPUTS = $(FLOW_DIR)/cts.hash flow/grt.tcl flow/corners.tcl constraints/flow.sdc \
+             constraints/func_ports.sdc constraints/common.sdc
+
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.hash FORCE
+	$(call stage_hash,$(CTS_INPUTS))
+$(FLOW_DIR)/grt.hash: $(FLOW_DIR)/cts.hash FORCE
+	$(call stage_hash,$(GRT_INPUTS))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash | $(FLOW_DIR)/place.odb
+	$(call run_stage,cts)
+	@grep -E '^(SRAM clock pins on|AXI clock|Cells)' $(FLOW_DIR)/logs/cts.log
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.hash | $(FLOW_DIR)/cts.odb
+	$(call run_stage,grt)
+	@grep -E '^(Overflow|Antenna|Congestion)' $(FLOW_DIR)/logs/grt.log
+
+.PHONY: cts grt
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+
+# Four-state reset simulation of the RTL, and scan shift through every chain of the placed design
+.PHONY: reset-xcheck scan-shift
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+scan-shift: $(FLOW_DIR)/place.odb
+	scripts/scan_shift.sh $(FLOW_DIR)/place.odb $(FLOW_DIR)/logs/place.log
 
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

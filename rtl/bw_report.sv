@@ -238,6 +238,14 @@ module bw_report (
   always_ff @(posedge clk) begin
     if (output_free && (skid_move || outbox_pop)) begin
       dfx_tdata <= output_next;
+    end
+  end
+
+  // dfx_tlast is cleared with dfx_tvalid so that no output is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!resetn || !pin_resetn) begin
+      dfx_tlast <= 1'b0;
+    end else if (output_free && (skid_move || outbox_pop)) begin
       dfx_tlast <= &output_next[63:62];
     end
   end

@@ -1,0 +1,259 @@
+# Clock trees, SRAM clocks on the register tree, the AXI tree balanced to the core tree, repair after the tree
+
+source flow/corners.tcl
+read_db build/flow/place.odb
+set constraints constraints/flow.sdc
+read_sdc $constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set routing_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+# SRAM clock pins off the tree
+# The tree builder puts macro clock pins on a tree of their own, which it does not balance against the flops.
+# We take every SRAM clock pin off its clock net here and hang it on a leaf of the register tree afterwards, so
+# that an SRAM is clocked with the read registers at its pins and the hold at its inputs stays within reach.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getBTermCount] == 0} {
+      continue
+    }
+    set port [[lindex [$net getBTerms] 0] getName]
+    if {$port in {clk s_axil_aclk}} {
+      lappend sram_clock_pins [list $iterm $port]
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+
+# Clock trees
+# The kit's Liberty allows a fanout of 8, clock nets included, so no leaf drives more than 8 sinks. The 12 um wide
+# sg13g2_buf_16 serves only at the root, because as a leaf buffer it crowded the channels past what legal placement
+# could resolve. Dummy loads are left out because they would be cells without a function. Non-default rules are
+# left off, since repair after the tree stopped with ODB-0445 on them.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4
+
+# Nets and buffers of each tree
+# The walk goes down from the clock port through buffers, and through clock gates only when asked to. A leaf is
+# a net that clocks a register.
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+proc clock_tree {port through_gates} {
+  set leaves {}
+  set buffers {}
+  set pending [list [[$::block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[is_buffer $inst]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_slgcp* $master]} {
+        if {$through_gates} {
+          lappend pending [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {[string match sg13g2_*df* $master]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return [dict create leaves $leaves buffers $buffers]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+proc loads_of {net} {
+  return [expr {[$net getITermCount] - ([net_driver $net] ne "NULL")}]
+}
+
+# SRAM clock pins on the nearest leaf with room
+# Each pin goes to the nearest leaf net whose driver keeps within the fanout of 8 with it.
+set fanout_limit 8
+set leaves [dict create]
+foreach port {clk s_axil_aclk} {
+  dict set leaves $port [dict get [clock_tree $port 0] leaves]
+}
+set longest 0.0
+foreach entry $sram_clock_pins {
+  lassign $entry iterm port
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best "NULL"
+  set best_distance 0
+  foreach net [dict get $leaves $port] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [loads_of $net] >= $fanout_limit} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no leaf of the $port tree has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  set longest [expr {max($longest, double($best_distance) / $dbu)}]
+}
+puts [format "SRAM clock pins on register leaves: %d, farthest %.0f um from its leaf driver" \
+  [llength $sram_clock_pins] $longest]
+
+# Legal placement of the tree
+detailed_placement
+
+# Constraints with the built tree
+# With clock_tree_built set, the clocks are propagated and the port budgets count from the mean clock arrival
+# at the registers, as sign-off counts them.
+set ::clock_tree_built 1
+read_sdc $constraints
+estimate_parasitics -placement
+
+# Interface registers of the two clocks
+# These are the registers at either end of a path between clk and s_axil_aclk, in both directions.
+proc interface_clock_pins {from to} {
+  set pins {}
+  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+  foreach path $paths {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+      if {[llength $clock_pin] == 1} {
+        dict set pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return [dict values $pins]
+}
+proc mean_arrival {pins clock} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_name [get_property $pin clocks]] eq $clock} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [list [expr {$count ? $total / $count : 0.0}] $count]
+}
+set interface_pins [concat [interface_clock_pins s_axil_aclk clk] [interface_clock_pins clk s_axil_aclk]]
+
+# AXI tree delayed to the core tree
+# The AXI tree is much smaller and reaches its registers earlier. Buffers go in at its root, one at a time,
+# until its mean late arrival at the interface registers is within half a buffer of the core clock's.
+set axi_port_net [[$block findBTerm s_axil_aclk] getNet]
+lassign [[[lindex [$axi_port_net getITerms] 0] getInst] getLocation] root_x root_y
+set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+set buffer_delay 0.1
+set delay_buffers 0
+while {1} {
+  lassign [mean_arrival $interface_pins clk] core_arrival core_count
+  lassign [mean_arrival $interface_pins s_axil_aclk] axi_arrival axi_count
+  puts [format "Interface arrivals: clk %.3f ns at %d registers, s_axil_aclk %.3f ns at %d registers" \
+    $core_arrival $core_count $axi_arrival $axi_count]
+  set gap [expr {$core_arrival - $axi_arrival}]
+  if {$delay_buffers > 0} {
+    set buffer_delay [expr {$previous_gap - $gap}]
+  }
+  if {$gap < $buffer_delay / 2 || $buffer_delay <= 0 || $delay_buffers >= 40} {
+    break
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$axi_port_net getName]] -location $root_location \
+    -buffer_name s_axil_aclk_delay_$delay_buffers -net_name s_axil_aclk_delay_$delay_buffers
+  incr delay_buffers
+  set previous_gap $gap
+}
+puts [format "AXI clock delay buffers: %d, the core clock arrives %.3f ns after the AXI clock" $delay_buffers $gap]
+
+# Repair after the tree
+# Setup and hold are repaired at the slow and fast corners together. The hold margin of 0.05 ns covers the step
+# from estimated to extracted parasitics, which 0.03 ns did not on an earlier block.
+proc instance_count {} {
+  return [llength [$::block getInsts]]
+}
+repair_design
+set before_setup [instance_count]
+repair_timing -setup -repair_tns 100 -verbose
+set before_hold [instance_count]
+repair_timing -hold -hold_margin 0.05 -verbose
+set hold_buffers [expr {[instance_count] - $before_hold}]
+puts "Cells added by setup repair: [expr {$before_hold - $before_setup}], by hold repair: $hold_buffers"
+
+# Legal placement
+# The hold buffers overfill the FIFO channel, and legal placement pushes some of its cells 200 um across an SRAM.
+# A second round of repair mends the long wires that this leaves.
+detailed_placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Timing after the tree
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  foreach {check side} {setup max hold min} {
+    set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
+    set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+    puts [format "Worst %s slack at the %s corner: %.3f ns, total negative %.3f ns" $check $scene \
+      [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+  }
+}
+report_checks -scenes slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -scenes fast -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
+
+# Clock latency and skew
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene -digits 3
+  report_clock_skew -setup -scenes $scene -digits 3
+  report_clock_skew -hold -scenes $scene -digits 3
+}
+report_cts
+
+# Cell count
+set clock_buffers 0
+foreach port {clk s_axil_aclk} {
+  incr clock_buffers [llength [dict get [clock_tree $port 1] buffers]]
+}
+set cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr cells
+  }
+}
+puts "Cells after the tree: $cells, of them $clock_buffers clock buffers and $hold_buffers hold buffers"
+report_design_area
+
+write_db build/flow/cts.odb

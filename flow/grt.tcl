@@ -1,0 +1,89 @@
+# Global route, antenna repair, timing on global-route parasitics and the congestion map
+
+source flow/corners.tcl
+read_db build/flow/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Routing layers
+# Signals and clocks use the flow's layers on the tracks that the floorplan made. Metal2 and Metal3 carry the pin
+# access and the short nets, so they keep most of their capacity back, which makes detailed routing much faster.
+# The upper layers keep only the usual margin.
+set routing_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $routing_layers -clock $routing_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# Global route
+# Congestion is allowed here so that the report and the map show where it is. The stage still fails below if any
+# layer overflows. The router takes the pins from their shapes, because the detailed router's pin access step took
+# over half an hour here and changes little at this stage.
+global_route -congestion_iterations 50 -congestion_report_file build/flow/grt_congestion.rpt -allow_congestion \
+  -verbose
+
+# Overflow by layer
+# The router's own table is in the log. Here we count the gcells whose usage exceeds their capacity on each
+# signal layer, and the stage fails on any, since detailed routing must not start from an overflowed guide.
+set grid [$block getGCellGrid]
+set columns [llength [$grid getGridX]]
+set rows [llength [$grid getGridY]]
+set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set overflowed_layers 0
+for {set level $lowest} {$level <= $highest} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  set cells 0
+  set excess 0
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set over [expr {[$grid getUsage $layer $column $row] - [$grid getCapacity $layer $column $row]}]
+      if {$over > 0} {
+        incr cells
+        incr excess $over
+      }
+    }
+  }
+  puts [format "Overflow on %s: %d gcells, %d tracks" [$layer getName] $cells $excess]
+  if {$cells} {
+    incr overflowed_layers
+  }
+}
+
+# Antennas
+# Diodes go in where a net's metal area would break the ratio with 30% to spare, and the router then reroutes the
+# nets that gained a diode.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+global_connect
+check_antennas -report_file build/flow/grt_antennas.rpt
+
+# Timing with parasitics from the global route
+estimate_parasitics -global_routing
+foreach scene {slow fast} {
+  foreach {check side} {setup max hold min} {
+    set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
+    set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+    puts [format "Worst %s slack at the %s corner: %.3f ns, total negative %.3f ns" $check $scene \
+      [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+  }
+}
+report_checks -scenes slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -scenes fast -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Congestion map
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 2.0 -display_option {{Heat Maps/Routing Congestion} true} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} build/flow/grt_congestion.png
+puts "Congestion map written to build/flow/grt_congestion.png"
+
+if {$overflowed_layers} {
+  write_db build/flow/grt_overflow.odb
+  error "global route overflows on $overflowed_layers layers, see build/flow/grt_congestion.png"
+}
+write_db build/flow/grt.odb

@@ -13,6 +13,7 @@ trial_place_d8_first   note 1   placement  -2.168    -7,277    --    --        -
 trial_place_d8         note 2   placement  -0.420    -27.5     --    --        --   1.502     108,398  --
 trial_place_d6         note 3   placement  -0.297    -5.82     --    --        --   1.264     89,119   102,448
 trial_place_d6_ties    fd832e7  placement  -0.138    -2.33     --    --        --   1.178     77,250   89,829
+trial_place_d6_final   5d541c1  placement  -0.063    -0.568    --    --        --   1.175     77,262   90,511
 =====================  =======  =========  ========  ========  ====  ========  ===  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working

@@ -13,6 +13,7 @@ trial_place_d8_first   8      111,482  --      2817 x 1878    -2.168    -7,277
 trial_place_d8         8      108,398  15,837  2809 x 1873    -0.420    -27.5
 trial_place_d6         6      89,119   13,565  2575 x 1717    -0.297    -5.82
 trial_place_d6_ties    6      77,250   1,696   2527 x 1685    -0.138    -2.33
+trial_place_d6_final   6      77,262   1,696   2525 x 1683    -0.063    -0.568
 =====================  =====  =======  ======  =============  ========  ========
 
 First run at depth 8
@@ -63,6 +64,27 @@ is now the 32-bit increment of the ``LINES`` counter in the reporter, a ripple o
 
 The fix is in the counter: a registered flag that the low half is all ones lets the high
 half increment in parallel, which halves the chain. It is not made yet.
+
+Final trial run
+---------------
+
+The four-state reset check then found ``dfx_tlast`` unknown after reset, and the
+reporter now clears it with ``dfx_tvalid`` (commit ``5d541c1``). The CI run of that
+commit, from a clean clone, is ``trial_place_d6_final``. Synthesis came out 3,200 um2
+smaller and ABC mapped the counter differently, so the counter is no longer the worst
+path::
+
+    Standard cells: 77262 (1696 of them ties), 1175109 um2
+    Die 2524.92 x 1683.28 um (3:2), core margins 11.52 and 11.34 um
+    Core as built 2501.76 x 1659.42 um, free area 2214059 um2, 53.1% used by cells
+    Worst setup slack at the slow corner: -0.063 ns
+    Total negative setup slack at the slow corner: -0.568 ns
+    Utilisation of the free area after placement: 66.0% (1460801 um2 of cells in 2214059 um2)
+
+The worst path runs from the linker's step register to the run-length compare of lane 5
+(``u_link.step_start[2]`` to ``u_lanes.g_lane[5].u_lane.pair_length[0]``, 8.137 ns
+against 8.074 ns required). The counter's chain is still about 8 ns long and stays on
+the list of fixes. The picture below is of this run.
 
 Placement took 814 s at four threads (synthesis 227 s, floorplan, scan and grid about
 20 s). ``check_placement`` is clean, both supply nets are connected, and the floorplan

@@ -15,9 +15,9 @@ The design is **not signed off**. It has been synthesized and placed on its floo
 
 ## Targets and results
 
-Figures come from commit `fd832e7` (run `trial_place_d6_ties`, see `runs/`) for the
-layout, and from the bench and mutant runs on commit `896239b` (the RTL has changed only
-in comments since), unless a row says otherwise. The layout
+Figures come from commit `5d541c1`: its CI run from a clean clone for the bench, the
+mutants and the layout (run `trial_place_d6_final`, see `runs/`), unless a row says
+otherwise. The layout
 figures are taken at placement, with ideal clocks and estimated wires, so they are
 estimates of what sign-off will measure.
 
@@ -25,7 +25,7 @@ estimates of what sign-off will measure.
 |---|---|---|---|
 | Throughput (`bench_line_cycles`, peak run) | at most 1,150 cycles a line | 1,150 | met at RTL |
 | Report latency (`bench_max_report_latency_cycles`) | at most 2,400 cycles | 567 | met at RTL |
-| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -0.138 ns, TNS -2.33 ns at placement | open |
+| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -0.063 ns, TNS -0.568 ns at placement | open |
 | Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | not run (no clock tree yet) | open |
 | Pixel input and `pix_tready` budget | 5.65 ns | in the SDC; timed within the setup figure | open |
 | Defect output budget | 3.9 ns | in the SDC; timed within the setup figure | open |
@@ -33,9 +33,10 @@ estimates of what sign-off will measure.
 | Test pins | 40% of their clock | in the SDC of both modes | open |
 | Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | not run | open |
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | no script yet | open |
-| Planned size | about 33,000 cells | 77,250 standard cells at depth 6 | open, see `runs/trial_synthesis.rst` |
-| Outline | 3:2, 53% of the free area | 2526.75 x 1684.50 um, 53.1% at the floorplan, 65.7% after placement | trial, fixed at RTL freeze |
-| Scan | eight balanced chains | 8 chains of 1,498 and 1,499 flops, 1 lockup latch | built; shift simulation not yet run |
+| Planned size | about 33,000 cells | 77,262 standard cells at depth 6 | open, see `runs/trial_synthesis.rst` |
+| Outline | 3:2, 53% of the free area | 2524.92 x 1683.28 um, 53.1% at the floorplan, 66.0% after placement | trial, fixed at RTL freeze |
+| Scan | eight balanced chains | 8 chains of 1,498 and 1,499 flops, 1 lockup latch; shift simulation (`make scan-shift`) passes every chain of the placed netlist | built, not yet on a final netlist |
+| Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles, commit `5d541c1` | met at RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | met |
 | Bench | twelve runs pass | 12 of 12 at RTL | met at RTL |
 | DRC and LVS | no marker, no mismatch | not run (not routed) | open |
@@ -45,14 +46,15 @@ estimates of what sign-off will measure.
 
 Closed in this state of the design: the specification and interface, the reference model
 (79 unit tests), the full RTL at depth 6, the twelve-run bench at RTL, the mutant bars,
-the floorplan check and the early sign-off check (lock, SDC, constrained paths,
+the four-state reset check, the floorplan check and the early sign-off check (lock, SDC, constrained paths,
 exceptions) on the placed database.
 
 Open: the cell count (about 2.3 times the plan, limited by the lanes' candidate
-evaluators and alias matching), setup at placement (-0.138 ns, the reporter's line
-counter), and everything from the clock tree on: hold, routing, GDS, power and IR
-drop, current density, DRC, LVS, the equivalence and netlist checks, coverage, the
-scan shift simulation on a final netlist and the hand-off views. Each open sign-off
+evaluators and alias matching), setup at placement (-0.063 ns), and everything from
+the clock tree on: hold, routing, GDS, power and IR drop, current density, DRC, LVS,
+the equivalence and netlist checks, coverage, the scan shift simulation on a final
+netlist and the hand-off views. Clock tree and global route stages exist
+(`make cts`, `make grt`) but are not yet part of a recorded run. Each open sign-off
 item has a row in `signoff/pending`. The known limits of the function are listed at the
 end of the specification, and the design review table (`doc/design_review.rst`) gives
 each finding with the run that covers it.

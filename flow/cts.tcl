@@ -39,7 +39,7 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 # The kit's Liberty allows a fanout of 8, clock nets included, so no leaf drives more than 8 sinks. The 12 um wide
 # sg13g2_buf_16 serves only at the root, because as a leaf buffer it crowded the channels past what legal placement
 # could resolve. Dummy loads are left out because they would be cells without a function. Non-default rules are
-# left off, since repair after the tree stopped with ODB-0445 on them.
+# left off, because repair after the tree can stop with ODB-0445 on them.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
@@ -93,39 +93,71 @@ proc loads_of {net} {
   return [expr {[$net getITermCount] - ([net_driver $net] ne "NULL")}]
 }
 
-# SRAM clock pins on the nearest leaf with room
-# Each pin goes to the nearest leaf net whose driver keeps within the fanout of 8 with it.
+# SRAM clock buffers
+# Each SRAM gets a leaf buffer of its own beside its clock pins. It hangs on the branch net that feeds the nearest
+# leaf buffer with room for one more load, so the SRAM sits at the depth of the registers around it. Hanging the
+# pins on an existing leaf instead left wires of 200 um, which put the SRAMs 0.75 ns behind their input registers
+# at global route.
 set fanout_limit 8
-set leaves [dict create]
-foreach port {clk s_axil_aclk} {
-  dict set leaves $port [dict get [clock_tree $port 0] leaves]
+set leaf_buffers {}
+foreach net [dict get [clock_tree clk 0] leaves] {
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    lappend leaf_buffers [$driver getInst]
+  }
 }
-set longest 0.0
+set sram_pins [dict create]
 foreach entry $sram_clock_pins {
   lassign $entry iterm port
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {$port ne "clk"} {
+    error "[[$iterm getInst] getName] is clocked by $port, which has no SRAM buffers"
+  }
+  dict lappend sram_pins [$iterm getInst] $iterm
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set longest 0.0
+dict for {sram iterms} $sram_pins {
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr pin_x $x
+    incr pin_y $y
+  }
+  set pin_x [expr {$pin_x / [llength $iterms]}]
+  set pin_y [expr {$pin_y / [llength $iterms]}]
   set best "NULL"
   set best_distance 0
-  foreach net [dict get $leaves $port] {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || [loads_of $net] >= $fanout_limit} {
+  foreach leaf $leaf_buffers {
+    set branch [[$leaf findITerm A] getNet]
+    if {[loads_of $branch] >= $fanout_limit} {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
+    lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
   if {$best eq "NULL"} {
-    error "no leaf of the $port tree has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    error "no branch of the clk tree has room for a buffer of [$sram getName]"
   }
-  $iterm connect $best
+  regsub {[./\\]u_sram$} [$sram getName] {} wrapper
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$wrapper]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_sram_$wrapper]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
   set longest [expr {max($longest, double($best_distance) / $dbu)}]
 }
-puts [format "SRAM clock pins on register leaves: %d, farthest %.0f um from its leaf driver" \
-  [llength $sram_clock_pins] $longest]
+puts [format "SRAM clock buffers: %d, for %d clock pins, the farthest %.0f um from its nearest leaf buffer" \
+  [dict size $sram_pins] [llength $sram_clock_pins] $longest]
 
 # Legal placement of the tree
 detailed_placement
@@ -198,8 +230,8 @@ while {1} {
 puts [format "AXI clock delay buffers: %d, the core clock arrives %.3f ns after the AXI clock" $delay_buffers $gap]
 
 # Repair after the tree
-# Setup and hold are repaired at the slow and fast corners together. The hold margin of 0.05 ns covers the step
-# from estimated to extracted parasitics, which 0.03 ns did not on an earlier block.
+# Setup and hold are repaired at the slow and fast corners together. The hold margin of 0.05 ns is kept for the
+# step from estimated to extracted parasitics.
 proc instance_count {} {
   return [llength [$::block getInsts]]
 }
@@ -213,8 +245,10 @@ puts "Cells added by setup repair: [expr {$before_hold - $before_setup}], by hol
 
 # Legal placement
 # The hold buffers overfill the FIFO channel, and legal placement pushes some of its cells 200 um across an SRAM.
-# A second round of repair mends the long wires that this leaves.
+# A second round of repair mends the long wires that this leaves. The parasitics are estimated afresh first,
+# because the repair does not see the moves of legal placement.
 detailed_placement
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement
@@ -232,9 +266,22 @@ foreach scene {slow fast} {
   }
 }
 report_checks -scenes slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -scenes slow -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -scenes fast -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
 # Clock latency and skew
+# report_clock_skew counts the clock gates' enable checks too, so the spread of the registers' own arrivals is
+# printed as well.
+foreach clock {clk s_axil_aclk} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  puts [format "Register clock arrivals of %s, late at the slow corner: %.3f to %.3f ns, mean %.3f ns, %d pins" \
+    $clock [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [llength $arrivals]]
+}
 foreach scene {slow fast} {
   report_clock_latency -scenes $scene -digits 3
   report_clock_skew -setup -scenes $scene -digits 3

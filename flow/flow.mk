@@ -117,10 +117,10 @@ $(FLOW_DIR)/grt.hash: $(FLOW_DIR)/cts.hash FORCE
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash | $(FLOW_DIR)/place.odb
 	$(call run_stage,cts)
-	@grep -E '^(SRAM clock pins on|AXI clock|Cells)' $(FLOW_DIR)/logs/cts.log
+	@grep -E '^(SRAM clock buffers|AXI clock|Register clock|Cells)' $(FLOW_DIR)/logs/cts.log
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.hash | $(FLOW_DIR)/cts.odb
 	$(call run_stage,grt)
-	@grep -E '^(Overflow|Antenna|Congestion)' $(FLOW_DIR)/logs/grt.log
+	@grep -E '^(Overflow|Congestion map)|ANT-000[12]' $(FLOW_DIR)/logs/grt.log
 
 .PHONY: cts grt
 cts: $(FLOW_DIR)/cts.odb

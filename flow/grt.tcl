@@ -10,19 +10,21 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # Routing layers
-# Signals and clocks use the flow's layers on the tracks that the floorplan made. Metal2 and Metal3 carry the pin
-# access and the short nets, so they keep most of their capacity back, which makes detailed routing much faster.
-# The upper layers keep only the usual margin.
-set routing_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $routing_layers -clock $routing_layers
+# The router uses the tracks that the floorplan made. Signals may use every layer up to TopMetal2, the top layer
+# that the specification allows, because TopMetal1 is the only layer that can carry a net north to south across
+# an SRAM. Kept to Metal5, the nets that cross the FIFO pair, the line buffers and the west column overflowed.
+# Metal1 keeps the cell pins and the rails, and clocks stay on the layers that the tree was built for. Metal2 and
+# Metal3 carry the pin access, so they keep most of their capacity back, which makes detailed routing much faster.
+set signal_layers $::env(MIN_ROUTING_LAYER)-TopMetal2
+set_routing_layers -signal $signal_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
 
 # Global route
 # Congestion is allowed here so that the report and the map show where it is. The stage still fails below if any
-# layer overflows. The router takes the pins from their shapes, because the detailed router's pin access step took
-# over half an hour here and changes little at this stage.
+# layer overflows. The router takes the pins from their shapes, because the detailed router's pin access step had
+# not finished after 12 minutes here.
 global_route -congestion_iterations 50 -congestion_report_file build/flow/grt_congestion.rpt -allow_congestion \
   -verbose
 
@@ -33,22 +35,22 @@ set grid [$block getGCellGrid]
 set columns [llength [$grid getGridX]]
 set rows [llength [$grid getGridY]]
 set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer TopMetal2] getRoutingLevel]
 set overflowed_layers 0
 for {set level $lowest} {$level <= $highest} {incr level} {
   set layer [$tech findRoutingLayer $level]
   set cells 0
-  set excess 0
+  set excess 0.0
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
       set over [expr {[$grid getUsage $layer $column $row] - [$grid getCapacity $layer $column $row]}]
       if {$over > 0} {
         incr cells
-        incr excess $over
+        set excess [expr {$excess + $over}]
       }
     }
   }
-  puts [format "Overflow on %s: %d gcells, %d tracks" [$layer getName] $cells $excess]
+  puts [format "Overflow on %s: %d gcells, %.0f tracks" [$layer getName] $cells $excess]
   if {$cells} {
     incr overflowed_layers
   }
@@ -73,11 +75,13 @@ foreach scene {slow fast} {
   }
 }
 report_checks -scenes slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -scenes slow -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -scenes fast -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Congestion map
 set ::env(QT_QPA_PLATFORM) offscreen
+gui::set_heatmap Routing ShowLegend 1
 save_image -resolution 2.0 -display_option {{Heat Maps/Routing Congestion} true} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} build/flow/grt_congestion.png
 puts "Congestion map written to build/flow/grt_congestion.png"

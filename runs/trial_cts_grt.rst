@@ -2,7 +2,7 @@ Trial clock tree and global route
 =================================
 
 These are trials of the new stages ``flow/cts.tcl`` and ``flow/grt.tcl`` on the placed
-database of ``trial_place_d6`` (commit ``73b29a8`` less the tie grouping), run by hand in
+database of ``trial_place_d6_ties`` (commit ``fd832e7``), run by hand in
 a scratch folder with the scripts of that time. They are not yet a ``make`` run of a
 commit, so their figures are not in the README's table. Slack is at both corners with
 5% derates and propagated clocks.

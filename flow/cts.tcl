@@ -14,8 +14,8 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 
 # SRAM clock pins off the tree
 # The tree builder puts macro clock pins on a tree of their own, which it does not balance against the flops.
-# We take every SRAM clock pin off its clock net here and hang it on a leaf of the register tree afterwards, so
-# that an SRAM is clocked with the read registers at its pins and the hold at its inputs stays within reach.
+# We take every SRAM clock pin off its clock net here and give each SRAM a leaf of the register tree afterwards,
+# so that an SRAM is clocked with the registers at its pins and the hold at its inputs stays within reach.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -24,8 +24,9 @@ set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
 # Global route
 # Congestion is allowed here so that the report and the map show where it is. The stage still fails below if any
 # layer overflows. The router takes the pins from their shapes, because the detailed router's pin access step had
-# not finished after 12 minutes here.
-global_route -congestion_iterations 50 -congestion_report_file build/flow/grt_congestion.rpt -allow_congestion \
+# not finished after 12 minutes here. Ten rerouting passes are enough to judge a floorplan, since fifty took an
+# hour more and removed only a tenth of the overflow that ten had left.
+global_route -congestion_iterations 10 -congestion_report_file build/flow/grt_congestion.rpt -allow_congestion \
   -verbose
 
 # Overflow by layer

@@ -29,4 +29,4 @@ Records: ``trial_synthesis.rst`` (the cell count and the window depth),
 ``trial_placement.rst`` (the placed trial netlist) and ``trial_cts_grt.rst`` (trials of
 the clock tree and global route stages, by hand on the placed database of
 ``trial_place_d6_ties``: setup 0.004 ns at the slow corner and hold 0.032 ns at the fast corner after the tree,
-and 171 one-track overflows at global route).
+and about 1,000 tracks of overflow at global route, mostly at the record FIFO pair).

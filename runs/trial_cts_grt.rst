@@ -11,7 +11,8 @@ Clock tree (trial 7)
 --------------------
 
 The SRAMs' 30 clock pins were taken off the tree builder's macro tree and hung on the
-register tree's leaves, and 16 delay buffers on the AXI clock make the core clock arrive
+register tree's leaves (the final script, trial t8, gives each SRAM its own leaf buffer,
+with the same slack), and 16 delay buffers on the AXI clock make the core clock arrive
 0.05 ns after it, as the two clocks' interface registers need::
 
     SRAM clock pins on register leaves: 30, farthest 213 um from its leaf driver
@@ -25,33 +26,38 @@ register tree's leaves, and 16 delay buffers on the AXI clock make the core cloc
 ``clk`` has a latency of 2.8 to 3.7 ns and 0.87 ns of skew, mostly between gated and
 free branches. Setup and hold close after the tree. The run took 489 s.
 
-Global route (trial g8)
------------------------
+Global route (trials g8 to g10)
+-------------------------------
 
-With the closing notes' layer adjustments (Metal2 0.65, Metal3 0.5, 0.15 above) and
-signals allowed up to TopMetal2, global routing left 171 overflowing regions, each one
-track over::
+With the closing notes' layer adjustments (Metal2 0.65, Metal3 0.5, 0.15 above), global
+routing overflowed in every trial. With signals stopped at Metal5 nothing can cross an
+SRAM north to south, and g7 overflowed by 18,849 tracks. Opening TopMetal1 and
+TopMetal2 to signals brought that down to about 1,000 to 1,400 tracks:
 
-    Overflow on Metal2: 266 gcells, 266 tracks
-    Overflow on Metal3: 14 gcells, 15 tracks
-    Overflow on Metal4: 907 gcells, 950 tracks
-    Overflow on Metal5: 58 gcells, 68 tracks
-    Overflow on TopMetal1: 124 gcells, 126 tracks
-    Overflow on TopMetal2: 3 gcells, 3 tracks
-    Worst setup slack at the slow corner: -0.723 ns, total negative -106.853 ns
-    Worst hold slack at the slow corner: -0.543 ns, total negative -21.007 ns
-    Worst hold slack at the fast corner: -0.353 ns, total negative -42.367 ns
+=====  ===========  ======  ======  ======  ======  =========  =========  =====
+trial  passes       Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2  total
+=====  ===========  ======  ======  ======  ======  =========  =========  =====
+g8     5 (on t7)    266     15      950     68      126        3          1,430
+g10    10 (on t8)   177     13      792     46      133        1          1,162
+g9     50 (on t8)   35      27      651     81      191        6          1,023
+=====  ===========  ======  ======  ======  ======  =========  =========  =====
 
-The congestion map shows the spine west of the line buffers and the south-east of the
-lane region at the limit, with horizontal overflow on Metal4. The nets there are the
-lanes' result entries, the alias table's labels and the run-buffer read data, and the
-gated clocks of the lanes' banks. Placement ends at 66% of the free area, 13 points above
-the 53% that sizes the outline, so the fix is in the cell count (the size finding) or in
-the routing resources over the spine. Detailed routing was not started with overflow.
-Each global route took about 480 s.
+More passes lengthen the detours and make timing worse (g9: setup -7.23 ns at the slow
+corner, hold -1.17 ns slow and -1.12 ns fast), so the script uses 10. About 80% of what
+remains lies over or beside the record FIFO pair ``rf_lo`` and ``rf_hi``, mostly
+vertical Metal4 and TopMetal1. At depth 6 the east column holds only ``rb6`` and the
+FIFO pair, and the placer puts the reporter's outbox, skid and output registers in the
+open south-east, while the FIFO SRAMs and the defect pins sit in the channel between
+``rf_hi`` and ``rf_lo``. Every 64-bit record bus and the outbox clocks therefore cross
+``rf_lo``. Detailed routing was not started.
 
-Next
-----
+Fixes for the next floorplan: the FIFO pair at the south end of the east column with the
+defect pins at its channel (or the reporter fenced inside a wider channel), soft
+placement blockages over the channels, which fill to about 100% at placement, and
+possibly ``lb0`` and ``lb1`` out of the middle of the spine.
 
-Reduce the cells of the lanes, then route; repair hold after global route at both
-corners; then detailed route, fill, GDS and the first whole sign-off run.
+The trials also found that ``set_multicycle_path -hold 2 -from`` in the flow's SDC needs
+``-end``: without it the AXI clock's flops get a hold check 17.39 ns late, and hold
+repair chased -13.55 ns with 1,762 useless cells (trial t1). Trials t2 onward used a copy
+with ``-end``. The committed SDC is not changed yet. ``MAX_ROUTING_LAYER`` in the flow
+settings and the floorplan check still say Metal5 and should follow ``grt.tcl``.

@@ -10,4 +10,4 @@ source constraints/func_ports.sdc
 # which is still inside the 23.75 ns that shift mode leaves them. The hold check stays at the launch edge.
 set test_controls [get_ports {scan_en test_mode}]
 set_multicycle_path -setup 3 -from $test_controls
-set_multicycle_path -hold 2 -from $test_controls
+set_multicycle_path -hold 2 -end -from $test_controls

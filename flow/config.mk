@@ -55,9 +55,12 @@ export MACRO_PLACE_HALO = 20 20
 export MACRO_CHANNEL = 80
 
 # Placement and routing layers
+# Signals may use every layer up to TopMetal2, because TopMetal1 is the only layer that carries a net north to
+# south across an SRAM. Clock nets stay below the grid's top metals.
 export PLACE_DENSITY = 0.65
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MAX_ROUTING_LAYER = TopMetal2
+export MAX_CLOCK_ROUTING_LAYER = Metal5
 
 # Scan
 export SCAN_CHAINS = 8

@@ -207,9 +207,8 @@ for {set pair 0} {$pair < 3} {incr pair} {
     MX ceil
 }
 
-# East column: the other run buffers in facing pairs, an odd one over a channel of its own, then the FIFO pair
+# East column: the other run buffers in facing pairs from the top, an odd one over a channel of its own
 set east_x [expr {$core_right - $halo - $run_width}]
-set fifo_x [expr {$core_right - $halo - $fifo_width}]
 set top [expr {$core_top - $halo}]
 set east_buffers [lrange $run_buffers 6 end]
 while {[llength $east_buffers] >= 2} {
@@ -222,8 +221,20 @@ if {[llength $east_buffers]} {
   place_sram [lindex $east_buffers 0] $east_x [expr {$top - $run_height}] R0 floor
   set top [expr {$top - $run_height - $channel - 2 * $halo}]
 }
-place_sram $fifo_high $fifo_x [expr {$top - $fifo_height}] R0 floor
-place_sram $fifo_low $fifo_x [expr {$top - 2 * $fifo_height - $channel}] MX floor
+
+# FIFO pair at the south end of the east column
+# The reporter sits in the FIFO pair's channel, between the lanes' reduction in the spine and the defect pins.
+# With the pair further north, the placer put the reporter in the open corner below it, and every record bus
+# crossed rf_lo, which is where most of the global route's overflow lay. At the south end nothing lies beyond
+# the pair, and the channel is wider to hold the record buffers, the skid buffer and the two BIST collars.
+set fifo_channel [expr {1.5 * $channel}]
+set fifo_x [expr {$core_right - $halo - $fifo_width}]
+set fifo_bottom [expr {$core_bottom + $halo}]
+if {$fifo_bottom + 2 * $fifo_height + $fifo_channel + $halo > $top} {
+  error "the east column has no room for the FIFO pair below its run buffers"
+}
+place_sram $fifo_low $fifo_x $fifo_bottom MX floor
+place_sram $fifo_high $fifo_x [expr {$fifo_bottom + $fifo_height + $fifo_channel}] R0 floor
 
 # Spine: label tables on top facing the linker, line buffers as a pair level with rb2 and rb3
 set label_y [expr {$core_top - $halo - $label_height}]

@@ -13,7 +13,7 @@ SIGNOFF_CONFIG ?= signoff/bowline_wgc.toml
 # Settings that the stages read from the environment, as ORFS resolves them from flow/config.mk
 STAGE_VARIABLES = SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS PLATFORM_DIR REMOVE_ABC_BUFFERS \
                   FREE_AREA_UTILIZATION MACRO_PLACE_HALO MACRO_CHANNEL PLACE_DENSITY MIN_ROUTING_LAYER \
-                  MAX_ROUTING_LAYER SCAN_CHAINS
+                  MAX_ROUTING_LAYER MAX_CLOCK_ROUTING_LAYER SCAN_CHAINS TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES TYP_LIB_FILES
 STAGE_SETTINGS = eval "$$($(ORFS) -s DESIGN_FILES=none $(addprefix print-,$(STAGE_VARIABLES)) \
                  | sed -E "s/^([A-Z_]+): (.*)/export \1='\2'/")"
 
@@ -96,7 +96,7 @@ signoff-early: $(FLOW_DIR)/place.odb
 	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
 
 ci-flow:
-	signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/ci
 	signoff run -j 8 $(SIGNOFF_CONFIG) --only mutants --out build/signoff/ci_mutants
 	python3 -m pytest -q model
 	$(MAKE) place
@@ -135,3 +135,80 @@ scan-shift: $(FLOW_DIR)/place.odb
 	scripts/scan_shift.sh $(FLOW_DIR)/place.odb $(FLOW_DIR)/logs/place.log
 
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)
+
+# Detailed route, final database and GDS
+ROUTE_INPUTS = $(FLOW_DIR)/grt.hash flow/route.tcl flow/corners.tcl
+FINISH_INPUTS = $(FLOW_DIR)/route.hash flow/finish.tcl flow/corners.tcl
+ROUTE_THREADS ?= 8
+
+$(FLOW_DIR)/route.hash: $(FLOW_DIR)/grt.hash FORCE
+	$(call stage_hash,$(ROUTE_INPUTS))
+$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/route.hash FORCE
+	$(call stage_hash,$(FINISH_INPUTS))
+
+# The router's thread count is pinned, so that a rerun repeats exactly.
+$(FLOW_DIR)/route.odb: OPENROAD = openroad -exit -no_init -threads $(ROUTE_THREADS)
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash | $(FLOW_DIR)/grt.odb
+	$(call run_stage,route)
+	@grep -E '^(Detailed route markers|Signal nets without|Antenna repair)' $(FLOW_DIR)/logs/route.log
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash | $(FLOW_DIR)/route.odb
+	$(call run_stage,finish)
+
+# GDS from the final DEF, with the kit's cell and SRAM layouts merged in. KLayout finds the LEFs of its
+# technology file relative to the DEF's folder, so the technology file is generated for that folder.
+KLAYOUT_TECH = $(FLOW_DIR)/klayout.lyt
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	@$(STAGE_SETTINGS); $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $$PLATFORM_DIR/sg13g2.lyt --output $(KLAYOUT_TECH) \
+	  --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(FLOW_DIR) \
+	  --map-files $$PLATFORM_DIR/sg13g2.map > $(FLOW_DIR)/logs/gds.log
+	@set -o pipefail; $(STAGE_SETTINGS); klayout -zz -rd design_name=bowline_wgc -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$$GDS_FILES" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(FLOW_DIR)/logs/gds.log > /dev/null
+	@! grep -i -E 'error|warn' $(FLOW_DIR)/logs/gds.log
+
+.PHONY: route finish gds
+route: $(FLOW_DIR)/route.odb
+finish: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
+HANDOFF_CORNERS = slow typical fast
+.PHONY: handoff
+handoff: $(FLOW_DIR)/final.gds
+	@mkdir -p build/handoff
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "Hand-off views at the $$corner corner"; \
+	  $(STAGE_SETTINGS); HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$$corner.log 2>&1 || \
+	    { tail -n 30 $(FLOW_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.gds build/handoff/bowline_wgc.gds
+	@ls build/handoff
+
+# Whole sign-off: every stage from a clean checkout to GDS and the hand-off views, the sign-off command, and the
+# project's own checks on the final database. Each step runs even when an earlier check fails, and the target
+# fails if any did.
+.PHONY: signoff scan-shift-final check-floorplan-final em-check
+scan-shift-final: $(FLOW_DIR)/final.odb
+	SCAN_SHIFT_DIR=build/owncheck/scan_shift_final scripts/scan_shift.sh $(FLOW_DIR)/final.odb $(FLOW_DIR)/logs/place.log
+
+check-floorplan-final: $(FLOW_DIR)/final.odb
+	@$(STAGE_SETTINGS); $(OPENROAD) -db $(FLOW_DIR)/final.odb scripts/check_floorplan.tcl
+
+# Current density from the sign-off run's current files, with the supply shapes of the same database
+em-check: $(FLOW_DIR)/final.odb
+	@mkdir -p build/owncheck/em
+	EM_SHAPES=build/owncheck/em/shapes.txt $(OPENROAD) -db $(FLOW_DIR)/final.odb scripts/em_shapes.tcl \
+	  > build/owncheck/em/shapes.log 2>&1 || { tail -n 20 build/owncheck/em/shapes.log; exit 1; }
+	python3 scripts/em_check.py build/signoff/bowline_wgc/ir build/owncheck/em/shapes.txt \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef > build/owncheck/em/em.log; \
+	  status=$$?; cat build/owncheck/em/em.log; exit $$status
+
+signoff: handoff
+	@failed=""; \
+	signoff run -j 8 $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	$(MAKE) em-check || failed="$$failed em-check"; \
+	$(MAKE) scan-shift-final || failed="$$failed scan-shift-final"; \
+	$(MAKE) check-floorplan-final || failed="$$failed check-floorplan-final"; \
+	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
+	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi

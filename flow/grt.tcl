@@ -10,16 +10,15 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # Routing layers
-# The router uses the tracks that the floorplan made. Signals may use every layer up to TopMetal2, the top layer
-# that the specification allows, because TopMetal1 is the only layer that can carry a net north to south across
-# an SRAM. Kept to Metal5, the nets that cross the FIFO pair, the line buffers and the west column overflowed.
-# Metal1 keeps the cell pins and the rails, and clocks stay on the layers that the tree was built for. Metal2 and
-# Metal3 carry the pin access, so they keep most of their capacity back, which makes detailed routing much faster.
-set signal_layers $::env(MIN_ROUTING_LAYER)-TopMetal2
-set_routing_layers -signal $signal_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The router uses the tracks that the floorplan made. Metal1 keeps the cell pins and the rails. Metal2 and Metal3
+# carry the pin access, so they keep most of their capacity back, which makes detailed routing much faster. The
+# layers above keep only 5%, because at 15% the spine overflowed by one or two tracks in about 300 gcells while
+# Metal4 and Metal5 were under half used.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
+set_global_routing_layer_adjustment Metal4-TopMetal2 0.05
 
 # Global route
 # Congestion is allowed here so that the report and the map show where it is. The stage still fails below if any
@@ -29,6 +28,18 @@ set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
 global_route -congestion_iterations 10 -congestion_report_file build/flow/grt_congestion.rpt -allow_congestion \
   -verbose
 
+# Repair on global-route parasitics
+# Nets that the router takes around a hot spot are longer than placement estimated. Without this repair a clock
+# gate's enable net came out with a 4.4 ns slew and 2.2 ns of negative slack. The cells that the repair adds or
+# resizes are placed legally and their nets routed again.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file build/flow/grt_congestion.rpt
+
 # Overflow by layer
 # The router's own table is in the log. Here we count the gcells whose usage exceeds their capacity on each
 # signal layer, and the stage fails on any, since detailed routing must not start from an overflowed guide.
@@ -36,7 +47,7 @@ set grid [$block getGCellGrid]
 set columns [llength [$grid getGridX]]
 set rows [llength [$grid getGridY]]
 set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-set highest [[$tech findLayer TopMetal2] getRoutingLevel]
+set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set overflowed_layers 0
 for {set level $lowest} {$level <= $highest} {incr level} {
   set layer [$tech findRoutingLayer $level]

@@ -8,12 +8,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Routing layers
-# Signals stay on Metal2 to Metal5, below the grid's top metals. The placer's congestion model gets only the
-# platform's light capacity reduction. The heavier per-layer reductions that speed up routing made it inflate
-# the spine's cells towards 90% density, which cost 0.1 ns of slack, so they are left to the routing stage.
-set routing_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $routing_layers -clock $routing_layers
-set_global_routing_layer_adjustment $routing_layers 0.05
+# The placer's congestion model gets only the platform's light capacity reduction. The heavier per-layer
+# reductions that speed up routing made it inflate the spine's cells towards 90% density, which cost 0.1 ns of
+# slack, so they are left to the routing stage.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
 
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven

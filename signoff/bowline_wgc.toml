@@ -40,3 +40,11 @@ reason = "scan flops, chains and lockup latches are added in the flow after synt
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latch where a chain passes from s_axil_aclk flops to clk flops"
+
+# Supply taps, five for each rail on its outermost TopMetal2 strap: three along the north edge and two along the
+# south edge. These are the points that flow/pdn.tcl writes to build/flow/power_sources.toml for this outline.
+[power.sources]
+VDD = [["TopMetal2", 420.820, 1600.050], ["TopMetal2", 1262.460, 1600.050], ["TopMetal2", 2104.100, 1600.050],
+       ["TopMetal2", 631.230, 70.050], ["TopMetal2", 1893.690, 70.050]]
+VSS = [["TopMetal2", 420.820, 1645.050], ["TopMetal2", 1262.460, 1645.050], ["TopMetal2", 2104.100, 1645.050],
+       ["TopMetal2", 631.230, 25.050], ["TopMetal2", 1893.690, 25.050]]

@@ -1,0 +1,57 @@
+# Filler cells, detailed route and antenna repair
+
+source flow/corners.tcl
+read_db build/flow/grt.odb
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Filler cells
+# Plain fill cells only. The kit's decap cells break M1.b beside some cells, and fill placed before the
+# detailed router is routed around cleanly.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Detailed route
+# The end iteration is the router's default. A run that has not converged by then stops here with its markers
+# in build/flow/route_drc.rpt.
+set route_arguments [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc build/flow/route_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+
+# Antennas
+# A diode that the repair adds needs its net routed again, and each round costs another pass of the router.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  global_connect
+  detailed_route {*}$route_arguments
+  incr rounds
+}
+check_antennas -report_file build/flow/route_antennas.rpt
+puts "Antenna repair rounds after detailed route: $rounds"
+
+# Router markers and open nets
+# The router writes its remaining markers to the report, one "violation type" line each.
+set report [open build/flow/route_drc.rpt]
+set markers [regexp -all -line {^ *violation type:} [read $report]]
+close $report
+puts "Detailed route markers: $markers"
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "Signal nets without wires: $unrouted"
+
+write_db build/flow/route.odb
+if {$markers || $unrouted} {
+  error "detailed route left $markers markers and $unrouted unrouted nets"
+}

@@ -25,6 +25,7 @@ set utilization_tolerance 0.5
 set placed_utilization_limit 72.0
 set halo_target 20.0
 set channel_target 80.0
+set fifo_channel_target 120.0
 set chain_target 8
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
@@ -146,8 +147,17 @@ foreach {upper lower} $facing_pairs {
   set upper_box [[dict get $macros $upper] getBBox]
   set lower_box [[dict get $macros $lower] getBBox]
   set gap [microns [expr {[$upper_box yMin] - [$lower_box yMax]}]]
-  check {abs($gap - $channel_target) < 0.006 && [$upper_box xMin] == [$lower_box xMin]} \
-    [format "%s faces %s across a %.2f um channel" $upper $lower $gap]
+  set target [expr {$upper eq "u_rf_hi" ? $fifo_channel_target : $channel_target}]
+  check {abs($gap - $target) < 0.006 && [$upper_box xMin] == [$lower_box xMin]} \
+    [format "%s faces %s across a %.2f um channel (target %.0f um)" $upper $lower $gap $target]
+}
+
+# The FIFO pair closes the south end of the east column, so nothing lies beyond it.
+if {[dict exists $macros u_rf_lo]} {
+  set fifo_bottom [microns [[[dict get $macros u_rf_lo] getBBox] yMin]]
+  check {abs($fifo_bottom - [microns [$core yMin]] - $halo_target) < 0.006} \
+    [format "u_rf_lo stands %.2f um above the core's south edge (target %.0f um)" \
+      [expr {$fifo_bottom - [microns [$core yMin]]}] $halo_target]
 }
 
 # Halos

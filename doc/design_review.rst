@@ -106,7 +106,9 @@ their ``+test`` value, and model tests are the unit tests of the Python model.
        narrow for the about 216 nets of a run-buffer pair.
      - Six run buffers in the west column, the rest with the FIFO pair in the east, line
        buffers and label tables in the spine, 80 um channels and 20 um halos. At depth 6
-       the east column holds only ``rb6`` and the FIFO pair.
+       the east column holds only ``rb6`` and the FIFO pair. Global routing later widened
+       the channels to 110 um and moved the FIFO pair to the column's south end
+       (``runs/route_first.rst``).
      - trial placement run (``runs/trial_placement.rst``), with a clean
        ``check_placement`` and every floorplan target met, and the floorplan check in CI
    * - R13

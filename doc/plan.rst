@@ -292,55 +292,61 @@ RM_IHPSG13_2P_256x32_c2_bm_bist      2      742.83 x 176.97        0.263
 total                                13                            1.937
 ===================================  =====  =====================  ====================
 
-The core needs 1.264 / 0.53 + 1.937 = 4.323 mm². The script keeps the die at 3:2 with
-a core margin of 24 sites (11.52 um) at the sides and three rows (11.34 um) at the top
-and bottom, and rounds the height up to 0.02 um. That gives a die of 2,575.08 by
-1,716.72 um and a core of 2,551.68 by 1,693.44 um, whose free area of 2.384 mm² is 53.0%
-used. These figures will change with the netlist until RTL freeze fixes the outline.
+The synthesized cells, with the tie cells grouped and the synthesis buffers removed,
+take 1.175 mm², so the core needs 1.175 / 0.53 + 1.937 = 4.155 mm². The script keeps
+the die at 3:2 with a core margin of 24 sites (11.52 um) at the sides and three rows
+(11.34 um) at the top and bottom, and rounds the height up to 0.02 um. That gives a die
+of 2,524.92 by 1,683.28 um (4.250 mm²) and a core of 2,501.76 by 1,659.42 um, whose free
+area of 2.214 mm² is 53.1% used. This is the outline at RTL freeze.
 
 Macros
 ~~~~~~
 
-The run buffers stand in a west column and the FIFO pair in an east column, each column
-824.48 um wide with its halos. Macros in a column are placed in pairs that face each
-other across an 80 um channel, one R0 with its pins down over one MX with its pins up.
-A run-buffer pair sends about 220 nets along its channel. The halos keep cells out of
-the channel's outer 20 um on each side but not wires, so the 80 um between the macros
-gives about 190 horizontal tracks on each of Metal3 and Metal5 at their 0.42 um pitch.
-Every channel opens onto the central spine, 2,551.68 - 2 x 824.48 = 902.72 um wide,
-which holds the line buffers, the label tables and most of the logic.
+The run buffers stand in a west column, and ``rb6`` and the FIFO pair in an east
+column, each column 824.48 um wide with its halos. Macros in a column are placed in
+pairs that face each other across a channel, one R0 with its pins down over one MX with
+its pins up. A run-buffer pair sends about 220 nets along its 110 um channel. The halos
+keep cells out of the channel's outer 20 um on each side but not wires, so the 110 um
+between the macros gives about 260 horizontal tracks on each of Metal3 and Metal5 at
+their 0.42 um pitch. The first placements used 80 um, and the 40 um of cell rows between
+the halos filled to about 100% with the SRAMs' read registers, BIST collars and hold
+buffers. At 110 um the same netlist came out of global routing with 0.3 ns better setup
+slack. Every channel opens onto the central spine, 2,501.76 - 2 x 824.48 =
+852.80 um wide, which holds the line buffers, the label tables and most of the logic.
 
 ::
 
               north: VDD and VSS taps at 1/6, 1/2 and 5/6 of the width
            +-------------------+-------------------------+-------------------+
            | rb0 (R0)          |  lt0 (R0)   lt1 (R0)    | rb6 (R0)          |
-           |   channel         |                         |   channel         |
-           | rb1 (MX)          |  linker, alias table,   | rf_hi (R0)        |
-           |                   |  crossbar, lanes        |   channel         | dfx -->
-           | rb2 (R0)          |  lb0 (R0)               | rf_lo (MX)        |
+           |   channel         |                         |                   |
+           | rb1 (MX)          |  linker, alias table,   |                   |
+           |                   |  crossbar, lanes        |  standard cells   |
+           | rb2 (R0)          |  lb0 (R0)               |                   |
    pix --> |   channel         |    channel              |                   |
            | rb3 (MX)          |  lb1 (MX)               |                   |
-           |                   |  input, extractor,      |  standard cells   |
-           | rb4 (R0)          |  reporter, registers,   |                   |
-           |   channel         |  BIST                   |                   |
-           | rb5 (MX)          |                         |                   |
+           |                   |  input, extractor,      |                   |
+           | rb4 (R0)          |  registers, BIST        | rf_hi (R0)        |
+           |   channel         |                         |   channel         | dfx -->
+           | rb5 (MX)          |  reporter               | rf_lo (MX)        |
            |  standard cells   |                         |                   |
            +-------------------+-------------------------+-------------------+
               south: AXI4-Lite, test pins, clocks, resets; taps at 1/4 and 3/4
-                  824 um                  903 um                   824 um
+                  824 um                  853 um                   824 um
 
 The picture shows each unit near the memories and pins that it uses. The floorplan sets
 no placement regions, so the placer puts each cell by its connections and timing.
 
 The west column holds ``rb0`` to ``rb5`` in three facing pairs from the top, ``rb0``,
 ``rb2`` and ``rb4`` in R0 over ``rb1``, ``rb3`` and ``rb5`` in MX. A pair with its
-channel and outer halos is 2 x 191.34 + 80 + 40 = 502.68 um tall, so the column is
-1,508.04 um of the 1,693.44 um core, and a strip of about 185 um below ``rb5`` is left
-to standard cells. The east column has ``rb6`` at the top in R0 with a channel of its
-own under it (311.34 um with its halos), then the FIFO pair, ``rf_hi`` in R0 over
-``rf_lo`` in MX (393.94 um). It ends 705.28 um below the core top, and the lower part of
-the east column, about 990 um tall, is open to standard cells.
+channel and outer halos is 2 x 191.34 + 110 + 40 = 532.68 um tall, so the column is
+1,598.04 um of the 1,659.42 um core, and a strip of about 60 um below ``rb5`` is left
+to standard cells. The east column has ``rb6`` at the top in R0, facing the open middle
+of the column. The FIFO pair closes the column's south end, ``rf_hi`` in R0 over ``rf_lo``
+in MX, across a 165 um channel that holds the record buffers, the skid buffer and the two
+BIST collars. With the pair further north, the placer put the reporter in the open corner
+below it, every record bus crossed ``rf_lo``, and global routing overflowed there
+(runs/trial_cts_grt.rst). At the south end nothing lies beyond the pair.
 
 In the spine, ``lt0`` and ``lt1`` stand side by side at the top, both in R0, so their
 pins face the linker below them and its one-cycle loop stays short. ``lb0`` in R0 over
@@ -351,13 +357,13 @@ Pins
 ~~~~
 
 ==============================  =====  =============================================  ======
-pins                            edge   place on the trial die                         layer
+pins                            edge   place on the die                               layer
 ==============================  =====  =============================================  ======
-pixel input                     west   y 910.76 to 990.76 um, the ``rb2`` and         Metal3
+pixel input                     west   y 816.74 to 926.74 um, the ``rb2`` and         Metal3
                                        ``rb3`` channel
-defect output                   east   y 1,156.47 to 1,236.47 um, the FIFO channel    Metal3
-clocks                          south  x 1,267.36 to 1,307.36 um, mid-spine           Metal2
-AXI4-Lite, test, BIST, resets   south  x 836.00 to 1,738.72 um, the spine's width     Metal2
+defect output                   east   y 168.31 to 333.31 um, the FIFO channel        Metal3
+clocks                          south  x 1,242.40 to 1,282.40 um, mid-spine           Metal2
+AXI4-Lite, test, BIST, resets   south  x 836.00 to 1,688.80 um, the spine's width     Metal2
 ==============================  =====  =============================================  ======
 
 The pixel pins, the ``rb2`` and ``rb3`` channel and the line buffers' channel lie at one
@@ -365,7 +371,8 @@ height, so the input register sits beside the pins and its words run straight ea
 ``lb0`` and ``lb1``. The defect pins sit at the FIFO channel, next to the output register.
 No signal crosses a column, because the SRAMs block Metal1 to Metal4 and the grid takes
 Metal5 and TopMetal1 above them, so every net between the columns goes through the spine
-or around the open ends of the columns.
+or around the open ends of the columns. Signals may also use TopMetal1 and TopMetal2,
+and TopMetal1 is the only layer that carries a net north to south over an SRAM.
 
 Power grid
 ----------

@@ -49,10 +49,11 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 
 # Floorplan
 # The outline gives 53% of the core outside the SRAMs and their halos to the synthesized cells. A run-buffer
-# pair sends about 220 nets along its channel, which 80 um leaves room for between the halos.
+# pair sends about 220 nets along its channel. At 80 um the channels' cell rows filled to about 100% with the
+# SRAMs' registers and hold buffers, and 110 um gave 0.3 ns better setup slack at global route.
 export FREE_AREA_UTILIZATION = 53
 export MACRO_PLACE_HALO = 20 20
-export MACRO_CHANNEL = 80
+export MACRO_CHANNEL = 110
 
 # Placement and routing layers
 # Signals may use every layer up to TopMetal2, because TopMetal1 is the only layer that carries a net north to

@@ -4,9 +4,8 @@ Bowline-WGC integration notes
 Bowline-WGC is a hard block in IHP SG13G2 that takes binarized camera lines on its west
 edge and sends defect records from its east edge, with its registers, test pins, clocks
 and resets on the south edge. These notes give what the chip must provide at the block's
-boundary. Figures given for the trial die come from the trial placement run at window
-depth 6, whose die is 2,575.08 by 1,716.72 um. The outline is fixed only at RTL freeze,
-so positions in um will move, while the edges and fractions stay. The ports and
+boundary. The die is 2,524.92 by 1,683.28 um (3:2, 4.250 mm²), the outline that the
+53% rule gives at RTL freeze, and positions in um below are on that die. The ports and
 registers are specified in the interface document, and the floorplan and power grid are
 derived in the implementation plan.
 
@@ -98,20 +97,20 @@ block on the outermost TopMetal2 strap of its own rail along that edge. The VSS 
 at the x of the VDD taps, each on the VSS strap nearest that edge. The LEF gives the
 exact pin shapes.
 
-=====  ======  ================  ==========================  ==================
-rail   edge    x (of the width)  x, trial die (um)           y, trial die (um)
-=====  ======  ================  ==========================  ==================
-VDD    north   1/6, 1/2, 5/6     429.18, 1,287.54, 2,145.90  1,684.56
-VSS    north   1/6, 1/2, 5/6     429.18, 1,287.54, 2,145.90  1,639.56
-VDD    south   1/4, 3/4          643.77, 1,931.31            64.56
-VSS    south   1/4, 3/4          643.77, 1,931.31            19.56
-=====  ======  ================  ==========================  ==================
+=====  ======  ================  ==========================  ==========
+rail   edge    x (of the width)  x (um)                      y (um)
+=====  ======  ================  ==========================  ==========
+VDD    north   1/6, 1/2, 5/6     420.82, 1,262.46, 2,104.10  1,600.05
+VSS    north   1/6, 1/2, 5/6     420.82, 1,262.46, 2,104.10  1,645.05
+VDD    south   1/4, 3/4          631.23, 1,893.69            70.05
+VSS    south   1/4, 3/4          631.23, 1,893.69            25.05
+=====  ======  ================  ==========================  ==========
 
 The block's TopMetal2 straps are 12 um wide, run west to east and alternate between the
-rails every 45 um. On the trial grid the outermost strap is VDD at the north edge and VSS
-at the south edge. A chip VSS stripe that comes in across the north edge, or a VDD stripe
-across the south edge, must therefore cross a block strap of the other rail on the same
-layer to reach its tap, which is a short. Block sign-off uses ideal sources on the straps
+rails every 45 um. The outermost strap is VSS at both the north and the south edge, and
+the y above is each tap's strap centre. A chip VDD stripe that comes in across either
+edge must therefore cross a VSS strap of the block on the same layer to reach its tap,
+which is a short. Block sign-off uses ideal sources on the straps
 and cannot show this. How both rails enter at each tap is still open, and we will settle
 it with chip integration in the power grid stage, before the block's grid is frozen.
 
@@ -182,9 +181,11 @@ memories, which checks the fail path from the test controller.
 Hand-off views
 --------------
 
-The Makefile will build every view from a clean checkout and the installed tools. The
-design has been taken through placement so far, and none of these views has been built
-yet.
+``make handoff`` builds every view below from a clean checkout and the installed tools,
+into ``build/handoff``. The Liberty and SPEF of each corner are written in an OpenROAD
+session that has only that corner's libraries loaded. The SDC is written from the
+functional mode with the built clock tree, so its port delays carry the reference to the
+mean clock arrival.
 
 ==========  ===================================================================
 view        content
@@ -196,8 +197,9 @@ LEF         abstract with the outline, signal pins by edge, the TopMetal2
             supply pins at the taps, and obstructions
 Liberty     timing model of the ports, one file for each corner:
             ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
-SPEF        extracted parasitics of the routed block, one for each corner
-SDC         constraints by mode, ``func`` and ``shift``
+SPEF        extracted parasitics of the routed block, one for each corner, by
+            OpenROAD's extractor with the platform's rules
+SDC         the functional mode; ``constraints/shift.sdc`` gives scan shift
 reports     static IR drop and current density at 1.25 times peak load, and
             the BIST simulation on the final netlist
 ==========  ===================================================================

@@ -13,7 +13,7 @@ SIGNOFF_CONFIG ?= signoff/bowline_wgc.toml
 # Settings that the stages read from the environment, as ORFS resolves them from flow/config.mk
 STAGE_VARIABLES = SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS PLATFORM_DIR REMOVE_ABC_BUFFERS \
                   FREE_AREA_UTILIZATION MACRO_PLACE_HALO MACRO_CHANNEL PLACE_DENSITY MIN_ROUTING_LAYER \
-                  MAX_ROUTING_LAYER MAX_CLOCK_ROUTING_LAYER SCAN_CHAINS TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES TYP_LIB_FILES
+                  MAX_ROUTING_LAYER MAX_CLOCK_ROUTING_LAYER SCAN_CHAINS TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES TYP_LIB_FILES GDS_ALLOW_EMPTY
 STAGE_SETTINGS = eval "$$($(ORFS) -s DESIGN_FILES=none $(addprefix print-,$(STAGE_VARIABLES)) \
                  | sed -E "s/^([A-Z_]+): (.*)/export \1='\2'/")"
 
@@ -38,7 +38,7 @@ endef
 define run_stage
 	@echo "Stage $(1)"
 	@set -o pipefail; $(STAGE_SETTINGS); /usr/bin/time -f "Stage $(1): %e s" -o $(FLOW_DIR)/logs/$(1).time \
-	  $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log > /dev/null || \
+	  openroad -exit -no_init -threads $(or $(2),4) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log > /dev/null || \
 	  { tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	@! grep -E 'WARNING STA-[0-9]+\] .* not found' $(FLOW_DIR)/logs/$(1).log
 	@grep -E '^(Standard cells|Free area|Core|Die|Pixel|Defect|Other|Scan|Supply|Tap|Placed|Worst|Total|Utilisation|Picture)' \
@@ -146,16 +146,16 @@ $(FLOW_DIR)/route.hash: $(FLOW_DIR)/grt.hash FORCE
 $(FLOW_DIR)/finish.hash: $(FLOW_DIR)/route.hash FORCE
 	$(call stage_hash,$(FINISH_INPUTS))
 
-# The router's thread count is pinned, so that a rerun repeats exactly.
-$(FLOW_DIR)/route.odb: OPENROAD = openroad -exit -no_init -threads $(ROUTE_THREADS)
+# Every stage's thread count is pinned, so that a rerun repeats exactly. The router gets more threads.
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash | $(FLOW_DIR)/grt.odb
-	$(call run_stage,route)
+	$(call run_stage,route,$(ROUTE_THREADS))
 	@grep -E '^(Detailed route markers|Signal nets without|Antenna repair)' $(FLOW_DIR)/logs/route.log
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash | $(FLOW_DIR)/route.odb
 	$(call run_stage,finish)
 
 # GDS from the final DEF, with the kit's cell and SRAM layouts merged in. KLayout finds the LEFs of its
-# technology file relative to the DEF's folder, so the technology file is generated for that folder.
+# technology file relative to the DEF's folder, so the technology file is generated for that folder. The SRAM
+# LEFs name bit-cell views that have no layout of their own, which the platform lists as allowed to be empty.
 KLAYOUT_TECH = $(FLOW_DIR)/klayout.lyt
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	@$(STAGE_SETTINGS); $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -165,7 +165,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	@set -o pipefail; $(STAGE_SETTINGS); klayout -zz -rd design_name=bowline_wgc -rd in_def=$(FLOW_DIR)/final.def \
 	  -rd in_files="$$GDS_FILES" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(FLOW_DIR)/logs/gds.log > /dev/null
-	@! grep -i -E 'error|warn' $(FLOW_DIR)/logs/gds.log
+	@$(STAGE_SETTINGS); ! grep -E '^\[(ERROR|WARNING)\]' $(FLOW_DIR)/logs/gds.log | grep -v -P "LEF Cell '($$GDS_ALLOW_EMPTY)' has no matching"
 
 .PHONY: route finish gds
 route: $(FLOW_DIR)/route.odb

@@ -18,8 +18,9 @@ check_placement -verbose
 # Detailed route
 # The end iteration is the router's default. A run that has not converged by then stops here with its markers
 # in build/flow/route_drc.rpt.
-set route_arguments [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc build/flow/route_drc.rpt -verbose 1]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
+set route_arguments [list -output_drc build/flow/route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
 # Antennas

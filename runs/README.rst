@@ -6,15 +6,17 @@ Every flow run that decided something, newest last. Slack is at the slow corner
 placement parasitics. Cells are standard cells after the floorplan stage, ABC buffers
 removed. Hold, overflow and DRC are not measured before the clock tree and routing.
 
-=====================  =======  =========  ========  ========  ====  ========  ===  ========  =======  =======
-run                    commit   stage      WNS (ns)  TNS (ns)  hold  overflow  DRC  area mm²  cells    placed
-=====================  =======  =========  ========  ========  ====  ========  ===  ========  =======  =======
-trial_place_d8_first   note 1   placement  -2.168    -7,277    --    --        --   1.519     111,482  137,833
-trial_place_d8         note 2   placement  -0.420    -27.5     --    --        --   1.502     108,398  --
-trial_place_d6         note 3   placement  -0.297    -5.82     --    --        --   1.264     89,119   102,448
-trial_place_d6_ties    fd832e7  placement  -0.138    -2.33     --    --        --   1.178     77,250   89,829
-trial_place_d6_final   5d541c1  placement  -0.063    -0.568    --    --        --   1.175     77,262   90,511
-=====================  =======  =========  ========  ========  ====  ========  ===  ========  =======  =======
+====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
+run                   commit   stage      WNS (ns)  TNS (ns)  hold    overflow  DRC  area mm²  cells    placed
+====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
+trial_place_d8_first  note 1   placement  -2.168    -7,277    --      --        --   1.519     111,482  137,833
+trial_place_d8        note 2   placement  -0.420    -27.5     --      --        --   1.502     108,398  --
+trial_place_d6        note 3   placement  -0.297    -5.82     --      --        --   1.264     89,119   102,448
+trial_place_d6_ties   fd832e7  placement  -0.138    -2.33     --      --        --   1.178     77,250   89,829
+trial_place_d6_final  5d541c1  placement  -0.063    -0.568    --      --        --   1.175     77,262   90,511
+fifo_south_80         a420ef6  GRT        -0.846    -13.46    -0.115  105       --   1.175     77,262   95,802
+route_first           note 4   GRT        -0.547    -2.784    -0.039  154       --   1.175     77,262   96,305
+====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
 tree while the walk was being written, and cannot be rebuilt from a commit:
@@ -24,9 +26,17 @@ tree while the walk was being written, and cannot be rebuilt from a commit:
    ``896239b``.
 3. The RTL of ``896239b`` with the flow scripts that ``73b29a8`` committed, less the
    grouping of tie cells.
+4. The flow of ``000839e`` up to the clock tree. Its global route came from the
+   global-route stage as committed next, whose only later change is its rule on
+   overflow (``route_first.rst``).
+
+From ``fifo_south_80`` on, the figures at GRT are from global-route parasitics after the
+stage's own repair, and hold is the worse of the two corners.
 
 Records: ``trial_synthesis.rst`` (the cell count and the window depth),
 ``trial_placement.rst`` (the placed trial netlist) and ``trial_cts_grt.rst`` (trials of
 the clock tree and global route stages, by hand on the placed database of
 ``trial_place_d6_ties``: setup 0.004 ns at the slow corner and hold 0.032 ns at the fast corner after the tree,
-and about 1,000 tracks of overflow at global route, mostly at the record FIFO pair).
+and about 1,000 tracks of overflow at global route, mostly at the record FIFO pair) and
+``route_first.rst`` (the FIFO pair moved south, wider channels, and the first detailed
+route and sign-off run).

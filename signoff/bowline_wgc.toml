@@ -16,6 +16,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The kit's extra rules run on one core and take over an hour on a die of this size. A release of more than
+# 10,000 cells leaves them out too, so every run here uses the main rules only.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

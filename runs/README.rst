@@ -40,3 +40,14 @@ the clock tree and global route stages, by hand on the placed database of
 and about 1,000 tracks of overflow at global route, mostly at the record FIFO pair) and
 ``route_first.rst`` (the FIFO pair moved south, wider channels, and the first detailed
 route and sign-off run).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5d541c1``, the last commit that changed ``rtl/``. The runs
+since then (``route_first.rst``) called for floorplan and flow changes only: the worst
+paths at global route are wire-bound (a clock gate's enable net across the spine in the 80 um run, and
+``rb6``'s read data to its collar in the 110 um run), not logic depth. The outline at freeze is the one that
+the 53% rule gives from the synthesized cell area of 1,175,109 um²: a die of 2,524.92 by
+1,683.28 um (4,250,147 um², 3:2) with a core of 2,501.76 by 1,659.42 um. Any later RTL
+change needs a reason from a report, a review or a failing test.

@@ -9,6 +9,10 @@ set block [ord::get_db_block]
 
 global_connect
 check_placement -verbose
+
+# Nets named after ports
+source flow/port_nets.tcl
+
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
 }

@@ -138,7 +138,7 @@ scan-shift: $(FLOW_DIR)/place.odb
 
 # Detailed route, final database and GDS
 ROUTE_INPUTS = $(FLOW_DIR)/grt.hash flow/route.tcl flow/corners.tcl
-FINISH_INPUTS = $(FLOW_DIR)/route.hash flow/finish.tcl flow/corners.tcl
+FINISH_INPUTS = $(FLOW_DIR)/route.hash flow/finish.tcl flow/port_nets.tcl flow/corners.tcl
 ROUTE_THREADS ?= 8
 
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/grt.hash FORCE

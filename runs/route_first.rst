@@ -61,3 +61,33 @@ while the stage still failed on any overflow, so it saved its database as
 ``grt_overflow.odb``. Its commands are those of the committed stage, whose only change
 since is the rule, so the database was taken as the stage's result by hand and detailed
 routing started from it.
+
+Netlist checks on the globally routed database
+----------------------------------------------
+
+While detailed routing ran, the sign-off command's netlist checks were run on the global
+route's database (``--only size,equiv,rtl,structure,crossings,placement,macros,grid,gatesim``
+with a scratch configuration that named it). Placement, size, grid, crossings and macros
+passed. Equivalence found one real fault in the netlist that sign-off writes from the
+database::
+
+    fail registers: 1 of 11985 registers' next states differ from the synthesised netlist: u_lanes.buffer_write_data[21]
+    fail macros: 11 of 3100 macro inputs differ from the synthesised netlist: u_rb6.u_sram/A_DIN[21], ...
+    fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[4]
+
+Synthesis ties ``scan_out[7:4]`` low through one net named ``scan_out[4]``, and the
+floorplan stage's grouping of tie cells put ``rb0``'s spare data inputs 54 to 57 on it.
+Scan stitching moves each ``scan_out`` port to its chain's last flop, so the tie net
+keeps the port's name without the port. In the written Verilog that name is the port
+bit, so the tie cell and the last flop of chain 4 (``u_lanes.buffer_write_data[21]``)
+drove one net, and every test of the gate-level simulation on that netlist failed
+(for example 8,179 errors in the peak run). The database itself is connected correctly.
+The finish stage, and the scan shift simulation's netlist, now rename such a net
+(``flow/port_nets.tcl``). On a renamed copy of the same database the equivalence check
+passed (6 of 6 items) and the drivers item passed. The scan shift simulation had passed
+on the unrenamed netlist too, so it could not see this fault; it passes again with the
+rename.
+
+The other structure findings are ports that the register file does not use (address bits
+1:0, byte strobes, data bits 31:16) and the constant OKAY responses, which are now listed
+under ``[[allow]]`` with their reasons.

@@ -19,6 +19,7 @@ puts "Netlist scan flops: $scan_flops"
 puts "Netlist lockup latches: $lockup_latches"
 puts "Netlist clock gates: $clock_gates"
 
+source flow/port_nets.tcl
 set out_dir $::env(SCAN_SHIFT_DIR)
 write_verilog $out_dir/netlist.v
 puts "Netlist written to $out_dir/netlist.v"

@@ -46,6 +46,23 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latch where a chain passes from s_axil_aclk flops to clk flops"
 
+# AXI4-Lite ports that the register file does not need. The registers are word-aligned and at most 16 bits wide,
+# and every write writes the whole word (interface specification, register map).
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+         "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+         "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+         "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+         "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "address bits 1:0, byte strobes and data bits 31:16 are not used by any register"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every AXI4-Lite access completes with OKAY; the interface has no error response"
+
 # Supply taps, five for each rail on its outermost TopMetal2 strap: three along the north edge and two along the
 # south edge. These are the points that flow/pdn.tcl writes to build/flow/power_sources.toml for this outline.
 [power.sources]

@@ -85,8 +85,8 @@ drove one net, and every test of the gate-level simulation on that netlist faile
 The finish stage, and the scan shift simulation's netlist, now rename such a net
 (``flow/port_nets.tcl``). On a renamed copy of the same database the equivalence check
 passed (6 of 6 items) and the drivers item passed. The scan shift simulation had passed
-on the unrenamed netlist too, so it could not see this fault; it passes again with the
-rename.
+on such an unrenamed netlist in the trial of commit ``5d541c1``, so it did not see this
+fault. With the rename it passes every chain of this run's placed database.
 
 The other structure findings are ports that the register file does not use (address bits
 1:0, byte strobes, data bits 31:16) and the constant OKAY responses, which are now listed

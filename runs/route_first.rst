@@ -91,3 +91,23 @@ fault. With the rename it passes every chain of this run's placed database.
 The other structure findings are ports that the register file does not use (address bits
 1:0, byte strobes, data bits 31:16) and the constant OKAY responses, which are now listed
 under ``[[allow]]`` with their reasons.
+
+On the renamed copy, with those allowances, every netlist check passed:
+
+===========  ======  ==============================================================
+check        items   result
+===========  ======  ==============================================================
+size         2/2     75,566 cells, buffers and ties aside (at most 99,000)
+equiv        6/6     with ``scan_en`` and ``test_mode`` at 0
+rtl          6/6     with ``scan_en`` and ``test_mode`` at 0
+structure    7/7     one listed latch, 4 listed constant outputs, 24 listed unread
+                     inputs
+crossings    2/2     ``clk`` and ``s_axil_aclk`` declared related and timed together
+gatesim      24/24   all twelve runs on the synthesized and the written netlist
+placement    3/3     check_placement clean
+macros       19/19
+grid         7/7
+===========  ======  ==============================================================
+
+These ran on the global route's database, not on a final one, so they stand in the
+pending list until the whole sign-off run repeats them on the routed design.

@@ -28,7 +28,8 @@ tree while the walk was being written, and cannot be rebuilt from a commit:
    grouping of tie cells.
 4. The flow of ``000839e`` up to the clock tree. Its global route came from the
    global-route stage as committed next, whose only later change is its rule on
-   overflow (``route_first.rst``).
+   overflow (``route_first.rst``). Its detailed route had 1,667 router markers
+   after 10 passes and was still running when this table was written.
 
 From ``fifo_south_80`` on, the figures at GRT are from global-route parasitics after the
 stage's own repair, and hold is the worse of the two corners.

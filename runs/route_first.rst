@@ -111,3 +111,19 @@ grid         7/7
 
 These ran on the global route's database, not on a final one, so they stand in the
 pending list until the whole sign-off run repeats them on the routed design.
+
+Detailed route
+--------------
+
+Detailed routing started at 13:39 on 8 threads from the global route's database, after
+82,644 filler cells were placed. Pin access took 13 minutes and the first pass 33. The
+router's count of violations after each pass was::
+
+    pass      0       1       2      3      4      5      6      7      8      9     10
+    markers   64,063  21,835  20,461  3,145  2,392  2,234  2,113  2,031  1,979  1,893  1,667
+
+Passes 0 to 2 took about 25 minutes each, passes 3 to 9 about 5, and pass 10 about 14.
+At the time of this record the router was still running, about two and a half hours in,
+and had not written its report, so where the remaining markers lie is not known yet.
+The slow decline after pass 4 points at the same dense spine that kept global route
+overflow. No final database, GDS or whole sign-off run exists yet.

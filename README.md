@@ -13,8 +13,9 @@ BIST and an AXI4-Lite register file.
 The design is **not signed off**. The RTL is frozen at commit `5d541c1` (no RTL file has
 changed since), and the outline is fixed at 2,524.92 by 1,683.28 um. The netlist has been
 placed, given its clock trees and globally routed on the final floorplan (run
-`route_first`). Detailed routing of that database was started and had not finished when
-these figures were written, so there is no GDS and no whole sign-off run yet.
+`route_first`), and the sign-off command's netlist checks pass on that database.
+Detailed routing was started and had not finished when these figures were written (1,667
+router markers after 10 passes), so there is no GDS and no whole sign-off run yet.
 
 ## Targets and results
 
@@ -44,6 +45,8 @@ of what sign-off will measure.
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | met |
 | Bench | twelve runs pass | 12 of 12 at RTL | met at RTL |
+| Netlist checks (equivalence, RTL, structure, crossings, gate-level simulation) | pass | pass on the globally routed database (`runs/route_first.rst`) | open until repeated on the final database |
+| Detailed route | no router marker | 1,667 markers after 10 passes, still running | open |
 | DRC and LVS | no marker, no mismatch | not run (no GDS) | open |
 
 ## Closed and open
@@ -51,7 +54,9 @@ of what sign-off will measure.
 Closed: the specification and interface, the reference model (79 unit tests), the full
 RTL at depth 6 (frozen), the twelve-run bench at RTL with coverage and the mutant bars,
 the four-state reset check, the floorplan and scan check, and the early sign-off check
-(lock, SDC, constrained paths, exceptions) on the placed database. Each of the project's
+(lock, SDC, constrained paths, exceptions) on the placed database. The netlist that
+sign-off writes from the database had the scan_out[4] tie net shorted to a chain end;
+the finish stage now renames that net (`runs/route_first.rst`). Each of the project's
 own checks has been seen to fail on a bad input (`runs/own_checks.rst`).
 
 Open: the cell count (about 2.3 times the plan, limited by the lanes' candidate
@@ -65,7 +70,8 @@ specification, and the design review table (`doc/design_review.rst`) gives each 
 with the run that covers it.
 
 The sign-off command was run with `--only lock,design,bench,coverage`, `--only mutants`
-and `--early`; it has not been run whole.
+and `--early` on this commit's flow, and with its netlist, placement, macro and grid
+checks on the globally routed database; it has not been run whole.
 
 ## Layout of the repository
 

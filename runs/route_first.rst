@@ -127,3 +127,11 @@ At the time of this record the router was still running, about two and a half ho
 and had not written its report, so where the remaining markers lie is not known yet.
 The slow decline after pass 4 points at the same dense spine that kept global route
 overflow. No final database, GDS or whole sign-off run exists yet.
+
+The finish and hand-off stages were tried on a scratch copy of the global route's
+database, with placement parasitics in place of extraction (OpenROAD's extractor finds
+no routed net there). Both ran to the end. The finish stage renamed the ``scan_out[4]``
+tie net and wrote the database, DEF, netlist and picture. The hand-off stage wrote the
+typical corner's Liberty, the LEF abstract (2,524.92 by 1,683.28 um, VDD and VSS pins),
+the netlist and the SDC. Their extraction steps and the GDS stage have not run on a routed
+database yet.

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and picture
 
 source flow/corners.tcl
-read_db build/flow/route.odb
+read_db build/flow/eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -16,6 +16,12 @@ source flow/port_nets.tcl
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
 }
+
+# Final views
+# They are written ahead of extraction, which drops the router's patches from the database in memory.
+write_db build/flow/final.odb
+write_def build/flow/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} build/flow/final.v
 
 # Timing on the router's wires
 # The extraction here is OpenROAD's own and only a preview. Sign-off extracts the layout again.
@@ -34,10 +40,6 @@ foreach scene {slow fast} {
 report_checks -scenes slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -scenes fast -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_design_area
-
-write_db build/flow/final.odb
-write_def build/flow/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} build/flow/final.v
 
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

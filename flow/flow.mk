@@ -138,19 +138,29 @@ scan-shift: $(FLOW_DIR)/place.odb
 
 # Detailed route, final database and GDS
 ROUTE_INPUTS = $(FLOW_DIR)/grt.hash flow/route.tcl flow/corners.tcl
-FINISH_INPUTS = $(FLOW_DIR)/route.hash flow/finish.tcl flow/port_nets.tcl flow/corners.tcl
+ECO_INPUTS = $(FLOW_DIR)/route.hash flow/eco.tcl flow/extract.tcl flow/corners.tcl constraints/flow.sdc
+FINISH_INPUTS = $(FLOW_DIR)/eco.hash flow/finish.tcl flow/port_nets.tcl flow/corners.tcl
 ROUTE_THREADS ?= 8
 
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/grt.hash FORCE
 	$(call stage_hash,$(ROUTE_INPUTS))
-$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/route.hash FORCE
+$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.hash FORCE
+	$(call stage_hash,$(ECO_INPUTS))
+$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.hash FORCE
 	$(call stage_hash,$(FINISH_INPUTS))
 
 # Every stage's thread count is pinned, so that a rerun repeats exactly. The router gets more threads.
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash | $(FLOW_DIR)/grt.odb
 	$(call run_stage,route,$(ROUTE_THREADS))
 	@grep -E '^(Detailed route markers|Signal nets without|Antenna repair)' $(FLOW_DIR)/logs/route.log
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash | $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash | $(FLOW_DIR)/route.odb
+	@$(STAGE_SETTINGS); EXTRACT_DB=$(FLOW_DIR)/route.odb EXTRACT_SPEF=$(FLOW_DIR)/route.spef \
+	  $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/logs/route_extract.log 2>&1 || \
+	  { tail -n 30 $(FLOW_DIR)/logs/route_extract.log; exit 1; }
+	$(call run_stage,eco,$(ROUTE_THREADS))
+	@grep -E '^(Routed:|Router markers|Nets routed again|Signal nets without|Antenna repair)' \
+	  $(FLOW_DIR)/logs/eco.log
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash | $(FLOW_DIR)/eco.odb
 	$(call run_stage,finish)
 
 # GDS from the final DEF, with the kit's cell and SRAM layouts merged in. KLayout finds the LEFs of its
@@ -167,8 +177,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(FLOW_DIR)/logs/gds.log > /dev/null
 	@$(STAGE_SETTINGS); ! grep -E '^\[(ERROR|WARNING)\]' $(FLOW_DIR)/logs/gds.log | grep -v -P "LEF Cell '($$GDS_ALLOW_EMPTY)' has no matching"
 
-.PHONY: route finish gds
+.PHONY: route eco finish gds
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 

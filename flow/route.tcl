@@ -16,11 +16,12 @@ global_connect
 check_placement -verbose
 
 # Detailed route
-# The end iteration is the router's default. A run that has not converged by then stops here with its markers
-# in build/flow/route_drc.rpt.
+# The router stops after ten passes and writes its markers after every second pass, so that a run that
+# converges slowly still saves a database. The ECO stage continues the repair from that database.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
-set route_arguments [list -output_drc build/flow/route_drc.rpt -verbose 1]
+set route_arguments [list -output_drc build/flow/route_drc.rpt -drc_report_iter_step 2 \
+                       -droute_end_iter 10 -verbose 1]
 detailed_route {*}$route_arguments
 
 # Antennas
@@ -52,7 +53,8 @@ foreach net [$block getNets] {
 }
 puts "Signal nets without wires: $unrouted"
 
+# Markers don't stop the flow here, because the sign-off's drc and lvs judge the GDS. Open nets do.
 write_db build/flow/route.odb
-if {$markers || $unrouted} {
-  error "detailed route left $markers markers and $unrouted unrouted nets"
+if {$unrouted} {
+  error "detailed route left $unrouted signal nets without wires"
 }

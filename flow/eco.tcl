@@ -59,7 +59,8 @@ puts "Router markers before the ECO: $markers"
 
 set setup_miss [expr {[worst_slack slow max] < 0}]
 set hold_miss [expr {[worst_slack slow min] < 0 || [worst_slack fast min] < 0}]
-if {!$setup_miss && !$hold_miss && !$markers} {
+set antennas [check_antennas]
+if {!$setup_miss && !$hold_miss && !$markers && !$antennas} {
   puts "Nothing to repair"
   write_db build/flow/eco.odb
   return
@@ -120,12 +121,16 @@ if {$setup_miss || $hold_miss} {
 # The router keeps the existing wires and works on the markers and on nets without wires.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
-set route_arguments [list -output_drc build/flow/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter 10 -verbose 1]
+set route_arguments [list -output_drc build/flow/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter 7 -verbose 1]
 detailed_route {*}$route_arguments
 
+# Antennas
+# The diodes need free sites, so the fill comes out while they are placed.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
+  remove_fillers
   repair_antennas sg13g2_antennanp -ratio_margin 10
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route {*}$route_arguments
   incr rounds

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and picture
 
 source flow/corners.tcl
-read_db build/flow/eco.odb
+read_db build/flow/$::env(FINISH_FROM).odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl

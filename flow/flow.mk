@@ -139,20 +139,24 @@ scan-shift: $(FLOW_DIR)/place.odb
 # Detailed route, final database and GDS
 ROUTE_INPUTS = $(FLOW_DIR)/grt.hash flow/route.tcl flow/corners.tcl
 ECO_INPUTS = $(FLOW_DIR)/route.hash flow/eco.tcl flow/extract.tcl flow/corners.tcl constraints/flow.sdc
-FINISH_INPUTS = $(FLOW_DIR)/eco.hash flow/finish.tcl flow/port_nets.tcl flow/corners.tcl
-ROUTE_THREADS ?= 8
+# The finish stage takes the ECO stage's database. FINISH_FROM=route finishes the route stage's database as it is,
+# for a first look at a routed design while the ECO stage has not run.
+FINISH_FROM ?= eco
+export FINISH_FROM
+FINISH_INPUTS = $(FLOW_DIR)/$(FINISH_FROM).hash flow/finish.tcl flow/port_nets.tcl flow/corners.tcl
+ROUTE_THREADS ?= 12
 
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/grt.hash FORCE
 	$(call stage_hash,$(ROUTE_INPUTS))
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.hash FORCE
 	$(call stage_hash,$(ECO_INPUTS))
-$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.hash FORCE
+$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/$(FINISH_FROM).hash FORCE
 	$(call stage_hash,$(FINISH_INPUTS))
 
 # Every stage's thread count is pinned, so that a rerun repeats exactly. The router gets more threads.
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash | $(FLOW_DIR)/grt.odb
 	$(call run_stage,route,$(ROUTE_THREADS))
-	@grep -E '^(Detailed route markers|Signal nets without|Antenna repair)' $(FLOW_DIR)/logs/route.log
+	@grep -E '^(Detailed route markers|Signal nets without)' $(FLOW_DIR)/logs/route.log
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash | $(FLOW_DIR)/route.odb
 	@$(STAGE_SETTINGS); EXTRACT_DB=$(FLOW_DIR)/route.odb EXTRACT_SPEF=$(FLOW_DIR)/route.spef \
 	  $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/logs/route_extract.log 2>&1 || \
@@ -160,7 +164,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash | $(FLOW_DIR)/route.odb
 	$(call run_stage,eco,$(ROUTE_THREADS))
 	@grep -E '^(Routed:|Router markers|Nets routed again|Signal nets without|Antenna repair)' \
 	  $(FLOW_DIR)/logs/eco.log
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash | $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash | $(FLOW_DIR)/$(FINISH_FROM).odb
 	$(call run_stage,finish)
 
 # GDS from the final DEF, with the kit's cell and SRAM layouts merged in. KLayout finds the LEFs of its

@@ -67,7 +67,8 @@ if {!$setup_miss && !$hold_miss && !$markers && !$antennas} {
 }
 
 # Timing repair
-# Cells that the repair leaves as they are stay locked while the new and resized cells are legalized, so that
+# Routed nets around the hot spots came out much longer than global route had them, so slew and capacitance are
+# repaired first. Cells that the repair leaves as they are stay locked while the new and resized cells are legalized, so that
 # only the touched nets need new wires. Those nets lose their old wires and are routed again.
 if {$setup_miss || $hold_miss} {
   set keys [dict create]
@@ -81,6 +82,7 @@ if {$setup_miss || $hold_miss} {
 
   remove_fillers
   global_route -start_incremental
+  repair_design
   if {$setup_miss} {
     repair_timing -setup -repair_tns 100
   }

@@ -179,7 +179,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	@set -o pipefail; $(STAGE_SETTINGS); klayout -zz -rd design_name=bowline_wgc -rd in_def=$(FLOW_DIR)/final.def \
 	  -rd in_files="$$GDS_FILES" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(FLOW_DIR)/logs/gds.log > /dev/null
-	@$(STAGE_SETTINGS); ! grep -E '^\[(ERROR|WARNING)\]' $(FLOW_DIR)/logs/gds.log | grep -v -P "LEF Cell '($$GDS_ALLOW_EMPTY)' has no matching"
+	@$(STAGE_SETTINGS); ! grep -E '^\[(ERROR|WARNING)\]' $(FLOW_DIR)/logs/gds.log | grep -v -P "LEF Cell '($$GDS_ALLOW_EMPTY)' (has no matching|ignored\. Matches GDS_ALLOW_EMPTY)"
 
 .PHONY: route eco finish gds
 route: $(FLOW_DIR)/route.odb

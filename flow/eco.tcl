@@ -67,9 +67,9 @@ if {!$setup_miss && !$hold_miss && !$markers && !$antennas} {
 }
 
 # Timing repair
-# Routed nets around the hot spots came out much longer than global route had them, so slew and capacitance are
-# repaired first. Cells that the repair leaves as they are stay locked while the new and resized cells are legalized, so that
-# only the touched nets need new wires. Those nets lose their old wires and are routed again.
+# Routed nets around the hot spots came out much longer than global route had them, so slew and capacitance
+# are repaired first. Cells that the repair leaves as they are stay locked while the new and resized cells are
+# legalized, so that only the touched nets need new wires. Those nets lose their old wires and are routed again.
 if {$setup_miss || $hold_miss} {
   set keys [dict create]
   foreach net [signal_nets] {

@@ -16,6 +16,7 @@ trial_place_d6_ties   fd832e7  placement  -0.138    -2.33     --      --        
 trial_place_d6_final  5d541c1  placement  -0.063    -0.568    --      --        --   1.175     77,262   90,511
 fifo_south_80         a420ef6  GRT        -0.846    -13.46    -0.115  105       --   1.175     77,262   95,802
 route_first           note 4   GRT        -0.547    -2.784    -0.039  154       --   1.175     77,262   96,305
+route_first           9163a6b  sign-off   -3.195    -1,127    -0.558  --        436  1.608     77,262   97,040
 ====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -28,8 +29,10 @@ tree while the walk was being written, and cannot be rebuilt from a commit:
    grouping of tie cells.
 4. The flow of ``000839e`` up to the clock tree. Its global route came from the
    global-route stage as committed next, whose only later change is its rule on
-   overflow (``route_first.rst``). Its detailed route had 1,667 router markers
-   after 10 passes and was still running when this table was written.
+   overflow (``route_first.rst``). The second row is the whole sign-off run on the same
+   global route, detail-routed by the route stage of ``d8088ff`` (2,031 router
+   markers after 8 passes) and finished without the ECO stage. Its figures are
+   sign-off's own, with extracted parasitics, and its area is the placed cells' area.
 
 From ``fifo_south_80`` on, the figures at GRT are from global-route parasitics after the
 stage's own repair, and hold is the worse of the two corners.
@@ -39,8 +42,8 @@ Records: ``trial_synthesis.rst`` (the cell count and the window depth),
 the clock tree and global route stages, by hand on the placed database of
 ``trial_place_d6_ties``: setup 0.004 ns at the slow corner and hold 0.032 ns at the fast corner after the tree,
 and about 1,000 tracks of overflow at global route, mostly at the record FIFO pair) and
-``route_first.rst`` (the FIFO pair moved south, wider channels, and the first detailed
-route and sign-off run).
+``route_first.rst`` (the FIFO pair moved south, wider channels, the first detailed
+route, where its markers lie, and the first whole sign-off run).
 
 RTL freeze
 ----------

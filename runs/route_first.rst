@@ -115,23 +115,130 @@ pending list until the whole sign-off run repeats them on the routed design.
 Detailed route
 --------------
 
-Detailed routing started at 13:39 on 8 threads from the global route's database, after
-82,644 filler cells were placed. Pin access took 13 minutes and the first pass 33. The
-router's count of violations after each pass was::
+The detailed route starts from the global route's database after 82,644 filler cells
+are placed. It ran three times on the same database. The router gave the same count
+after each pass in every run, on 8 and on 12 threads::
 
-    pass      0       1       2      3      4      5      6      7      8      9     10
+    pass      0       1       2       3      4      5      6      7      8      9     10
     markers   64,063  21,835  20,461  3,145  2,392  2,234  2,113  2,031  1,979  1,893  1,667
 
-Passes 0 to 2 took about 25 minutes each, passes 3 to 9 about 5, and pass 10 about 14.
-At the time of this record the router was still running, about two and a half hours in,
-and had not written its report, so where the remaining markers lie is not known yet.
-The slow decline after pass 4 points at the same dense spine that kept global route
-overflow. No final database, GDS or whole sign-off run exists yet.
+The first run, on 8 threads, was stopped by the end of its session after pass 12 (1,361
+markers). The second reached the end of pass 10 after 2 h 4 min and then lost its
+database. The stage's antenna repair found 188 nets over the ratio and inserted diodes
+while fill cells covered every free site, so legal placement failed::
 
-The finish and hand-off stages were tried on a scratch copy of the global route's
-database, with placement parasitics in place of extraction (OpenROAD's extractor finds
-no routed net there). Both ran to the end. The finish stage renamed the ``scan_out[4]``
-tie net and wrote the database, DEF, netlist and picture. The hand-off stage wrote the
-typical corner's Liberty, the LEF abstract (2,524.92 by 1,683.28 um, VDD and VSS pins),
-the netlist and the SDC. Their extraction steps and the GDS stage have not run on a routed
-database yet.
+    [INFO GRT-0012] Found 188 antenna violations.
+    [WARNING DPL-0037] Use remove_fillers before detailed placement.
+    [ERROR DPL-0036] Detailed placement failed.
+
+The stage wrote its database only at its end, so nothing was kept. It now writes
+``route.odb`` as soon as the router stops, and the antenna repair has moved to the ECO
+stage, which takes the fill out while it places diodes. Passes 8 to 10 took 30 minutes
+for 18% fewer markers, so the stage stops after pass 7, and it runs on 12 threads. The
+third run took 62 minutes (pin access 5.5 minutes, passes 0 to 2 18, 15 and 14 minutes)
+and ended with 2,031 markers, 191 nets over the antenna ratio and no open net.
+
+Where the markers are
+~~~~~~~~~~~~~~~~~~~~~
+
+Nearly all of the 2,031 markers lie over two SRAMs. 1,806 of them are within x 20 to
+1,000 um and y 600 to 1,000 um, in the pin bands of ``rb3`` (y 740 to 820 um, its top
+edge in MX) and ``rb2`` (y 920 to 1,000 um, its bottom edge), at x 300 to 700 um. The
+other SRAM pairs have none. By layer they are 933 on Metal4, 692 on Metal5, 292 on
+TopMetal1, 83 via cuts between Metal4 and Metal5 and 20 on TopMetal2, and 1,182 of them
+touch VDD or VSS::
+
+    violation type: Short
+      srcs: net:buffer_read_data\[270\] net:VDD
+      bbox = (496.2200, 787.7750) - (496.4200, 790.5850) on Layer Metal4
+    violation type: Short
+      srcs: net:u_lanes.crossed\[277\] inst:u_rb3.u_sram
+      bbox = (480.5790, 787.7750) - (480.5810, 790.5850) on Layer Metal4
+
+The layout picture shows why (``pictures/route_first.png``): several hundred nets cross
+the west column from north to south on TopMetal1 over ``rb1`` to ``rb3``, and drop
+through Metal5 and Metal4 into the ``rb2``/``rb3`` channel. ``buffer_read_data[270]`` is
+bit 14 of ``rb4``'s read data, for example, whose own channel lies further south. The
+SRAMs leave Metal4 open in their pin bands apart from their VDD!, VSS! and VDDARRAY!
+stripes, and the grid's Metal5 straps and their vias stand above them, so these drops
+meet supply metal at almost every track. The plan meant no signal to cross a column.
+The next floorplan will enforce that with routing obstructions on Metal5 to TopMetal2
+over both SRAM columns (the grid's straps are not affected), so that every run-buffer
+net leaves through its own channel, and will be judged at global route first.
+
+Timing on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The finish stage's extraction (OpenROAD's own, a preview of sign-off's) gave -2.282 ns
+setup at the slow corner (TNS -460 ns), and hold of -0.371 ns at the slow corner and
+-0.247 ns at the fast one, against -0.547 ns and -0.039 ns at global route. The worst
+paths start at nets that the router took much further than global route had them, for
+example a lane register's output with 0.424 pF of load::
+
+    6    0.424    2.675    1.971    6.006 ^ u_lanes.g_lane[4].u_lane.pass_data[19]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+    8    0.327    2.069    1.431   12.984 ^ place40375/X (sg13g2_buf_1)
+                                    -2.282   slack (VIOLATED)
+
+The ECO stage therefore repairs slew and capacitance before setup and hold, on
+parasitics extracted from the routed database in a session of their own (extraction
+drops the router's patches from the database in memory, so the finish stage now writes
+its views first).
+
+Whole sign-off run
+------------------
+
+The route stage's database was finished as it was (``make finish FINISH_FROM=route``),
+streamed to GDS and judged by one whole ``signoff run -j 12 --record``, all with the
+files of commit ``9163a6b`` and the pending list of the commit before. The ECO stage
+had not run on it. The run took 28 minutes and ended in ``SIGNOFF FAIL``. Every check
+that failed only on a stale pending row passes now, and those rows are gone: gate-level
+simulation (all twelve runs on the written netlist), equivalence, RTL, structure,
+crossings, placement, macros, grid, power, IR drop, corners and parasitics.
+
+=============  =======================================================================
+check          result
+=============  =======================================================================
+power          89.9 mW in the peak run (internal 61.7, switching 28.1, clock 27.8,
+               SRAMs 14.3)
+ir             0.379% (4.55 mV) with the five taps per rail, against 1.6%
+slack          setup -3.195 ns at the slow corner (1,888 of 25,657 endpoints, TNS
+               -1,127 ns); hold -0.558 ns at the slow corner, -0.179 ns at the fast one
+clocks         14 of 16: clock slew 734 ps at the typical corner on 264 clock pins,
+               against 150 ps
+electrical     6 of 19: 771 slew and 282 capacitance pins over at the slow corner
+routing        2,027 router markers, 535 shorts, almost all over ``rb2`` and ``rb3``
+antenna        191 nets over the ratio, worst 243.9 against 200
+drc            436 markers: TM1.b 126, M5.b 123, TM2.bR 66, V4.b 45, M4.b 44, TM2.b 16,
+               M4.e 15, M2.b 3, M5.e 1
+lvs            12 of 13: 10 shorts, from the router's shorts
+size, bench,   pass; coverage 99.5% of lines and 99.0% of branches, mutants 26 of 30
+coverage,      and 19 of 20 in control logic
+mutants
+=============  =======================================================================
+
+All DRC markers but TM2.bR lie in the ``rb2``/``rb3`` hot spot. The 66 TM2.bR markers
+are spread over the die: signal wires on TopMetal2 run closer than 5 um beside the
+12 um straps for more than 50 um, a rule that the routing LEF does not carry, so the
+router cannot see it. TopMetal2 carries only 56 mm of signal wire, so the next route
+will keep signals at TopMetal1 and below.
+
+The project's own checks ran on the same final database:
+
+===================  ======  ==========================================================
+check                result  figure
+===================  ======  ==========================================================
+scan shift           pass    8 chains of 1,499 and 1,498 flops, each pattern out after
+                             its stitched length
+current density      pass    worst 36.7% (VDD) and 33.8% (VSS) of the 70% budget, on
+                             Metal1 rails; 533,643 and 509,055 segments judged
+floorplan and scan   fail    placed cells take 72.61% of the free area, over the
+                             check's 72%; all other items pass
+===================  ======  ==========================================================
+
+The hand-off stage wrote the Liberty and SPEF of all three corners, the LEF, the netlist
+and the SDC from this database.
+
+The ECO stage was then started on the route stage's database. On parasitics extracted
+from it, it repaired slew and capacitance (147 buffers, 32 resized cells), took setup
+from -2.282 ns to an estimated -0.497 ns (446 cells resized) and hold to +0.05 ns (632
+buffers), and sent 2,447 touched nets back to the router.

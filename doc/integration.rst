@@ -200,9 +200,12 @@ Liberty     timing model of the ports, one file for each corner:
 SPEF        extracted parasitics of the routed block, one for each corner, by
             OpenROAD's extractor with the platform's rules
 SDC         the functional mode; ``constraints/shift.sdc`` gives scan shift
-reports     static IR drop and current density at 1.25 times peak load, and
-            the BIST simulation on the final netlist
 ==========  ===================================================================
+
+The reports come from ``make signoff``, which runs after the views are written: the
+static IR drop in ``build/signoff/bowline_wgc/ir``, the current density at 1.25 times
+peak load in ``build/owncheck/em/em.log``, and the BIST run on the final netlist as the
+item ``final/test=bist`` of the sign-off's gate-level simulation.
 
 The macros' fast corner is characterized at -55 C, so the block's fast corner uses that
 SRAM Liberty with the standard cells at -40 C.

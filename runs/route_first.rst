@@ -161,10 +161,14 @@ through Metal5 and Metal4 into the ``rb2``/``rb3`` channel. ``buffer_read_data[2
 bit 14 of ``rb4``'s read data, for example, whose own channel lies further south. The
 SRAMs leave Metal4 open in their pin bands apart from their VDD!, VSS! and VDDARRAY!
 stripes, and the grid's Metal5 straps and their vias stand above them, so these drops
-meet supply metal at almost every track. The plan meant no signal to cross a column.
-The next floorplan will enforce that with routing obstructions on Metal5 to TopMetal2
-over both SRAM columns (the grid's straps are not affected), so that every run-buffer
-net leaves through its own channel, and will be judged at global route first.
+meet supply metal at almost every track.
+
+The plan meant no signal to cross a column, but the layout needs those crossings. A
+global route of the same clock-tree database with routing obstructions on Metal5 to
+TopMetal2 over every SRAM, and signals kept below TopMetal2, overflowed by 10,188 tracks
+in its first route (7,382 on Metal4, 1,532 on Metal2), against about 120 without them,
+so the channels and the spine cannot carry that traffic alone. The fix has to keep the
+crossings and move their drops off the pin bands.
 
 Timing on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

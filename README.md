@@ -64,9 +64,10 @@ hold, clock slew and the electrical limits, the cell count (about 2.3 times the 
 limited by the lanes' candidate evaluators and alias matching), and the final
 utilization over the floorplan check's 72%. The router's markers have one cause: several
 hundred nets cross the west SRAM column on TopMetal1 and drop onto the supply metal in
-the pin bands of `rb2` and `rb3`. The next floorplan keeps signals off Metal5 to
-TopMetal2 over the SRAM columns, as the plan intends, and keeps signals below TopMetal2,
-whose spacing rule beside the straps the router does not know. The ECO stage
+the pin bands of `rb2` and `rb3`. Keeping signals off the upper layers over the SRAMs
+overflowed global route by 10,188 tracks, so the crossings must stay and their drops
+must move off the pin bands. Signals must also stay below TopMetal2, whose spacing rule
+beside the straps the router does not know. The ECO stage
 (`make eco`), which repairs slew, capacitance, setup, hold and antennas on the routed
 database, was started on this run's database and has not reached a result that was
 judged. `make signoff` has not yet been run from a clean checkout. The known limits of

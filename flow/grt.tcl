@@ -78,7 +78,7 @@ for {set level $lowest} {$level <= $highest} {incr level} {
   set total_excess [expr {$total_excess + $excess}]
 }
 set overflow_limit [expr {$overflow_share * $total_capacity}]
-puts [format "Overflow in all: %.0f tracks on %d layers, at most %d in one gcell, limit %.0f (0.01%% of %.0f)" \
+puts [format "Overflow in all: %.0f tracks on %d layers, at most %.0f in one gcell, limit %.0f (0.01%% of %.0f)" \
   $total_excess $overflowed_layers $worst_gcell $overflow_limit $total_capacity]
 
 # Antennas

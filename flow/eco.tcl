@@ -101,7 +101,6 @@ if {$setup_miss || $hold_miss} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
   set touched 0
@@ -120,25 +119,32 @@ if {$setup_miss || $hold_miss} {
 }
 
 # Detailed route
-# The router keeps the existing wires and works on the markers and on nets without wires.
+# The router keeps the existing wires and works on the markers and on nets without wires. The fill stays out
+# until the antennas are repaired, because the diodes need free sites, and the database is saved as soon as
+# the router stops.
+if {!$setup_miss && !$hold_miss} {
+  remove_fillers
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
 set route_arguments [list -output_drc build/flow/eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter 7 -verbose 1]
 detailed_route {*}$route_arguments
+write_db build/flow/eco_routed.odb
 
 # Antennas
-# The diodes need free sites, so the fill comes out while they are placed.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  remove_fillers
   repair_antennas sg13g2_antennanp -ratio_margin 10
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route {*}$route_arguments
   incr rounds
 }
 check_antennas -report_file build/flow/eco_antennas.rpt
 puts "Antenna repair rounds in the ECO: $rounds"
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
 
 # What is left
 set report [open build/flow/eco_drc.rpt]

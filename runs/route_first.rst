@@ -242,7 +242,30 @@ floorplan and scan   fail    placed cells take 72.61% of the free area, over the
 The hand-off stage wrote the Liberty and SPEF of all three corners, the LEF, the netlist
 and the SDC from this database.
 
-The ECO stage was then started on the route stage's database. On parasitics extracted
-from it, it repaired slew and capacitance (147 buffers, 32 resized cells), took setup
-from -2.282 ns to an estimated -0.497 ns (446 cells resized) and hold to +0.05 ns (632
-buffers), and sent 2,447 touched nets back to the router.
+ECO stage
+---------
+
+The ECO stage was then run on the route stage's database, on 12 threads. On parasitics
+extracted from it, it repaired slew and capacitance (147 buffers, 32 resized cells),
+took setup from -2.282 ns to an estimated -0.497 ns (446 cells resized, TNS -3.4 ns) and
+hold to +0.05 ns (632 buffers), and sent 2,447 touched nets back to the router. The
+router's eight passes then took the markers from 2,031 to 1,111::
+
+    pass      0       1      2      3      4      5      6      7
+    markers   15,689  4,533  3,973  1,517  1,358  1,239  1,156  1,111
+
+The stage then found 282 nets over the antenna ratio, took the fill out, inserted
+diodes, put the fill back and started the router again, which stopped at once::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+Its database was again written only at the end, so this result is lost too, and no
+sign-off run has judged an ECO database. The stage now saves ``eco_routed.odb`` as soon
+as the router stops, and keeps the fill out until after the antenna repair, as the
+stock flow does. That order has not run yet.
+
+A trial global route with obstructions on Metal4 over each SRAM's pin band (45.5 um)
+gave the same overflow on every layer as without them (2, 9, 80, 35, 27 and 1 tracks on
+Metal2 to TopMetal2 after repair), so global route already treats those bands as
+blocked. It also showed that the stage's overflow summary stopped on a real number in
+an integer format, which is fixed.

@@ -155,9 +155,11 @@ touch VDD or VSS::
       srcs: net:u_lanes.crossed\[277\] inst:u_rb3.u_sram
       bbox = (480.5790, 787.7750) - (480.5810, 790.5850) on Layer Metal4
 
-The layout picture shows why (``pictures/route_first.png``): several hundred nets cross
-the west column from north to south on TopMetal1 over ``rb1`` to ``rb3``, and drop
-through Metal5 and Metal4 into the ``rb2``/``rb3`` channel. ``buffer_read_data[270]`` is
+The layout picture shows why (``pictures/route_first.png``): nets cross the west column
+from north to south on TopMetal1 over ``rb1`` to ``rb3``, and drop through Metal5 and
+Metal4 into the ``rb2``/``rb3`` channel. In the final DEF, 119 nets have a TopMetal1
+segment over the west column longer than 150 um, so they pass over a whole SRAM, and
+275 have one longer than 50 um. ``buffer_read_data[270]`` is
 bit 14 of ``rb4``'s read data, for example, whose own channel lies further south. The
 SRAMs leave Metal4 open in their pin bands apart from their VDD!, VSS! and VDDARRAY!
 stripes, and the grid's Metal5 straps and their vias stand above them, so these drops

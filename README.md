@@ -62,8 +62,8 @@ Each of the project's own checks has been seen to fail on a bad input
 Open, each with a row in `signoff/pending`: routing, antennas, DRC and LVS, setup and
 hold, clock slew and the electrical limits, the cell count (about 2.3 times the plan,
 limited by the lanes' candidate evaluators and alias matching), and the final
-utilization over the floorplan check's 72%. The router's markers have one cause: several
-hundred nets cross the west SRAM column on TopMetal1 and drop onto the supply metal in
+utilization over the floorplan check's 72%. The router's markers have one cause: about 120
+nets cross the west SRAM column on TopMetal1 and drop onto the supply metal in
 the pin bands of `rb2` and `rb3`. Keeping signals off the upper layers over the SRAMs
 overflowed global route by 10,188 tracks, so the crossings must stay and their drops
 must move off the pin bands. Signals must also stay below TopMetal2, whose spacing rule

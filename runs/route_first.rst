@@ -261,10 +261,27 @@ diodes, put the fill back and started the router again, which stopped at once::
 
     [ERROR DRT-0352] Input route guides are congested.
 
-Its database was again written only at the end, so this result is lost too, and no
-sign-off run has judged an ECO database. The stage now saves ``eco_routed.odb`` as soon
-as the router stops, and keeps the fill out until after the antenna repair, as the
-stock flow does. That order has not run yet.
+Its database was again written only at the end, so this result is lost too. The stage
+now saves ``eco_routed.odb`` as soon as the router stops, and keeps the fill out until
+after the antenna repair, as the stock flow does. A second run in that order (by hand,
+with the same script, since the global route stage's hash had changed) repeated the
+repair exactly and ended its eight router passes with 1,136 markers. The finish stage's
+extraction on that database then gave::
+
+    Worst setup slack at the slow corner: -4.568 ns, total negative -922.090 ns
+    Worst hold slack at the slow corner: 0.070 ns, total negative 0.000 ns
+    Worst hold slack at the fast corner: 0.019 ns, total negative 0.000 ns
+
+Hold is met, but setup is 2.3 ns worse than before the ECO. The repair's new fanout
+buffers were sized for estimated wires, and the router took their nets through the same
+hot spot::
+
+    4    0.266    1.376    2.448    7.221 v fanout53768/X (sg13g2_buf_1)
+    4    0.160    1.013    0.805    9.358 ^ fanout53725/X (sg13g2_buf_1)
+
+So the ECO cannot repair setup while the hot spot stays. No sign-off run has judged an
+ECO database, and the antenna repair of this second run had not ended when this record
+was written.
 
 A trial global route with obstructions on Metal4 over each SRAM's pin band (45.5 um)
 gave the same overflow on every layer as without them (2, 9, 80, 35, 27 and 1 tracks on

@@ -69,9 +69,10 @@ overflowed global route by 10,188 tracks, so the crossings must stay and their d
 must move off the pin bands. Signals must also stay below TopMetal2, whose spacing rule
 beside the straps the router does not know. The ECO stage
 (`make eco`) repairs slew, capacitance, setup, hold and antennas on the routed database.
-Its first run on this database took the router's markers from 2,031 to 1,111 and setup
-to an estimated -0.50 ns, then lost its database in the antenna repair
-(`runs/route_first.rst`), so no ECO database has been judged by sign-off. `make signoff` has not yet been run from a clean checkout. The known limits of
+On this run's database it met hold and took the router's markers from 2,031 to 1,136,
+but setup fell to -4.57 ns after extraction, because its new buffers' nets were routed
+through the same hot spot (`runs/route_first.rst`). No ECO database has been judged by
+sign-off. `make signoff` has not yet been run from a clean checkout. The known limits of
 the function are listed at the end of the specification, and the design review table
 (`doc/design_review.rst`) gives each finding with the run that covers it.
 

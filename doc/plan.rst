@@ -371,8 +371,10 @@ height, so the input register sits beside the pins and its words run straight ea
 ``lb0`` and ``lb1``. The defect pins sit at the FIFO channel, next to the output register.
 No signal crosses a column, because the SRAMs block Metal1 to Metal4 and the grid takes
 Metal5 and TopMetal1 above them, so every net between the columns goes through the spine
-or around the open ends of the columns. Signals may also use TopMetal1 and TopMetal2,
-and TopMetal1 is the only layer that carries a net north to south over an SRAM.
+or around the open ends of the columns. Signals may also use TopMetal1, the only layer
+that carries a net north to south over an SRAM. They stay off TopMetal2, whose spacing
+rule beside the wide straps (TM2.bR in the kit's DRC deck) the routing LEF does not
+carry.
 
 Power grid
 ----------

@@ -56,11 +56,13 @@ export MACRO_PLACE_HALO = 20 20
 export MACRO_CHANNEL = 110
 
 # Placement and routing layers
-# Signals may use every layer up to TopMetal2, because TopMetal1 is the only layer that carries a net north to
-# south across an SRAM. Clock nets stay below the grid's top metals.
+# Signals may use every layer up to TopMetal1, because TopMetal1 is the only layer that carries a net north to
+# south across an SRAM. They stay off TopMetal2: the kit's DRC deck wants wider spacing beside the 12 um
+# TopMetal2 straps (TM2.bR) than the routing LEF gives, and run route_first left 66 such markers on signal
+# wires there. Clock nets stay below the grid's top metals.
 export PLACE_DENSITY = 0.65
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal2
+export MAX_ROUTING_LAYER = TopMetal1
 export MAX_CLOCK_ROUTING_LAYER = Metal5
 
 # Scan

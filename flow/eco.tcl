@@ -132,8 +132,10 @@ detailed_route {*}$route_arguments
 write_db build/flow/eco_routed.odb
 
 # Antennas
+# One round only: each round repeats the router's passes over the whole design (22 minutes on 12 threads for
+# the ECO route of run route_first). Nets still over the ratio stay in eco_antennas.rpt.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < 1} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   global_connect
   detailed_route {*}$route_arguments

@@ -133,10 +133,12 @@ write_db build/flow/eco_routed.odb
 
 # Antennas
 # One round only: each round repeats the router's passes over the whole design (22 minutes on 12 threads for
-# the ECO route of run route_first). Nets still over the ratio stay in eco_antennas.rpt.
+# the ECO route of run route_first). Nets still over the ratio stay in eco_antennas.rpt. The diodes' nets are
+# routed again with congestion allowed, as in the global-route stage: without it the global router marked the
+# guides congested and the detailed router refused them (DRT-0352), which stopped make signoff at commit a4b088d.
 set rounds 0
 while {[check_antennas] && $rounds < 1} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
   global_connect
   detailed_route {*}$route_arguments
   incr rounds

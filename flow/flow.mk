@@ -202,7 +202,7 @@ handoff: $(FLOW_DIR)/final.gds
 
 # Whole sign-off: every stage from a clean checkout to GDS and the hand-off views, the sign-off command, and the
 # project's own checks on the final database. Each step runs even when an earlier check fails, and the target
-# fails if any did.
+# fails if any did. The sign-off command writes its figures to runs/signoff.csv (--record).
 .PHONY: signoff scan-shift-final check-floorplan-final em-check
 scan-shift-final: $(FLOW_DIR)/final.odb
 	SCAN_SHIFT_DIR=build/owncheck/scan_shift_final scripts/scan_shift.sh $(FLOW_DIR)/final.odb $(FLOW_DIR)/logs/place.log
@@ -221,7 +221,7 @@ em-check: $(FLOW_DIR)/final.odb
 
 signoff: handoff
 	@failed=""; \
-	signoff run -j 8 $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	signoff run -j 8 --record $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
 	$(MAKE) em-check || failed="$$failed em-check"; \
 	$(MAKE) scan-shift-final || failed="$$failed scan-shift-final"; \
 	$(MAKE) check-floorplan-final || failed="$$failed check-floorplan-final"; \

@@ -1,0 +1,150 @@
+Nets across the west column
+===========================
+
+Run ``route_first`` left 1,806 of its 2,031 router markers over the pin bands of ``rb2``
+and ``rb3`` (``route_first.rst``). These trials look for where the nets that cross the
+west column come from and judge ways to take them off the SRAMs, at placement and global
+route. Each started from a database of run ``route_first`` in a scratch folder, with the
+stage scripts of the working tree, 4 threads, and signals up to TopMetal1 (commit
+``a4b088d`` moved the flow there). None of them has been detail-routed.
+
+What crosses
+------------
+
+A script over the clock-tree database of ``route_first`` gave each cell west of the
+column's east halo (x below 836 um) the channel it stands in: the ``rb0``/``rb1``
+channel, the ``rb2``/``rb3`` channel, the ``rb4``/``rb5`` channel or the strip south of
+``rb5``. Each west SRAM's pins count for the channel that they face. 555 signal nets
+join two or more of these channels, so their wires must pass over an SRAM:
+
+- 133 reach SRAM pins in more than one channel. These are the write data and the BIST
+  signals, which every run buffer shares, after placement buffered them along their
+  shortest trees: the same bit's pins of the six SRAMs lie one above the other, so the
+  tree runs north to south over the column and its buffers stand in the channels. For
+  example ``place48653`` in the ``rb2``/``rb3`` channel drives ``A_DIN[36]`` of
+  ``rb1``, ``rb2`` and ``rb3``.
+- 422 are logic nets. The placer spread the consumers of the read data over the three
+  channels, so a collar's read data register feeds gates in another channel:
+  ``buffer_read_data[279]``, bit 23 of ``rb4``'s register at (222, 363) um, feeds six
+  gates at y 862 to 873 um in the ``rb2``/``rb3`` channel. 4,455 cells without a
+  module's name (their names were lost in flattening) stood in the column, and 489 of
+  the placement's repair buffers stood in the ``rb2``/``rb3`` channel alone.
+
+In the final DEF of the ECO run on ``route_first`` 100 nets still had a TopMetal1
+segment over 150 um long above the column.
+
+Global route with signals kept off TopMetal1 over the column
+------------------------------------------------------------
+
+The global-route stage was run on ``route_first``'s clock-tree database twice: as it is
+with signals up to TopMetal1 (T0), and with a TopMetal1 routing obstruction over the
+whole column as well (T1). Overflow is the stage's own count after its repair::
+
+    trial   obstruction     overflow by layer (Metal2 .. TopMetal1)   in all   limit
+    T0      none            22, 52, 71, 164, 12                       321      551
+    T1      TopMetal1       189, 197, 4,287, 520, 12                  5,205    551
+
+In T1 the crossings moved onto Metal4, which the SRAMs leave open between their supply
+stripes: 4,105 tracks of the first route's overflow lay over ``rb2`` and ``rb3``
+themselves. An obstruction alone therefore cannot help. The placement must stop asking
+for the crossings.
+
+Placement trials
+----------------
+
+Each trial changed the placement stage (``flow/place.tcl``) and reran it from
+``route_first``'s power-grid database. WNS and TNS are the stage's own, at the slow
+corner with placement parasitics. The same stage without changes gave -0.146 ns.
+
+=====  ============================================================  ========  =======
+trial  change                                                        WNS (ns)  TNS (ns)
+=====  ============================================================  ========  =======
+G      one region over the column for the collars' registers, the    -4.624    --
+       input stage and their tie cells; every other cell outside
+P1     a region east of the column for every other cell              stopped   --
+P2     one region for each pair, with every cell whose loads all     stopped   --
+       belong to one pair
+P2a    one region for the whole column, same members                 -2.755    -72.9
+P2b    as P2a, and a cell whose drivers all belong to one pair       -3.067    -141.1
+       when one of its loads does
+P2c    as P2b, without the input stage                               -0.857    -1.318
+P3a    as P2c; after the global placement each member moves into     -0.103    -0.270
+       its own pair's channel, and each net that reaches several
+       pairs gets a buffer for each pair at the pair's channel
+P3b    as P3a, with the pair buffers put in before the global        -0.283    -0.789
+       placement
+P3c    as P3b; merged collar registers that serve several pairs      stopped   --
+       are no seeds, and the pair buffers go in after a global
+       placement that keeps none of its repair buffers
+=====  ============================================================  ========  =======
+
+- G cleared the column: 87 cells without a module's name remained there, against
+  4,455. But the input stage's 16-bit line counter was torn apart. Its registers stayed
+  in the column while the gates of its carry chain went east, and every carry stage
+  crossed the halo (-4.624 ns).
+- P1's global placement did not converge. The cells outside the region stayed at an
+  overflow of 0.86 for 4,700 iterations, and the run was stopped.
+- P2 stopped in the timing-driven placement with ``RSZ-2008`` (``buffering pin ...:
+  wire step options empty``), in the timing-driven repair of the first iteration.
+- P2a and P2b kept the input stage in the middle pair, but the one region let its cells
+  settle in the ``rb4``/``rb5`` channel and the strip south of ``rb5``, 280 um apart, so
+  the counter's chain ran back and forth. The input stage is not one of the column's own
+  blocks: its pins are at the middle channel, but its loads are not in the column.
+- P2c, without the input stage among the seeds, kept 319, 323 and 315 cells with the
+  three pairs. Its worst path is a BIST compare into ``rb5``'s collar (-0.857 ns, TNS
+  -1.3 ns). On its placed database 349 nets still joined two or more channels. Two
+  causes remained: the one region let a member of one pair settle in another pair's
+  channel (``rb4``'s read data register at (389, 839) um, in the ``rb2``/``rb3``
+  channel), and placement buffered the shared write and BIST nets along the column as
+  before (``place47266`` drives ``A_DIN[1]`` of ``rb2`` and ``rb3`` from (45, 1372) um).
+- P3a took the setup slack to -0.103 ns (TNS -0.27 ns), better than the unchanged
+  stage, for 2.8 points more utilization of the free area (68.7% against 65.9%). The
+  nets joining two or more channels fell to 164. It gave pair buffers to only 24 nets,
+  because the timing-driven global placement had already buffered the write data along
+  the column and kept those buffers: 54 of the 164 are such buffers' nets, which still
+  reach SRAM pins in two channels.
+- P3b gave 248 pair buffers to 84 nets: the 64 bits of the write data, the BIST
+  signals and the reset. Its worst path lies in the linker, away from the column
+  (-0.283 ns). 140 nets still joined two or more channels. 43 of them are repair
+  buffers' nets that drive the BIST address pins of one pair's SRAMs from another
+  pair's channel: synthesis merged the six collars' equal BIST address registers into
+  one, which the seeds had put in one pair, and the repair after the global placement
+  took the pair buffers out of those nets and buffered them along the column again.
+- P3b went on through the clock tree to global route, with the TopMetal1 obstruction of
+  T1. Its first route overflowed by 36,673 tracks (3,560, 9,588, 10,340, 11,012 and
+  2,173 on Metal2 to TopMetal1), against about 250 for the unchanged flow. 30,000 of
+  them lie north-east of ``lb0``, at x 1,300 to 1,900 um and y 1,000 to 1,600 um, not
+  at the column. In the runs with a region over the column, the timing-driven
+  placement ran its first repair at iteration 1 (P2c, P3a, P3b) or 200 (G), before the cells
+  had spread, where the unchanged stage ran it at iteration 306, and it kept the
+  resizer's changes. The stage was stopped there.
+- P3c (``keep_resize_below_overflow 0``, pair buffers after the global placement) did
+  not converge: overflow stayed at 0.97 after 1,500 iterations, and it was stopped. A
+  first form of it, with the pair buffers set dont_touch before the global placement,
+  stopped at once with ``RSZ-3006`` (the timing-driven repair could not buffer a net
+  whose load was dont_touch).
+
+Conclusion
+----------
+
+The crossings have two sources that a fix must both remove: the write and BIST nets
+that all six run buffers share, and the cells that the placer spreads over the three
+channels. Cutting TopMetal1 over the column without changing the placement moves the
+crossings onto Metal4 over ``rb2`` and ``rb3`` (T1). Placement regions in this OpenROAD
+version either did not converge (P1, P3c) or left a placement that overflowed in one
+corner of the spine (P3b), and the timing-driven placement took out the buffers put in
+before it. What
+did work at placement is P3a: the stray members moved by script after the global
+placement, and one buffer for each pair on the shared nets, which kept setup at
+-0.103 ns. The next attempts, in order:
+
+1. P3a's two steps without any region: after the unchanged global placement, move each
+   cell that serves one pair alone into that pair's channel, and every other cell out of
+   the column, then give the shared nets their pair buffers and repair; judge at global
+   route with the obstruction.
+2. In the RTL, one write data register and one BIST register set for each pair, so that
+   synthesis cannot merge them, which removes the shared nets at their source. This is
+   an RTL change after the freeze, for which this record is the reason.
+
+The scratch copies of the stage scripts for P3b and for the obstruction are in
+``trials/``. The other trials differed from them as the table says.

@@ -1,0 +1,141 @@
+# Trial copy of the global-route stage (flow/grt.tcl at commit a4b088d with a TopMetal1 obstruction over the
+# west column) used for trials T1 and P3b of runs/column_crossings.rst. Not part of the flow.
+
+# Global route, antenna repair, timing on global-route parasitics and the congestion map
+
+source flow/corners.tcl
+read_db build/flow/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# No signal on TopMetal1 over the west column
+# TopMetal1 is the only layer that carries a net north to south over an SRAM. Over the west column such nets
+# dropped through the pin bands of rb2 and rb3, where run route_first left 1,806 of its 2,031 router markers.
+# The placement keeps the shared logic east of the column, so the column's nets run west to east along their
+# channels, and this obstruction keeps the router from taking a short cut over the SRAMs. The supply straps are
+# not affected.
+set column {}
+foreach index {0 1 2 3 4 5} {
+  set box [[$block findInst u_rb$index.u_sram] getBBox]
+  if {$column eq {}} {
+    set column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $column x1 y1 x2 y2
+    set column [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                  [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  }
+}
+set obstruction [odb::dbObstruction_create $block [$tech findLayer TopMetal1] {*}$column]
+$obstruction setExceptPGNetsObstruction
+
+# Routing layers
+# The router uses the tracks that the floorplan made. Metal1 keeps the cell pins and the rails. Metal2 and Metal3
+# carry the pin access, so they keep most of their capacity back, which makes detailed routing much faster. The
+# layers above keep only 5%, because at 15% the spine overflowed by one or two tracks in about 300 gcells while
+# Metal4 and Metal5 were under half used.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal2 0.05
+
+# Global route
+# Congestion is allowed here so that the report and the map show where it is. The stage still fails below if any
+# layer overflows. The router takes the pins from their shapes, because the detailed router's pin access step had
+# not finished after 12 minutes here. Ten rerouting passes leave about 120 tracks of overflow before repair.
+# Thirty left 45 but took 23 minutes against 4.5, and fifty on an earlier floorplan took an hour more.
+global_route -congestion_iterations 10 -congestion_report_file build/flow/grt_congestion.rpt -allow_congestion \
+  -verbose
+
+# Repair on global-route parasitics
+# Nets that the router takes around a hot spot are longer than placement estimated. Without this repair a clock
+# gate's enable net came out with a 4.4 ns slew and 2.2 ns of negative slack. The cells that the repair adds or
+# resizes are placed legally and their nets routed again.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file build/flow/grt_congestion.rpt
+
+# Overflow by layer
+# The router's own table is in the log. Here we count the gcells whose usage exceeds their capacity on each
+# signal layer. The spine keeps about 150 gcells that are one or two tracks over, mostly on Metal4 and Metal5,
+# which is under 0.01% of the capacity and within what the detailed router moves aside. The stage accepts at
+# most 0.01% of the capacity in all. Anything more means the floorplan or placement must change.
+set overflow_share 0.0001
+set total_capacity 0.0
+set total_excess 0.0
+set worst_gcell 0
+set grid [$block getGCellGrid]
+set columns [llength [$grid getGridX]]
+set rows [llength [$grid getGridY]]
+set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set overflowed_layers 0
+for {set level $lowest} {$level <= $highest} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  set cells 0
+  set excess 0.0
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set capacity [$grid getCapacity $layer $column $row]
+      set total_capacity [expr {$total_capacity + $capacity}]
+      set over [expr {[$grid getUsage $layer $column $row] - $capacity}]
+      if {$over > 0} {
+        incr cells
+        set excess [expr {$excess + $over}]
+        set worst_gcell [expr {max($worst_gcell, $over)}]
+      }
+    }
+  }
+  puts [format "Overflow on %s: %d gcells, %.0f tracks" [$layer getName] $cells $excess]
+  if {$cells} {
+    incr overflowed_layers
+  }
+  set total_excess [expr {$total_excess + $excess}]
+}
+set overflow_limit [expr {$overflow_share * $total_capacity}]
+puts [format "Overflow in all: %.0f tracks on %d layers, at most %.0f in one gcell, limit %.0f (0.01%% of %.0f)" \
+  $total_excess $overflowed_layers $worst_gcell $overflow_limit $total_capacity]
+
+# Antennas
+# Diodes go in where a net's metal area would break the ratio with 30% to spare, and the router then reroutes the
+# nets that gained a diode.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+global_connect
+check_antennas -report_file build/flow/grt_antennas.rpt
+
+# Timing with parasitics from the global route
+estimate_parasitics -global_routing
+foreach scene {slow fast} {
+  foreach {check side} {setup max hold min} {
+    set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
+    set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+    puts [format "Worst %s slack at the %s corner: %.3f ns, total negative %.3f ns" $check $scene \
+      [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+  }
+}
+report_checks -scenes slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -scenes slow -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -scenes fast -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Congestion map
+set ::env(QT_QPA_PLATFORM) offscreen
+gui::set_heatmap Routing ShowLegend 1
+save_image -resolution 2.0 -display_option {{Heat Maps/Routing Congestion} true} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} build/flow/grt_congestion.png
+puts "Congestion map written to build/flow/grt_congestion.png"
+
+if {$total_excess > $overflow_limit} {
+  write_db build/flow/grt_overflow.odb
+  error "global route overflows by [format %.0f $total_excess] tracks, see build/flow/grt_congestion.png"
+}
+write_db build/flow/grt.odb

@@ -17,6 +17,10 @@ trial_place_d6_final  5d541c1  placement  -0.063    -0.568    --      --        
 fifo_south_80         a420ef6  GRT        -0.846    -13.46    -0.115  105       --   1.175     77,262   95,802
 route_first           note 4   GRT        -0.547    -2.784    -0.039  154       --   1.175     77,262   96,305
 route_first           9163a6b  sign-off   -3.195    -1,127    -0.558  --        436  1.608     77,262   97,040
+trial_t0              note 5   GRT        -0.321    -0.858    -0.042  321       --   --        77,262   --
+trial_t1              note 5   GRT        -1.225    -5.738    -0.132  5,205     --   --        77,262   --
+clean_signoff         a4b088d  GRT        -0.555    -5.732    -0.512  319       --   --        77,262   95,616
+clean_signoff         a4b088d  sign-off   -3.453    -976      -0.239  --        437  1.613     77,262   97,445
 ====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -34,6 +38,10 @@ tree while the walk was being written, and cannot be rebuilt from a commit:
    markers after 8 passes) and finished without the ECO stage. Its figures are
    sign-off's own, with extracted parasitics, and its area is the placed cells' area.
 
+5. The global-route stage of ``a4b088d`` (signals up to TopMetal1) run by hand on the
+   clock-tree database of ``route_first``; ``trial_t1`` adds a TopMetal1 obstruction
+   over the west column (``column_crossings.rst``).
+
 From ``fifo_south_80`` on, the figures at GRT are from global-route parasitics after the
 stage's own repair, and hold is the worse of the two corners.
 
@@ -43,7 +51,10 @@ the clock tree and global route stages, by hand on the placed database of
 ``trial_place_d6_ties``: setup 0.004 ns at the slow corner and hold 0.032 ns at the fast corner after the tree,
 and about 1,000 tracks of overflow at global route, mostly at the record FIFO pair) and
 ``route_first.rst`` (the FIFO pair moved south, wider channels, the first detailed
-route, where its markers lie, and the first whole sign-off run).
+route, where its markers lie, and the first whole sign-off run),
+``column_crossings.rst`` (where the nets across the west column come from, and trials
+at placement and global route to take them off the SRAMs) and ``clean_signoff.rst``
+(``make signoff`` from a clean clone, and its sign-off run).
 
 RTL freeze
 ----------

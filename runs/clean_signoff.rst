@@ -106,6 +106,11 @@ others         pass     design, bench, size, structure, placement, grid, crossin
                         sdc, rtl, mutants, goals
 =============  =======  ==============================================================
 
+A second run of the sign-off command on the same files and database, ``signoff run -j 8
+--record``, gave the same figures (setup -3.45344 ns, hold -0.239404 ns) and wrote
+``runs/signoff.csv``, which is committed; its verdict was ``SIGNOFF OPEN``, with the
+record check not applicable while recording.
+
 The worst setup path is a BIST compare: ``u_mbist.bist_invert`` to
 ``u_rb4.u_collar.bist_fail``, one of the nets that every run buffer shares. Hold misses
 are few: ``u_lanes.buffer_write_data[35]`` into ``rb0``'s ``A_DIN[35]`` at the slow
@@ -125,3 +130,19 @@ miss over 0.08 ns); the router's markers grew from 2,027 to 2,561 at sign-off, a
 the same place; DRC has 437 markers against 436, with the 66 TM2.bR markers gone and
 more Metal4 and Metal5 spacing markers (M4.b 44 to 116, M5.b 123 to 142, TM1.b 126 to
 87); antennas fell from 191 to 93 nets.
+
+The ECO stage with the fix
+--------------------------
+
+The ECO stage of commit ``e313390`` ran by hand in a scratch folder on the route stage's
+database, parasitics and marker report of this run, on 8 threads, beside the sign-off
+run. It repeated the first ECO route exactly (the same marker count after every pass,
+and an ``eco_routed.odb`` of the same size), found the same 150 antenna nets and put in
+the same 374 diodes. With ``-allow_congestion`` the router took the guides, and the
+stage ended without error (``Antenna repair rounds in the ECO: 1``, no signal net
+without wires). OpenROAD's antenna check then counted 12 nets over the ratio, against
+150. But the round's router passes left 2,810 markers against 1,384 before it
+(22,533, then 5,886, 5,400, 3,087, 2,964, 2,906, 2,862, 2,810): rerouting the diodes'
+nets through the hot spot over ``rb2`` and ``rb3`` undid half of what the ECO route had
+gained. The stage took 110 minutes here. Neither its database nor a ``make signoff``
+with it has been judged by the sign-off command.

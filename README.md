@@ -79,8 +79,10 @@ TopMetal1 and below since commit `a4b088d`, which removed the TM2.bR markers.
 The ECO stage (`make eco`) repairs slew, capacitance, setup, hold and antennas on the
 routed database. In run `clean_signoff` it took the router's markers from 2,538 to 1,384
 and then stopped in its antenna round, because the diodes' nets were routed without
-`-allow_congestion` (DRT-0352). Commit `e313390` adds that option. No ECO database has
-been judged by sign-off, and `make signoff` has not yet run to its end in its default
+`-allow_congestion` (DRT-0352). Commit `e313390` adds that option; a scratch run of
+the fixed stage on the same database ended without error and left 12 antenna nets, but
+its antenna round took the router's markers back up to 2,810. No ECO database has been
+judged by sign-off, and `make signoff` has not yet run to its end in its default
 form (with the ECO stage). The known limits of the function are listed at the end of
 the specification, and the design review table (`doc/design_review.rst`) gives each
 finding with the run that covers it.

@@ -81,3 +81,16 @@ max = 1150
 [[goal]]
 figure = "bench_max_report_latency_cycles"
 max = 2400
+
+# Outline, fixed at RTL freeze: a 3:2 die of 2,524.92 x 1,683.28 um, on which the synthesized cells take
+# 53% of the core left by the SRAMs and their halos.
+[[goal]]
+figure = "die_area_um2"
+min = 4250100
+max = 4250200
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.4995
+max = 1.5005

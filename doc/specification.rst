@@ -305,15 +305,47 @@ the request.
 Known limits
 ------------
 
-These are listed here because the function above leaves them out on purpose:
+These are listed here because the function above leaves them out on purpose. Three of
+them are cases of the design review (S3, S4 and S6), and each of those has a model test
+that asserts the right outcome and a testbench case that shows the miss.
 
 * At most four window runs per lane and checked run are compared (window candidates).
+* A run reports only its smallest gap and its smallest width, so a second defect along
+  one wide run is reported only where another run sees it (S3). In the example, a plane
+  lies below two traces that end one and three background lines above it. The plane's
+  first line sees the near trace with ``d² = 1`` and the far one with ``d² = 9``, and
+  reports only the first. The traces' runs look upwards and never see the plane, so the
+  far trace's gap is not reported at all. Model test
+  ``test_second_defect_along_wide_run``, testbench case ``limits`` in run ``shapes``.
+* Label renewals of many long traces on one line can overflow the alias table (S4). In
+  the example, 40 traces get their labels on the first line of a frame, and 468 new
+  labels a line bring all of them to renewal on line 70. Their 40 joins overflow the
+  table, so the gap checks with ``k >= 1`` are off on lines 70 to 76, and a pad two lines
+  above a stub on line 74 is not reported. Model test
+  ``test_renewal_burst_keeps_gap_checks``, testbench case ``renewals`` in run ``labels``.
 * Widths with ``k >= 1`` do not check the lines between the two runs, so two arms of one
-  net can show a width across background (a serpentine with arms ``k`` lines apart).
+  net can show a width across background (S6). In the example, the arms of a serpentine
+  lie three background lines apart and overlap by nine columns, and the lower arm reports
+  a width with ``d² = 9² + 4² = 97`` at ``k = 4``. Model test
+  ``test_no_width_across_background_between_arms``, testbench case ``limits`` in run
+  ``shapes``.
 * A shallow diagonal trace two lines thick is not measured vertically, and neither is a
   thin horizontal trace with a bump on its top edge or a notch from above, since a
   partial overlap with the line above clears the *clear* bit.
-* Label renewals of many long traces on one line can overflow the alias table.
-* Two window lines dense in different halves of the line can overrun.
-* A run reports only its smallest gap and its smallest width. A second defect along one
-  wide run is reported only where another run sees it.
+* Two window lines dense in different halves of the line can overrun. A probe outside
+  the testbench found a second pattern that overruns: six lines of 512 runs, a blank
+  line, then two lines of copper over columns 0 to 15,399 followed by 493 one-pixel runs
+  at a 2-pixel pitch. The second of those lines is cut at column 16,227 with 414 runs and
+  ``overrun`` set. No test holds this case yet, and whether the rule above or the walk's
+  budget is at fault has not been worked out.
+
+The three model tests are marked as expected failures with a strict check, so the model
+tests pass while the rules above stand and fail once one of the right outcomes is met.
+
+In the testbench, the block is held to the model's records in these cases as in any
+other, so a block that follows the rules passes the run. The case files also list the
+records that the right outcome has or lacks. For every difference the run prints a line
+that starts with ``KNOWN MISS`` and the review case, then one summary line for the case,
+and at its end the number of known limits missed (2 in run ``shapes`` and 1 in run
+``labels``). These lines do not fail the run. A known limit whose right outcome is met
+fails the run, because the block then differs from the model and this list must change.

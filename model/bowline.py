@@ -54,10 +54,20 @@ class Settings:
 
 
 @dataclass
+class RightOutcome:
+    """A record that the right outcome of a known limit has or lacks, where the present rules differ."""
+    review_case: int
+    line: int
+    has: bool
+    record: int
+
+
+@dataclass
 class Case:
     settings: Settings
     lines: list[ImageLine]
     expected: list[int] | None = None
+    right: list[RightOutcome] = field(default_factory=list)
 
 
 def cap_limit(value: int) -> int:
@@ -378,6 +388,14 @@ def case_words(case: Case) -> list[int]:
     for record in expected:
         words.append(record >> 32)
         words.append(record & 0xFFFFFFFF)
+
+    # Known limits, only in the cases that show one
+    if case.right:
+        words.append(len(case.right))
+        for entry in case.right:
+            words.append((int(entry.has) << 31) | ((entry.review_case & 0xFF) << 16) | (entry.line & 0xFFFF))
+            words.append(entry.record >> 32)
+            words.append(entry.record & 0xFFFFFFFF)
     return words
 
 
@@ -405,7 +423,18 @@ def parse_case(words: list[int]) -> Case:
     if len(pairs) != 2 * count:
         raise ValueError("case file ends inside its records")
     expected = [(pairs[2 * n] << 32) | pairs[2 * n + 1] for n in range(count)]
-    return Case(settings, lines, expected)
+    position += 1 + 2 * count
+
+    right = []
+    if position < len(words):
+        count = words[position]
+        entries = words[position + 1:position + 1 + 3 * count]
+        if len(entries) != 3 * count:
+            raise ValueError("case file ends inside its known limits")
+        for n in range(count):
+            tag, high, low = entries[3 * n:3 * n + 3]
+            right.append(RightOutcome((tag >> 16) & 0xFF, tag & 0xFFFF, bool(tag >> 31), (high << 32) | low))
+    return Case(settings, lines, expected, right)
 
 
 def read_case(path) -> Case:

@@ -7,8 +7,9 @@ import random
 import re
 import sys
 
-from model.bowline import (ALIAS_ENTRIES, DEPTH, REACH, WIDTH, Case, Checker, ImageLine, Settings,
-                           check, write_case)
+from model.bowline import (ALIAS_ENTRIES, DEPTH, KIND_GAP, KIND_LINE, KIND_WIDTH, REACH, WIDTH, Case,
+                           Checker, ImageLine, RightOutcome, Settings, check, decode, defect_record,
+                           write_case)
 
 CASE_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 LINE_PITCH = 1150
@@ -481,6 +482,91 @@ def traffic_case() -> Case:
     return make_case(canvas, gap_sq=36, width_sq=25)
 
 
+# Known limits
+# Each image shows one limit of the specification. Its right outcome is given as the records that it has or lacks
+# where the present rules differ, so the testbench can name the miss.
+
+LIMITS_GAP_SQ = 10
+LIMITS_WIDTH_SQ = 100
+PLANE_TOP = 20
+RENEWED_TRACES = ALIAS_ENTRIES + 8
+BURST_DOTS = 468
+
+
+def plane_under_two_traces(canvas: Canvas, x: int) -> list[RightOutcome]:
+    """Review case S3: a wide plane below two traces that end one and three background lines above it.
+
+    The plane's first line sees the near trace at dy 2 (d2 1) and the far one at dy 4 (d2 9), and reports only the
+    smaller. The traces' own runs look upwards and never meet the plane."""
+    plane = (x, x + 3000)
+    canvas.fill(plane[0], plane[1], PLANE_TOP, canvas.height - 1)
+    canvas.fill(x + 500, x + 509, 0, PLANE_TOP - 4)
+    canvas.fill(x + 2000, x + 2009, 0, PLANE_TOP - 2)
+    far = defect_record(KIND_GAP, PLANE_TOP, plane[0], plane[1], 4, 9)
+    return [RightOutcome(3, PLANE_TOP, True, far)]
+
+
+def serpentine(canvas: Canvas, x: int) -> list[RightOutcome]:
+    """Review case S6: two arms of one net, three background lines apart, overlapping by nine columns.
+
+    The arms join through a bar on top and a leg on the right. The lower arm's first run and the upper arm's last run
+    are one component and overlap, so the rules count a width of 9 at dy 4 (d2 97) across background."""
+    canvas.fill(x, x + 190, 0, 9)
+    canvas.fill(x, x + 100, 10, 19)
+    canvas.fill(x + 160, x + 190, 10, 22)
+    canvas.fill(x + 92, x + 190, 23, 34)
+    false_width = defect_record(KIND_WIDTH, 23, x + 92, x + 190, 4, 9 * 9 + 4 * 4)
+    return [RightOutcome(6, 23, False, false_width)]
+
+
+def limits_case() -> Case:
+    canvas = Canvas(PLANE_TOP + 16)
+    right = plane_under_two_traces(canvas, 1000) + serpentine(canvas, 6000)
+    case = make_case(canvas, LIMITS_GAP_SQ, LIMITS_WIDTH_SQ)
+    case.right = right
+    return case
+
+
+def renewal_burst_image(height: int, burst: int | None = None) -> Canvas:
+    """Review case S4: long traces that get their labels on line 0 and are renewed together.
+
+    New dots on every line issue the 32,768 labels. A pad two lines above a stub lies in the lines that the burst's
+    alias overflow suppresses."""
+    canvas = Canvas(height)
+    traces = [(15000 + 24 * n, 15007 + 24 * n) for n in range(RENEWED_TRACES)]
+    for y in range(height):
+        phase = 11 * (y % 3)
+        dots = [(32 * j + phase, 32 * j + phase) for j in range(BURST_DOTS)]
+        pad = []
+        if burst is not None and (burst + 1 <= y <= burst + 2 or burst + 4 <= y <= burst + 5):
+            pad = [(16200, 16205)]
+        canvas.set_runs(y, dots + traces + pad)
+    return canvas
+
+
+def renewal_burst_line(settings: Settings) -> int:
+    found = renewal_line(renewal_burst_image(80).image(), settings)
+    if found is None:
+        raise RuntimeError("the traces are never renewed")
+    return found
+
+
+def renewals_case() -> Case:
+    settings = Settings(gap_sq=2, width_sq=1)
+    burst = renewal_burst_line(settings)
+    canvas = renewal_burst_image(burst + DEPTH + 2, burst)
+    case = make_case(canvas, settings.gap_sq, settings.width_sq)
+
+    # The right outcome reports the stub's gap and flags no line
+    stub = burst + 4
+    case.right = [RightOutcome(4, stub, True, defect_record(KIND_GAP, stub, 16200, 16205, 2, 1))]
+    for record in case.expected:
+        fields = decode(record)
+        if fields["kind"] == KIND_LINE and fields["alias"]:
+            case.right.append(RightOutcome(4, min(canvas.frames) + fields["line"], False, record))
+    return case
+
+
 CASES = {
     "peak": peak_case,
     "random": random_case,
@@ -493,6 +579,8 @@ CASES = {
     "backpressure": backpressure_case,
     "traffic": traffic_case,
     "window": window_case,
+    "limits": limits_case,
+    "renewals": renewals_case,
 }
 
 

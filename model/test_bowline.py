@@ -6,8 +6,8 @@ import pytest
 
 from model import bowline, cases
 from model.bowline import (KIND_GAP, KIND_LINE, KIND_VERTICAL, KIND_WIDTH, AliasTable, Case,
-                           Checker, ImageLine, Settings, case_words, check, decode, defect_record,
-                           line_record, main, read_case, write_case)
+                           Checker, ImageLine, RightOutcome, Settings, case_words, check, decode,
+                           defect_record, line_record, main, read_case, write_case)
 from model.cases import Canvas, comb
 
 FILLING_COMB = bowline.ALIAS_ENTRIES + 1
@@ -559,6 +559,7 @@ def test_case_file_round_trip(tmp_path, capsys):
     assert case.settings == settings
     assert case.lines == lines
     assert case.expected == expected
+    assert case.right == []
     assert main([str(path), "--check"]) == 0
 
     # A changed record must be caught
@@ -568,6 +569,16 @@ def test_case_file_round_trip(tmp_path, capsys):
     assert main([str(path), "--check"]) == 1
     assert "MISMATCH" in capsys.readouterr().err
 
+    # Right outcomes of known limits follow the records
+    right = [RightOutcome(3, 1, True, defect_record(KIND_GAP, 1, 100, 120, 2, 1)),
+             RightOutcome(6, 0, False, expected[0])]
+    write_case(path, Case(settings, lines, expected, right))
+    case = read_case(path)
+    assert (case.expected, case.right) == (expected, right)
+    path.write_text("\n".join(path.read_text().split()[:-1]) + "\n")
+    with pytest.raises(ValueError):
+        read_case(path)
+
 
 @pytest.mark.parametrize("name", sorted(cases.CASES))
 def test_case_file_is_current(name):
@@ -575,7 +586,7 @@ def test_case_file_is_current(name):
     path = cases.CASE_FOLDER / f"{name}.hex"
     assert path.read_text() == "".join(f"{word:08x}\n" for word in case_words(case)), \
         "regenerate with python3 -m model.cases"
-    assert len(case.lines) <= (80 if name == "labels" else 60)
+    assert len(case.lines) <= (80 if name in ("labels", "renewals") else 60)
 
 
 def test_peak_case_load():
@@ -623,3 +634,77 @@ def test_window_case_reaches_the_deepest_lanes():
     for k in range(1, bowline.DEPTH + 1):
         found = [r["d2"] - (k - 1) ** 2 for r in last if r["kind"] == KIND_GAP and r["dy"] == k]
         assert found[:4] == [24 * 24, 23 * 23, 16 * 16, 15 * 15]
+
+
+# Known limits
+# Each xfail test asserts the right outcome, which the present specification misses on purpose.
+
+def test_known_limit_cases_differ_from_the_rules():
+    right = []
+    for case in (cases.limits_case(), cases.renewals_case()):
+        groups = check(case.lines, case.settings)
+        for entry in case.right:
+            assert (entry.record in groups[entry.line]) != entry.has, describe_entry(entry)
+        right += case.right
+    assert {entry.review_case for entry in right} == {3, 4, 6}
+
+
+def test_known_limits_under_the_present_rules():
+    # S3: only the near trace's gap on the plane's first line, although the far one is below the limit too
+    canvas = Canvas(cases.PLANE_TOP + 16)
+    cases.plane_under_two_traces(canvas, 1000)
+    groups = run_canvas(canvas, cases.LIMITS_GAP_SQ, cases.LIMITS_WIDTH_SQ)
+    found = [r for r in defects(groups, KIND_GAP) if r["line"] == cases.PLANE_TOP]
+    assert [(r["dy"], r["d2"]) for r in found] == [(2, 1)]
+    assert 9 < cases.LIMITS_GAP_SQ
+
+    # S4: the burst overflows the table and the stub's gap is suppressed
+    settings = Settings(gap_sq=2, width_sq=1)
+    burst = cases.renewal_burst_line(settings)
+    canvas = cases.renewal_burst_image(burst + bowline.DEPTH + 2, burst)
+    groups = run_canvas(canvas, settings.gap_sq, settings.width_sq)
+    assert [y for y, record in enumerate(line_records(groups)) if record["alias"]] == \
+        list(range(burst, burst + bowline.DEPTH + 1))
+    assert defects(groups) == []
+
+    # S6: a width across three background lines
+    canvas = Canvas(cases.PLANE_TOP + 16)
+    cases.serpentine(canvas, 6000)
+    found = defects(run_canvas(canvas, cases.LIMITS_GAP_SQ, cases.LIMITS_WIDTH_SQ))
+    assert summary(found) == [(KIND_WIDTH, 23, 6092, 6190, 4, 97)]
+
+
+def describe_entry(entry):
+    return f"S{entry.review_case} line {entry.line}: {bowline.describe(entry.record)}"
+
+
+@pytest.mark.xfail(strict=True, reason="known limit of the present specification (review case S3): a run reports "
+                                       "only its smallest gap, so the far trace's gap along a wide plane is never "
+                                       "reported")
+def test_second_defect_along_wide_run():
+    canvas = Canvas(cases.PLANE_TOP + 16)
+    cases.plane_under_two_traces(canvas, 1000)
+    groups = run_canvas(canvas, cases.LIMITS_GAP_SQ, cases.LIMITS_WIDTH_SQ)
+    found = [r for r in defects(groups, KIND_GAP) if r["line"] == cases.PLANE_TOP]
+    assert {(r["dy"], r["d2"]) for r in found} == {(2, 1), (4, 9)}
+
+
+@pytest.mark.xfail(strict=True, reason="known limit of the present specification (review case S4): label renewals "
+                                       "of many long traces on one line overflow the alias table and switch off "
+                                       "the gap checks with k >= 1 for seven lines")
+def test_renewal_burst_keeps_gap_checks():
+    settings = Settings(gap_sq=2, width_sq=1)
+    burst = cases.renewal_burst_line(settings)
+    canvas = cases.renewal_burst_image(burst + bowline.DEPTH + 2, burst)
+    groups = run_canvas(canvas, settings.gap_sq, settings.width_sq)
+    assert [y for y, record in enumerate(line_records(groups)) if record["alias"]] == []
+    assert summary(defects(groups)) == [(KIND_GAP, burst + 4, 16200, 16205, 2, 1)]
+
+
+@pytest.mark.xfail(strict=True, reason="known limit of the present specification (review case S6): a width with "
+                                       "k >= 1 does not check the lines between the two runs, so two arms of one "
+                                       "net show a width across background")
+def test_no_width_across_background_between_arms():
+    canvas = Canvas(cases.PLANE_TOP + 16)
+    cases.serpentine(canvas, 6000)
+    assert defects(run_canvas(canvas, cases.LIMITS_GAP_SQ, cases.LIMITS_WIDTH_SQ)) == []

@@ -70,3 +70,10 @@ VDD = [["TopMetal2", 420.820, 1600.050], ["TopMetal2", 1262.460, 1600.050], ["To
        ["TopMetal2", 631.230, 70.050], ["TopMetal2", 1893.690, 70.050]]
 VSS = [["TopMetal2", 420.820, 1645.050], ["TopMetal2", 1262.460, 1645.050], ["TopMetal2", 2104.100, 1645.050],
        ["TopMetal2", 631.230, 25.050], ["TopMetal2", 1893.690, 25.050]]
+
+# Memory BIST with one SRAM cell held stuck, and once with none
+[[extra_bench]]
+top = "bowline_wgc_fault_tb"
+files = ["tb/bowline_wgc_port_checks.sv", "tb/bowline_wgc_fault_tb.sv"]
+plusargs = ["+memory=none", "+memory=rb4", "+memory=lt0"]
+timescale = "1ns/1ps"

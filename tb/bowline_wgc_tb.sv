@@ -261,6 +261,9 @@ module bowline_wgc_tb;
              records_taken, cycle);
     $display("line records since the last counter clear: %0d, with overflow %0d, overrun %0d, alias %0d, error %0d",
              seen_lines, seen_overflow, seen_overrun, seen_alias, seen_errors);
+    if (known_misses > 0) begin
+      $display("known limits missed as listed in the specification: %0d", known_misses);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -300,6 +303,20 @@ module bowline_wgc_tb;
   int frame_last [MAX_LINES];
   int error_line = -1;
   bit overrun_case = 1'b0;
+
+  // Known limits of the case
+  // Each entry is a record that the right outcome has or lacks on one case line, where the specification's rules
+  // differ from it. The block is still held to the model's records, and a right outcome that is not met is printed
+  // as a known miss.
+  localparam int MAX_RIGHT = 64;
+  int right_count = 0;
+  int right_review [MAX_RIGHT];
+  int right_line [MAX_RIGHT];
+  bit right_has [MAX_RIGHT];
+  logic [63:0] right_record [MAX_RIGHT];
+  bit right_judged [MAX_RIGHT];
+  bit right_seen [MAX_RIGHT];
+  int known_misses = 0;
 
   function automatic logic [63:0] expected_record(int index);
     return {case_words[record_at + 2 * index], case_words[record_at + 2 * index + 1]};
@@ -390,8 +407,32 @@ module bowline_wgc_tb;
       error_note($sformatf("%s has %0d records after the last line", path, record_count - record));
       finish_run();
     end
+
+    // Right outcomes of known limits
+    at = record_at + 2 * record_count;
+    right_count = int'(case_words[at]);
+    if (right_count > MAX_RIGHT || at + 1 + 3 * right_count > CASE_WORDS) begin
+      error_note($sformatf("%s lists %0d known-limit records, more than the bench can hold", path, right_count));
+      finish_run();
+    end
+    for (int n = 0; n < right_count; n++) begin
+      right_has[n] = case_words[at + 1 + 3 * n][31];
+      right_review[n] = int'(case_words[at + 1 + 3 * n][23:16]);
+      right_line[n] = int'(case_words[at + 1 + 3 * n][15:0]);
+      right_record[n] = {case_words[at + 2 + 3 * n], case_words[at + 3 + 3 * n]};
+      right_judged[n] = 1'b0;
+      right_seen[n] = 1'b0;
+      if (right_line[n] >= line_count || group_first[right_line[n]] < 0) begin
+        error_note($sformatf("%s lists a known-limit record on line %0d, which makes no records", path,
+                             right_line[n]));
+        finish_run();
+      end
+    end
     $display("case %s: %0d lines, %0d frames, %0d records in the model's answer, GAP_SQ %0d, WIDTH_SQ %0d, LABEL_START %0d, pitch %0d",
              case_name, line_count, frame_count, record_count, case_gap_sq, case_width_sq, case_label_start, pitch);
+    if (right_count > 0) begin
+      $display("case %s: %0d records of the right outcome of known limits", case_name, right_count);
+    end
   endtask
 
   // Record text
@@ -631,6 +672,56 @@ module bowline_wgc_tb;
     end
   endfunction
 
+  // Known-limit records of the group
+  function automatic void note_right_outcome(int line, logic [63:0] line_record);
+    for (int n = 0; n < right_count; n++) begin
+      if (right_line[n] == line) begin
+        right_judged[n] = 1'b1;
+        right_seen[n] = right_record[n] == line_record;
+        foreach (group_records[i]) begin
+          if (group_records[i] == right_record[n]) begin
+            right_seen[n] = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // A known limit whose right outcome is met means that the block no longer follows the model there, so it fails
+  // the run and the list of known limits must be updated.
+  task automatic report_known_limits();
+    int review;
+    int missed;
+    for (int n = 0; n < right_count; n++) begin
+      review = right_review[n];
+      if (n > 0 && right_review[n - 1] == review) begin
+        continue;
+      end
+      missed = 0;
+      for (int m = n; m < right_count && right_review[m] == review; m++) begin
+        if (!right_judged[m]) begin
+          error_note($sformatf("S%0d: case line %0d never came, so its known limit was not judged", review,
+                               right_line[m]));
+        end else if (right_has[m] && !right_seen[m]) begin
+          missed++;
+          $display("KNOWN MISS S%0d: case %s line %0d, the right outcome has a %s, which the block does not send",
+                   review, case_name, right_line[m], describe(right_record[m]));
+        end else if (!right_has[m] && right_seen[m]) begin
+          missed++;
+          $display("KNOWN MISS S%0d: case %s line %0d, the block sends a %s, which the right outcome lacks",
+                   review, case_name, right_line[m], describe(right_record[m]));
+        end
+      end
+      if (missed > 0) begin
+        known_misses++;
+        $display("KNOWN MISS S%0d: %0d records differ from the right outcome, as listed in the specification",
+                 review, missed);
+      end else begin
+        error_note($sformatf("S%0d: the block meets the right outcome of this known limit", review));
+      end
+    end
+  endtask
+
   function automatic void close_group(logic [63:0] line_record);
     expectation_t entry;
 
@@ -651,6 +742,7 @@ module bowline_wgc_tb;
     end else begin
       entry = expected_lines.pop_front();
       judge_group(entry, line_record);
+      note_right_outcome(int'(entry.line), line_record);
       groups_checked++;
       if (latency_measured) begin
         foreach (group_since[i]) begin
@@ -665,10 +757,61 @@ module bowline_wgc_tb;
     group_since.delete();
   endfunction
 
+  // One-beat lines
+  // Their records are judged here, because no case file holds them. Each line holds the eight one-pixel runs of
+  // SHORT_BEAT at odd columns. A line that overruns must keep its first runs and be cut after the last of them, at or
+  // before the first one dropped.
+  localparam logic [15:0] SHORT_BEAT = 16'hAAAA;
+  localparam int SHORT_RUNS = 8;
+  bit short_burst = 1'b0;
+  int short_taken = 0;
+
+  function automatic void take_short_line(logic [63:0] record, logic last);
+    logic [63:0] expected;
+    logic [63:0] mask;
+    int kept;
+    int cut;
+    bit fits;
+    if (record[63:62] != 2'd3 || !last) begin
+      error_note($sformatf("one-beat line %0d: got %s with dfx_tlast %0d", short_taken, describe(record), last));
+      return;
+    end
+    expected = '0;
+    expected[63:62] = 2'd3;
+    expected[61:46] = 16'(short_taken);
+    expected[31:22] = 10'(SHORT_RUNS);
+    expected[18] = 1'b1;
+    mask = '1;
+    fits = 1'b1;
+    if (record[20]) begin
+      kept = int'(record[31:22]);
+      cut = int'(record[45:32]);
+      expected[20] = 1'b1;
+      mask[45:32] = '0;
+      mask[31:22] = '0;
+      fits = kept <= SHORT_RUNS && cut != 0 && (kept == 0 || cut > 2 * kept - 1)
+             && (kept == SHORT_RUNS || cut <= 2 * kept + 1);
+    end
+    if (((record ^ expected) & mask) != '0 || !fits) begin
+      error_note($sformatf("one-beat line %0d: got %s", short_taken, describe(record)));
+      error_note($sformatf("one-beat line %0d: expected %s", short_taken, describe(expected)));
+    end
+    short_taken++;
+    seen_lines++;
+    seen_overflow += int'(record[21]);
+    seen_overrun += int'(record[20]);
+    seen_alias += int'(record[19]);
+    seen_errors += int'(record[18]);
+  endfunction
+
   function automatic void take_record(logic [63:0] record, logic last, longint since);
     bit is_line;
     is_line = record[63:62] == 2'd3;
     records_taken++;
+    if (short_burst) begin
+      take_short_line(record, last);
+      return;
+    end
     if (last != is_line) begin
       error_note($sformatf("dfx_tlast is %0d on %s", last, describe(record)));
     end
@@ -1220,6 +1363,7 @@ module bowline_wgc_tb;
     dfx_tready = 1'b1;
     wait_cycles(64);
     check_counters("after the case");
+    report_known_limits();
 
     // What the case must show
     if (test_name == "overrun_r8" && seen_overrun == 0) begin
@@ -1495,6 +1639,55 @@ module bowline_wgc_tb;
     check_counters("after CTRL.CLEAR");
     expect_register(ADDR_WIDTH_SQ, 32'(case_width_sq), "WIDTH_SQ after CTRL.CLEAR");
     expect_register(ADDR_ID, ID_VALUE, "ID at the end");
+
+    // Counters past 1,023
+    // Both limits are 0, so the lines make no defect records and only their line records leave.
+    axil_write(ADDR_GAP_SQ, 32'h0);
+    axil_write(ADDR_WIDTH_SQ, 32'h0);
+    send_short_lines(SHORT_LINES);
+    check_counters("after the one-beat lines");
+    if (seen_lines != SHORT_LINES || seen_errors != SHORT_LINES) begin
+      error_note($sformatf("%0d line records with %0d error flags for %0d one-beat lines", seen_lines, seen_errors,
+                           SHORT_LINES));
+    end
+  endtask
+
+  // A line that ends at its first beat is completed with background, so a burst of them takes LINES and
+  // FRAME_ERRORS past bit 10 in about 50,000 cycles. The lines come back to back, and the input stage may hold
+  // pix_tready low between them.
+  localparam int SHORT_LINES = 1100;
+
+  task automatic send_short_lines(int count);
+    int sent;
+    int waited;
+    short_burst = 1'b1;
+    short_taken = 0;
+    clk_align();
+    sent = 0;
+    while (sent < count) begin
+      pix_tvalid = 1'b1;
+      pix_tdata = SHORT_BEAT;
+      pix_tlast = 1'b1;
+      pix_tuser = sent == 0;
+      @(posedge clk);
+      if (pix_tready) begin
+        sent++;
+      end
+    end
+    pix_tvalid = 1'b0;
+    pix_tlast = 1'b0;
+    pix_tuser = 1'b0;
+    waited = 0;
+    while (short_taken < count && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (short_taken != count) begin
+      error_note($sformatf("%0d line records came for %0d one-beat lines", short_taken, count));
+    end
+    wait_cycles(64);
+    short_burst = 1'b0;
+    $display("cycle %0d: %0d one-beat lines, %0d of them overrun", cycle, short_taken, seen_overrun);
   endtask
 
   // Memory BIST
@@ -1695,6 +1888,8 @@ module bowline_wgc_tb;
   endtask
 
   // Test selection
+  string shape_cases [2] = '{"window", "limits"};
+
   function automatic longint case_cycles();
     return longint'(line_count) * (pitch > 1150 ? pitch : 1150) * 3 / 2 + 40000;
   endfunction
@@ -1720,17 +1915,27 @@ module bowline_wgc_tb;
     load_case();
 
     case (test_name)
-      "peak", "random", "dense", "overflow", "overrun_r8", "alias", "labels", "backpressure": begin
+      "peak", "random", "dense", "overflow", "overrun_r8", "alias", "backpressure": begin
         watchdog_cycles = case_cycles();
+        run_case();
+      end
+      "labels": begin
+        watchdog_cycles = case_cycles();
+        run_case();
+        case_name = "renewals";
+        load_case();
+        watchdog_cycles = cycle + case_cycles();
         run_case();
       end
       "shapes": begin
         watchdog_cycles = case_cycles();
         run_case();
-        case_name = "window";
-        load_case();
-        watchdog_cycles = cycle + case_cycles();
-        run_case();
+        foreach (shape_cases[i]) begin
+          case_name = shape_cases[i];
+          load_case();
+          watchdog_cycles = cycle + case_cycles();
+          run_case();
+        end
       end
       "resets": begin
         watchdog_cycles = 150000;

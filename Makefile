@@ -22,3 +22,8 @@ bench:
 
 lock:
 	signoff lock
+
+# Memory BIST on the RTL with a stuck cell in one SRAM model, and without
+.PHONY: bist-fault
+bist-fault:
+	scripts/bist_fault.sh

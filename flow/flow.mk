@@ -187,18 +187,82 @@ eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
-# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
+# Hand-off views: GDS, netlists, LEF, Liberty and SPEF of each corner, SDC of each mode, and the IR-drop and
+# current-density reports at 1.25 times peak load. Each view is checked where it is written, and the logs of every
+# step are in build/handoff_check.
+HANDOFF = build/handoff
+HANDOFF_CHECK = build/handoff_check
 HANDOFF_CORNERS = slow typical fast
+HANDOFF_COMPARE_CORNER = slow
+# The sign-off extracts with nominal rules and times the slow and fast corners at 1.12 and 0.88 times the
+# capacitance. The hand-off SPEF of each corner is scaled the same way.
+HANDOFF_CAPACITANCE = slow:1.12 typical:1 fast:0.88
+# The current and voltage files come from the sign-off command's ir check on the final database, run into a
+# folder of its own, because the whole sign-off run that follows empties build/signoff/bowline_wgc.
+HANDOFF_SIGNOFF = build/signoff/handoff
+HANDOFF_SIGNOFF_JOBS ?= 3
+TECH_LEF_FILE = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+define handoff_step
+	@set -o pipefail; $(STAGE_SETTINGS); $(2) > $(HANDOFF_CHECK)/$(1).log 2>&1 || \
+	  { tail -n 30 $(HANDOFF_CHECK)/$(1).log; exit 1; }
+	@! grep -E 'WARNING STA-[0-9]+\] .* not found|^(Error|Warning):' $(HANDOFF_CHECK)/$(1).log
+endef
+
+$(HANDOFF_SIGNOFF)/ir/VDD.current.csv: $(FLOW_DIR)/final.odb
+	-signoff run -j $(HANDOFF_SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only ir --out $(HANDOFF_SIGNOFF)
+	@test -f $@ -a -f $(@D)/VSS.current.csv || { echo "The sign-off's ir check wrote no current files"; exit 1; }
+
 .PHONY: handoff
-handoff: $(FLOW_DIR)/final.gds
-	@mkdir -p build/handoff
+handoff: $(FLOW_DIR)/final.gds $(HANDOFF_SIGNOFF)/ir/VDD.current.csv
+	@rm -rf $(HANDOFF) $(HANDOFF_CHECK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_CHECK)
+	cp $(FLOW_DIR)/final.gds $(HANDOFF)/bowline_wgc.gds
+	@grep -q '^\*C_UNIT 1 PF$$' $(FLOW_DIR)/final.spef || { echo "$(FLOW_DIR)/final.spef has no *C_UNIT 1 PF"; exit 1; }
+	@for entry in $(HANDOFF_CAPACITANCE); do \
+	  sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT '$${entry#*:}' PF/' $(FLOW_DIR)/final.spef > $(HANDOFF)/bowline_wgc_$${entry%:*}.spef; \
+	done
+
+# Liberty of each corner, SDC of each mode, netlists and LEF
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "Hand-off views at the $$corner corner"; \
-	  $(STAGE_SETTINGS); HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$$corner.log 2>&1 || \
-	    { tail -n 30 $(FLOW_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	  $(MAKE) --no-print-directory handoff-session HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_VIEW=constraints && \
+	  $(MAKE) --no-print-directory handoff-session HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_VIEW=model || exit 1; \
 	done
-	cp $(FLOW_DIR)/final.gds build/handoff/bowline_wgc.gds
-	@ls build/handoff
+	@echo "Hand-off SDC of the shift mode"
+	@$(MAKE) --no-print-directory handoff-session HANDOFF_CORNER=typical HANDOFF_MODE=shift HANDOFF_VIEW=constraints
+	@grep -h -E '^(Netlist|LEF):' $(HANDOFF_CHECK)/constraints_typical_func.log
+
+# Checks of the views
+	$(call handoff_step,lef,python3 scripts/handoff_lef.py $(HANDOFF)/bowline_wgc.lef $(HANDOFF)/bowline_wgc.gds $$PLATFORM_DIR/sg13g2.map)
+	@cat $(HANDOFF_CHECK)/lef.log
+	$(call handoff_step,netlist,HANDOFF_NETLIST=$(HANDOFF)/bowline_wgc.v HANDOFF_PG_NETLIST=$(HANDOFF)/bowline_wgc_pg.v $(OPENROAD) -db $(FLOW_DIR)/final.odb scripts/handoff_netlist.tcl)
+	@grep -E '^(Netlist |NETLIST)' $(HANDOFF_CHECK)/netlist.log
+	$(call handoff_step,sdc_func,HANDOFF_MODE=func sta -no_init -exit scripts/handoff_sdc.tcl)
+	$(call handoff_step,sdc_shift,HANDOFF_MODE=shift sta -no_init -exit scripts/handoff_sdc.tcl)
+	@grep -h -E '^(SDC )' $(HANDOFF_CHECK)/sdc_func.log $(HANDOFF_CHECK)/sdc_shift.log
+	$(call handoff_step,block_ports,HANDOFF_SIDE=block HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER) $(OPENROAD) scripts/handoff_liberty.tcl)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(MAKE) --no-print-directory handoff-liberty HANDOFF_CORNER=$$corner || exit 1; \
+	done
+
+# IR drop and current density at 1.25 times peak load
+	@EM_SHAPES=$(HANDOFF_CHECK)/em_shapes.txt $(OPENROAD) -db $(FLOW_DIR)/final.odb scripts/em_shapes.tcl \
+	  > $(HANDOFF_CHECK)/em_shapes.log 2>&1 || { tail -n 20 $(HANDOFF_CHECK)/em_shapes.log; exit 1; }
+	@status=0; \
+	python3 scripts/handoff_ir.py $(HANDOFF_SIGNOFF)/ir > $(HANDOFF)/bowline_wgc_ir.rpt || status=1; \
+	python3 scripts/em_check.py $(HANDOFF_SIGNOFF)/ir $(HANDOFF_CHECK)/em_shapes.txt $(TECH_LEF_FILE) \
+	  > $(HANDOFF)/bowline_wgc_em.rpt || status=1; \
+	cat $(HANDOFF)/bowline_wgc_ir.rpt $(HANDOFF)/bowline_wgc_em.rpt; \
+	ls $(HANDOFF); exit $$status
+
+.PHONY: handoff-session handoff-liberty
+handoff-session:
+	$(call handoff_step,$(HANDOFF_VIEW)_$(HANDOFF_CORNER)_$(HANDOFF_MODE),HANDOFF_CORNER=$(HANDOFF_CORNER) HANDOFF_MODE=$(HANDOFF_MODE) HANDOFF_VIEW=$(HANDOFF_VIEW) $(OPENROAD) flow/handoff.tcl)
+
+handoff-liberty:
+	$(call handoff_step,liberty_$(HANDOFF_CORNER),HANDOFF_SIDE=model HANDOFF_CORNER=$(HANDOFF_CORNER) sta -no_init -exit scripts/handoff_liberty.tcl)
+	@grep -E '^(Liberty|  |LIBERTY)' $(HANDOFF_CHECK)/liberty_$(HANDOFF_CORNER).log
 
 # Whole sign-off: every stage from a clean checkout to GDS and the hand-off views, the sign-off command, and the
 # project's own checks on the final database. Each step runs even when an earlier check fails, and the target

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Supply current density on every strap, rail and via, against 70% of the technology LEF's DC limit at 1.25
-times the load.
+times the load, with the worst strap and via of each layer and the current of each supply tap.
 
 Usage: em_check.py IR_DIR SHAPES TECH_LEF
 
-IR_DIR holds NET.current.csv for each supply net (the sign-off's ir folder), and SHAPES is the list of supply
-wires, vias and SRAM supply pins that scripts/em_shapes.tcl writes from the same database.
+IR_DIR holds NET.current.csv and NET.log for each supply net (the sign-off's ir folder), and SHAPES is the list
+of supply wires, vias, SRAM supply pins and block supply pins that scripts/em_shapes.tcl writes from the same
+database.
 """
 
 import csv
@@ -21,6 +22,8 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BUCKET = 50.0
 VIA_MARGIN = 1.0
+# The tap currents must add up to the net's current (total power over supply voltage) within this share.
+TAP_BALANCE = 0.01
 
 
 class CheckError(Exception):
@@ -46,14 +49,15 @@ def read_limits(lef_path):
 
 
 def read_shapes(path, order):
-    """Shapes by net and layer in buckets, and the via arrays. A via array's box also stands for its metal on the
-    layers below and above its cut layer, where the solver puts the nodes of a via stack."""
+    """Shapes by net and layer in buckets, the via arrays and the supply taps. A via array's box also stands for
+    its metal on the layers below and above its cut layer, where the solver puts the nodes of a via stack."""
     lines = Path(path).read_text().splitlines()
     if not lines or not lines[0].startswith("units "):
         raise CheckError(f"{path} has no units line")
     units = float(lines[0].split()[1])
     shapes = defaultdict(lambda: defaultdict(list))
     vias = []
+    taps = defaultdict(list)
     for line in lines[1:]:
         fields = line.split()
         if len(fields) != 8:
@@ -61,6 +65,9 @@ def read_shapes(path, order):
         net, kind, layer = fields[:3]
         x0, y0, x1, y1 = (int(value) / units for value in fields[3:7])
         cuts = int(fields[7])
+        if kind == "tap":
+            taps[net].append((layer, x0, y0, x1, y1))
+            continue
         if kind == "via":
             if cuts == 0 or layer == "none":
                 raise CheckError(f"a via of {net} at ({x0}, {y0}) has no cut")
@@ -78,7 +85,7 @@ def read_shapes(path, order):
             for bx in range(int(x0 // BUCKET), int(x1 // BUCKET) + 1):
                 for by in range(int(y0 // BUCKET), int(y1 // BUCKET) + 1):
                     shapes[(net, on)][(bx, by)].append(shape)
-    return shapes, vias
+    return shapes, vias, taps
 
 
 def shapes_at(shapes, net, layer, x, y, margin=0.0):
@@ -87,8 +94,18 @@ def shapes_at(shapes, net, layer, x, y, margin=0.0):
             if shape[0] - margin <= x <= shape[2] + margin and shape[1] - margin <= y <= shape[3] + margin]
 
 
-def check_net(net, csv_path, shapes, vias, limits, order, types):
-    """The worst share of the allowed current on the net's segments and via arrays."""
+def read_net_current(log_path):
+    """Total power over supply voltage from the solver's report, in mA, and the supply voltage."""
+    text = Path(log_path).read_text()
+    power = re.search(r"^Total power\s*:\s*(\S+) W", text, re.M)
+    volts = re.search(r"^Supply voltage\s*:\s*(\S+) V", text, re.M)
+    if not power or not volts:
+        raise CheckError(f"{log_path} has no total power or supply voltage")
+    return float(power.group(1)), float(volts.group(1))
+
+
+def check_net(net, csv_path, shapes, vias, taps, limits, order, types):
+    """The worst share of the allowed current on each layer's segments and via arrays, and each tap's current."""
     routing = [name for name in order if types[name] == "ROUTING"]
 
     def cut_between(lower, upper):
@@ -100,8 +117,16 @@ def check_net(net, csv_path, shapes, vias, limits, order, types):
             raise CheckError(f"no single cut layer between {lower} and {upper}")
         return cuts[0]
 
-    worst, worst_text, segments, unmatched, cell_pins = 0.0, "", 0, [], 0
+    def tap_of(layer, x, y):
+        for index, (tap_layer, tx0, ty0, tx1, ty1) in enumerate(taps):
+            if layer == tap_layer and tx0 <= x <= tx1 and ty0 <= y <= ty1:
+                return index
+        return None
+
+    worst = {}
+    segments, unmatched, cell_pins = 0, [], 0
     via_current = defaultdict(float)
+    tap_current = [0.0] * len(taps)
     with open(csv_path, newline="") as stream:
         reader = csv.reader(stream)
         if next(reader, None) != HEADER:
@@ -116,6 +141,15 @@ def check_net(net, csv_path, shapes, vias, limits, order, types):
             layer0, layer1 = row[0], row[3]
             milliamps = abs(amperes) * 1000 * LOAD_SCALE
             segments += 1
+
+            # The solver gives magnitudes only. Every node of a source is at the supply voltage and every other
+            # node is below it, so each segment that leaves a tap carries current away from it.
+            tap0, tap1 = tap_of(layer0, x0, y0), tap_of(layer1, x1, y1)
+            if tap0 != tap1:
+                for tap in (tap0, tap1):
+                    if tap is not None:
+                        tap_current[tap] += milliamps
+
             if layer0 == layer1:
                 # A wire segment: the width is the narrower side of the widest shape that holds both ends.
                 width = 0.0
@@ -132,9 +166,10 @@ def check_net(net, csv_path, shapes, vias, limits, order, types):
                     continue
                 if layer0 not in limits:
                     raise CheckError(f"the technology LEF gives no DC limit for {layer0}")
-                share = milliamps / (LIMIT_SHARE * limits[layer0] * width)
-                if share > worst:
-                    worst, worst_text = share, f"{milliamps:.3f} mA on {layer0} {width:.2f} um wide at ({x0}, {y0})"
+                allowed = LIMIT_SHARE * limits[layer0] * width
+                share = milliamps / allowed
+                if share > worst.get(layer0, (0.0,))[0]:
+                    worst[layer0] = (share, milliamps, allowed, f"{width:.2f} um", f"({x0:.2f}, {y0:.2f})")
             else:
                 # The solver splits a via array into several resistors, so the current of every segment that
                 # lands on one array is added up.
@@ -153,12 +188,13 @@ def check_net(net, csv_path, shapes, vias, limits, order, types):
         _, cut_layer, cuts, x, y = vias[index]
         if cut_layer not in limits:
             raise CheckError(f"the technology LEF gives no DC limit for {cut_layer}")
-        share = milliamps / (LIMIT_SHARE * limits[cut_layer] * cuts)
-        if share > worst:
-            worst, worst_text = share, f"{milliamps:.3f} mA on {cut_layer}, {cuts} cuts at ({x:.3f}, {y:.3f})"
+        allowed = LIMIT_SHARE * limits[cut_layer] * cuts
+        share = milliamps / allowed
+        if share > worst.get(cut_layer, (0.0,))[0]:
+            worst[cut_layer] = (share, milliamps, allowed, f"{cuts} cuts", f"({x:.2f}, {y:.2f})")
     if segments == 0:
         raise CheckError(f"{csv_path} has no segments")
-    return worst, worst_text, segments, unmatched, cell_pins
+    return worst, tap_current, segments, unmatched, cell_pins
 
 
 def main(argv):
@@ -169,21 +205,47 @@ def main(argv):
     failed = False
     try:
         limits, order, types = read_limits(lef_path)
-        shapes, vias = read_shapes(shapes_path, order)
+        shapes, vias, taps = read_shapes(shapes_path, order)
         for net in NETS:
             csv_path = Path(ir_dir) / f"{net}.current.csv"
             if not csv_path.is_file():
                 raise CheckError(f"no current file {csv_path}")
-            worst, text, segments, unmatched, cell_pins = check_net(net, csv_path, shapes, vias, limits, order, types)
+            if not taps[net]:
+                raise CheckError(f"{shapes_path} has no supply pin of {net}")
+            watts, _ = read_net_current(Path(ir_dir) / f"{net}.log")
+            supply = max(read_net_current(Path(ir_dir) / f"{name}.log")[1] for name in NETS)
+            worst, tap_current, segments, unmatched, cell_pins = check_net(
+                net, csv_path, shapes, vias, taps[net], limits, order, types)
             for row in unmatched[:5]:
                 print(f"EM: no {net} shape in the database holds the segment {','.join(row)}")
             if unmatched:
                 print(f"EM: {len(unmatched)} of {segments} segments of {net} have no shape in the database")
                 failed = True
             print(f"EM {net}: {cell_pins} segments inside standard cells not judged")
-            print(f"EM {net}: {segments - cell_pins} segments, worst {100 * worst:.1f}% of 70% of the DC limit "
-                  f"at {LOAD_SCALE} times load, {text}")
-            failed |= worst > 1.0
+
+            # Worst strap and via of each layer
+            print(f"EM {net}: {'layer':<10} {'mA':>8} {'allowed':>8} {'share':>7}  {'size':<11} location")
+            for layer in [name for name in order if name in worst]:
+                share, milliamps, allowed, size, where = worst[layer]
+                print(f"EM {net}: {layer:<10} {milliamps:8.3f} {allowed:8.3f} {100 * share:6.1f}%  {size:<11} {where}")
+            share, layer = max((entry[0], name) for name, entry in worst.items())
+            print(f"EM {net}: {segments - cell_pins} segments, worst {100 * share:.1f}% of 70% of the DC limit "
+                  f"at {LOAD_SCALE} times load, {worst[layer][1]:.3f} mA on {layer} "
+                  f"({worst[layer][3]}) at {worst[layer][4]}")
+            failed |= share > 1.0
+
+            # Supply taps, from the database's pins
+            for (layer, x0, y0, x1, y1), milliamps in zip(taps[net], tap_current):
+                print(f"EM {net}: tap at ({(x0 + x1) / 2:.2f}, {(y0 + y1) / 2:.2f}) on {layer}, "
+                      f"{milliamps:.2f} mA at {LOAD_SCALE} times load")
+            expected = LOAD_SCALE * 1000 * watts / supply
+            print(f"EM {net}: taps carry {sum(tap_current):.2f} mA of the net's {expected:.2f} mA")
+            if abs(sum(tap_current) - expected) > TAP_BALANCE * expected:
+                print(f"EM: the {net} pins of the database are not where the solver fed the net")
+                failed = True
+            if min(tap_current) == 0.0:
+                print(f"EM: a {net} pin of the database carries no current")
+                failed = True
     except (CheckError, OSError) as error:
         print(f"EM FAIL: {error}")
         return 1

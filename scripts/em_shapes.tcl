@@ -1,6 +1,6 @@
 # Supply shapes of the database that openroad was given with -db, for scripts/em_check.py. Each line is
 # NET KIND LAYER XMIN YMIN XMAX YMAX CUTS in database units: wires and via arrays of the special wiring, with the
-# cut layer and cut count of each via, and the supply pin shapes of the SRAMs.
+# cut layer and cut count of each via, the supply pin shapes of the SRAMs, and the block's own supply pins (taps).
 
 set block [ord::get_db_block]
 set out [open $::env(EM_SHAPES) w]
@@ -43,6 +43,13 @@ foreach net_name {VDD VSS} {
         puts $out "$net_name via $cut_layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $cuts"
       } else {
         puts $out "$net_name wire [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] 0"
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $out "$net_name tap [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0"
       }
     }
   }

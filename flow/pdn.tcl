@@ -59,28 +59,117 @@ foreach inst [$block getInsts] {
 }
 
 # Supply taps
-# Each tap is a TopMetal2 pin on the outermost strap of its rail, three along the north edge and two along the
-# south edge, at the same x for both rails.
-set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
-set tap_layer [[ord::get_db_tech] findLayer TopMetal2]
-proc outermost_strap {net edge} {
-  set chosen ""
+# Each tap is a TopMetal2 pin from its rail's outermost strap to the die edge, three along the north edge and two
+# along the south edge. A chip stripe meets the block only at the edge, so a tap whose path to the edge crosses a
+# strap of the other rail gets that strap cut at the crossing, and the strap's halves are joined under the cut
+# by TopMetal1. Each tap stands over a TopMetal1 strap of the other rail, so that the rails' taps lie 45 um
+# apart and a bridge lies on its own rail's TopMetal1 strap, clear of the other rail's.
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set tech [ord::get_db_tech]
+set tap_layer [$tech findLayer TopMetal2]
+set bridge_layer [$tech findLayer TopMetal1]
+set tap_half [expr {round($tap_width * $dbu / 2)}]
+set cut_half [expr {$tap_half + round(10 * $dbu)}]
+set bridge_overlap [expr {round(10 * $dbu)}]
+
+proc straps_of {net layer} {
+  set found {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire getTechLayer] ne $::tap_layer || [$wire isVia]} {
-        continue
+      if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+        lappend found $wire
       }
-      if {$chosen eq "" || ($edge eq "north" && [$wire yMin] > [$chosen yMin])
-          || ($edge eq "south" && [$wire yMin] < [$chosen yMin])} {
-        set chosen $wire
-      }
+    }
+  }
+  return $found
+}
+
+proc outermost_strap {net edge} {
+  set chosen ""
+  foreach wire [straps_of $net $::tap_layer] {
+    if {$chosen eq "" || ($edge eq "north" && [$wire yMin] > [$chosen yMin])
+        || ($edge eq "south" && [$wire yMin] < [$chosen yMin])} {
+      set chosen $wire
     }
   }
   return $chosen
 }
-set sources {}
+
+# Centre of the TopMetal1 core strap of a net nearest to x; the SRAM grid's narrow TopMetal1 pieces do not count.
+proc nearest_strap_x {net x} {
+  set best ""
+  foreach wire [straps_of $net $::bridge_layer] {
+    if {[$wire getDX] < round(5 * $::dbu)} {
+      continue
+    }
+    set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+    if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+      set best $centre
+    }
+  }
+  return $best
+}
+
+# The TopVia2 array of a net where its TopMetal1 and TopMetal2 straps cross, reused for the bridges
+proc strap_via {net} {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] && [$wire getBlockVia] ne "NULL"} {
+        set via [$wire getBlockVia]
+        if {[$via getTopLayer] eq $::tap_layer && [$wire getDX] >= round(5 * $::dbu)} {
+          return $via
+        }
+      }
+    }
+  }
+  error "[$net getName] has no TopVia2 array on its straps"
+}
+
+# Cut a strap around x and join its halves by a TopMetal1 bridge with a TopVia2 array at each end
+proc cut_strap {strap x} {
+  set swire [$strap getSWire]
+  set net [$swire getNet]
+  set low [expr {$x - $::cut_half}]
+  set high [expr {$x + $::cut_half}]
+  set y_low [$strap yMin]
+  set y_high [$strap yMax]
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] && [$wire xMax] > $low && [$wire xMin] < $high && [$wire yMax] > $y_low && [$wire yMin] < $y_high} {
+      set via [$wire getBlockVia]
+      if {$via ne "NULL" && [$via getTopLayer] eq $::tap_layer} {
+        odb::dbSBox_destroy $wire
+      }
+    }
+  }
+  set x_low [$strap xMin]
+  set x_high [$strap xMax]
+  set type [$strap getWireShapeType]
+  odb::dbSBox_destroy $strap
+  odb::dbSBox_create $swire $::tap_layer $x_low $y_low $low $y_high $type
+  odb::dbSBox_create $swire $::tap_layer $high $y_low $x_high $y_high $type
+  odb::dbSBox_create $swire $::bridge_layer [expr {$low - $::bridge_overlap}] $y_low \
+    [expr {$high + $::bridge_overlap}] $y_high $type
+  set via [strap_via $net]
+  set y [expr {($y_low + $y_high) / 2}]
+  foreach via_x [list [expr {$low - $::bridge_overlap / 2}] [expr {$high + $::bridge_overlap / 2}]] {
+    odb::dbSBox_create $swire $via $via_x $y $type
+  }
+}
+
+# Outermost straps before any tap is added, since a tap's own shape lies further out
+set taps {north 1 6 north 1 2 north 5 6 south 1 4 south 3 4}
+set outermost [dict create]
 foreach net_name {VDD VSS} {
+  foreach edge {north south} {
+    set strap [outermost_strap [$block findNet $net_name] $edge]
+    dict set outermost $net_name $edge [list [$strap yMin] [$strap yMax] [$strap getSWire]]
+  }
+}
+
+foreach {net_name other_name} {VDD VSS VSS VDD} {
   set net [$block findNet $net_name]
+  set other [$block findNet $other_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $net_name]
@@ -88,29 +177,34 @@ foreach net_name {VDD VSS} {
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
   $bterm setSpecial
-  foreach {edge numerator denominator} {north 1 6 north 1 2 north 5 6 south 1 4 south 3 4} {
-    set strap [outermost_strap $net $edge]
-    set x [expr {round($die_width * $numerator / $denominator * $dbu / 10) * 10}]
-    set half [expr {[$strap getDY] / 2}]
+  foreach {edge numerator denominator} $taps {
+    set nominal [expr {round($die_width * $numerator / $denominator * $dbu)}]
+    set x [nearest_strap_x $other $nominal]
+    lassign [dict get $outermost $net_name $edge] strap_low strap_high swire
+    if {$edge eq "north"} {
+      set low $strap_high
+      set high [$die yMax]
+    } else {
+      set low [$die yMin]
+      set high $strap_low
+    }
+    set cuts 0
+    foreach crossing [straps_of $other $tap_layer] {
+      if {[$crossing yMax] > $low && [$crossing yMin] < $high && [$crossing xMin] < $x && [$crossing xMax] > $x} {
+        cut_strap $crossing $x
+        incr cuts
+      }
+    }
+    odb::dbSBox_create $swire $tap_layer [expr {$x - $tap_half}] $low [expr {$x + $tap_half}] $high STRIPE
     set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $tap_layer [expr {$x - $half}] [$strap yMin] [expr {$x + $half}] [$strap yMax]
+    odb::dbBox_create $pin $tap_layer [expr {$x - $tap_half}] [expr {min($low, $strap_low)}] \
+      [expr {$x + $tap_half}] [expr {max($high, $strap_high)}]
     $pin setPlacementStatus FIRM
-    set y [expr {([$strap yMin] + [$strap yMax]) / 2}]
-    dict lappend sources $net_name [format {["TopMetal2", %.3f, %.3f]} [expr {double($x) / $dbu}] \
-      [expr {double($y) / $dbu}]]
-    puts [format "Tap %s %s at x %.3f um (%d/%d of the width), y %.3f um, on a %.1f um strap" $net_name $edge \
-      [expr {double($x) / $dbu}] $numerator $denominator [expr {double($y) / $dbu}] [expr {double([$strap getDY]) / $dbu}]]
+    puts [format "Tap %s %s at x %.3f um (%d/%d of the width is %.3f), %.1f um wide, %d strap of %s cut" \
+      $net_name $edge [expr {double($x) / $dbu}] $numerator $denominator [expr {double($nominal) / $dbu}] \
+      $tap_width $cuts $other_name]
   }
 }
-
-# Power sources for sign-off
-set sources_file [open build/flow/power_sources.toml w]
-puts $sources_file "\[power.sources\]"
-dict for {net_name points} $sources {
-  puts $sources_file "$net_name = \[[join $points {, }]\]"
-}
-close $sources_file
-puts "Supply taps written to build/flow/power_sources.toml"
 
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -floorplanning

@@ -63,14 +63,6 @@ what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
 reason = "every AXI4-Lite access completes with OKAY; the interface has no error response"
 
-# Supply taps, five for each rail on its outermost TopMetal2 strap: three along the north edge and two along the
-# south edge. These are the points that flow/pdn.tcl writes to build/flow/power_sources.toml for this outline.
-[power.sources]
-VDD = [["TopMetal2", 420.820, 1600.050], ["TopMetal2", 1262.460, 1600.050], ["TopMetal2", 2104.100, 1600.050],
-       ["TopMetal2", 631.230, 70.050], ["TopMetal2", 1893.690, 70.050]]
-VSS = [["TopMetal2", 420.820, 1645.050], ["TopMetal2", 1262.460, 1645.050], ["TopMetal2", 2104.100, 1645.050],
-       ["TopMetal2", 631.230, 25.050], ["TopMetal2", 1893.690, 25.050]]
-
 # Memory BIST with one SRAM cell held stuck, and once with none
 [[extra_bench]]
 top = "bowline_wgc_fault_tb"

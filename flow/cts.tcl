@@ -6,6 +6,11 @@ set constraints constraints/flow.sdc
 read_sdc $constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair limits as in placement: data slews to 1 ns, no sg13g2_buf_1
+set repair_slew_margin 60
+set repair_cap_margin 20
+set_dont_use sg13g2_buf_1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -159,6 +164,85 @@ dict for {sram iterms} $sram_pins {
 puts [format "SRAM clock buffers: %d, for %d clock pins, the farthest %.0f um from its nearest leaf buffer" \
   [dict size $sram_pins] [llength $sram_clock_pins] $longest]
 
+# Local buffers for far registers
+# The tree builder leaves some branch nets that reach a few registers several hundred microns from their buffer,
+# such as the register file's read data and the lanes' tail registers. At 450 um and more their clock pins saw
+# 180 to 260 ps at the typical corner before routing, against 150 ps. Registers more than 200 um from the driver
+# of their clock net are grouped within 80 um and each group gets a buffer beside it, so that the long wire drives
+# a buffer input and no register's clock pin. Buffers, clock gates and SRAMs keep their places in the tree, since
+# a buffer on a trunk net shifts a whole subtree.
+set local_master [[ord::get_db] findMaster sg13g2_buf_4]
+set far_limit [expr {200 * $dbu}]
+set group_reach [expr {80 * $dbu}]
+set local_buffers 0
+set far_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv|slgcp)} [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  incr far_nets
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $far {
+      lassign $load iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set buffer [odb::dbInst_create $block $local_master clkbuf_local_$local_buffers]
+    set local_net [odb::dbNet_create $block clknet_local_$local_buffers]
+    $local_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $local_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $local_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr local_buffers
+  }
+}
+puts "Local clock buffers: $local_buffers, on $far_nets clock nets with registers over 200 um from their driver"
+
 # Legal placement of the tree
 detailed_placement
 
@@ -235,7 +319,7 @@ puts [format "AXI clock delay buffers: %d, the core clock arrives %.3f ns after 
 proc instance_count {} {
   return [llength [$::block getInsts]]
 }
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set before_setup [instance_count]
 repair_timing -setup -repair_tns 100 -verbose
 set before_hold [instance_count]
@@ -249,7 +333,7 @@ puts "Cells added by setup repair: [expr {$before_hold - $before_setup}], by hol
 # because the repair does not see the moves of legal placement.
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose

@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/synth.hash flow/floorplan.tcl flow/corners.tcl fl
                    constraints/flow.sdc constraints/func_ports.sdc constraints/common.sdc
 SCAN_INPUTS = $(FLOW_DIR)/floorplan.hash flow/scan.tcl flow/corners.tcl
 PDN_INPUTS = $(FLOW_DIR)/scan.hash flow/pdn.tcl
-PLACE_INPUTS = $(FLOW_DIR)/pdn.hash flow/place.tcl flow/stitch.tcl flow/corners.tcl constraints/flow.sdc \
+PLACE_INPUTS = $(FLOW_DIR)/pdn.hash flow/place.tcl flow/shared_nets.tcl flow/stitch.tcl flow/corners.tcl constraints/flow.sdc \
                constraints/func_ports.sdc constraints/common.sdc
 
 define stage_hash

@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair limits as in placement: data slews to 1 ns, no sg13g2_buf_1
+set repair_slew_margin 60
+set repair_cap_margin 20
+set_dont_use sg13g2_buf_1
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -22,7 +27,7 @@ set_global_routing_layer_adjustment Metal4-TopMetal2 0.05
 
 # Global route
 # Congestion is allowed here so that the report and the map show where it is. The stage still fails below if any
-# layer overflows. The router takes the pins from their shapes, because the detailed router's pin access step had
+# gcell overflows. The router takes the pins from their shapes, because the detailed router's pin access step had
 # not finished after 12 minutes here. Ten rerouting passes leave about 120 tracks of overflow before repair.
 # Thirty left 45 but took 23 minutes against 4.5, and fifty on an earlier floorplan took an hour more.
 global_route -congestion_iterations 10 -congestion_report_file build/flow/grt_congestion.rpt -allow_congestion \
@@ -33,7 +38,7 @@ global_route -congestion_iterations 10 -congestion_report_file build/flow/grt_co
 # gate's enable net came out with a 4.4 ns slew and 2.2 ns of negative slack. The cells that the repair adds or
 # resizes are placed legally and their nets routed again.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
@@ -42,10 +47,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file build/fl
 
 # Overflow by layer
 # The router's own table is in the log. Here we count the gcells whose usage exceeds their capacity on each
-# signal layer. The spine keeps about 150 gcells that are one or two tracks over, mostly on Metal4 and Metal5,
-# which is under 0.01% of the capacity and within what the detailed router moves aside. The stage accepts at
-# most 0.01% of the capacity in all. Anything more means the floorplan or placement must change.
-set overflow_share 0.0001
+# signal layer. Detailed routing starts only from a global route without overflow, so the stage fails on any.
 set total_capacity 0.0
 set total_excess 0.0
 set worst_gcell 0
@@ -77,9 +79,8 @@ for {set level $lowest} {$level <= $highest} {incr level} {
   }
   set total_excess [expr {$total_excess + $excess}]
 }
-set overflow_limit [expr {$overflow_share * $total_capacity}]
-puts [format "Overflow in all: %.0f tracks on %d layers, at most %.0f in one gcell, limit %.0f (0.01%% of %.0f)" \
-  $total_excess $overflowed_layers $worst_gcell $overflow_limit $total_capacity]
+puts [format "Overflow in all: %.0f tracks on %d layers, at most %.0f in one gcell, of %.0f tracks" \
+  $total_excess $overflowed_layers $worst_gcell $total_capacity]
 
 # Antennas
 # Diodes go in where a net's metal area would break the ratio with 30% to spare, and the router then reroutes the
@@ -111,7 +112,7 @@ save_image -resolution 2.0 -display_option {{Heat Maps/Routing Congestion} true}
   -display_option {Nets/Power false} -display_option {Nets/Ground false} build/flow/grt_congestion.png
 puts "Congestion map written to build/flow/grt_congestion.png"
 
-if {$total_excess > $overflow_limit} {
+if {$total_excess > 0} {
   write_db build/flow/grt_overflow.odb
   error "global route overflows by [format %.0f $total_excess] tracks, see build/flow/grt_congestion.png"
 }

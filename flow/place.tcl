@@ -7,6 +7,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Repair limits
+# Repairs keep data slews to 1 ns, 40% of the kit's 2.5 ns, because a net that routing later lengthens must
+# still meet the limit. The smallest buffer stays out of repair, since it ended up driving long nets.
+set repair_slew_margin 60
+set repair_cap_margin 20
+set_dont_use sg13g2_buf_1
+
 # Routing layers
 # The placer's congestion model gets only the platform's light capacity reduction. The heavier per-layer
 # reductions that speed up routing made it inflate the spine's cells towards 90% density, which cost 0.1 ns of
@@ -18,12 +25,21 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
+# Shared SRAM nets
+source flow/shared_nets.tcl
+
 # Scan chains
 source flow/stitch.tcl
 
+# Port buffers
+# Every input and output port meets one buffer at its pin, so the block's port timing does not depend on where
+# the logic behind the port is placed. They go in after stitching, which connects the scan ports. The resizer
+# puts each buffer at its pin, and the clock ports are left to the tree.
+buffer_ports -inputs -outputs
+
 # Repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100
 global_connect
 

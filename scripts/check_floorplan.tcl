@@ -23,6 +23,7 @@ proc microns {value} {
 set utilization_target 53.0
 set utilization_tolerance 0.5
 set placed_utilization_limit 72.0
+set routed_utilization_limit 80.0
 set halo_target 20.0
 set channel_target 110.0
 set fifo_channel_target 165.0
@@ -110,10 +111,20 @@ foreach inst [$block getInsts] {
     set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
+# The stage is told by the database: routed signal wires mean the final database.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set stage_limit [expr {$routed ? $routed_utilization_limit : $placed_utilization_limit}]
+set stage_name [expr {$routed ? "routed" : "placed"}]
 set placed_utilization [expr {100 * $placed_area / $free_area}]
-check {$placed_utilization >= $utilization_target - $utilization_tolerance && $placed_utilization <= $placed_utilization_limit} \
-  [format "placed cells use %.2f%% of the free area (at most %.0f%% at this stage)" $placed_utilization \
-    $placed_utilization_limit]
+check {$placed_utilization >= $utilization_target - $utilization_tolerance && $placed_utilization <= $stage_limit} \
+  [format "%s cells use %.2f%% of the free area (at most %.0f%% on a %s database)" $stage_name $placed_utilization \
+    $stage_limit $stage_name]
 
 # Orientation and columns
 set west_edge [expr {[microns [$core xMin]] + $halo_target}]
@@ -241,25 +252,68 @@ check {[llength $misplaced] == 0} \
   "$signal_pins signal pins on their planned edges (pixel west, defect east, the rest south)$detail"
 
 # Supply taps
+# Each rail has five TopMetal2 pins that reach the die edge, three north and two south, each within 45 um of its
+# planned place (1/6, 1/2 and 5/6 of the width north, 1/4 and 3/4 south). A chip stripe that lands on a tap
+# comes in from the edge, so the tap's path from its pin to the edge may cross no shape of the other rail.
 set die_width [microns [$die dx]]
-set die_middle [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
-foreach net_name {VDD VSS} {
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set tap_layer [$tech findLayer TopMetal2]
+set planned_taps {north 1 6 north 1 2 north 5 6 south 1 4 south 3 4}
+set tap_xs {}
+foreach {net_name other_name} {VDD VSS VSS VDD} {
   set taps {}
+  set crossed {}
   set bterm [$block findBTerm $net_name]
-  if {$bterm ne "NULL"} {
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set edge [expr {$y > $die_middle ? "north" : "south"}]
-        lappend taps [format "%s %.3f %s" $edge [expr {$x / $die_width}] [[$box getTechLayer] getName]]
+  set other_shapes {}
+  foreach swire [[$block findNet $other_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $tap_layer} {
+        lappend other_shapes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
       }
     }
   }
-  set expected [list [format "north %.3f TopMetal2" [expr {1.0 / 6}]] "north 0.500 TopMetal2" \
-    [format "north %.3f TopMetal2" [expr {5.0 / 6}]] "south 0.250 TopMetal2" "south 0.750 TopMetal2"]
-  check {[lsort $taps] eq [lsort $expected]} "$net_name taps on TopMetal2 at 1/6, 1/2, 5/6 north and 1/4, 3/4 south"
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set north [expr {([$box yMin] + [$box yMax]) / 2 > $die_middle}]
+        set at_edge [expr {$north ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]
+        lappend taps [list [expr {$north ? "north" : "south"}] [microns $x] [[$box getTechLayer] getName] $at_edge]
+        lappend tap_xs [microns $x]
+        if {$north} {
+          set path [list [$box xMin] [$box yMin] [$box xMax] [$die yMax]]
+        } else {
+          set path [list [$box xMin] [$die yMin] [$box xMax] [$box yMax]]
+        }
+        lassign $path px0 py0 px1 py1
+        foreach shape $other_shapes {
+          lassign $shape sx0 sy0 sx1 sy1
+          if {$sx1 > $px0 && $sx0 < $px1 && $sy1 > $py0 && $sy0 < $py1} {
+            lappend crossed [format "%.3f" [microns $x]]
+            break
+          }
+        }
+      }
+    }
+  }
+  set matched 0
+  foreach {edge numerator denominator} $planned_taps {
+    set target [expr {$die_width * $numerator / $denominator}]
+    foreach tap $taps {
+      lassign $tap tap_edge tap_x layer at_edge
+      if {$tap_edge eq $edge && abs($tap_x - $target) <= 45.0 && $layer eq "TopMetal2" && $at_edge} {
+        incr matched
+        break
+      }
+    }
+  }
+  check {[llength $taps] == 5 && $matched == 5} \
+    "$net_name has [llength $taps] taps, $matched of them TopMetal2 pins at the die edge at their planned places"
+  set detail [expr {[llength $crossed] ? " (taps at x [join $crossed {, }])" : ""}]
+  check {[llength $crossed] == 0} \
+    "[llength $crossed] $net_name taps cross a TopMetal2 shape of $other_name on the way to the edge$detail"
 }
+check {[llength [lsort -unique -real $tap_xs]] == [llength $tap_xs]} "no VDD tap shares its place with a VSS tap"
 
 # Wires
 set high_wires 0

@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work started, by re
 only. Concrete cases were worked through it step by step, its budgets were recomputed,
 and only faults that could be shown with a failing case were kept. A second review of the
 revised plan added the cases S1 to S6. Trial synthesis then showed that the design is
-far larger than planned, and that finding is entered as T1. The table gives each case
+far larger than planned, and that finding is entered as T1. The floorplan was then
+redesigned, and the faults of an intermediate sketch are entered as F1 to F3. The
+revised plan was reviewed in the same way by a reviewer who had no part in it, and its
+findings are F4 to F6. The table gives each case
 with its severity, the fix or the reason for none, and the bench run or flow run that
 covers it, and it says where that run has not been made yet. Bench runs are named by
 their ``+test`` value, and model tests are the unit tests of the Python model.
@@ -177,28 +180,93 @@ their ``+test`` value, and model tests are the unit tests of the Python model.
        minimum over a wide run is kept, so a second defect along one run is reported only
        where the other copper's own runs see it, which in the review's case is never.
        This part stays open.
-     - model tests and ``random`` for the separate records, none for the open part
+     - model tests and ``random`` for the separate records; the open part by the model
+       test ``test_second_defect_along_wide_run`` (expected failure) and case ``limits``
+       in ``shapes``, which prints it as a known miss
    * - S4
      - serious
      - Label renewals of many long traces come in one burst on one line, overflow the
        alias table and switch off the gap checks with ``k >= 1`` for seven lines.
      - Still open, listed as a known limit in the specification. A burst needs 32,768
        label issues and many parallel traces in one frame.
-     - ``labels`` covers a single renewal only
+     - model test ``test_renewal_burst_keeps_gap_checks`` (expected failure) and case
+       ``renewals`` in ``labels``, which prints it as a known miss
    * - S5
      - serious
      - The chip's TopMetal2 stripes of one rail must cross the block's outermost
        TopMetal2 strap of the other rail to reach a tap, which is a short. Block sign-off
        with ideal sources cannot see it.
-     - Still open. The taps sit on the block's own TopMetal2 straps, and how both rails
-       enter is to be settled with chip integration in the power grid stage.
-     - none yet, listed in the integration notes
+     - Fixed in the grid stage. Each tap is a TopMetal2 pin from its own rail's outermost
+       strap to the die edge, the rails' taps stand 45 um apart, and the other rail's strap
+       is cut where a tap passes it and joined under the cut by TopMetal1. The sign-off
+       command feeds each rail at these pins.
+     - floorplan check (tap path to the edge crosses no shape of the other rail), seen to
+       fail on the grid with taps on the straps; IR drop and ``make em-check`` on the
+       new entry
    * - S6
      - serious
      - A width with ``k >= 1`` is counted between two arms of one net across background,
        since nothing checks the lines between them.
      - Still open, listed as a known limit in the specification.
-     - none
+     - model test ``test_no_width_across_background_between_arms`` (expected failure) and
+       case ``limits`` in ``shapes``, which prints it as a known miss
+   * - F1
+     - serious
+     - A floorplan sketch with the north row full width and a stack of four SRAMs at the
+       east edge below it put the north-east run buffer's pin band 40 um from the top of
+       the stack, and the south-east buffer's band under the stack.
+     - No SRAM stands in front of another's pin band. Every run buffer's band faces at
+       least 300 um of open core.
+     - the rows' floorplan check (``runs/trials/check_floorplan_rows.tcl``, open core in
+       front of each pin band), seen to fail on the column at 110 um; the rows are not in
+       the flow yet
+   * - F2
+     - serious
+     - The same sketch's east stack of two facing pairs rebuilt the column's dead-end
+       channels. R0 and MX keep each pin's x, so a shared bus bit sits at the same x in
+       every stacked channel, and a route over the SRAM between two channels is shorter
+       than one through their mouths.
+     - No channels are stacked. The two facing pairs lead from the pixel and defect pins
+       to the region, and the last two run buffers stand back to back as an island. The
+       shared nets get one buffer per SRAM at its band.
+     - the rows' floorplan check (nets that must pass an SRAM, at most 400), seen to fail
+       on the column with 585; the comparison at global route in
+       ``runs/floorplan_rows.rst``
+   * - F3
+     - serious
+     - A tap pin of one rail at the edge still crosses the outermost TopMetal2 strap of
+       the other rail unless that strap is cut or set back.
+     - As S5. The outermost strap of the other rail is cut at each crossing and joined
+       under the cut by TopMetal1.
+     - floorplan check (tap path to the edge), seen to fail on the old grid
+   * - F4
+     - minor
+     - With ``rb5`` and ``rb6`` 4 um apart, their 20 um halos overlapped by 36 um over
+       824.48 um, and the free area that sizes the outline counted 29,681 um² twice. The
+       synthesized cells then used 52.4% of the real free area, not 53%.
+     - The pair stands 40 um apart, so the halos touch, and the floorplan check fails on
+       any two SRAMs closer than two halos.
+     - the rows' floorplan check (SRAMs closer than two halos, the middle pair's
+       spacing), seen to fail on the placed database of trial R2 (4 um apart)
+   * - F5
+     - minor
+     - The west channel's rows hold about 32,000 um², and the input stage with the
+       extractor needs about 79,000 um² before scan, so the plan's claim that both sit in
+       the channel cannot hold. The spill takes room at the west corridor.
+     - The plan places them in and east of the channel's mouth. The corridor's load is
+       judged at global route.
+     - not covered: trial R2 stopped in the clock-tree stage before global route
+       (``runs/floorplan_rows.rst``)
+   * - F6
+     - minor
+     - The linker with its alias table needs about 365,000 um² at the placement density,
+       nearly twice the open core in front of the label tables, so it cannot stay by
+       their pins and its one-cycle loop spans more than the tables' 277 um.
+     - The plan states the spread and times the loop on the placed database rather than
+       assuming it short.
+     - the linker's paths at the slow corner on the placed database of trial R2: worst
+       -0.132 ns (``u_link.step_kind`` to ``u_link.above_due``), the label-table read to
+       its register +1.13 ns
    * - T1
      - serious
      - At depth 6 the trial netlist has 75,582 cells, about 2.3 times the planned 33,000.

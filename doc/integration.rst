@@ -1,218 +1,362 @@
 Bowline-WGC integration notes
 =============================
 
-Bowline-WGC is a hard block in IHP SG13G2 that takes binarized camera lines on its west
-edge and sends defect records from its east edge, with its registers, test pins, clocks
-and resets on the south edge. These notes give what the chip must provide at the block's
-boundary. The die is 2,524.92 by 1,683.28 um (3:2, 4.250 mm²), the outline that the
-53% rule gives at RTL freeze, and positions in um below are on that die. The ports and
-registers are specified in the interface document, and the floorplan and power grid are
-derived in the implementation plan.
+Bowline-WGC is a hard block in IHP SG13G2. It takes binarized camera lines on its west
+edge and sends defect records from its east edge, and its registers, test pins, clocks
+and resets sit on the south edge. The die is 2,524.92 by 1,683.28 um (4.250 mm²), and
+positions below are in um on that die. The ports and registers are specified in the
+interface document, the function in the specification, and the floorplan and power grid
+are derived in the implementation plan.
+
+Pins
+----
+
+Signal pins are placed by the floorplan stage in the ranges below. The LEF abstract of
+the release gives each pin's shape.
+
+===========  ===================================  =====  =========  ==============================
+edge         ports                                pins   layer      place on the die
+===========  ===================================  =====  =========  ==============================
+west         ``pix_*``                            20     Metal3     y 816.74 to 926.74, in the
+                                                                    ``rb2``/``rb3`` channel
+east         ``dfx_*``                            67     Metal3     y 168.31 to 333.31, in the
+                                                                    FIFO channel
+south        ``clk``, ``s_axil_aclk``             2      Metal2     x 1,242.40 to 1,282.40
+south        ``s_axil_*``, ``rst_n``,             129    Metal2     x 836.00 to 1,688.80,
+             ``scan_*``, ``test_mode``,                             the spine's width
+             ``mbist_*``
+north        ``VDD``, ``VSS``                     3, 3   TopMetal2  see Supply taps
+south        ``VDD``, ``VSS``                     2, 2   TopMetal2  see Supply taps
+===========  ===================================  =====  =========  ==============================
+
+The clock pins lie inside the range of the other south pins. The block routes signals on
+Metal1 to TopMetal1 and keeps TopMetal2 for its supply straps, because the routing LEF
+does not carry the kit's spacing rule beside wide TopMetal2 (TM2.bR). A chip wire that
+passes over the block between its straps must therefore be held to that rule by the
+chip's own DRC.
 
 Clocks
 ------
 
-=================  ===========  ===============  ==========================================
-clock              function     scan shift       source
-=================  ===========  ===============  ==========================================
-``clk``            8.695 ns     40 ns (25 MHz)   chip core clock
+=================  ===============  ===============  ====================================
+clock              ``func``         ``shift``        source
+=================  ===============  ===============  ====================================
+``clk``            8.695 ns         40 ns (25 MHz)   chip core clock
                    (115 MHz)
-``s_axil_aclk``    17.39 ns     40 ns (25 MHz)   ``clk``'s source divided by two
+``s_axil_aclk``    17.39 ns         40 ns (25 MHz)   the source of ``clk`` divided by two
                    (57.5 MHz)
-=================  ===========  ===============  ==========================================
+=================  ===============  ===============  ====================================
 
-The divided ``s_axil_aclk`` must rise together with ``clk`` at the block pins. Paths
-between the two domains are timed at 8.695 ns and nothing in the block synchronizes them,
-so any skew between the two pins comes off that period. The chip's clock tree should
-therefore balance the two pins to each other, not only each to its own sinks. In scan
-shift both clocks run at 25 MHz and also rise together.
+The two clocks must rise together at the block pins. Paths between the two domains are
+timed at 8.695 ns, one ``clk`` period, and the block has no synchronizer between them.
+These paths lie inside the block, so the Liberty model does not carry them. They were
+timed with both clocks rising at the same instant at their pins, with the 0.25 ns setup
+and 50 ps hold uncertainty that each clock carries. Any skew that the chip's tree leaves
+between the two pins comes out of that margin, so the chip should balance the two pins
+to each other as well as to its own sinks, or time the block flat with its netlist and
+SPEF. The AXI4-Lite ports are timed against ``s_axil_aclk``, so the chip logic on that
+interface must run on the same divided clock or its phase.
 
 Resets
 ------
 
 Both resets are synchronous and active low, and each is timed as an input of its own
-domain, so the chip should drive each from a reset synchronizer on that clock.
+clock, so the chip should drive each from a reset synchronizer on that clock. The clocks
+must run while a reset is low.
 
-=====================  ==================  ==================================================
-reset                  timed against       resets
-=====================  ==================  ==================================================
-``rst_n``              ``clk``, 40%        datapath, alias table, record FIFO, counters and
-                                           memory BIST, one cycle after it is sampled low
-``s_axil_aresetn``     ``s_axil_aclk``,    register file and the AXI4-Lite channels
-                       8.7 ns
-=====================  ==================  ==================================================
+=====================  ================  ==========================================================
+reset                  domain            a reset of this domain alone
+=====================  ================  ==========================================================
+``rst_n``              ``clk``           resets the datapath, the alias table, the record FIFO
+                                         (queued records are lost and not counted), the counters
+                                         and memory BIST. ``pix_tready`` and ``dfx_tvalid`` fall at
+                                         the first edge at which ``rst_n`` is sampled low and stay
+                                         low until one cycle after it is sampled high. The register
+                                         file keeps its values, and counter and BIST status reads
+                                         return 0 meanwhile. Afterwards the block waits for
+                                         ``pix_tuser``.
+``s_axil_aresetn``     ``s_axil_aclk``   returns the limits, ``LABEL_START`` and the control bits to
+                                         their reset values. ``awready``, ``wready``, ``arready``,
+                                         ``bvalid`` and ``rvalid`` are low from the first edge at
+                                         which it is sampled low until it ends. The datapath runs on
+                                         and uses the reset limits (0, records off) from its next
+                                         line, and a BIST run in progress continues.
+=====================  ================  ==========================================================
 
-Each reset can be asserted alone. With ``rst_n`` alone the registers keep their values,
-and the records still queued are lost. With ``s_axil_aresetn`` alone the datapath runs on
-and uses the reset limits (records off) from its next line. A BIST run in progress
-continues.
+At power-up both resets are asserted with the clocks running and released in either
+order. Software then writes ``GAP_SQ``, ``WIDTH_SQ`` and ``LABEL_START``, runs memory
+BIST if the test plan asks for it, and starts the first frame with ``pix_tuser`` on its
+first beat. A limit written later takes effect from the next line that the walk starts.
 
-At power-up we suggest this order:
+Port budgets
+------------
 
-1. Start both clocks.
-2. Hold ``rst_n`` and ``s_axil_aresetn`` low for at least four cycles of their clocks.
-   The ``clk`` domain enters reset one cycle after ``rst_n`` is sampled low, and four
-   cycles leave room for that.
-3. Release the two resets, in either order.
-4. Write ``GAP_SQ``, ``WIDTH_SQ`` and ``LABEL_START``.
-5. Run memory BIST if the test plan asks for it.
-6. Start the first frame with ``pix_tuser`` on its first beat.
+The external delay is the chip's part of the period, counted from the mean arrival of
+the clock at the block's registers. Every input is driven by an ``sg13g2_buf_4`` and
+every output loads 20 fF. Min delays are 0 on every port. The last column is what the
+block keeps inside after the 0.25 ns setup uncertainty.
 
-``pix_tready`` is low while ``rst_n`` is low and in the first cycle after it rises. The
-block ignores lines until it sees ``pix_tuser``. Limits written later take effect from
-the next line that the block starts to check.
+==============  =====  ===============================================  =================  ========  ========
+interface       edge   ports                                            clock              external  inside
+==============  =====  ===============================================  =================  ========  ========
+pixel input     west   ``pix_tdata[15:0]``, ``pix_tvalid``,             ``clk``            5.65 ns   2.80 ns
+                       ``pix_tlast``, ``pix_tuser``, ``pix_tready``
+defect output   east   ``dfx_tdata[63:0]``, ``dfx_tvalid``,             ``clk``            3.9 ns    4.55 ns
+                       ``dfx_tlast``, ``dfx_tready``
+AXI4-Lite       south  ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``,    ``s_axil_aclk``    8.7 ns    8.44 ns
+                       ``s_axil_ar*``, ``s_axil_r*``,
+                       ``s_axil_aresetn``
+test, control   south  ``scan_en``, ``test_mode``, ``scan_in[7:0]``,    ``clk``            3.48 ns   4.97 ns
+                       ``scan_out[7:0]``, ``mbist_start``,
+                       ``mbist_done``, ``mbist_fail``, ``rst_n``
+==============  =====  ===============================================  =================  ========  ========
 
-Ports and budgets
------------------
-
-The block is timed with the external delays below, with an ``sg13g2_buf_4`` driving each
-input and 20 fF on each output. The external delay is the chip's part of the period, and
-the block's own paths use the rest.
-
-===============  =====  ===================================  ===============  =============
-interface        edge   ports                                function         scan shift
-===============  =====  ===================================  ===============  =============
-pixel input      west   ``pix_*``                            5.65 ns in and   16 ns
-                                                             out, ``clk``
-defect output    east   ``dfx_*``                            3.9 ns in and    16 ns
-                                                             out, ``clk``
-AXI4-Lite        south  ``s_axil_*``, reset included         8.7 ns in and    16 ns
-                                                             out,
-                                                             ``s_axil_aclk``
-test, control    south  ``scan_*``, ``test_mode``,           3.48 ns (40%),   16 ns
-                        ``mbist_*``, ``rst_n``               ``clk``
-clocks           south  ``clk``, ``s_axil_aclk``
-===============  =====  ===================================  ===============  =============
-
-The pixel budget leaves the block 2.8 ns to its input register at the west pins, and the
-upstream binarizer has the rest because it sits across the die. ``pix_tready``,
-``dfx_tvalid``, ``dfx_tdata`` and ``dfx_tlast`` come straight from registers at their
-edge. Min delays are 0 on every port.
+The test and control budget is 40% of the ``clk`` period. In ``shift`` every port has
+40% of the 40 ns clock, 16 ns, outside the block. The pixel budget is the tightest,
+because the binarizer sits across the die. It leaves room only for a register at the
+west pins, so the chip must deliver the pixel inputs within 5.65 ns and take
+``pix_tready`` within the same. ``pix_tready`` and the ``dfx_*`` outputs come straight
+from registers at their edge. Each input and output port meets one buffer at its pin,
+put in by the placement stage, so the port timing does not depend on where the logic
+behind it lands. The clock ports are left to the tree. The last full sign-off run
+(``signoff_eco``) was made before these buffers and counted 130 ports without one, so
+the release run must confirm them.
 
 Supply taps
 -----------
 
-Supply enters only at five taps per rail. Each tap is a 12 by 12 um TopMetal2 pin of the
-block on the outermost TopMetal2 strap of its own rail along that edge. The VSS taps sit
-at the x of the VDD taps, each on the VSS strap nearest that edge. The LEF gives the
-exact pin shapes.
+Supply enters only at five taps per rail, where the chip's TopMetal2 stripes cross the
+block edge. The block's TopMetal2 straps are 12 um wide, run west to east and alternate
+between the rails every 45 um, and the outermost strap is VSS at both the north and the
+south edge. Each tap is a 12 um wide TopMetal2 block pin that runs from the outermost
+strap of its own rail to the die edge, where the chip's stripe lands on it. Where a VDD
+tap passes the outermost VSS strap, that strap is cut 32 um wide around the tap and its
+halves are joined under the cut by a 52 um TopMetal1 bridge with a TopVia2 array at each
+end. Each tap stands over a TopMetal1 strap of the other rail, so a bridge lies on its
+own rail's TopMetal1 strap. A chip stripe of one rail therefore meets no block shape of
+the other rail on TopMetal2.
 
-=====  ======  ================  ==========================  ==========
-rail   edge    x (of the width)  x (um)                      y (um)
-=====  ======  ================  ==========================  ==========
-VDD    north   1/6, 1/2, 5/6     420.82, 1,262.46, 2,104.10  1,600.05
-VSS    north   1/6, 1/2, 5/6     420.82, 1,262.46, 2,104.10  1,645.05
-VDD    south   1/4, 3/4          631.23, 1,893.69            70.05
-VSS    south   1/4, 3/4          631.23, 1,893.69            25.05
-=====  ======  ================  ==========================  ==========
+=====  ======  ================  ==============================  ==========================
+rail   edge    planned x         x (um)                          runs from, and crosses
+=====  ======  ================  ==============================  ==========================
+VDD    north   1/6, 1/2, 5/6     381.90, 1,281.90, 2,091.90      VDD strap at y 1,600.05,
+                                                                 crosses the cut VSS strap
+                                                                 at y 1,645.05
+VSS    north   1/6, 1/2, 5/6     426.90, 1,236.90, 2,136.90      VSS strap at y 1,645.05
+VDD    south   1/4, 3/4          651.90, 1,911.90                VDD strap at y 70.05,
+                                                                 crosses the cut VSS strap
+                                                                 at y 25.05
+VSS    south   1/4, 3/4          606.90, 1,866.90                VSS strap at y 25.05
+=====  ======  ================  ==============================  ==========================
 
-The block's TopMetal2 straps are 12 um wide, run west to east and alternate between the
-rails every 45 um. The outermost strap is VSS at both the north and the south edge, and
-the y above is each tap's strap centre. A chip VDD stripe that comes in across either
-edge must therefore cross a VSS strap of the block on the same layer to reach its tap,
-which is a short. Block sign-off uses ideal sources on the straps
-and cannot show this. How both rails enter at each tap is still open, and we will settle
-it with chip integration in the power grid stage, before the block's grid is frozen.
+The y values are strap centres. The floorplan check fails when a tap's path to the die
+edge crosses a TopMetal2 shape of the other rail, or when a tap lies more than 45 um
+from its planned x.
 
-Power and IR drop
------------------
+The current per tap is reported by the hand-off in ``bowline_wgc_em.rpt`` at 1.25 times
+peak load. The latest figures are from a trial run of the hand-off on the final database
+of run ``signoff_eco``. That database had the old grid, with both rails' taps at the
+same x on the outermost strap of their rail and no path to the die edge, so these
+figures describe the old taps and will be replaced by those of the release run.
 
-Peak load is the sustained peak-load workload, 512 runs on every line, with every lane
-and run buffer active each cycle. Its power is measured by the sign-off at the typical
-corner and will be given in the README's table. It has not been measured yet. The grid
-was sized from an estimate of about 120 mW, or about 20 mA per tap and rail, and 25 mA at
-1.25 times load. That estimate was made for the planned 33,000 cells, and the trial
-netlist has about 2.3 times as many, so the chip should expect more current at the taps
-than this.
+=====  ======  ===========================  =====================  ===================
+rail   edge    old tap x (um)               tap x now (um)         mA at 1.25x (old)
+=====  ======  ===========================  =====================  ===================
+VDD    north   420.82, 1,262.46, 2,104.10   381.90, 1,281.90,      15.49, 15.07, 15.98
+                                            2,091.90
+VDD    south   631.23, 1,893.69             651.90, 1,911.90       21.47, 25.53
+VSS    north   420.82, 1,262.46, 2,104.10   426.90, 1,236.90,      15.72, 15.55, 16.34
+                                            2,136.90
+VSS    south   631.23, 1,893.69             606.90, 1,866.90       21.27, 24.66
+=====  ======  ===========================  =====================  ===================
 
-The block's own static drop, from ideal sources at its five taps, is held within 1.6% of
-the supply at peak load, which is 2% at 1.25 times peak load because static drop is
-linear in current. The drop of the chip's grid up to the taps adds to the block's. The
-chip's share of the 2% is the remainder once the block's measured drop is taken off, so
-the chip should plan its grid from the measured figure and not from the block's limit.
-At the limit nothing would remain.
+The taps of each rail add up to 93.54 mA, which is 1.25 times the current of the
+89.81 mW that ``signoff_eco`` measured at peak load on the typical corner, at 1.2 V. The south taps
+carry more than the north ones. The chip's stripes and the pads behind them should be
+sized for the release run's figures.
+
+IR drop and current density
+---------------------------
+
+Peak load is the testbench's ``peak`` run, 512 runs on every line with every lane and
+run buffer active each cycle, and its power is measured by the sign-off at the typical
+corner. The block's share of the IR-drop limit is 2% per rail at 1.25 times peak-load
+power (24 mV of 1.2 V), measured from ideal sources at its five taps per rail. Static
+drop is linear in current, so that is 1.6% at the power that the sign-off simulates. At
+chip level the drops of the levels add. The chip's grid from the pads to the taps must
+therefore fit in what remains of the chip's limit once the block's drop is taken off,
+using the block's measured figure where it is known and its 2% where a bound is needed.
+
+=====================================  ================  ================  ====================
+figure at 1.25 times peak load (old)   VDD               VSS               limit
+=====================================  ================  ================  ====================
+worst static drop                      5.59 mV (0.47%)   6.03 mV (0.50%)   24 mV (2%)
+worst current density                  38.2% of the      38.1% of the      70% of the DC limit
+                                       allowed           allowed
+=====================================  ================  ================  ====================
+
+These figures come from the same trial run on the ``signoff_eco`` database with the old
+grid. The worst drop and the worst current density of both rails are on Metal1 rails.
+The release run will replace them.
 
 Scan
 ----
 
-The block has eight scan chains, balanced to one flop. In the trial placement they hold
-11,985 scan flops, 1,499 in one chain and 1,498 in each of the others, with one lockup
-latch where a chain passes from the ``s_axil_aclk`` flops to the ``clk`` flops. The
-SRAMs are not in the chains, since memory BIST tests them.
+The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced to
+one flop. Run ``signoff_eco`` has 1,499 flops in one chain and 1,498 in each of the
+others, and one lockup latch (``sg13g2_dllrq_1``, open while ``s_axil_aclk`` is low) in
+the one chain that passes from the ``s_axil_aclk`` flops to the ``clk`` flops. The SRAMs
+are not in the chains, since memory BIST tests them. The chain order is in the hand-off
+netlist.
 
-=================  ====  ==================================================
-port               dir   use
-=================  ====  ==================================================
-``scan_en``        in    1 during shift
-``test_mode``      in    1 in every test mode, opens every clock gate
-``scan_in[7:0]``   in    chain inputs
-``scan_out[7:0]``  out   chain outputs
-=================  ====  ==================================================
-
-In functional use ``scan_en`` and ``test_mode`` must be held at 0, which is how the
-functional mode is timed. Shift is timed at 25 MHz with both at 1. The trees behind the
-two pins reach every scan flop and clock gate and are built to settle within three
-``clk`` cycles, not one. The test controller should therefore change them at least three
-``clk`` cycles, or one shift cycle, before the first clock edge that must see the new
-value. Capture is not timed as a mode of its own, so it should run at the shift rate
-with ``test_mode`` at 1. The chain order is in the final netlist.
+Shift is timed at 25 MHz on both clocks, rising together, with ``scan_en`` and
+``test_mode`` at 1. ``test_mode`` opens every clock gate. The trees behind the two pins
+reach every scan flop and clock gate and are built to settle within three ``clk``
+cycles, so the test controller should change them at least one shift cycle (40 ns)
+before the first edge that must see the new value. A load or unload takes 1,499 shift
+cycles. Capture is not timed as a mode of its own, so it should run at the shift rate
+with ``test_mode`` at 1 and ``scan_en`` at 0. In functional use ``scan_en`` and ``test_mode`` must be held at
+0, which is how the ``func`` mode is timed. ``make scan-shift-final`` simulates a shift
+through each chain of the final database, and passed in run ``signoff_eco``.
 
 Memory BIST
 -----------
 
-A BIST run tests all 13 SRAMs at once with March C-, with a solid and then a checkerboard
-background. It is started in one of two ways:
+A BIST run tests all 13 SRAMs at once with March C-, with a solid and then a
+checkerboard background, one access per cycle on ``clk``. That is 2 x 10 x 512 = 10,240
+cycles of accesses plus the idle cycles around each change of ``A_BIST_EN``, about
+89 us.
 
-* a write of 1 to ``CTRL.MBIST_START``, or
-* a rising edge of ``mbist_start``, which is sampled on ``clk`` and must stay high for at
-  least one cycle.
+==========================  =============  ==============================================
+control or result           where          use
+==========================  =============  ==============================================
+``CTRL.MBIST_START``        0x004, bit 0   write 1 to request a run
+``mbist_start``             pin, in        a rising edge requests a run, sampled on
+                                           ``clk`` and timed against it
+``CTRL.MBIST_INVERT``       0x004, bit 1   compares expect inverted data, so every fail
+                                           bit sets on good memories, written before or
+                                           with the request
+``STATUS.mbist_busy``       0x008, bit 0   requested or running
+``STATUS.mbist_done``,      0x008, bit 1,  the run has ended, held until the next request
+``mbist_done``              and pin, out
+``STATUS.mbist_fail``,      0x008, bit 2,  OR of the fail bits
+``mbist_fail``              and pin, out
+``MBIST_FAIL``              0x018,         one bit per memory: ``lb0``, ``lb1``, ``rb0``
+                            bits 12:0      to ``rb6``, ``lt0``, ``lt1``, ``rf_lo``,
+                                           ``rf_hi``
+``DISCARDED_RECORDS``       0x030          records dropped when the run started
+==========================  =============  ==============================================
 
-Requests made while a run is pending or running are merged into it. The run starts at the
-next line boundary once no output transfer is pending. The records still queued are
-dropped and counted in ``DISCARDED_RECORDS``, and ``pix_tready`` and ``dfx_tvalid`` stay
-low until the run ends. A run takes about 10,300 cycles of ``clk``, about 89 us.
+Requests made while a run is pending or running are merged into it. The request is
+taken at the next line boundary once no output transfer is pending. ``pix_tready`` goes
+low after the last beat of the present line, the reporter presents no new record once
+``dfx_tvalid`` has been accepted, and the records still queued are discarded and
+counted. ``pix_tready`` and ``dfx_tvalid`` stay low while the run lasts. The fail bits
+clear when a run starts and hold their values after it ends. Afterwards the datapath
+starts empty, and the next frame must begin with ``pix_tuser``. ``rst_n`` resets memory
+BIST with the rest of the ``clk`` domain, while ``s_axil_aresetn`` leaves a run going.
 
-At the end ``mbist_done`` rises and stays high until the next request, and ``mbist_fail``
-is high if any memory failed. ``STATUS`` gives the same bits, and ``MBIST_FAIL`` has one
-bit per memory, 13 in all. Afterwards the block starts empty, and the next frame must
-begin with ``pix_tuser``. ``CTRL.MBIST_INVERT`` makes every compare fail on good
-memories, which checks the fail path from the test controller.
+``make bist-fault`` simulates the BIST in Verilator on the RTL with the kit's SRAM
+models. It starts a run by register write three times, with every memory fault-free,
+with bit 37 of word 341 of ``rb3`` stuck at 1, and with bit 0 of word 163 of ``lt1``
+stuck at 0, and checks ``STATUS`` and that ``MBIST_FAIL`` names only the faulty memory.
+On the final netlist the BIST is run, with fault-free memories and the invert bit, by
+the testbench's ``bist`` run in the sign-off's gate-level simulation, which passed in
+run ``signoff_eco``. The result of ``make bist-fault`` is to be filled from the release
+run.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view below from a clean checkout and the installed tools,
-into ``build/handoff``. The Liberty and SPEF of each corner are written in an OpenROAD
-session that has only that corner's libraries loaded. The SDC is written from the
-functional mode with the built clock tree, so its port delays carry the reference to the
-mean clock arrival.
+``make handoff`` writes every view into ``build/handoff`` from the final database, after
+``make gds`` and a run of the sign-off's IR check into ``build/signoff/handoff``. Each
+view is checked where it is made, and the logs of the checks are in
+``build/handoff_check``. ``make signoff`` runs ``make handoff`` first and then the whole
+sign-off and the project's own checks.
 
-==========  ===================================================================
-view        content
-==========  ===================================================================
-GDS         the block's layout
-netlist     final Verilog netlist, scan chains included, SRAMs as macro
-            instances
-LEF         abstract with the outline, signal pins by edge, the TopMetal2
-            supply pins at the taps, and obstructions
-Liberty     timing model of the ports, one file for each corner:
-            ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
-SPEF        extracted parasitics of the routed block, one for each corner, by
-            OpenROAD's extractor with the platform's rules
-SDC         the functional mode; ``constraints/shift.sdc`` gives scan shift
-==========  ===================================================================
+=============  ==============================  ================================================
+view           files                           check
+=============  ==============================  ================================================
+GDS            ``bowline_wgc.gds``             written by KLayout from the final DEF with the
+                                               kit's cell and SRAM layouts, which fails on any
+                                               error or warning but the SRAM bit-cell views
+                                               that have no layout, and the LEF check finds a
+                                               layout for each placed cell
+netlist        ``bowline_wgc.v``               instances by master against the database, less
+                                               the cells without signal pins (fillers, decaps)
+LVS netlist    ``bowline_wgc_pg.v``            with supply pins, for chip LVS, instances by
+                                               master against the database, less the fillers
+LEF            ``bowline_wgc.lef``             outline and each pin's shape, layer and label
+                                               against the GDS (signal layers are obstructed
+                                               over the used area, TopMetal2 strap by strap
+                                               with the tap pins cut out)
+Liberty        ``bowline_wgc_slow.lib``,       ports against the netlist at each corner, and
+               ``bowline_wgc_typical.lib``,    setup and hold slack of each port against the
+               ``bowline_wgc_fast.lib``        block's own timing at the slow corner, within
+                                               15 ps
+SPEF           ``bowline_wgc_slow.spef``,      read back by the OpenROAD runs that write the
+               ``bowline_wgc_typical.spef``,   Liberty and SDC of its corner
+               ``bowline_wgc_fast.spef``
+SDC            ``bowline_wgc_func.sdc``,       read with the hand-off netlist and the kit's
+               ``bowline_wgc_shift.sdc``       libraries alone and written again, where each
+                                               line must come back unchanged and none may
+                                               read another file
+IR report      ``bowline_wgc_ir.rpt``          worst drop of each rail at 1.25 times peak
+                                               load against 2%
+EM report      ``bowline_wgc_em.rpt``          current density on each layer against 70% of
+                                               the DC limit at 1.25 times load, the current
+                                               of each tap, and the taps' sum against the
+                                               rail's current within 1%
+=============  ==============================  ================================================
 
-The reports come from ``make signoff``, which runs after the views are written: the
-static IR drop in ``build/signoff/bowline_wgc/ir``, the current density at 1.25 times
-peak load in ``build/owncheck/em/em.log``, and the BIST run on the final netlist as the
-item ``final/test=bist`` of the sign-off's gate-level simulation.
+The Liberty corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``,
+each written by an OpenROAD run that has only that corner's libraries loaded. The kit's
+SRAMs are characterized at -55 C for the fast corner, so that corner uses them with the
+standard cells at -40 C. The models hold no derates, so integration applies its own OCV.
+The clock-to-output tables are measured on the block without derates at each load of the
+table. The SDC files have every value resolved, so each port delay refers to the mean
+clock arrival through its own ``-reference_pin`` and reads without any other file. They
+are meant for timing the block flat with the netlist and SPEF.
 
-The macros' fast corner is characterized at -55 C, so the block's fast corner uses that
-SRAM Liberty with the standard cells at -40 C.
+The views leave out the following, and the chip must cover these itself:
+
+* The input setup and hold checks of the Liberty are scalar values, taken at the slew
+  that an ``sg13g2_buf_4`` gives on each input in the block's own timing. A chip driver
+  with a much different slew is not reflected.
+* The model has no output hold. Its clock-to-output arcs are the latest ones, so hold at
+  a chip register that a block output drives must be checked flat, or taken from the
+  block's constraint, which keeps each output stable until the mean clock arrival at the
+  block's registers (min output delay 0).
+* The SPEF is extracted once with the platform's nominal rules. The slow and fast files
+  are that file with its capacitance scaled by 1.12 and 0.88, as the sign-off times
+  those corners, and resistance is not scaled.
+* The BIST fault simulation runs on the RTL only, and on the single-port memories only,
+  since the two-port FIFO memories use the kit's ideal model without a stuck cell.
+
+Known limits of the function
+----------------------------
+
+The specification lists, in its section Known limits, the cases that the function
+leaves out on purpose. Each lane compares at most four window runs for a checked run. A
+run reports only its smallest gap and width, so a second defect along one wide run can
+go unreported (S3). Label renewals of many long traces on one line can overflow the
+alias table and switch off the gap checks with ``k >= 1`` for seven lines (S4). A width
+with ``k >= 1`` does not look at the lines between the two runs, so two arms of one net
+can show a width across background (S6). A shallow diagonal trace two lines thick is not
+measured vertically.
+
+Two window lines dense in different halves of the line can overrun the walk's budget. A
+probe outside the testbench found a second pattern that overruns, six lines of 512 runs,
+a blank line and then two lines of copper over columns 0 to 15,399 followed by 493
+one-pixel runs at a 2-pixel pitch. The second of those lines is cut at column 16,227
+with 414 runs. No test holds this case yet. Software sees every line whose check was cut
+short, since the line record carries its ``overflow``, ``overrun`` and ``alias`` flags
+and ``OVERFLOW_LINES``, ``OVERRUN_LINES`` and ``ALIAS_OVERFLOW_LINES`` count them.
 
 Status
 ------
 
-The block is not signed off yet. The README's table of targets against measured results
-is the current status, and every target that is still missed stands in
-``signoff/pending`` with its figure.
+The block is not signed off. The README's table of targets against measured results
+gives the current status, and each target still missed stands in ``signoff/pending``
+with its figure. The figures above from run ``signoff_eco`` and its trial hand-off rest
+on the old column floorplan and grid, and the release run will replace them.

@@ -299,6 +299,33 @@ the die at 3:2 with a core margin of 24 sites (11.52 um) at the sides and three 
 of 2,524.92 by 1,683.28 um (4.250 mm²) and a core of 2,501.76 by 1,659.42 um, whose free
 area of 2.214 mm² is 53.1% used. This is the outline at RTL freeze.
 
+Later stages add cells to the same free area, and the floorplan check holds each stage
+to a bound. At placement, scan replaces every flop by its larger scan twin and the
+repair adds buffers, which took the 53.1% to between 65.9% and 68.4% in the runs so far,
+and the bound is 72%. From the clock tree on, the flow adds three kinds of cells whose
+size follows from the netlist rather than from the placement:
+
+=========================  ======================================================  ========
+cells                      size                                                    budget
+=========================  ======================================================  ========
+clock trees                12,001 clock pins in clusters of at most 8, each        5.0%
+                           cluster behind one buffer, with the trunks above them;
+                           108,693 um² in run ``signoff_eco``
+hold buffers               about one delay cell for each of the 1,502 SRAM input   2.0%
+                           pins that logic drives, and the short scan paths;
+                           38,456 um² in run ``signoff_eco``
+antenna diodes, ECO        one diode cell on each long net that breaks the ratio,   1.0%
+                           and the ECO's resized and added cells; 6,592 um² of
+                           diodes and 2,841 um² of other ECO cells in run
+                           ``signoff_eco``
+=========================  ======================================================  ========
+
+The bound on the final database is therefore 72% + 8% = 80% of the free area. A
+database over it has more cells than these stages account for, and the cause is
+looked for in the stage that added them. Whether the region routes at that density is
+judged at global route, where any overflow stops the flow.
+
+
 Macros
 ~~~~~~
 
@@ -366,8 +393,9 @@ clocks                          south  x 1,242.40 to 1,282.40 um, mid-spine     
 AXI4-Lite, test, BIST, resets   south  x 836.00 to 1,688.80 um, the spine's width     Metal2
 ==============================  =====  =============================================  ======
 
-The pixel pins, the ``rb2`` and ``rb3`` channel and the line buffers' channel lie at one
-height, so the input register sits beside the pins and its words run straight east to
+Every input and output port meets one buffer at its pin, put in by the placement stage,
+so the block's port timing does not depend on where its logic lands. The pixel pins, the
+``rb2`` and ``rb3`` channel and the line buffers' channel lie at one height, so the input register sits beside the pins and its words run straight east to
 ``lb0`` and ``lb1``. The defect pins sit at the FIFO channel, next to the output register.
 No signal crosses a column, because the SRAMs block Metal1 to Metal4 and the grid takes
 Metal5 and TopMetal1 above them, so every net between the columns goes through the spine
@@ -375,6 +403,32 @@ or around the open ends of the columns. Signals may also use TopMetal1, the only
 that carries a net north to south over an SRAM. They stay off TopMetal2, whose spacing
 rule beside the wide straps (TM2.bR in the kit's DRC deck) the routing LEF does not
 carry.
+
+Shared nets and the revision under way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column does not route as it stands. A net that the run buffers share, and any cone
+that the placer spreads over two channels, has to cross an SRAM, and global route
+overflows at the column's east side (``runs/column_crossings.rst``). Each SRAM wrapper
+therefore gets its own driver on the nets that several wrappers share (write data,
+address, enables and BIST). After global placement the placement stage takes out each
+such net's buffer tree and puts one ``sg13g2_buf_4`` in front of each wrapper's pin
+band, driven from the net's root, so that no branch runs from one band to the next. On
+this netlist that is 139 nets and 716 buffers. Global route still overflows by 745
+tracks with it.
+
+A floorplan in rows was designed as the alternative, with every SRAM's pin band facing
+one open region: three run buffers along the north edge with their pins down, two at
+the ends of the south edge with their pins up, the line buffers and the FIFO pair as
+facing pairs at the west and east edges, and the last two run buffers back to back in
+the middle (``runs/trials/floorplan_rows.tcl``). Its trials did not route either
+(``runs/floorplan_rows.rst``). With the label tables beside the line buffers, the SRAMs
+of the middle band took 92% of its width, and global route overflowed by 15,801 tracks in
+the two 100 um corridors between the north and south halves. With the label tables in
+the south row, the corridors widened to 239 um, but the lanes' result registers packed
+the corner between the FIFO pair and the north row so densely that the clock tree could
+not be placed legally. The column stays in the flow until an arrangement passes global
+route.
 
 Power grid
 ----------
@@ -395,19 +449,29 @@ Metal4 pins below and to TopMetal1 above, and TopMetal1 connects to TopMetal2. V
 VSS straps alternate on each layer, 45 um apart on TopMetal1 and TopMetal2.
 
 Supply enters only at five taps per rail, where the chip's TopMetal2 stripes meet the
-block. Each tap is a 12 by 12 um TopMetal2 pin on the outermost strap of its own rail
-along its edge, and these points are the sign-off's power sources. Each VSS tap sits at
-the x of a VDD tap, on the VSS strap nearest that edge. The positions are fractions of
-the die width, and on the trial die they are these:
+block. The chip's stripes reach the block on TopMetal2, which is also the layer of the
+block's west-east straps, and there is no higher layer to cross on. On this grid the
+outermost strap is VSS at both the north and the south edge, so a VDD stripe coming in
+from either edge must pass a VSS strap. Each tap is therefore a 12 um wide TopMetal2 pin
+that runs from the outermost strap of its own rail to the die edge, where the chip's
+stripe lands on it. Where a VDD tap passes the outermost VSS strap, that strap is cut
+32 um wide around the tap, 10 um clear on each side, and its two halves are joined under
+the cut by a 52 um TopMetal1 bridge with a TopVia2 array at each end. The rails' taps
+have their own places, 45 um apart: each tap stands over the nearest TopMetal1 strap of
+the other rail, so a bridge lies on its own rail's TopMetal1 strap and clear of the
+other rail's. The sign-off command feeds each rail at its block pins.
 
-=====  ======  ================  ==========================  =================
-rail   edge    x (of the width)  x on the trial die (um)     y of the tap (um)
-=====  ======  ================  ==========================  =================
-VDD    north   1/6, 1/2, 5/6     429.18, 1,287.54, 2,145.90  1,684.56
-VSS    north   1/6, 1/2, 5/6     429.18, 1,287.54, 2,145.90  1,639.56
-VDD    south   1/4, 3/4          643.77, 1,931.31            64.56
-VSS    south   1/4, 3/4          643.77, 1,931.31            19.56
-=====  ======  ================  ==========================  =================
+=====  ======  ================  =================================  ===================
+rail   edge    planned x         x on this die (um)                 cut strap
+=====  ======  ================  =================================  ===================
+VDD    north   1/6, 1/2, 5/6     381.90, 1,281.90, 2,091.90         VSS at y 1,645.05
+VSS    north   1/6, 1/2, 5/6     426.90, 1,236.90, 2,136.90         none
+VDD    south   1/4, 3/4          651.90, 1,911.90                   VSS at y 25.05
+VSS    south   1/4, 3/4          606.90, 1,866.90                   none
+=====  ======  ================  =================================  ===================
+
+The floorplan check fails when a tap's path from its pin to the die edge crosses a
+TopMetal2 shape of the other rail, or when a tap is more than 45 um from its planned x.
 
 The limit is 2% static drop per rail at 1.25 times the peak-load power. Static drop is
 linear in current, so this is 2% / 1.25 = 1.6% at the peak-load power that the sign-off
@@ -415,27 +479,16 @@ simulates, about 19 mV of the 1.2 V supply. Current density must stay under 70% 
 technology LEF's DC limit on every strap and via at 1.25 times load, and the project's
 own script judges it from the sign-off's current files.
 
-The taps limit first. We estimated about 20 mA per tap at peak load and 25 mA at 1.25
-times load, from an even share of about 100 mA per rail (about 120 mW at 1.2 V). That
-estimate was made for the planned 33,000 cells, and the trial netlist is about 2.3
-times larger, so the tap currents will be higher. The measured peak-load power replaces
-the estimate once the sign-off's power run gives it. A 2 um TopMetal2 strap is 150
-squares over 300 um, or 2.2 ohm at 0.0145 ohm per square, and with 20 mA drawn off
-evenly along it, it drops 22 mV, more than the whole block budget. We therefore make
-every TopMetal2 strap 12 um wide, as wide as a tap strap, so that a tap can land on the
-outermost strap of its rail at any x. Over 300 um that strap is 25 squares and drops
-3.6 mV under the same load. At 70% of the LEF's 16 mA/um it carries 134 mA, several
-times the estimated tap current. The TopVia1 and TopVia2 arrays are filled at every
-strap crossing by the grid generator and are judged by the current density script,
-which has not run yet.
-
-One point is not settled. The chip's stripes reach the block on TopMetal2, and so do the
-block's west-east straps. On the trial grid the outermost strap is VDD at the north edge
-and VSS at the south edge, so a chip VSS stripe entering from the north, or a VDD stripe
-entering from the south, must cross a strap of the other rail on the same layer, and
-there is no higher layer to cross on. Block sign-off puts ideal sources on the straps and
-cannot see this. The entry of both rails at each tap will be agreed with chip
-integration in the power grid stage.
+The taps limit first. At the 89.8 mW that run ``signoff_eco`` measured at peak load, a
+rail carries about 75 mA, or 94 mA at 1.25 times load, which is about 19 mA per tap if
+the five share it evenly. A 2 um TopMetal2 strap is 150 squares over 300 um, or 2.2 ohm
+at 0.0145 ohm per square, and with 20 mA drawn off evenly along it, it drops 22 mV, more
+than the whole block budget. We therefore make every TopMetal2 strap 12 um wide, as wide
+as a tap, so that a tap can land on the outermost strap of its rail at any x. Over
+300 um that strap is 25 squares and drops 3.6 mV under the same load. At 70% of the
+LEF's 16 mA/um it carries 134 mA, several times the tap current. The TopVia1 and TopVia2
+arrays are filled at every strap crossing by the grid generator, and the bridges' arrays
+are copies of those.
 
 Scan
 ----

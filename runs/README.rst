@@ -32,6 +32,11 @@ trial_p4g             note 8   route      --        --        --      --        
 trial_c2              note 9   CTS        -0.013    -0.026    +0.028  --        --   --        77,262   --
 signoff_eco           7f1f35d  GRT        -0.555    -5.732    -0.512  319       --   --        77,262   95,616
 signoff_eco           7f1f35d  sign-off   -7.042    -1,040    +0.033  --        240  1.621     77,262   98,164
+trial_r               note 10  GRT        -0.698    -23.26    -0.033  15,801    --   --        77,262   96,033
+trial_f               note 10  placement  -0.159    -2.902    --      --        --   --        77,262   --
+trial_c               note 10  GRT        -2.635    -16.61    -0.209  745       --   --        77,262   96,956
+trial_r2              note 10  placement  -0.185    -4.050    --      --        --   --        77,262   --
+trial_r4              note 10  placement  -0.341    -9.004    --      --        --   --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -67,6 +72,14 @@ tree while the walk was being written, and cannot be rebuilt from a commit:
    by hand on the placed database of ``trial_p4g`` (``clock_slew.rst``). Its figures
    are the stage's own, with placement parasitics.
 
+10. The stage scripts committed in ``e16162e`` (shared-net buffers, port buffers, repair
+    slew limits), run by hand from the synthesized netlist of run ``signoff_eco`` with
+    the floorplan of the trial: the rows of ``runs/trials/floorplan_rows.tcl`` in its
+    forms R, F, R2 and R4, or the column of ``64f18a6`` (C). F, R2 and R4 stopped in the
+    clock-tree stage; R and C stopped at the global-route stage's overflow check
+    (``floorplan_rows.rst``). R, F and C ran before the clock-tree stage's local buffers
+    were added, and their grids had the old taps.
+
 From ``fifo_south_80`` on, the figures at GRT are from global-route parasitics after the
 stage's own repair, and hold is the worse of the two corners.
 
@@ -77,6 +90,7 @@ the clock tree and global route stages, by hand on the placed database of
 and about 1,000 tracks of overflow at global route, mostly at the record FIFO pair) and
 ``route_first.rst`` (the FIFO pair moved south, wider channels, the first detailed
 route, where its markers lie, and the first whole sign-off run),
+``floorplan_rows.rst`` (the rows floorplan against the column at global route),
 ``column_crossings.rst`` (where the nets across the west column come from, and trials
 at placement and global route to take them off the SRAMs) ``clean_signoff.rst``
 (``make signoff`` from a clean clone, and its sign-off run), ``clock_slew.rst``

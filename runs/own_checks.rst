@@ -33,3 +33,57 @@ The EM check was also run on that placed database's VDD currents, which come fro
 OpenROAD's default activity at the slow corner and not from the peak-load workload. It
 found no shape missing and gave 60.4% of the allowed density on a Metal1 rail as the
 worst. These trial currents are not a sign-off figure.
+
+Items of the revised floorplan
+------------------------------
+
+The floorplan check gained items for the rows floorplan (``doc/plan.rst``, Floorplan).
+Each new item was seen to fail on the placed database of trial C, the west column on the
+same netlist, whose grid still had the taps on the straps (``floorplan_rows.rst``):
+
+=====================================  =====================================================
+item                                   result on trial C
+=====================================  =====================================================
+open core in front of each pin band    ``FAIL u_rb0's pins face 110.00 um of open core up to
+                                       u_rb1 (at least 300 um)``, and the same for ``u_rb1``
+                                       to ``u_rb5``
+nets that must pass an SRAM            ``FAIL 585 signal nets must pass an SRAM (at most 400)``
+taps at the die edge                   ``FAIL VDD has 5 taps, 0 of them TopMetal2 pins at the
+                                       die edge at their planned places``, and the same for VSS
+tap path to the edge                   ``FAIL 5 VDD taps cross a TopMetal2 shape of VSS on the
+                                       way to the edge (taps at x 1893.690, 631.230, ...)``
+taps of the two rails apart            ``FAIL no VDD tap shares its place with a VSS tap``
+=====================================  =====================================================
+
+The same items pass on the power-grid database of trial R2, with the new taps: every
+band faces 372.03 um or more, 73 nets must pass an SRAM before placement, and no tap's
+path crosses the other rail.
+
+Hand-off checks
+---------------
+
+Each check that ``make handoff`` makes was run once on a wrong file, in a scratch copy of
+the hand-off of run ``signoff_eco``:
+
+=====================  ===============================================  =========================================
+check                  bad input                                        result
+=====================  ===============================================  =========================================
+LEF against GDS        SIZE set to 1680.00 and the ``clk`` pin moved    ``the outline differs``, ``clk: no GDS
+                       by 1 um                                          pin shape``, ``LEF FAIL``
+netlist count          one ``sg13g2_antennanp`` line deleted            ``sg13g2_antennanp 1210 of 1211``,
+                                                                        ``NETLIST CHECK FAIL``
+SDC read back          a reference pin renamed to a missing pin         ``Error 130``, exit 1
+SDC self-contained     a ``source`` of a file outside the hand-off      ``needs another file``,
+                       added                                            ``SDC CHECK FAIL``
+Liberty against block  hold of ``dfx_tready`` raised by 0.2 ns          ``hold slack differs by at most
+                                                                        200.0 ps``, ``LIBERTY FAIL``
+Liberty ports          a pin renamed                                    ``ports that differ``, naming it
+Liberty read           the file truncated                               ``unterminated string constant``, exit 1
+IR report              one VDD pin set to 1.170 V                       ``37.50 mV (3.13%)``, ``IR FAIL``
+IR report              the VSS voltage file removed                     ``IR FAIL: No such file``, exit 1
+EM report              one VDD tap moved 100 um in the shapes file      ``taps carry 80.50 mA of the net's
+                                                                        93.54 mA``, ``EM FAIL``
+EM report              120 mA on one TopMetal2 segment                  ``111.6%``, ``EM FAIL``
+BIST fault             the kit's SRAM core without the stuck cell       ``mbist_fail is 0``,
+                                                                        ``BIST FAULT CASE FAIL``
+=====================  ===============================================  =========================================

@@ -11,22 +11,30 @@ BIST and an AXI4-Lite register file.
 ![Routed design, run signoff_eco](runs/pictures/signoff_eco.png)
 
 The design is **not signed off**. The RTL is frozen at commit `5d541c1` (no RTL file has
-changed since), and the outline is fixed at 2,524.92 by 1,683.28 um. `make signoff` has
-been run in one call from a clean clone of commit `7f1f35d` (run `signoff_eco`,
-`runs/signoff_eco.rst`): it rebuilt every stage from synthesis through the detailed
-route and the ECO stage to GDS and the hand-off views, and ran the sign-off command and
-the project's own checks, in 4 hours 24 minutes. The sign-off command's verdict is
-SIGNOFF OPEN, with every miss on the pending list: the router left 1,377 markers, nearly
-all over two SRAMs, setup is missed by 7.0 ns at the slow corner, and clock slew and the
-electrical limits are missed. Hold, power, IR drop, current density, equivalence and the
-gate-level simulation on the final netlist pass. Of the project's own checks, only the
-floorplan check on the final database fails (73.2% of the free area against 72%).
+changed since), and the outline is fixed at 2,524.92 by 1,683.28 um. The last full
+`make signoff` ran from a clean clone of commit `7f1f35d` (run `signoff_eco`,
+`runs/signoff_eco.rst`) and gave SIGNOFF OPEN: the router left 1,377 markers, nearly all
+over two SRAMs of the west column, setup was missed by 7.0 ns at the slow corner, and
+clock slew and the electrical limits were missed. Hold, power, IR drop, current density,
+equivalence and the gate-level simulation on the final netlist passed.
+
+Since then the flow has changed, and no `make signoff` has run on it. The global-route
+stage now fails on any overflow, and on the present flow it stops there: the west column
+overflows by 745 tracks even with one buffer per SRAM wrapper on the shared nets (trial
+C). A floorplan in rows, with every SRAM's pin band facing one open region, was built and
+compared with it at global route; it overflowed by 15,801 tracks in the corridors beside
+the middle pair, and with wider corridors its clock tree could not be placed legally
+(`runs/floorplan_rows.rst`). The supply taps are now TopMetal2 pins at the die edge that
+cross no strap of the other rail, every port has a buffer, repairs hold slews to 1 ns,
+and the clock tree buffers far registers locally.
 
 ## Targets and results
 
 Layout and sign-off figures come from the sign-off command's run in run `signoff_eco`,
-`make signoff` on the files of commit `7f1f35d`. Bench, coverage and mutant figures come
-from the same run, and the project's own checks ran on the same final database.
+`make signoff` on the files of commit `7f1f35d`, and the project's own checks ran on the
+same final database. Bench, coverage and mutant figures come from run `bench_faults` on
+the bench of commit `4d6bd37` (`runs/bench_tests.rst`). The global-route figures come
+from trial C on the stage scripts of `e16162e` (`runs/floorplan_rows.rst`).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -41,43 +49,50 @@ from the same run, and the project's own checks ran on the same final database.
 | Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.402% (4.82 mV) on VSS at 89.8 mW | met |
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 38.2% of that 70% (`make em-check`) | met |
 | Planned size | about 33,000 cells | 77,262 standard cells at depth 6 (98,164 placed with tree, repair and diodes) | open, see `runs/trial_synthesis.rst` |
-| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 73.2% on the final database | fixed at RTL freeze; the check's 72% bound is missed |
+| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.9% placed (trial C), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
+| Global route | no overflow | 745 tracks over on the west column (trial C); 15,801 on the rows (trial R) | open, see `runs/floorplan_rows.rst` |
 | Detailed route | no router marker | 1,377 markers, 325 shorts, 12 antenna nets | open, see `runs/signoff_eco.rst` |
 | DRC and LVS | no marker, no mismatch | 240 DRC markers; LVS 7 shorts | open |
-| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 1,030 ps; 523 slew and 235 capacitance pins over; 130 ports without a buffer | open |
+| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 1,030 ps; 523 slew and 235 capacitance pins over; 130 ports without a buffer (run `signoff_eco`, before the port buffers, the slew limits and the local clock buffers) | open |
 | Scan | eight balanced chains | 8 chains of 1,498 and 1,499 flops, 1 lockup latch; shift simulation passes every chain of the final netlist | met |
 | Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles | met at RTL |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; 5 survivors without a better test yet, listed in `runs/signoff_eco.rst` | met |
-| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL, 24 of 24 on the synthesized and final netlists | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; 3 survivors, each with the reason no test kills it, in `runs/bench_tests.rst` | met |
+| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL (run `bench_faults`), 24 of 24 on the synthesized and final netlists (run `signoff_eco`); review cases S3, S4 and S6 print as known misses | met |
 | Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database | met |
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model (79 unit tests), the full
-RTL at depth 6 (frozen), the twelve-run bench with coverage and the mutant bars, the
-four-state reset check, the scan shift simulation on the final netlist, hold at every
-corner, power, static IR drop and current density at the peak load, the netlist checks
-and gate-level simulation on the final netlist, the early sign-off check on the placed
-database, and `make signoff` from a clean checkout through the ECO stage. Each of the
-project's own checks has been seen to fail on a bad input (`runs/own_checks.rst`).
+Closed: the specification and interface, the reference model (83 unit tests, and three
+that assert the right outcome of the review cases S3, S4 and S6 and are expected to
+fail), the full RTL at depth 6 (frozen), the twelve-run bench with coverage and the mutant
+bars, a second bench that runs memory BIST with a stuck SRAM cell, the four-state reset
+check, the scan shift simulation on the final netlist, hold at every corner, power,
+static IR drop and current density at the peak load, the netlist checks and gate-level
+simulation on the final netlist, the early sign-off check on the placed database, the
+supply entry at the taps (review case S5), the hand-off views with their checks
+(`make handoff`), and `make signoff` from a clean checkout through the ECO stage (on the
+flow of `7f1f35d`). Each of the project's own checks has been seen to fail on a bad
+input (`runs/own_checks.rst`).
 
-Open, each with a row in `signoff/pending`: routing, antennas, DRC and LVS, setup,
-clock slew and the electrical limits, the cell count (about 2.3 times the plan, limited
-by the lanes' candidate evaluators and alias matching), and the final utilization over
-the floorplan check's 72%. Five mutants survive the bench and have no better test yet.
+Open, each with a row in `signoff/pending`: the global route (the flow stops there), and
+from run `signoff_eco` routing, antennas, DRC and LVS, setup, clock slew and the
+electrical limits; the cell count (about 2.3 times the plan, limited by the lanes'
+candidate evaluators and alias matching); and the floorplan check on a routed database,
+whose bound is now derived and not yet checked. Three mutants survive the bench, two of
+them with no difference at the ports (`runs/bench_tests.rst`). A probe found a line that
+overruns outside the case that the specification lists, and no test holds it yet.
 
-The router's markers have one cause: nets that cross the west SRAM column and drop onto
-the supply metal in the pin bands of `rb2` and `rb3`. About 550 nets join two or more of
-the column's channels: the write data and BIST signals that all six run buffers share,
-and logic that the placer spreads over the three channels (`runs/column_crossings.rst`).
-Cutting TopMetal1 over the column moved the crossings onto Metal4 over the same SRAMs,
-placement regions in this OpenROAD either did not converge or overflowed global route
-elsewhere, and placement blockages over the channels overflowed global route at the
-spine (P5, P5b). A script that gives each pair of run buffers its own buffer on the
-shared nets (P4g) kept setup at placement and took the global route's overflow at the
-`rb2`/`rb3` pin bands from 132 to 20 tracks. Its detailed route, run by hand, left 411
-router markers against 2,538 (`runs/column_crossings.rst`); it is not in the flow yet.
+The column's overflow has one cause: nets that join two of its channels must cross an
+SRAM. About 550 nets did, the write data and BIST signals that all six run buffers share
+and logic that the placer spreads over the channels (`runs/column_crossings.rst`). One
+buffer per SRAM wrapper on the shared nets is now part of the placement stage, and 585
+nets still join two pin bands across an SRAM on the placed column (trial C). The rows
+floorplan took that to 252, but its middle band left too little room between the north
+and south halves of the region, and the lanes' result registers packed the corner behind
+the FIFO pair so densely that the clock tree could not be placed. Its scripts are kept in
+`runs/trials/`, and the plan (`doc/plan.rst`, Floorplan) says what the next arrangement
+must change.
 
 The ECO stage (`make eco`) repairs slew, capacitance, setup, hold and antennas on the
 routed database. In run `signoff_eco` it met hold and took the router's markers from
@@ -120,15 +135,19 @@ four-state reset check.
 Other targets: `make test` (model tests and bench), `make cases` (regenerate the test
 cases), the stages `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`,
 `route`, `eco`, `finish` and `gds` (`FINISH_FROM=route` finishes the route stage's
-database without the ECO stage), `make handoff` (GDS, LEF, Liberty and SPEF of each corner,
-netlist and SDC in `build/handoff`), and `make signoff`, which rebuilds everything from a
+database without the ECO stage), `make handoff` (in `build/handoff`: GDS, netlists with
+and without supply pins, LEF abstract, Liberty and SPEF of each corner, SDC of each mode,
+and the IR-drop and current-density reports at 1.25 times peak load, each checked where
+it is written), `make bist-fault` (memory BIST on the RTL with a stuck SRAM cell), and
+`make signoff`, which rebuilds everything from a
 clean checkout and runs the sign-off command (which writes its figures to
 `runs/signoff.csv`), the current-density check, the scan shift
 simulation on the final netlist, the floorplan check on the final database and the
 four-state reset check. Each stage reruns only when the content of its inputs changes.
-From a clean checkout `make signoff` takes about four and a half hours on 15 cores: the
-route and ECO stages about 80 and 70 minutes on 12 threads, and the sign-off command
-about 45 minutes.
+On the flow of `7f1f35d`, `make signoff` took about four and a half hours on 15 cores
+from a clean checkout: the route and ECO stages about 80 and 70 minutes on 12 threads,
+and the sign-off command about 45 minutes. On the present flow it stops at the
+global-route stage, whose overflow check fails.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts (`$FLOW_HOME`) with Yosys and OpenROAD,

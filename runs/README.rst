@@ -37,6 +37,7 @@ trial_f               note 10  placement  -0.159    -2.902    --      --        
 trial_c               note 10  GRT        -2.635    -16.61    -0.209  745       --   --        77,262   96,956
 trial_r2              note 10  placement  -0.185    -4.050    --      --        --   --        77,262   --
 trial_r4              note 10  placement  -0.341    -9.004    --      --        --   --        77,262   --
+trial_eco1            note 11  ECO        -4.201    -406.8    -0.639  --        --   --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -80,6 +81,10 @@ tree while the walk was being written, and cannot be rebuilt from a commit:
     (``floorplan_rows.rst``). R, F and C ran before the clock-tree stage's local buffers
     were added, and their grids had the old taps.
 
+11. The rewritten ECO stage (``flow/eco.tcl``) with one timing round, run by hand on the
+    routed database of run ``signoff_eco`` with four threads. The figures are the round's,
+    which the stage then undid; its router left 12,556 markers (``eco_rounds.rst``).
+
 From ``fifo_south_80`` on, the figures at GRT are from global-route parasitics after the
 stage's own repair, and hold is the worse of the two corners.
 
@@ -91,6 +96,8 @@ and about 1,000 tracks of overflow at global route, mostly at the record FIFO pa
 ``route_first.rst`` (the FIFO pair moved south, wider channels, the first detailed
 route, where its markers lie, and the first whole sign-off run),
 ``floorplan_rows.rst`` (the rows floorplan against the column at global route),
+``eco_rounds.rst`` (the ECO stage on extracted wires, and the two marker counts),
+``bench_tests.rst`` (known misses, a counter burst and a faulty-memory bench),
 ``column_crossings.rst`` (where the nets across the west column come from, and trials
 at placement and global route to take them off the SRAMs) ``clean_signoff.rst``
 (``make signoff`` from a clean clone, and its sign-off run), ``clock_slew.rst``

@@ -94,17 +94,15 @@ the FIFO pair so densely that the clock tree could not be placed. Its scripts ar
 `runs/trials/`, and the plan (`doc/plan.rst`, Floorplan) says what the next arrangement
 must change.
 
-The ECO stage (`make eco`) repairs slew, capacitance, setup, hold and antennas on the
-routed database. In run `signoff_eco` it met hold and took the router's markers from
-2,538 to 1,384, and its antenna round took them back to 2,810 while it cut the antenna
-nets from 150 to 12 (the sign-off command counts 1,377 markers on the final database;
-the gap between the two counts has not been traced). Its setup repair judged the nets that it buffered on estimated
-wires; routed through the hot spot over `rb2` and `rb3`, those nets made the slow
-corner's setup 3.6 ns worse than without the ECO (`runs/signoff_eco.rst`). The clock
-slew misses are leaves of small gated trees whose wires run round the same column
-(`runs/clock_slew.rst`). The known limits of the function are listed at the end of the
-specification, and the design review table (`doc/design_review.rst`) gives each finding
-with the run that covers it.
+The ECO stage (`make eco`) now repairs on extracted wires in rounds, each round routed,
+extracted and timed again and undone if it makes things worse, and it counts each marker
+once. Tried by hand on the routed database of `signoff_eco`, its one round changed 5,519
+nets, the reroute through the column's hot spot left 12,556 markers, and the round was
+undone; its antenna round and finish step have not run yet (`runs/eco_rounds.rst`). The
+gap between the old stage's 2,810 markers and the sign-off command's 1,377 is traced: a
+second route in one session carried the first route's markers into its report. The known
+limits of the function are listed at the end of the specification, and the design
+review table (`doc/design_review.rst`) gives each finding with the run that covers it.
 
 ## Layout of the repository
 

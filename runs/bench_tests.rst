@@ -62,3 +62,26 @@ Three mutants survive, each listed with why no test kills it:
 A probe outside the bench also found a line that overruns although the specification
 names only two dense window lines as a cause. It is listed in the specification's known
 limits, and no test holds it yet.
+
+Memory BIST with a stuck cell
+-----------------------------
+
+``make bist-fault`` simulates the RTL (Verilator) with a copy of the kit's single-port
+SRAM core, made under ``build/`` at run time, in which one cell is stuck. It runs BIST by
+register and reads the status back:
+
+====================================  =========================================================
+case                                  result
+====================================  =========================================================
+no fault                              ``mbist_done after 10249 cycles, mbist_fail 0``,
+                                      ``STATUS 0x00000002``, ``MBIST_FAIL 0x0000``
+``u_rb3`` bit 37 of word 341 at 1     ``mbist_fail 1``, ``STATUS 0x00000006``,
+                                      ``MBIST_FAIL 0x0020``, naming ``u_rb3``
+``u_lt1`` bit 0 of word 163 at 0      ``MBIST_FAIL 0x0400``, naming ``u_lt1``
+====================================  =========================================================
+
+Each case printed ``BIST FAULT CASE PASS`` and the run ``BIST FAULT PASS``. Built with
+the kit's unchanged core, the ``u_rb3`` case failed as it should (``mbist_fail is 0``).
+This simulation runs on the RTL only, and only the single-port memories can be given a
+stuck cell. The BIST runs of the bench (by register and by pin) pass on the final
+netlist in the sign-off command's gate-level simulation of run ``signoff_eco``.

@@ -414,8 +414,8 @@ therefore gets its own driver on the nets that several wrappers share (write dat
 address, enables and BIST). After global placement the placement stage takes out each
 such net's buffer tree and puts one ``sg13g2_buf_4`` in front of each wrapper's pin
 band, driven from the net's root, so that no branch runs from one band to the next. On
-this netlist that is 139 nets and 716 buffers. Global route still overflows by 745
-tracks with it.
+this netlist that is 139 nets and 716 buffers. Global route still overflows with it, by
+745 tracks in trial C and by 1,656 on the present flow (run ``flow_c``).
 
 A floorplan in rows was designed as the alternative, with every SRAM's pin band facing
 one open region: three run buffers along the north edge with their pins down, two at

@@ -37,6 +37,8 @@ trial_f               note 10  placement  -0.159    -2.902    --      --        
 trial_c               note 10  GRT        -2.635    -16.61    -0.209  745       --   --        77,262   96,956
 trial_r2              note 10  placement  -0.185    -4.050    --      --        --   --        77,262   --
 trial_r4              note 10  placement  -0.341    -9.004    --      --        --   --        77,262   --
+trial_c2              note 10  GRT        -4.161    -115.3    -0.517  5,935     --   --        77,262   97,331
+flow_c                note 12  GRT        -2.596    -17.96    -0.277  1,656     --   --        77,262   --
 trial_eco1            note 11  ECO        -4.201    -406.8    -0.639  --        --   --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
 
@@ -76,7 +78,8 @@ tree while the walk was being written, and cannot be rebuilt from a commit:
 10. The stage scripts committed in ``e16162e`` (shared-net buffers, port buffers, repair
     slew limits), run by hand from the synthesized netlist of run ``signoff_eco`` with
     the floorplan of the trial: the rows of ``runs/trials/floorplan_rows.tcl`` in its
-    forms R, F, R2 and R4, or the column of ``64f18a6`` (C). F, R2 and R4 stopped in the
+    forms R, F, R2 and R4, or the column of ``64f18a6`` (C, and C2 with each wrapper's
+    buffer at the point of its band nearest the net's driver). F, R2 and R4 stopped in the
     clock-tree stage; R and C stopped at the global-route stage's overflow check
     (``floorplan_rows.rst``). R, F and C ran before the clock-tree stage's local buffers
     were added, and their grids had the old taps.
@@ -84,6 +87,9 @@ tree while the walk was being written, and cannot be rebuilt from a commit:
 11. The rewritten ECO stage (``flow/eco.tcl``) with one timing round, run by hand on the
     routed database of run ``signoff_eco`` with four threads. The figures are the round's,
     which the stage then undid; its router left 12,556 markers (``eco_rounds.rst``).
+
+12. The clock-tree and global-route stages of ``ed47979`` run by hand on the placed
+    database of that commit's CI run, eight threads (``floorplan_rows.rst``).
 
 From ``fifo_south_80`` on, the figures at GRT are from global-route parasitics after the
 stage's own repair, and hold is the worse of the two corners.

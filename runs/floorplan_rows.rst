@@ -181,6 +181,25 @@ the results a way into the FIFO channel that does not end behind ``rf_hi``, for 
 with the FIFO pair lower on the east edge so that the lanes' region lies in front of its
 mouth, and must pass the clock tree and global route before the plan is changed.
 
+The present flow on the column
+------------------------------
+
+With the column back in the flow, the clock-tree and global-route stages of ``ed47979``
+ran on the placed database of that commit's CI run (run ``flow_c``, eight threads). It
+differs from C by the clock-tree stage's local buffers for far registers (504 of them)
+and by the new supply taps. Global route overflowed by 919 tracks in its first pass and
+by 1,656 after the repair (Metal2 64, Metal3 206, Metal4 782, Metal5 524, TopMetal1 80),
+against C's 426 and 745; setup was -2.596 ns (TNS -17.96 ns) and hold -0.277 ns at the
+fast corner. Which of the two differences adds the overflow has not been separated.
+
+.. image:: pictures/flow_c_grt.png
+
+A further column trial, C2, put each wrapper's buffer at the point of its pin band
+nearest the net's driver instead of the band's middle, which for the column is the
+channel's mouth, as trial P4g did for pairs. With the local clock buffers and the new
+taps as in ``flow_c``, it overflowed by 3,367 tracks in the first pass and 5,935 after
+repair, with setup at -4.161 ns, so the band's middle stays.
+
 Nets that must pass an SRAM
 ---------------------------
 

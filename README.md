@@ -20,8 +20,8 @@ equivalence and the gate-level simulation on the final netlist passed.
 
 Since then the flow has changed, and no `make signoff` has run on it. The global-route
 stage now fails on any overflow, and on the present flow it stops there: the west column
-overflows by 745 tracks even with one buffer per SRAM wrapper on the shared nets (trial
-C). A floorplan in rows, with every SRAM's pin band facing one open region, was built and
+overflows by 1,656 tracks with one buffer per SRAM wrapper on the shared nets (run
+`flow_c`, the stages of `ed47979`). A floorplan in rows, with every SRAM's pin band facing one open region, was built and
 compared with it at global route; it overflowed by 15,801 tracks in the corridors beside
 the middle pair, and with wider corridors its clock tree could not be placed legally
 (`runs/floorplan_rows.rst`). The supply taps are now TopMetal2 pins at the die edge that
@@ -34,7 +34,7 @@ Layout and sign-off figures come from the sign-off command's run in run `signoff
 `make signoff` on the files of commit `7f1f35d`, and the project's own checks ran on the
 same final database. Bench, coverage and mutant figures come from run `bench_faults` on
 the bench of commit `4d6bd37` (`runs/bench_tests.rst`). The global-route figures come
-from trial C on the stage scripts of `e16162e` (`runs/floorplan_rows.rst`).
+from run `flow_c` on the stages of `ed47979` and from trial R (`runs/floorplan_rows.rst`).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -49,8 +49,8 @@ from trial C on the stage scripts of `e16162e` (`runs/floorplan_rows.rst`).
 | Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.402% (4.82 mV) on VSS at 89.8 mW | met |
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 38.2% of that 70% (`make em-check`) | met |
 | Planned size | about 33,000 cells | 77,262 standard cells at depth 6 (98,164 placed with tree, repair and diodes) | open, see `runs/trial_synthesis.rst` |
-| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.9% placed (trial C), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
-| Global route | no overflow | 745 tracks over on the west column (trial C); 15,801 on the rows (trial R) | open, see `runs/floorplan_rows.rst` |
+| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.9% placed (CI run of `ed47979`), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
+| Global route | no overflow | 1,656 tracks over on the west column, setup -2.596 ns (run `flow_c`); 15,801 on the rows (trial R) | open, see `runs/floorplan_rows.rst` |
 | Detailed route | no router marker | 1,377 markers, 325 shorts, 12 antenna nets | open, see `runs/signoff_eco.rst` |
 | DRC and LVS | no marker, no mismatch | 240 DRC markers; LVS 7 shorts | open |
 | Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 1,030 ps; 523 slew and 235 capacitance pins over; 130 ports without a buffer (run `signoff_eco`, before the port buffers, the slew limits and the local clock buffers) | open |
@@ -87,7 +87,9 @@ The column's overflow has one cause: nets that join two of its channels must cro
 SRAM. About 550 nets did, the write data and BIST signals that all six run buffers share
 and logic that the placer spreads over the channels (`runs/column_crossings.rst`). One
 buffer per SRAM wrapper on the shared nets is now part of the placement stage, and 585
-nets still join two pin bands across an SRAM on the placed column (trial C). The rows
+nets still join two pin bands across an SRAM on the placed column (trial C), whose global
+route overflows by 745 tracks, and by 1,656 with the clock tree's local buffers and the
+new taps (run `flow_c`). The rows
 floorplan took that to 252, but its middle band left too little room between the north
 and south halves of the region, and the lanes' result registers packed the corner behind
 the FIFO pair so densely that the clock tree could not be placed. Its scripts are kept in

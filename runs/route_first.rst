@@ -122,7 +122,7 @@ after each pass in every run, on 8 and on 12 threads::
     pass      0       1       2       3      4      5      6      7      8      9     10
     markers   64,063  21,835  20,461  3,145  2,392  2,234  2,113  2,031  1,979  1,893  1,667
 
-The first run, on 8 threads, was stopped by the end of its session after pass 12 (1,361
+The first run, on 8 threads, was stopped after pass 12 (1,361
 markers). The second reached the end of pass 10 after 2 h 4 min and then lost its
 database. The stage's antenna repair found 188 nets over the ratio and inserted diodes
 while fill cells covered every free site, so legal placement failed::

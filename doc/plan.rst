@@ -415,7 +415,8 @@ address, enables and BIST). After global placement the placement stage takes out
 such net's buffer tree and puts one ``sg13g2_buf_4`` in front of each wrapper's pin
 band, driven from the net's root, so that no branch runs from one band to the next. On
 this netlist that is 139 nets and 716 buffers. Global route still overflows with it, by
-745 tracks in trial C and by 1,656 on the present flow (run ``flow_c``).
+422 tracks after the stage's repair (trial C3), nearly all on Metal3 and Metal5 in the
+channels of ``rb2`` and ``rb3`` and of ``rb4`` and ``rb5``.
 
 A floorplan in rows was designed as the alternative, with every SRAM's pin band facing
 one open region: three run buffers along the north edge with their pins down, two at
@@ -425,10 +426,12 @@ the middle (``runs/trials/floorplan_rows.tcl``). Its trials did not route either
 (``runs/floorplan_rows.rst``). With the label tables beside the line buffers, the SRAMs
 of the middle band took 92% of its width, and global route overflowed by 15,801 tracks in
 the two 100 um corridors between the north and south halves. With the label tables in
-the south row, the corridors widened to 239 um, but the lanes' result registers packed
-the corner between the FIFO pair and the north row so densely that the clock tree could
-not be placed legally. The column stays in the flow until an arrangement passes global
-route.
+the south row, the corridors widened to 239 um, and the placed database routed with 45
+tracks of overflow, but the placer packed the north half, which four run-buffer bands
+face, so densely that the clock tree could not be placed legally at the core's ends.
+With the tree placed (trials R10 and R11), the global route after the clock-tree stage
+overflowed by 3,190 tracks or more, vertically over the FIFO pair. The column stays in
+the flow until an arrangement passes global route after its clock tree.
 
 Power grid
 ----------

@@ -16,21 +16,23 @@ set tech [ord::get_db_tech]
 
 # Routing layers
 # The router uses the tracks that the floorplan made. Metal1 keeps the cell pins and the rails. Metal2 and Metal3
-# carry the pin access, so they keep most of their capacity back, which makes detailed routing much faster. The
-# layers above keep only 5%, because at 15% the spine overflowed by one or two tracks in about 300 gcells while
-# Metal4 and Metal5 were under half used.
+# carry the pin access, so they keep half and a third of their capacity back, which makes detailed routing faster.
+# With 0.65 and 0.5 the column floorplan overflowed by 919 tracks in the first pass and with these by 193. The
+# layers above keep only 5%, because at 15% the column's spine overflowed by one or two tracks in about 300 gcells
+# while Metal4 and Metal5 were under half used.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal2 0.05
 
 # Global route
 # Congestion is allowed here so that the report and the map show where it is. The stage still fails below if any
 # gcell overflows. The router takes the pins from their shapes, because the detailed router's pin access step had
-# not finished after 12 minutes here. Ten rerouting passes leave about 120 tracks of overflow before repair.
-# Thirty left 45 but took 23 minutes against 4.5, and fifty on an earlier floorplan took an hour more.
-global_route -congestion_iterations 10 -congestion_report_file build/flow/grt_congestion.rpt -allow_congestion \
+# not finished after 12 minutes here. On an earlier floorplan ten rerouting passes left about 120 tracks of
+# overflow and thirty left 45. Thirty take about 14 minutes here, and the incremental route after repair gets
+# them too, since the repair's buffers more than doubled the overflow on the column.
+global_route -congestion_iterations 30 -congestion_report_file build/flow/grt_congestion.rpt -allow_congestion \
   -verbose
 
 # Repair on global-route parasitics
@@ -43,7 +45,8 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file build/flow/grt_congestion.rpt
+global_route -end_incremental -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file build/flow/grt_congestion.rpt
 
 # Overflow by layer
 # The router's own table is in the log. Here we count the gcells whose usage exceeds their capacity on each

@@ -40,6 +40,15 @@ trial_r4              note 10  placement  -0.341    -9.004    --      --        
 trial_c2              note 10  GRT        -4.161    -115.3    -0.517  5,935     --   --        77,262   97,331
 flow_c                note 12  GRT        -2.596    -17.96    -0.277  1,656     --   --        77,262   --
 trial_eco1            note 11  ECO        -4.201    -406.8    -0.639  --        --   --        77,262   --
+trial_c3              note 13  GRT        -9.093    -118.4    -0.234  422       --   --        77,262   --
+trial_c4              note 13  GRT        -2.507    -23.19    -0.337  277       --   --        77,262   --
+trial_r5              note 13  placement  -0.194    -3.602    --      --        --   --        77,262   --
+trial_r6              note 13  CTS        -0.333    -0.961    -0.054  2,638     --   --        77,262   --
+trial_r8              note 13  CTS        -5.046    -33.42    +0.012  19,646    --   --        77,262   --
+trial_r9              note 13  CTS        -0.424    -2.519    +0.029  6,382     --   --        77,262   --
+trial_r10             note 13  CTS        -0.257    -1.916    +0.008  --        --   --        77,262   --
+trial_r11             note 13  CTS        -0.125    -0.348    +0.005  3,190     --   --        77,262   --
+trial_c6              note 13  CTS        -0.327    -1.866    +0.036  306       --   --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -91,6 +100,18 @@ tree while the walk was being written, and cannot be rebuilt from a commit:
 12. The clock-tree and global-route stages of ``ed47979`` run by hand on the placed
     database of that commit's CI run, eight threads (``floorplan_rows.rst``).
 
+13. The stages of ``837a6e6`` run by hand with four threads, from the placed database of
+    ``ed47979``'s CI run (C3, C4, C6; the placement, clock-tree and global-route stages
+    did not change between the two) or from the synthesized netlist of run
+    ``signoff_eco`` with the rows floorplan of ``runs/trials/floorplan_rows.tcl`` (R5 to
+    R11, with the band's SRAMs 75 um lower except in R8), each with the one change that
+    ``floorplan_rows.rst`` gives. C3 and C4 ran the global-route stage with the router
+    settings that the stage took over afterwards. The CTS rows give the clock-tree
+    stage's own figures with placement parasitics, and their overflow comes from ten
+    rerouting passes on the database after the tree with no repair, except R6 and C6,
+    whose figure is the global-route stage's first pass of thirty. R7 (R5's placement,
+    no local clock buffers) failed in the clock-tree stage like R5.
+
 From ``fifo_south_80`` on, the figures at GRT are from global-route parasitics after the
 stage's own repair, and hold is the worse of the two corners.
 
@@ -101,7 +122,8 @@ the clock tree and global route stages, by hand on the placed database of
 and about 1,000 tracks of overflow at global route, mostly at the record FIFO pair) and
 ``route_first.rst`` (the FIFO pair moved south, wider channels, the first detailed
 route, where its markers lie, and the first whole sign-off run),
-``floorplan_rows.rst`` (the rows floorplan against the column at global route),
+``floorplan_rows.rst`` (the rows floorplan against the column at global route, the
+router's capacity, the placer's density and the clock-tree stage),
 ``eco_rounds.rst`` (the ECO stage on extracted wires, and the two marker counts),
 ``bench_tests.rst`` (known misses, a counter burst and a faulty-memory bench),
 ``column_crossings.rst`` (where the nets across the west column come from, and trials

@@ -200,6 +200,114 @@ channel's mouth, as trial P4g did for pairs. With the local clock buffers and th
 taps as in ``flow_c``, it overflowed by 3,367 tracks in the first pass and 5,935 after
 repair, with setup at -4.161 ns, so the band's middle stays.
 
+Second round: router capacity, the placer's density and the clock-tree stage
+----------------------------------------------------------------------------
+
+The second round ran the stage scripts of ``837a6e6`` by hand, four threads each, and
+changed one thing at a time. C3 to C6 ran the global-route stage with the router
+settings below. The rows trials were judged at the clock tree, and their routability
+with a global route of ten rerouting passes and no repair, on the placed database and on
+the database after the tree.
+
+- C3: ``flow_c``'s clock-tree database, global route with the new router settings.
+- C4: ``flow_c``'s placed database, the clock-tree stage without the local buffers for
+  far registers, then global route as in C3.
+- C5: the column with 130 um channels instead of 110, from the synthesized netlist.
+- C6: ``flow_c``'s placed database, the clock gates held in place while the tree is
+  built, then global route as in C3.
+- R5: R2 with the line buffers, the middle pair and the FIFO pair 75 um lower.
+- R6: R5 with the global placer dropping the buffers of its timing-driven passes and
+  its routability passes capped at a target density of 0.70.
+- R7: R5's placed database, the clock-tree stage without the local buffers.
+- R8: R2 with partial blockages at 50% over the 200 um at the core's west and east ends
+  between the band's SRAMs and the north row, during global placement only.
+- R9: R5 with the blockages of R8.
+- R10: R5's placed database, the clock-tree stage with each failed legal placement
+  repeated at a reach of 1,000 by 400 um.
+- R11: R10 with the clock gates held in place while the tree is built.
+
+Router capacity on Metal2 and Metal3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow_c``'s overflow lay on Metal4 and Metal5 at the column's channels, at most four
+tracks in a gcell, while the router held back 66.5% of Metal2 and 52.2% of Metal3 to
+speed up detailed routing. With the reductions at 0.5 and 0.35 and thirty rerouting
+passes in both the first route and the incremental route after repair, the same
+clock-tree database overflowed by 193 tracks in the first pass instead of 919, and by 422
+after the repair instead of 1,656 (C3). The global-route stage now uses these settings.
+It took 63 minutes against 30.
+
+Without the local clock buffers (C4) the first pass overflowed by 161 and the repair
+left 277. The local buffers therefore cost 32 and 145 tracks. That is only part of the
+rise from C's 745 to ``flow_c``'s 1,656 with the old settings, and the rest, which lies
+between the two placed databases and the new taps, was not separated further. In C4,
+240 of the 253 tracks
+in the router's report lie in the column, in the channels of ``rb2`` and ``rb3`` and of
+``rb4`` and ``rb5``, on Metal3 and Metal5. C3's setup after the repair was -9.093 ns, on a
+path from the BIST controller to the reporter whose launch clock arrived 4.4 ns late and
+which kept a ``sg13g2_nand2_1`` driving 0.43 pF; C4's was -2.507 ns. Channels of 130 um
+(C5) took the first pass from 193 to 171 tracks.
+
+.. image:: pictures/trial_c3_grt.png
+
+The rows' density and the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R2's tree failed in the north-east corner. On its placed database the rows between the
+top of the band's SRAMs and the north row (y 1,090 to 1,435 um) held cells on 79.5% of
+their area, against 55.4% between the south row and the band (y 250 to 600 um). Four
+run-buffer bands face the north half and three the south half. R5 moved the band's
+SRAMs 75 um down, and the north strip was still at 77.0% against 55.7%, because the
+placer filled whatever the north half offered. Its tree failed to legalize 37 cells at
+both ends of the north strip, against the core's west and east edges (x 11 to 76 and
+2,481 to 2,497 um, y 1,145 to 1,429 um). R7 built the same tree without the local
+buffers and still failed, on 28 cells.
+
+.. image:: pictures/trial_r5_place.png
+
+The global placer's timing-driven passes keep the buffers that the resizer adds, which
+raised its target density from 0.67 to 0.74 in R2 and R5. R6 dropped those buffers and
+capped the routability passes at 0.70. The target stayed at 0.68, the north and south
+strips came out at 69.3% and 71.8%, and the tree passed. But the placement was far
+worse. Ten passes of global route on the placed databases overflowed by 45 tracks on R2,
+57 on R5 and 1,379 on R6, and R6's placed setup was -1.280 ns against -0.194 ns for R5.
+These placer settings were dropped. R8 held the two corners to half their rows in
+global placement instead. The tree then legalized, but moved 3,628 cells by more than
+50 um, setup fell to -5.046 ns, and the route after the tree overflowed by 19,646 tracks.
+On R5's floorplan the same blockages (R9) gave -0.424 ns after the tree and 6,382 tracks.
+
+R10 kept R5's placement and repeated each failed legal placement of the tree stage with
+a wider reach. The repeats moved cells by 0.8 um on average and 431 um at most, and the
+stage ended at -0.257 ns with hold met.
+
+The clock-tree stage adds far more wire on the rows than its own nets. On R9 the
+half-perimeter length of the signal nets rose from 7.12 to 7.80 m in the stage, and the
+routed length from 10.97 m on R5's placed database to 12.65 m. One cause is that
+``clock_tree_synthesis`` moves every clock gate to the middle of its registers: on R5's
+placed database it moved all 199 ``sg13g2_slgcp_1`` cells and nothing else, by up to
+834 um, away from their enable logic. With the gates held FIRM while the tree is built
+(R11) none moved, the stage ended at -0.125 ns, and the route after the tree overflowed by
+3,190 tracks (Metal4 2,185, TopMetal1 483, Metal2 269), the lowest of the rows after a
+tree at ten passes. Nearly all of it is vertical and lies over the FIFO pair (x 1,800 to 2,500 um, y
+500 to 700 and 800 to 1,000 um). The nets listed in those gcells are signal nets (5,476
+entries against 138 of clock nets), so after the tree the logic between ``rb4`` and
+``rf_lo`` reaches north over the pair, which it did not do on the placed database.
+Holding the gates did not help the column: C6's tree ended at -0.327 ns against +0.001 ns
+and its first pass overflowed by 306 tracks against C3's 193, so the flow leaves the
+gates to the tree builder.
+
+Where the round leaves the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows route before the tree and not after it: 45 to 57 tracks on the placed
+databases, and 3,190 at best once the tree stage has run, against the column's 193
+(C3). The column therefore stays in the flow with the new router settings, and its
+overflow after repair is 422 tracks (C3), 277 without the local clock buffers (C4). The
+next step for the rows is to find which of the tree stage's changes (tree and hold
+buffers, legal placement, the repair) brings the logic south of the FIFO pair into
+contact with the north half, by comparing the nets that cross the pair in R5's placed
+database and in R11's.
+
 Nets that must pass an SRAM
 ---------------------------
 
@@ -213,7 +321,10 @@ joining ``rb0`` and ``rb2`` and 198 joining ``rb2`` and ``rb4``.
 What was not run
 ----------------
 
-None of these trials went on to detailed routing. The rows' scripts are kept as
+None of these trials went on to detailed routing. R6's global-route stage was stopped
+during its repair, and R10 was not routed. The rows' blockages of R8 and R9, R6's placer
+settings and the repeated legal placement of R10 and R11 were edits to scratch copies
+of the stage scripts and are described above, not kept. The rows' scripts are kept as
 ``runs/trials/floorplan_rows.tcl`` (R2's arrangement, with the middle pair 40 um apart)
 and ``runs/trials/check_floorplan_rows.tcl`` (the floorplan check with the items for open
 core in front of each pin band and for nets that must pass an SRAM). The supply taps of the new grid stage

@@ -19,14 +19,15 @@ clock slew and the electrical limits were missed. Hold, power, IR drop, current 
 equivalence and the gate-level simulation on the final netlist passed.
 
 Since then the flow has changed, and no `make signoff` has run on it. The global-route
-stage now fails on any overflow, and on the present flow it stops there: the west column
-overflows by 1,656 tracks with one buffer per SRAM wrapper on the shared nets (run
-`flow_c`, the stages of `ed47979`). A floorplan in rows, with every SRAM's pin band facing one open region, was built and
-compared with it at global route; it overflowed by 15,801 tracks in the corridors beside
-the middle pair, and with wider corridors its clock tree could not be placed legally
-(`runs/floorplan_rows.rst`). The supply taps are now TopMetal2 pins at the die edge that
-cross no strap of the other rail, every port has a buffer, repairs hold slews to 1 ns,
-and the clock tree buffers far registers locally.
+stage now fails on any overflow, and on the present flow it stops there. With the
+router's reductions on Metal2 and Metal3 eased and thirty rerouting passes, the west
+column overflows by 193 tracks in the first pass and by 422 after the stage's repair
+(trial C3), down from 919 and 1,656 (run `flow_c`). A floorplan in rows, with every SRAM's
+pin band facing one open region, routes before its clock tree with 45 to 57 tracks over,
+but after the clock-tree stage it overflowed by 3,190 tracks or more, nearly all vertical
+over the FIFO pair (`runs/floorplan_rows.rst`). The supply taps are now TopMetal2 pins at
+the die edge that cross no strap of the other rail, every port has a buffer, repairs hold
+slews to 1 ns, and the clock tree buffers far registers locally.
 
 ## Targets and results
 
@@ -34,7 +35,9 @@ Layout and sign-off figures come from the sign-off command's run in run `signoff
 `make signoff` on the files of commit `7f1f35d`, and the project's own checks ran on the
 same final database. Bench, coverage and mutant figures come from run `bench_faults` on
 the bench of commit `4d6bd37` (`runs/bench_tests.rst`). The global-route figures come
-from run `flow_c` on the stages of `ed47979` and from trial R (`runs/floorplan_rows.rst`).
+from trial C3, the global-route stage of this commit run by hand on the placement and
+clock tree of run `flow_c` (stages of `ed47979`), and from trial R11
+(`runs/floorplan_rows.rst`).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -50,7 +53,7 @@ from run `flow_c` on the stages of `ed47979` and from trial R (`runs/floorplan_r
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 38.2% of that 70% (`make em-check`) | met |
 | Planned size | about 33,000 cells | 77,262 standard cells at depth 6 (98,164 placed with tree, repair and diodes) | open, see `runs/trial_synthesis.rst` |
 | Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.9% placed (CI run of `ed47979`), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
-| Global route | no overflow | 1,656 tracks over on the west column, setup -2.596 ns (run `flow_c`); 15,801 on the rows (trial R) | open, see `runs/floorplan_rows.rst` |
+| Global route | no overflow | 422 tracks over on the west column after repair (193 in the first pass), setup -9.093 ns (trial C3); 3,190 on the rows after the clock tree (trial R11, ten passes, no repair) | open, see `runs/floorplan_rows.rst` |
 | Detailed route | no router marker | 1,377 markers, 325 shorts, 12 antenna nets | open, see `runs/signoff_eco.rst` |
 | DRC and LVS | no marker, no mismatch | 240 DRC markers; LVS 7 shorts | open |
 | Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 1,030 ps; 523 slew and 235 capacitance pins over; 130 ports without a buffer (run `signoff_eco`, before the port buffers, the slew limits and the local clock buffers) | open |
@@ -89,12 +92,15 @@ and logic that the placer spreads over the channels (`runs/column_crossings.rst`
 buffer per SRAM wrapper on the shared nets is now part of the placement stage, and 585
 nets still join two pin bands across an SRAM on the placed column (trial C), whose global
 route overflows by 745 tracks, and by 1,656 with the clock tree's local buffers and the
-new taps (run `flow_c`). The rows
-floorplan took that to 252, but its middle band left too little room between the north
-and south halves of the region, and the lanes' result registers packed the corner behind
-the FIFO pair so densely that the clock tree could not be placed. Its scripts are kept in
-`runs/trials/`, and the plan (`doc/plan.rst`, Floorplan) says what the next arrangement
-must change.
+new taps (run `flow_c`). With Metal2 and Metal3 held back less and thirty rerouting
+passes, the same clock tree left 422 tracks after repair (trial C3), and 277 without the
+local clock buffers (trial C4).
+The rows floorplan took the crossing nets to 252 and routes before its clock tree, but
+its placement packs the north half, where four run-buffer bands face, so that the tree
+could not be legalized there, and after the clock-tree stage its global route overflows
+over the FIFO pair. The placer settings and blockages tried against the packing cost more
+than they gained (trials R6, R8 and R9). Its scripts are kept in `runs/trials/`, and
+`runs/floorplan_rows.rst` says what the next trial must find.
 
 The ECO stage (`make eco`) now repairs on extracted wires in rounds, each round routed,
 extracted and timed again and undone if it makes things worse, and it counts each marker

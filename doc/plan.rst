@@ -429,8 +429,8 @@ the two 100 um corridors between the north and south halves. With the label tabl
 the south row, the corridors widened to 239 um, and the placed database routed with 45
 tracks of overflow, but the placer packed the north half, which four run-buffer bands
 face, so densely that the clock tree could not be placed legally at the core's ends.
-With the tree placed (trials R10 and R11), the global route after the clock-tree stage
-overflowed by 3,190 tracks or more, vertically over the FIFO pair. The column stays in
+With the tree placed (trials R10 to R13), the global route after the clock-tree stage
+overflowed by 2,974 tracks or more. The column stays in
 the flow until an arrangement passes global route after its clock tree.
 
 Power grid

@@ -49,6 +49,9 @@ trial_r9              note 13  CTS        -0.424    -2.519    +0.029  6,382     
 trial_r10             note 13  CTS        -0.257    -1.916    +0.008  --        --   --        77,262   --
 trial_r11             note 13  CTS        -0.125    -0.348    +0.005  3,190     --   --        77,262   --
 trial_c6              note 13  CTS        -0.327    -1.866    +0.036  306       --   --        77,262   --
+trial_c5              note 13  GRT        -1.258    -68.68    -0.701  205       --   --        77,262   --
+trial_r12             note 13  CTS        -0.841    -15.13    -0.034  2,974     --   --        77,262   --
+trial_r13             note 13  CTS        -1.615    -38.00    -0.002  11,044    --   --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -102,15 +105,16 @@ tree while the walk was being written, and cannot be rebuilt from a commit:
 
 13. The stages of ``837a6e6`` run by hand with four threads, from the placed database of
     ``ed47979``'s CI run (C3, C4, C6; the placement, clock-tree and global-route stages
-    did not change between the two) or from the synthesized netlist of run
-    ``signoff_eco`` with the rows floorplan of ``runs/trials/floorplan_rows.tcl`` (R5 to
-    R11, with the band's SRAMs 75 um lower except in R8), each with the one change that
-    ``floorplan_rows.rst`` gives. C3 and C4 ran the global-route stage with the router
-    settings that the stage took over afterwards. The CTS rows give the clock-tree
-    stage's own figures with placement parasitics, and their overflow comes from ten
-    rerouting passes on the database after the tree with no repair, except R6 and C6,
-    whose figure is the global-route stage's first pass of thirty. R7 (R5's placement,
-    no local clock buffers) failed in the clock-tree stage like R5.
+    did not change between the two), or from the synthesized netlist of run
+    ``signoff_eco`` with the column's channels at 130 um (C5) or with the rows floorplan
+    of ``runs/trials/floorplan_rows.tcl`` (R5 to R13, with the band's SRAMs 75 um lower,
+    70 um in R12 and R13, and not moved in R8), each with the one change that
+    ``floorplan_rows.rst`` gives. C3, C4 and C5 ran the global-route stage with the
+    router settings that the stage took over afterwards. The CTS rows give the
+    clock-tree stage's own figures with placement parasitics, and their overflow comes
+    from ten rerouting passes on the database after the tree with no repair, except R6
+    and C6, whose figure is the global-route stage's first pass of thirty. R7 (R5's
+    placement, no local clock buffers) failed in the clock-tree stage like R5.
 
 From ``fifo_south_80`` on, the figures at GRT are from global-route parasitics after the
 stage's own repair, and hold is the worse of the two corners.

@@ -225,6 +225,9 @@ the database after the tree.
 - R10: R5's placed database, the clock-tree stage with each failed legal placement
   repeated at a reach of 1,000 by 400 um.
 - R11: R10 with the clock gates held in place while the tree is built.
+- R12: R5's floorplan 70 um lower instead of 75, with a partial blockage at 50% over
+  the FIFO pair's channel during global placement, and the tree stage of R11.
+- R13: R12's placed database with the tree stage of R10.
 
 Router capacity on Metal2 and Metal3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,7 +249,13 @@ in the router's report lie in the column, in the channels of ``rb2`` and ``rb3``
 ``rb4`` and ``rb5``, on Metal3 and Metal5. C3's setup after the repair was -9.093 ns, on a
 path from the BIST controller to the reporter whose launch clock arrived 4.4 ns late and
 which kept a ``sg13g2_nand2_1`` driving 0.43 pF; C4's was -2.507 ns. Channels of 130 um
-(C5) took the first pass from 193 to 171 tracks.
+(C5, from the synthesized netlist, with the local clock buffers) took the first pass to
+171 tracks and the repair to 205, against C3's 193 and 422. C5 ended at -1.258 ns of
+setup and -0.701 ns of hold at the slow corner. The stage's hold repair found 1,262
+endpoints up to 0.69 ns short, among them scan data inputs of the reporter's output
+register, and put in only 3 buffers (``RSZ-0064``, no repair within the setup margin).
+The 130 um channels take the column to 1,658.04 of the core's 1,659.42 um and were not
+taken into the flow in this round.
 
 .. image:: pictures/trial_c3_grt.png
 
@@ -296,17 +305,32 @@ Holding the gates did not help the column: C6's tree ended at -0.327 ns against 
 and its first pass overflowed by 306 tracks against C3's 193, so the flow leaves the
 gates to the tree builder.
 
+Another cause lies in the FIFO channel. Between R5's placed database and R11's database
+after the tree, the nets with pins both south of ``rf_lo`` and north of it over the pair
+rose from 152 to 383, and those that the reporter drives from 11 to 82. The channel's
+rows were 82% full after placement and 91% after the tree, and legal placement moved 201
+cells from the channel to the rows south of ``rf_lo`` and 56 to those north of
+``rf_hi``, the nearest free rows across an SRAM. R12 held the channel to half its rows
+during global placement, which left it 42% full. No cell then crossed the pair, but the
+reporter stood further from its pins: placed setup was -0.529 ns, -0.841 ns after the
+tree, and the route after the tree overflowed by 2,974 tracks spread over every layer
+(Metal5 1,000, Metal4 844, Metal3 542, Metal2 479) with 13.35 m of wire. R13, the same
+placement with the gates left to the tree builder, ended the tree at -1.615 ns and
+overflowed by 11,044.
+
 Where the round leaves the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rows route before the tree and not after it: 45 to 57 tracks on the placed
-databases, and 3,190 at best once the tree stage has run, against the column's 193
-(C3). The column therefore stays in the flow with the new router settings, and its
-overflow after repair is 422 tracks (C3), 277 without the local clock buffers (C4). The
-next step for the rows is to find which of the tree stage's changes (tree and hold
-buffers, legal placement, the repair) brings the logic south of the FIFO pair into
-contact with the north half, by comparing the nets that cross the pair in R5's placed
-database and in R11's.
+databases, and 2,974 at best once the tree stage has run, with 1.7 to 2.4 m more wire.
+The column with the new router settings overflows by 193 tracks in the first pass and
+422 after repair (C3), and by 205 after repair with 130 um channels (C5). The column
+therefore stays in the flow with the new router settings. Three things are left for the
+next round, each judged at global route after the repair: the column with 130 um
+channels, which needs the plan's channel rule and the floorplan check changed with it;
+the stage's hold repair, which gave up on over a thousand endpoints; and, for the rows,
+what else in the tree stage adds wire, with the gates held and the FIFO channel kept
+from overfilling.
 
 Nets that must pass an SRAM
 ---------------------------

@@ -24,8 +24,8 @@ router's reductions on Metal2 and Metal3 eased and thirty rerouting passes, the 
 column overflows by 193 tracks in the first pass and by 422 after the stage's repair
 (trial C3), down from 919 and 1,656 (run `flow_c`). A floorplan in rows, with every SRAM's
 pin band facing one open region, routes before its clock tree with 45 to 57 tracks over,
-but after the clock-tree stage it overflowed by 3,190 tracks or more, nearly all vertical
-over the FIFO pair (`runs/floorplan_rows.rst`). The supply taps are now TopMetal2 pins at
+but after the clock-tree stage it overflowed by 2,974 tracks or more
+(`runs/floorplan_rows.rst`). The supply taps are now TopMetal2 pins at
 the die edge that cross no strap of the other rail, every port has a buffer, repairs hold
 slews to 1 ns, and the clock tree buffers far registers locally.
 
@@ -36,7 +36,7 @@ Layout and sign-off figures come from the sign-off command's run in run `signoff
 same final database. Bench, coverage and mutant figures come from run `bench_faults` on
 the bench of commit `4d6bd37` (`runs/bench_tests.rst`). The global-route figures come
 from trial C3, the global-route stage of this commit run by hand on the placement and
-clock tree of run `flow_c` (stages of `ed47979`), and from trial R11
+clock tree of run `flow_c` (stages of `ed47979`), and from trials C5 and R12
 (`runs/floorplan_rows.rst`).
 
 | target | limit | measured | status |
@@ -53,7 +53,7 @@ clock tree of run `flow_c` (stages of `ed47979`), and from trial R11
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 38.2% of that 70% (`make em-check`) | met |
 | Planned size | about 33,000 cells | 77,262 standard cells at depth 6 (98,164 placed with tree, repair and diodes) | open, see `runs/trial_synthesis.rst` |
 | Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.9% placed (CI run of `ed47979`), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
-| Global route | no overflow | 422 tracks over on the west column after repair (193 in the first pass), setup -9.093 ns (trial C3); 3,190 on the rows after the clock tree (trial R11, ten passes, no repair) | open, see `runs/floorplan_rows.rst` |
+| Global route | no overflow | 422 tracks over on the west column after repair (193 in the first pass), setup -9.093 ns (trial C3), and 205 with 130 um channels (trial C5, not in the flow); 2,974 on the rows after the clock tree (trial R12, ten passes, no repair) | open, see `runs/floorplan_rows.rst` |
 | Detailed route | no router marker | 1,377 markers, 325 shorts, 12 antenna nets | open, see `runs/signoff_eco.rst` |
 | DRC and LVS | no marker, no mismatch | 240 DRC markers; LVS 7 shorts | open |
 | Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 1,030 ps; 523 slew and 235 capacitance pins over; 130 ports without a buffer (run `signoff_eco`, before the port buffers, the slew limits and the local clock buffers) | open |
@@ -98,8 +98,11 @@ local clock buffers (trial C4).
 The rows floorplan took the crossing nets to 252 and routes before its clock tree, but
 its placement packs the north half, where four run-buffer bands face, so that the tree
 could not be legalized there, and after the clock-tree stage its global route overflows
-over the FIFO pair. The placer settings and blockages tried against the packing cost more
-than they gained (trials R6, R8 and R9). Its scripts are kept in `runs/trials/`, and
+by about 3,000 tracks. The tree builder moves the clock gates to their registers, and
+legal placement pushes cells out of the full FIFO channel across an SRAM. Holding the
+gates and keeping the channel from overfilling cured those two but not the overflow,
+and the placer settings and blockages tried against the packing cost more than they
+gained (trials R6 and R8 to R13). Its scripts are kept in `runs/trials/`, and
 `runs/floorplan_rows.rst` says what the next trial must find.
 
 The ECO stage (`make eco`) now repairs on extracted wires in rounds, each round routed,

@@ -17,9 +17,9 @@ the release gives each pin's shape.
 ===========  ===================================  =====  =========  ==============================
 edge         ports                                pins   layer      place on the die
 ===========  ===================================  =====  =========  ==============================
-west         ``pix_*``                            20     Metal3     y 816.74 to 926.74, in the
+west         ``pix_*``                            20     Metal3     y 776.74 to 906.74, in the
                                                                     ``rb2``/``rb3`` channel
-east         ``dfx_*``                            67     Metal3     y 168.31 to 333.31, in the
+east         ``dfx_*``                            67     Metal3     y 168.31 to 363.31, in the
                                                                     FIFO channel
 south        ``clk``, ``s_axil_aclk``             2      Metal2     x 1,242.40 to 1,282.40
 south        ``s_axil_*``, ``rst_n``,             129    Metal2     x 836.00 to 1,688.80,

@@ -332,13 +332,16 @@ Macros
 The run buffers stand in a west column, and ``rb6`` and the FIFO pair in an east
 column, each column 824.48 um wide with its halos. Macros in a column are placed in
 pairs that face each other across a channel, one R0 with its pins down over one MX with
-its pins up. A run-buffer pair sends about 220 nets along its 110 um channel. The halos
-keep cells out of the channel's outer 20 um on each side but not wires, so the 110 um
-between the macros gives about 260 horizontal tracks on each of Metal3 and Metal5 at
+its pins up. A run-buffer pair sends about 220 nets along its 130 um channel. The halos
+keep cells out of the channel's outer 20 um on each side but not wires, so the 130 um
+between the macros gives about 310 horizontal tracks on each of Metal3 and Metal5 at
 their 0.42 um pitch. The first placements used 80 um, and the 40 um of cell rows between
 the halos filled to about 100% with the SRAMs' read registers, BIST collars and hold
 buffers. At 110 um the same netlist came out of global routing with 0.3 ns better setup
-slack. Every channel opens onto the central spine, 2,501.76 - 2 x 824.48 =
+slack, and the overflow that was left lay on Metal3 and Metal5 in the channels. 130 um is
+as much as the core's height allows, and it took the overflow after the global-route
+stage's repair from 422 to 205 tracks (trials C3 and C5 in
+``runs/floorplan_rows.rst``). Every channel opens onto the central spine, 2,501.76 - 2 x 824.48 =
 852.80 um wide, which holds the line buffers, the label tables and most of the logic.
 
 ::
@@ -366,11 +369,10 @@ no placement regions, so the placer puts each cell by its connections and timing
 
 The west column holds ``rb0`` to ``rb5`` in three facing pairs from the top, ``rb0``,
 ``rb2`` and ``rb4`` in R0 over ``rb1``, ``rb3`` and ``rb5`` in MX. A pair with its
-channel and outer halos is 2 x 191.34 + 110 + 40 = 532.68 um tall, so the column is
-1,598.04 um of the 1,659.42 um core, and a strip of about 60 um below ``rb5`` is left
-to standard cells. The east column has ``rb6`` at the top in R0, facing the open middle
+channel and outer halos is 2 x 191.34 + 130 + 40 = 552.68 um tall, so the column is
+1,658.04 um of the 1,659.42 um core. The east column has ``rb6`` at the top in R0, facing the open middle
 of the column. The FIFO pair closes the column's south end, ``rf_hi`` in R0 over ``rf_lo``
-in MX, across a 165 um channel that holds the record buffers, the skid buffer and the two
+in MX, across a 195 um channel (1.5 times the run buffers') that holds the record buffers, the skid buffer and the two
 BIST collars. With the pair further north, the placer put the reporter in the open corner
 below it, every record bus crossed ``rf_lo``, and global routing overflowed there
 (runs/trial_cts_grt.rst). At the south end nothing lies beyond the pair.
@@ -386,9 +388,9 @@ Pins
 ==============================  =====  =============================================  ======
 pins                            edge   place on the die                               layer
 ==============================  =====  =============================================  ======
-pixel input                     west   y 816.74 to 926.74 um, the ``rb2`` and         Metal3
+pixel input                     west   y 776.74 to 906.74 um, the ``rb2`` and         Metal3
                                        ``rb3`` channel
-defect output                   east   y 168.31 to 333.31 um, the FIFO channel        Metal3
+defect output                   east   y 168.31 to 363.31 um, the FIFO channel        Metal3
 clocks                          south  x 1,242.40 to 1,282.40 um, mid-spine           Metal2
 AXI4-Lite, test, BIST, resets   south  x 836.00 to 1,688.80 um, the spine's width     Metal2
 ==============================  =====  =============================================  ======

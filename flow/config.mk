@@ -50,10 +50,11 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 # Floorplan
 # The outline gives 53% of the core outside the SRAMs and their halos to the synthesized cells. A run-buffer
 # pair sends about 220 nets along its channel. At 80 um the channels' cell rows filled to about 100% with the
-# SRAMs' registers and hold buffers, and 110 um gave 0.3 ns better setup slack at global route.
+# SRAMs' registers and hold buffers, and 110 um gave 0.3 ns better setup slack at global route. At 130 um, as
+# much as the core's height allows, global route overflowed by 205 tracks after repair against 422 at 110 um.
 export FREE_AREA_UTILIZATION = 53
 export MACRO_PLACE_HALO = 20 20
-export MACRO_CHANNEL = 110
+export MACRO_CHANNEL = 130
 
 # Placement and routing layers
 # Signals may use every layer up to TopMetal1, because TopMetal1 is the only layer that carries a net north to

@@ -254,8 +254,8 @@ which kept a ``sg13g2_nand2_1`` driving 0.43 pF; C4's was -2.507 ns. Channels of
 setup and -0.701 ns of hold at the slow corner. The stage's hold repair found 1,262
 endpoints up to 0.69 ns short, among them scan data inputs of the reporter's output
 register, and put in only 3 buffers (``RSZ-0064``, no repair within the setup margin).
-The 130 um channels take the column to 1,658.04 of the core's 1,659.42 um and were not
-taken into the flow in this round.
+The 130 um channels take the column to 1,658.04 of the core's 1,659.42 um. The flow
+now uses them, with the FIFO channel at 195 um.
 
 .. image:: pictures/trial_c3_grt.png
 
@@ -325,12 +325,11 @@ The rows route before the tree and not after it: 45 to 57 tracks on the placed
 databases, and 2,974 at best once the tree stage has run, with 1.7 to 2.4 m more wire.
 The column with the new router settings overflows by 193 tracks in the first pass and
 422 after repair (C3), and by 205 after repair with 130 um channels (C5). The column
-therefore stays in the flow with the new router settings. Three things are left for the
-next round, each judged at global route after the repair: the column with 130 um
-channels, which needs the plan's channel rule and the floorplan check changed with it;
-the stage's hold repair, which gave up on over a thousand endpoints; and, for the rows,
-what else in the tree stage adds wire, with the gates held and the FIFO channel kept
-from overfilling.
+therefore stays in the flow, with the new router settings and 130 um channels. Two things
+are left for the next round, each judged at global route after the repair: the stage's
+hold repair, which gave up on over a thousand endpoints, and, for the rows, what else in
+the tree stage adds wire, with the gates held and the FIFO channel kept from
+overfilling.
 
 Nets that must pass an SRAM
 ---------------------------

@@ -25,8 +25,8 @@ set utilization_tolerance 0.5
 set placed_utilization_limit 72.0
 set routed_utilization_limit 80.0
 set halo_target 20.0
-set channel_target 110.0
-set fifo_channel_target 165.0
+set channel_target 130.0
+set fifo_channel_target 195.0
 set chain_target 8
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 

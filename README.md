@@ -22,7 +22,8 @@ Since then the flow has changed, and no `make signoff` has run on it. The global
 stage now fails on any overflow, and on the present flow it stops there. With the
 router's reductions on Metal2 and Metal3 eased and thirty rerouting passes, the west
 column overflows by 193 tracks in the first pass and by 422 after the stage's repair
-(trial C3), down from 919 and 1,656 (run `flow_c`). A floorplan in rows, with every SRAM's
+(trial C3), down from 919 and 1,656 (run `flow_c`), and by 205 with the channels widened
+from 110 to 130 um (trial C5), which the flow now uses. A floorplan in rows, with every SRAM's
 pin band facing one open region, routes before its clock tree with 45 to 57 tracks over,
 but after the clock-tree stage it overflowed by 2,974 tracks or more
 (`runs/floorplan_rows.rst`). The supply taps are now TopMetal2 pins at
@@ -53,7 +54,7 @@ clock tree of run `flow_c` (stages of `ed47979`), and from trials C5 and R12
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 38.2% of that 70% (`make em-check`) | met |
 | Planned size | about 33,000 cells | 77,262 standard cells at depth 6 (98,164 placed with tree, repair and diodes) | open, see `runs/trial_synthesis.rst` |
 | Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.9% placed (CI run of `ed47979`), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
-| Global route | no overflow | 422 tracks over on the west column after repair (193 in the first pass), setup -9.093 ns (trial C3), and 205 with 130 um channels (trial C5, not in the flow); 2,974 on the rows after the clock tree (trial R12, ten passes, no repair) | open, see `runs/floorplan_rows.rst` |
+| Global route | no overflow | 422 tracks over on the west column after repair (193 in the first pass), setup -9.093 ns (trial C3), and 205 with the 130 um channels of the present flow (trial C5, setup -1.258 ns, hold -0.701 ns); 2,974 on the rows after the clock tree (trial R12, ten passes, no repair) | open, see `runs/floorplan_rows.rst` |
 | Detailed route | no router marker | 1,377 markers, 325 shorts, 12 antenna nets | open, see `runs/signoff_eco.rst` |
 | DRC and LVS | no marker, no mismatch | 240 DRC markers; LVS 7 shorts | open |
 | Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 1,030 ps; 523 slew and 235 capacitance pins over; 130 ports without a buffer (run `signoff_eco`, before the port buffers, the slew limits and the local clock buffers) | open |

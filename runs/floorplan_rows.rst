@@ -212,7 +212,8 @@ the database after the tree.
 - C3: ``flow_c``'s clock-tree database, global route with the new router settings.
 - C4: ``flow_c``'s placed database, the clock-tree stage without the local buffers for
   far registers, then global route as in C3.
-- C5: the column with 130 um channels instead of 110, from the synthesized netlist.
+- C5: the column with 130 um channels instead of 110, from the synthesized netlist of
+  run ``signoff_eco``.
 - C6: ``flow_c``'s placed database, the clock gates held in place while the tree is
   built, then global route as in C3.
 - R5: R2 with the line buffers, the middle pair and the FIFO pair 75 um lower.
@@ -243,19 +244,18 @@ It took 63 minutes against 30.
 Without the local clock buffers (C4) the first pass overflowed by 161 and the repair
 left 277. The local buffers therefore cost 32 and 145 tracks. That is only part of the
 rise from C's 745 to ``flow_c``'s 1,656 with the old settings, and the rest, which lies
-between the two placed databases and the new taps, was not separated further. In C4,
-240 of the 253 tracks
-in the router's report lie in the column, in the channels of ``rb2`` and ``rb3`` and of
-``rb4`` and ``rb5``, on Metal3 and Metal5. C3's setup after the repair was -9.093 ns, on a
-path from the BIST controller to the reporter whose launch clock arrived 4.4 ns late and
-which kept a ``sg13g2_nand2_1`` driving 0.43 pF; C4's was -2.507 ns. Channels of 130 um
-(C5, from the synthesized netlist, with the local clock buffers) took the first pass to
-171 tracks and the repair to 205, against C3's 193 and 422. C5 ended at -1.258 ns of
-setup and -0.701 ns of hold at the slow corner. The stage's hold repair found 1,262
-endpoints up to 0.69 ns short, among them scan data inputs of the reporter's output
-register, and put in only 3 buffers (``RSZ-0064``, no repair within the setup margin).
-The 130 um channels take the column to 1,658.04 of the core's 1,659.42 um. The flow
-now uses them, with the FIFO channel at 195 um.
+between the two placed databases and the new taps, was not separated further. In C4, 240
+of the 253 tracks in the router's report lie in the column, in the channels of ``rb2``
+and ``rb3`` and of ``rb4`` and ``rb5``, on Metal3 and Metal5. C3's setup after the
+repair was -9.093 ns, on a path from the BIST controller to the reporter whose launch
+clock arrived 4.4 ns late and which kept a ``sg13g2_nand2_1`` driving 0.43 pF; C4's was
+-2.507 ns. Channels of 130 um (C5, from the synthesized netlist, with the local clock
+buffers) took the first pass to 171 tracks and the repair to 205, against C3's 193 and
+422. C5 ended at -1.258 ns of setup and -0.701 ns of hold at the slow corner. The
+stage's hold repair found 1,262 endpoints up to 0.69 ns short, among them scan data
+inputs of the reporter's output register, and put in only 3 buffers (``RSZ-0064``, no
+repair within the setup margin). The 130 um channels take the column to 1,658.04 of the
+core's 1,659.42 um. The flow now uses them, with the FIFO channel at 195 um.
 
 .. image:: pictures/trial_c3_grt.png
 
@@ -293,17 +293,17 @@ The clock-tree stage adds far more wire on the rows than its own nets. On R9 the
 half-perimeter length of the signal nets rose from 7.12 to 7.80 m in the stage, and the
 routed length from 10.97 m on R5's placed database to 12.65 m. One cause is that
 ``clock_tree_synthesis`` moves every clock gate to the middle of its registers: on R5's
-placed database it moved all 199 ``sg13g2_slgcp_1`` cells and nothing else, by up to
-834 um, away from their enable logic. With the gates held FIRM while the tree is built
-(R11) none moved, the stage ended at -0.125 ns, and the route after the tree overflowed by
+placed database it moved all 199 ``sg13g2_slgcp_1`` cells and nothing else, by up to 834
+um, away from their enable logic. With the gates held FIRM while the tree is built (R11)
+none moved, the stage ended at -0.125 ns, and the route after the tree overflowed by
 3,190 tracks (Metal4 2,185, TopMetal1 483, Metal2 269), the lowest of the rows after a
-tree at ten passes. Nearly all of it is vertical and lies over the FIFO pair (x 1,800 to 2,500 um, y
-500 to 700 and 800 to 1,000 um). The nets listed in those gcells are signal nets (5,476
-entries against 138 of clock nets), so after the tree the logic between ``rb4`` and
-``rf_lo`` reaches north over the pair, which it did not do on the placed database.
-Holding the gates did not help the column: C6's tree ended at -0.327 ns against +0.001 ns
-and its first pass overflowed by 306 tracks against C3's 193, so the flow leaves the
-gates to the tree builder.
+tree at ten passes. Nearly all of it is vertical and lies over the FIFO pair (x 1,800 to
+2,500 um, y 500 to 700 and 800 to 1,000 um). The nets listed in those gcells are signal
+nets (5,476 entries against 138 of clock nets), so after the tree more logic south of
+the pair has connections north of it than on the placed database. The next paragraph
+traces them. Holding the gates did not help the column: C6's tree ended at -0.327 ns
+against +0.001 ns and its first pass overflowed by 306 tracks against C3's 193, so the
+flow leaves the gates to the tree builder.
 
 Another cause lies in the FIFO channel. Between R5's placed database and R11's database
 after the tree, the nets with pins both south of ``rf_lo`` and north of it over the pair

@@ -53,7 +53,7 @@ clock tree of run `flow_c` (stages of `ed47979`), and from trials C5 and R12
 | Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.402% (4.82 mV) on VSS at 89.8 mW | met |
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 38.2% of that 70% (`make em-check`) | met |
 | Planned size | about 33,000 cells | 77,262 standard cells at depth 6 (98,164 placed with tree, repair and diodes) | open, see `runs/trial_synthesis.rst` |
-| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.9% placed (CI run of `ed47979`), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
+| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.8% placed (CI rehearsal of `78c320c`), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
 | Global route | no overflow | 422 tracks over on the west column after repair (193 in the first pass), setup -9.093 ns (trial C3), and 205 with the 130 um channels of the present flow (trial C5, setup -1.258 ns, hold -0.701 ns); 2,974 on the rows after the clock tree (trial R12, ten passes, no repair) | open, see `runs/floorplan_rows.rst` |
 | Detailed route | no router marker | 1,377 markers, 325 shorts, 12 antenna nets | open, see `runs/signoff_eco.rst` |
 | DRC and LVS | no marker, no mismatch | 240 DRC markers; LVS 7 shorts | open |

@@ -60,11 +60,14 @@ export MACRO_CHANNEL = 130
 # Signals may use every layer up to TopMetal1, because TopMetal1 is the only layer that carries a net north to
 # south across an SRAM. They stay off TopMetal2: the kit's DRC deck wants wider spacing beside the 12 um
 # TopMetal2 straps (TM2.bR) than the routing LEF gives, and run route_first left 66 such markers on signal
-# wires there. Clock nets stay below the grid's top metals.
+# wires there. Clock nets take the same layers, for the same reason: capped at Metal5, a clock net that reaches
+# registers on both sides of an SRAM could cross it only on Metal4, between the SRAM's Metal4 obstructions. Global
+# route overflowed by 95 tracks of Metal4 over the column's SRAMs, the sampled gcells held clock nets, and with
+# clocks up to TopMetal1 the same route had none (trial G2, runs/grt_capacity.rst).
 export PLACE_DENSITY = 0.65
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export MAX_CLOCK_ROUTING_LAYER = Metal5
+export MAX_CLOCK_ROUTING_LAYER = TopMetal1
 
 # Scan
 export SCAN_CHAINS = 8

@@ -16,14 +16,15 @@ set tech [ord::get_db_tech]
 
 # Routing layers
 # The router uses the tracks that the floorplan made. Metal1 keeps the cell pins and the rails. Metal2 and Metal3
-# carry the pin access, so they keep half and a third of their capacity back, which makes detailed routing faster.
-# With 0.65 and 0.5 the column floorplan overflowed by 919 tracks in the first pass and with these by 193. The
-# layers above keep only 5%, because at 15% the column's spine overflowed by one or two tracks in about 300 gcells
-# while Metal4 and Metal5 were under half used.
+# carry the pin access, so Metal2 keeps half of its capacity back, which makes detailed routing faster. With 0.65
+# and 0.5 the column floorplan overflowed by 919 tracks in the first pass and with 0.5 and 0.35 by 193. Metal3 now
+# keeps a quarter: the column's pixel channel is full on Metal3 and Metal5 from end to end, and at 0.25 the first
+# pass there went from 70 tracks over to 17 (trial G2). The layers above keep only 5%, because at 15% the column's
+# spine overflowed by one or two tracks in about 300 gcells while Metal4 and Metal5 were under half used.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-TopMetal2 0.05
 
 # Global route
@@ -38,15 +39,39 @@ global_route -congestion_iterations 30 -congestion_report_file build/flow/grt_co
 # Repair on global-route parasitics
 # Nets that the router takes around a hot spot are longer than placement estimated. Without this repair a clock
 # gate's enable net came out with a 4.4 ns slew and 2.2 ns of negative slack. The cells that the repair adds or
-# resizes are placed legally and their nets routed again.
+# resizes are placed legally and their nets routed again. The setup repair keeps every buffer: removing buffers took
+# out hold buffers of the clock-tree stage (106 in trial C5, 223 in trial G1), and the hold repair then gave up
+# (RSZ-0064) or ran for over 15 minutes on up to 1,898 endpoints.
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations 30 -allow_congestion \
   -congestion_report_file build/flow/grt_congestion.rpt
+
+# Antennas
+# Diodes go in where a net's metal area would break the ratio with 30% to spare, and the router then reroutes the
+# nets that gained a diode.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
+
+# Repair after the antenna step
+# The diodes count toward a net's fanout limit of 8, and the jumpers and the nets that gained a diode are routed
+# again. In trial C5 this took setup at the slow corner from -0.03 ns after the first repair to -1.26 ns, through a
+# sg13g2_nand4_1 that drove 0.1 pF at a 1.9 ns slew. A second repair on the new parasitics and an incremental route
+# brought it back to -0.28 ns on C5's database. The diodes it leaves are checked again below.
+estimate_parasitics -global_routing
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file build/flow/grt_congestion.rpt
+check_placement -verbose
+global_connect
+check_antennas -report_file build/flow/grt_antennas.rpt
 
 # Overflow by layer
 # The router's own table is in the log. Here we count the gcells whose usage exceeds their capacity on each
@@ -84,14 +109,6 @@ for {set level $lowest} {$level <= $highest} {incr level} {
 }
 puts [format "Overflow in all: %.0f tracks on %d layers, at most %.0f in one gcell, of %.0f tracks" \
   $total_excess $overflowed_layers $worst_gcell $total_capacity]
-
-# Antennas
-# Diodes go in where a net's metal area would break the ratio with 30% to spare, and the router then reroutes the
-# nets that gained a diode.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
-check_placement -verbose
-global_connect
-check_antennas -report_file build/flow/grt_antennas.rpt
 
 # Timing with parasitics from the global route
 estimate_parasitics -global_routing

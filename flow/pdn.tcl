@@ -35,14 +35,22 @@ set straps [expr {int(($core_height - $tap_width) / ($strap_pitch / 2)) + 1}]
 set tap_offset [expr {($core_height - ($straps - 1) * $strap_pitch / 2 - $tap_width) / 2}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $tap_width -spacing $tap_spacing -pitch $strap_pitch \
   -offset $tap_offset -number_of_straps [expr {($straps + 1) / 2}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The via stacks from the rails up to TopMetal1 are three cuts wide. Across the full 6 um of a strap their landing
+# pads on Metal2 to Metal5 closed about 12 vertical tracks of Metal2 and Metal4 under every strap, and three cuts
+# gave global route 9% more Metal2 and Metal4 tracks (trial G2). A stack carries at most the current of the two rail
+# segments beside it; at the worst rail current of run signoff_eco (38.2% of 70% of Metal1's limit at 1.25 times
+# the load) that is about 20% of Via1's limit for each of three cuts.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grid
 # The SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4 stripes, which Metal5 straps cross and tie to TopMetal1.
+# Metal5 is the only west-east signal layer over an SRAM, so the straps come one every 20 um (a 40 um pitch per
+# rail). At twice that density global route had 49,000 fewer Metal5 tracks, and its first pass on the same clock
+# tree overflowed by 171 tracks against 120 (trial C5 against G1).
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
                                           RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 18.0 -pitch 40.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

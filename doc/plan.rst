@@ -401,8 +401,10 @@ so the block's port timing does not depend on where its logic lands. The pixel p
 ``lb0`` and ``lb1``. The defect pins sit at the FIFO channel, next to the output register.
 No signal crosses a column, because the SRAMs block Metal1 to Metal4 and the grid takes
 Metal5 and TopMetal1 above them, so every net between the columns goes through the spine
-or around the open ends of the columns. Signals may also use TopMetal1, the only layer
-that carries a net north to south over an SRAM. They stay off TopMetal2, whose spacing
+or around the open ends of the columns. Signals and clock nets may also use TopMetal1,
+the only layer that carries a net north to south over an SRAM. Clock nets capped at
+Metal5 crossed the SRAMs on Metal4 between the SRAMs' own obstructions and overflowed
+there (``runs/grt_capacity.rst``). Both stay off TopMetal2, whose spacing
 rule beside the wide straps (TM2.bR in the kit's DRC deck) the routing LEF does not
 carry.
 
@@ -418,7 +420,11 @@ such net's buffer tree and puts one ``sg13g2_buf_4`` in front of each wrapper's 
 band, driven from the net's root, so that no branch runs from one band to the next. On
 this netlist that is 139 nets and 716 buffers. Global route still overflows with it, by
 422 tracks after the stage's repair (trial C3), nearly all on Metal3 and Metal5 in the
-channels of ``rb2`` and ``rb3`` and of ``rb4`` and ``rb5``.
+channels of ``rb2`` and ``rb3`` and of ``rb4`` and ``rb5``. With the SRAM grid's Metal5 straps halved, clock
+nets allowed onto TopMetal1, no router reduction above Metal3 and a quarter on Metal3,
+the global route of the column after its clock tree has no overflow (trial G9,
+``runs/grt_capacity.rst``); its setup, -0.602 ns at the slow corner, is not yet within
+the 5% that detailed routing waits for.
 
 A floorplan in rows was designed as the alternative, with every SRAM's pin band facing
 one open region: three run buffers along the north edge with their pins down, two at
@@ -442,14 +448,15 @@ Power grid
 layer          direction    straps
 =============  ===========  =========================================================
 Metal1         west-east    0.44 um rails along the standard-cell rows
-Metal5         west-east    2 um straps at a 20 um pitch per rail over each SRAM,
+Metal5         west-east    2 um straps at a 40 um pitch per rail over each SRAM,
                             crossing the SRAMs' Metal4 supply pins (``VDDARRAY``
                             joins ``VDD``)
 TopMetal1      north-south  6 um straps at a 90 um pitch per rail over the whole core
 TopMetal2      west-east    12 um straps at a 90 um pitch per rail over the whole core
 =============  ===========  =========================================================
 
-The Metal1 rails connect to TopMetal1 through via stacks, the SRAM straps connect to the
+The Metal1 rails connect to TopMetal1 through via stacks three cuts wide, which leave
+Metal2 to Metal5 open under the rest of each strap; the SRAM straps connect to the
 Metal4 pins below and to TopMetal1 above, and TopMetal1 connects to TopMetal2. VDD and
 VSS straps alternate on each layer, 45 um apart on TopMetal1 and TopMetal2.
 

@@ -19,13 +19,15 @@ set tech [ord::get_db_tech]
 # carry the pin access, so Metal2 keeps half of its capacity back, which makes detailed routing faster. With 0.65
 # and 0.5 the column floorplan overflowed by 919 tracks in the first pass and with 0.5 and 0.35 by 193. Metal3 now
 # keeps a quarter: the column's pixel channel is full on Metal3 and Metal5 from end to end, and at 0.25 the first
-# pass there went from 70 tracks over to 17 (trial G2). The layers above keep only 5%, because at 15% the column's
-# spine overflowed by one or two tracks in about 300 gcells while Metal4 and Metal5 were under half used.
+# pass there went from 70 tracks over to 17 (trial G2). The layers above keep all of their tracks. The router takes
+# a reduction in whole tracks of each gcell, so 5% took 1 of TopMetal1's 3 tracks (31% of the layer that carries
+# nets north to south over an SRAM), 1 of Metal4's 15 and 1 of Metal5's 17. With 5% the first pass overflowed by 25
+# tracks in the pixel channel, and with none by none (trial G2 probes, runs/grt_capacity.rst).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4-TopMetal2 0.05
+set_global_routing_layer_adjustment Metal4-TopMetal2 0
 
 # Global route
 # Congestion is allowed here so that the report and the map show where it is. The stage still fails below if any
@@ -40,12 +42,14 @@ global_route -congestion_iterations 30 -congestion_report_file build/flow/grt_co
 # Nets that the router takes around a hot spot are longer than placement estimated. Without this repair a clock
 # gate's enable net came out with a 4.4 ns slew and 2.2 ns of negative slack. The cells that the repair adds or
 # resizes are placed legally and their nets routed again. The setup repair keeps every buffer: removing buffers took
-# out hold buffers of the clock-tree stage (106 in trial C5, 223 in trial G1), and the hold repair then gave up
-# (RSZ-0064) or ran for over 15 minutes on up to 1,898 endpoints.
+# out hold buffers of the clock-tree stage (106 in trial C5, 223 in trial G1). Hold is not repaired here. At
+# global-route parasitics about 1,000 endpoints missed hold by up to 1.1 ns, the crossbar's registers behind local
+# clock buffers whose input wires cross SRAMs. Repairing them took over 20 minutes and 0.5% more cell area, and the
+# stage then overflowed by 89 tracks against 5 without it (trials G5 and G6, runs/grt_capacity.rst). The ECO stage
+# repairs hold on extracted wires.
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations 30 -allow_congestion \
@@ -56,19 +60,10 @@ global_route -end_incremental -congestion_iterations 30 -allow_congestion \
 # nets that gained a diode.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
 
-# Repair after the antenna step
-# The diodes count toward a net's fanout limit of 8, and the jumpers and the nets that gained a diode are routed
-# again. In trial C5 this took setup at the slow corner from -0.03 ns after the first repair to -1.26 ns, through a
-# sg13g2_nand4_1 that drove 0.1 pF at a 1.9 ns slew. A second repair on the new parasitics and an incremental route
-# brought it back to -0.28 ns on C5's database. The diodes it leaves are checked again below.
-estimate_parasitics -global_routing
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file build/flow/grt_congestion.rpt
+# No repair follows the antenna step. On C5's database a second repair and incremental route won back the 1.2 ns of
+# setup that the antenna step had cost. On the present settings setup went from -0.28 ns in the first repair's own
+# view to -0.60 ns after the antenna step, and a second round took it to -0.90 ns and left 5 tracks of overflow
+# (trials G6 and G9).
 check_placement -verbose
 global_connect
 check_antennas -report_file build/flow/grt_antennas.rpt

@@ -52,6 +52,14 @@ trial_c6              note 13  CTS        -0.327    -1.866    +0.036  306       
 trial_c5              note 13  GRT        -1.258    -68.68    -0.701  205       --   --        77,262   --
 trial_r12             note 13  CTS        -0.841    -15.13    -0.034  2,974     --   --        77,262   --
 trial_r13             note 13  CTS        -1.615    -38.00    -0.002  11,044    --   --        77,262   --
+trial_g1              note 14  GRT        --        --        --      120       --   --        77,262   --
+trial_c7              note 14  CTS        -1.955    -255.6    -0.040  --        --   --        77,262   --
+trial_g2              note 14  placement  -0.071    -0.413    --      --        --   --        77,262   --
+trial_g2              note 14  CTS        -0.631    -9.646    -0.079  137       --   --        77,262   --
+trial_g5              note 14  GRT        -0.850    -121.6    -0.225  89        --   --        77,262   --
+trial_g6              note 14  GRT        -0.902    -139.0    -0.852  5         --   --        77,262   --
+trial_g9              note 14  GRT        -0.602    -31.00    -0.852  0         --   --        77,262   --
+trial_g10             note 14  GRT        -1.062    -167.2    -0.852  9         --   --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -116,6 +124,15 @@ tree while the walk was being written, and cannot be rebuilt from a commit:
     and C6, whose figure is the global-route stage's first pass of thirty. R7 (R5's
     placement, no local clock buffers) failed in the clock-tree stage like R5.
 
+14. The stages of ``2b48d68`` run by hand with four threads (``runs/grt_capacity.rst``):
+    G1 on C5's clock-tree database with every other SRAM strap deleted, C7 on C5's
+    placed database with the same grid and registers grouped before the tree, G2 from
+    C5's scan database with the power grid of ``0bab910`` (placed with the same slack,
+    TNS and cell area as CI's run of ``0bab910``), and G5, G6, G9 and G10 on G2's clock-tree database with the
+    global-route settings of the next commit and the repair steps that the record names.
+    G1's overflow is the router's first pass (the stage was stopped in its hold repair),
+    and G2's CTS row gives the first pass of its global route.
+
 From ``fifo_south_80`` on, the figures at GRT are from global-route parasitics after the
 stage's own repair, and hold is the worse of the two corners.
 
@@ -127,7 +144,9 @@ and about 1,000 tracks of overflow at global route, mostly at the record FIFO pa
 ``route_first.rst`` (the FIFO pair moved south, wider channels, the first detailed
 route, where its markers lie, and the first whole sign-off run),
 ``floorplan_rows.rst`` (the rows floorplan against the column at global route, the
-router's capacity, the placer's density and the clock-tree stage),
+router's capacity, the placer's density and the clock-tree stage), ``grt_capacity.rst``
+(where the column's global route loses its tracks, clocks on TopMetal1, and the repairs
+at global route),
 ``eco_rounds.rst`` (the ECO stage on extracted wires, and the two marker counts),
 ``bench_tests.rst`` (known misses, a counter burst and a faulty-memory bench),
 ``column_crossings.rst`` (where the nets across the west column come from, and trials

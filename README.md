@@ -19,16 +19,24 @@ clock slew and the electrical limits were missed. Hold, power, IR drop, current 
 equivalence and the gate-level simulation on the final netlist passed.
 
 Since then the flow has changed, and no `make signoff` has run on it. The global-route
-stage now fails on any overflow, and on the present flow it stops there. With the
-router's reductions on Metal2 and Metal3 eased and thirty rerouting passes, the west
-column overflows by 193 tracks in the first pass and by 422 after the stage's repair
-(trial C3), down from 919 and 1,656 (run `flow_c`), and by 205 with the channels widened
-from 110 to 130 um (trial C5), which the flow now uses. A floorplan in rows, with every SRAM's
-pin band facing one open region, routes before its clock tree with 45 to 57 tracks over,
-but after the clock-tree stage it overflowed by 2,974 tracks or more
-(`runs/floorplan_rows.rst`). The supply taps are now TopMetal2 pins at
-the die edge that cross no strap of the other rail, every port has a buffer, repairs hold
-slews to 1 ns, and the clock tree buffers far registers locally.
+stage fails on any overflow. On the west column with 130 um channels (trial C5) it
+overflowed by 171 tracks in the first pass and by 205 after its repair. Four causes were
+found and fixed (`runs/grt_capacity.rst`): the SRAM grid's Metal5 straps, now half as
+many; clock nets capped at Metal5, which crossed the SRAMs on Metal4 and now may use
+TopMetal1; the router's 5% reduction, which took one of TopMetal1's three tracks in each
+gcell and is now off above Metal3; and a Metal3 reduction that left the pixel channel
+full, now 0.25. The stage's setup repair no longer removes buffers, and the stage no
+longer repairs hold. On the placement and clock tree of the present flow (trial G2) the
+stage now ends with no overflow (trial G9), but setup is -0.602 ns at the slow corner
+against the -0.43 ns that detailed routing waits for, and hold is -0.852 ns, so no
+detailed route has run on it. Both misses come from the clock tree: the alias clock
+gates' enables are checked 1.1 ns ahead of their registers' clock, and the crossbar's
+registers sit behind local clock buffers whose input wires cross SRAMs. A floorplan in
+rows, with every SRAM's pin band facing one open region, routes before its clock tree
+with 45 to 57 tracks over, but after the clock-tree stage it overflowed by 2,974 tracks
+or more (`runs/floorplan_rows.rst`). The supply taps are TopMetal2 pins at the die edge
+that cross no strap of the other rail, every port has a buffer, repairs hold slews to
+1 ns, and the clock tree buffers far registers locally.
 
 ## Targets and results
 
@@ -36,9 +44,10 @@ Layout and sign-off figures come from the sign-off command's run in run `signoff
 `make signoff` on the files of commit `7f1f35d`, and the project's own checks ran on the
 same final database. Bench, coverage and mutant figures come from run `bench_faults` on
 the bench of commit `4d6bd37` (`runs/bench_tests.rst`). The global-route figures come
-from trial C3, the global-route stage of this commit run by hand on the placement and
-clock tree of run `flow_c` (stages of `ed47979`), and from trials C5 and R12
-(`runs/floorplan_rows.rst`).
+from trial G9, the global-route stage of this commit run by hand on the placement and
+clock tree of trial G2 (the power grid and placement stages of `0bab910`, whose CI run
+placed with the same figures), and from trials C5 and R12 (`runs/grt_capacity.rst`,
+`runs/floorplan_rows.rst`).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -53,8 +62,8 @@ clock tree of run `flow_c` (stages of `ed47979`), and from trials C5 and R12
 | Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.402% (4.82 mV) on VSS at 89.8 mW | met |
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 38.2% of that 70% (`make em-check`) | met |
 | Planned size | about 33,000 cells | 77,262 standard cells at depth 6 (98,164 placed with tree, repair and diodes) | open, see `runs/trial_synthesis.rst` |
-| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.8% placed (CI rehearsal of `78c320c`), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
-| Global route | no overflow | 422 tracks over on the west column after repair (193 in the first pass), setup -9.093 ns (trial C3), and 205 with the 130 um channels of the present flow (trial C5, setup -1.258 ns, hold -0.701 ns); 2,974 on the rows after the clock tree (trial R12, ten passes, no repair) | open, see `runs/floorplan_rows.rst` |
+| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.8% placed (CI rehearsal of `0bab910`), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
+| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair, setup -0.602 ns (TNS -31.0 ns), hold -0.852 ns left to the ECO stage (trial G9); 205 tracks over in trial C5 before the fixes; 2,974 on the rows after the clock tree (trial R12) | overflow met, setup open, see `runs/grt_capacity.rst` |
 | Detailed route | no router marker | 1,377 markers, 325 shorts, 12 antenna nets | open, see `runs/signoff_eco.rst` |
 | DRC and LVS | no marker, no mismatch | 240 DRC markers; LVS 7 shorts | open |
 | Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 1,030 ps; 523 slew and 235 capacitance pins over; 130 ports without a buffer (run `signoff_eco`, before the port buffers, the slew limits and the local clock buffers) | open |
@@ -79,7 +88,8 @@ supply entry at the taps (review case S5), the hand-off views with their checks
 flow of `7f1f35d`). Each of the project's own checks has been seen to fail on a bad
 input (`runs/own_checks.rst`).
 
-Open, each with a row in `signoff/pending`: the global route (the flow stops there), and
+Open, each with a row in `signoff/pending`: the global route's setup (no overflow, but
+setup -0.602 ns before detailed routing, which waits for -0.43 ns), and
 from run `signoff_eco` routing, antennas, DRC and LVS, setup, clock slew and the
 electrical limits; the cell count (about 2.3 times the plan, limited by the lanes'
 candidate evaluators and alias matching); and the floorplan check on a routed database,
@@ -95,7 +105,8 @@ nets still join two pin bands across an SRAM on the placed column (trial C), who
 route overflows by 745 tracks, and by 1,656 with the clock tree's local buffers and the
 new taps (run `flow_c`). With Metal2 and Metal3 held back less and thirty rerouting
 passes, the same clock tree left 422 tracks after repair (trial C3), and 277 without the
-local clock buffers (trial C4).
+local clock buffers (trial C4). The SRAM straps, the clock layers and the router's reductions
+took the column's global route to no overflow (trial G9, `runs/grt_capacity.rst`).
 The rows floorplan took the crossing nets to 252 and routes before its clock tree, but
 its placement packs the north half, where four run-buffer bands face, so that the tree
 could not be legalized there, and after the clock-tree stage its global route overflows
@@ -156,8 +167,9 @@ simulation on the final netlist, the floorplan check on the final database and t
 four-state reset check. Each stage reruns only when the content of its inputs changes.
 On the flow of `7f1f35d`, `make signoff` took about four and a half hours on 15 cores
 from a clean checkout: the route and ECO stages about 80 and 70 minutes on 12 threads,
-and the sign-off command about 45 minutes. On the present flow it stops at the
-global-route stage, whose overflow check fails.
+and the sign-off command about 45 minutes. On the present flow the global-route
+stage ran by hand without overflow (trial G9, about 20 minutes on four threads); no
+`make signoff` has run on it.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts (`$FLOW_HOME`) with Yosys and OpenROAD,

@@ -335,6 +335,39 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100
+
+# Strings of repair buffers
+# The repairs leave rebuffer* cells in series on paths whose hold does not need them (flow/buffer_chains.tcl).
+# Right after the hold repair there were none of five or more (trial S1); the clock-tree database held 66 such
+# cells after the second round of repair. The strings of five or more are removed here, and hold is timed again
+# at both corners. If hold is then worse anywhere, the hold repair runs once more; the strings it makes then stay.
+# This placement of the step has not yet run in the stage (runs/buffer_chains.rst).
+source flow/buffer_chains.tcl
+proc hold_figures {} {
+  set figures {}
+  foreach scene {slow fast} {
+    lappend figures [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]]
+  }
+  return $figures
+}
+set hold_before [hold_figures]
+set removed [remove_repair_chains $block rebuffer 5]
+estimate_parasitics -placement
+set hold_after [hold_figures]
+puts [format "Hold after the strings' removal (slow WNS, TNS, fast WNS, TNS): %s ns, before: %s ns" \
+  [join [lmap v $hold_after {format %.3f $v}] " "] [join [lmap v $hold_before {format %.3f $v}] " "]]
+set hold_worse 0
+foreach before $hold_before after $hold_after {
+  if {$after < $before - 0.001} {
+    set hold_worse 1
+  }
+}
+if {$hold_worse} {
+  puts "Hold is worse without the strings: the hold repair runs again"
+  repair_timing -hold -hold_margin 0.05 -verbose
+}
+
 detailed_placement
 check_placement -verbose
 global_connect

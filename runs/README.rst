@@ -60,6 +60,8 @@ trial_g5              note 14  GRT        -0.850    -121.6    -0.225  89        
 trial_g6              note 14  GRT        -0.902    -139.0    -0.852  5         --   --        77,262   --
 trial_g9              note 14  GRT        -0.602    -31.00    -0.852  0         --   --        77,262   --
 trial_g10             note 14  GRT        -1.062    -167.2    -0.852  9         --   --        77,262   --
+trial_s1              note 15  CTS        -0.631    -9.646    -0.079  --        --   --        77,262   --
+trial_s1              note 15  GRT        -0.607    -56.52    --      537       --   --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -166,3 +168,8 @@ paths at global route are wire-bound (a clock gate's enable net across the spine
 the 53% rule gives from the synthesized cell area of 1,175,109 um²: a die of 2,524.92 by
 1,683.28 um (4,250,147 um², 3:2) with a core of 2,501.76 by 1,659.42 um. Any later RTL
 change needs a reason from a report, a review or a failing test.
+
+15. The clock-tree stage of ``3d92ef3`` with ``flow/buffer_chains.tcl``'s removal step
+    right after the hold repair, and the global-route stage of ``3d92ef3``, run by hand
+    with four threads on the placed database of trial G2 (``buffer_chains.rst``). The
+    hold figure is the slow corner's.

@@ -29,7 +29,11 @@ full, now 0.25. The stage's setup repair no longer removes buffers, and the stag
 longer repairs hold. On the placement and clock tree of the present flow (trial G2) the
 stage now ends with no overflow (trial G9), but setup is -0.602 ns at the slow corner
 against the -0.43 ns that detailed routing waits for, and hold is -0.852 ns, so no
-detailed route has run on it. Both misses come from the clock tree: the alias clock
+detailed route has run on it. A rerun of the clock-tree and global-route stages from the
+same placement (trial S1) overflowed by 537 tracks, which is not yet traced. The clock-tree
+stage's repairs leave strings of up to 39 buffers in series that hold does not need; taking
+them out gained 0.33 ns of setup after the tree (probe S1, `runs/buffer_chains.rst`), and
+the stage now removes them, a step not yet run in its new place. Both misses come from the clock tree: the alias clock
 gates' enables are checked 1.1 ns ahead of their registers' clock, and the crossbar's
 registers sit behind local clock buffers whose input wires cross SRAMs. A floorplan in
 rows, with every SRAM's pin band facing one open region, routes before its clock tree
@@ -63,7 +67,7 @@ placed with the same figures), and from trials C5 and R12 (`runs/grt_capacity.rs
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 38.2% of that 70% (`make em-check`) | met |
 | Planned size | about 33,000 cells | 77,262 standard cells at depth 6 (98,164 placed with tree, repair and diodes) | open, see `runs/trial_synthesis.rst` |
 | Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.8% placed (CI rehearsal of `0bab910`), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
-| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair, setup -0.602 ns (TNS -31.0 ns), hold -0.852 ns left to the ECO stage (trial G9); 205 tracks over in trial C5 before the fixes; 2,974 on the rows after the clock tree (trial R12) | overflow met, setup open, see `runs/grt_capacity.rst` |
+| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair, setup -0.602 ns (TNS -31.0 ns), hold -0.852 ns left to the ECO stage (trial G9); 205 tracks over in trial C5 before the fixes; 2,974 on the rows after the clock tree (trial R12) | overflow met in trial G9 but not repeated (537 tracks in trial S1), setup open, see `runs/grt_capacity.rst` and `runs/buffer_chains.rst` |
 | Detailed route | no router marker | 1,377 markers, 325 shorts, 12 antenna nets | open, see `runs/signoff_eco.rst` |
 | DRC and LVS | no marker, no mismatch | 240 DRC markers; LVS 7 shorts | open |
 | Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 1,030 ps; 523 slew and 235 capacitance pins over; 130 ports without a buffer (run `signoff_eco`, before the port buffers, the slew limits and the local clock buffers) | open |

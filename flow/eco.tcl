@@ -97,6 +97,11 @@ switch $step {
     if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
       repair_timing -setup -repair_tns 100
     }
+    # The setup repair's strings of five or more rebuffer* cells in series come out before the hold repair, as in
+    # the clock-tree stage (flow/buffer_chains.tcl); the hold repair that follows puts back any delay that hold
+    # needs.
+    source flow/buffer_chains.tcl
+    remove_repair_chains $block rebuffer 5
     repair_timing -hold -hold_margin 0.05
 
     # Legal placement of new and resized cells

@@ -105,7 +105,7 @@ ci-flow:
 	$(MAKE) reset-xcheck
 
 # Clock tree and global route
-CTS_INPUTS = $(FLOW_DIR)/place.hash flow/cts.tcl flow/corners.tcl constraints/flow.sdc \
+CTS_INPUTS = $(FLOW_DIR)/place.hash flow/cts.tcl flow/buffer_chains.tcl flow/corners.tcl constraints/flow.sdc \
              constraints/func_ports.sdc constraints/common.sdc
 GRT_INPUTS = $(FLOW_DIR)/cts.hash flow/grt.tcl flow/corners.tcl constraints/flow.sdc \
              constraints/func_ports.sdc constraints/common.sdc
@@ -138,7 +138,7 @@ scan-shift: $(FLOW_DIR)/place.odb
 
 # Detailed route, final database and GDS
 ROUTE_INPUTS = $(FLOW_DIR)/grt.hash flow/route.tcl flow/corners.tcl
-ECO_INPUTS = $(FLOW_DIR)/route.hash flow/eco.tcl flow/extract.tcl flow/corners.tcl constraints/flow.sdc
+ECO_INPUTS = $(FLOW_DIR)/route.hash flow/eco.tcl flow/buffer_chains.tcl flow/extract.tcl flow/corners.tcl constraints/flow.sdc
 # The finish stage takes the ECO stage's database. FINISH_FROM=route finishes the route stage's database as it is,
 # for a first look at a routed design while the ECO stage has not run.
 FINISH_FROM ?= eco

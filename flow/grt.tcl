@@ -57,8 +57,11 @@ global_route -end_incremental -congestion_iterations 30 -allow_congestion \
 
 # Antennas
 # Diodes go in where a net's metal area would break the ratio with 30% to spare, and the router then reroutes the
-# nets that gained a diode.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
+# nets that gained a diode. The repair adds diodes only. Its jumpers (a hop to a higher layer) overflowed 3 tracks
+# in gcells that the incremental route before it had left with none, and left 7 nets over the ratio; with diodes
+# only, the same database ended with no overflow and no net over the ratio, and setup went from -0.095 to -0.356 ns
+# (trial D1, runs/flow_d.rst).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion -diode_only
 
 # No repair follows the antenna step. On C5's database a second repair and incremental route won back the 1.2 ns of
 # setup that the antenna step had cost. On the present settings setup went from -0.28 ns in the first repair's own

@@ -62,6 +62,10 @@ trial_g9              note 14  GRT        -0.602    -31.00    -0.852  0         
 trial_g10             note 14  GRT        -1.062    -167.2    -0.852  9         --   --        77,262   --
 trial_s1              note 15  CTS        -0.631    -9.646    -0.079  --        --   --        77,262   --
 trial_s1              note 15  GRT        -0.607    -56.52    --      537       --   --        77,262   --
+flow_d                note 16  placement  -0.071    -0.413    --      --        --   --        77,262   --
+flow_d                note 16  CTS        -0.132    -0.152    -0.079  --        --   --        77,262   96,607
+flow_d                note 16  GRT        -0.095    -0.152    -0.764  3         --   --        77,262   --
+trial_d1              note 16  GRT        -0.356    -0.641    -0.872  0         --   --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -156,7 +160,8 @@ at placement and global route to take them off the SRAMs) ``clean_signoff.rst``
 (``make signoff`` from a clean clone, and its sign-off run), ``clock_slew.rst``
 (where the slow clock pins are, repeaters on long clock wires, and a slew limit in the
 constraints) and ``signoff_eco.rst`` (``make signoff`` with the ECO stage from a clean
-clone, and its sign-off run).
+clone, and its sign-off run) and ``flow_d.rst`` (the flow from synthesis to global route
+on an empty build folder, and the antenna step with diodes only).
 
 RTL freeze
 ----------
@@ -173,3 +178,9 @@ change needs a reason from a report, a review or a failing test.
     right after the hold repair, and the global-route stage of ``3d92ef3``, run by hand
     with four threads on the placed database of trial G2 (``buffer_chains.rst``). The
     hold figure is the slow corner's.
+
+16. ``make grt`` with the files of ``ab1e189`` and the stage inputs of the next commit,
+    four threads, from an empty build folder on a new machine (``flow_d.rst``). Trial D1
+    is its global-route stage with diodes only in the antenna step, the stage of the next
+    commit, whose ``make grt`` wrote the same database. The hold figure is the slow
+    corner's.

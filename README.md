@@ -25,17 +25,15 @@ found and fixed (`runs/grt_capacity.rst`): the SRAM grid's Metal5 straps, now ha
 many; clock nets capped at Metal5, which crossed the SRAMs on Metal4 and now may use
 TopMetal1; the router's 5% reduction, which took one of TopMetal1's three tracks in each
 gcell and is now off above Metal3; and a Metal3 reduction that left the pixel channel
-full, now 0.25. The stage's setup repair no longer removes buffers, and the stage no
-longer repairs hold. On the placement and clock tree of the present flow (trial G2) the
-stage now ends with no overflow (trial G9), but setup is -0.602 ns at the slow corner
-against the -0.43 ns that detailed routing waits for, and hold is -0.852 ns, so no
-detailed route has run on it. A rerun of the clock-tree and global-route stages from the
-same placement (trial S1) overflowed by 537 tracks, which is not yet traced. The clock-tree
-stage's repairs leave strings of up to 39 buffers in series that hold does not need; taking
-them out gained 0.33 ns of setup after the tree (probe S1, `runs/buffer_chains.rst`), and
-the stage now removes them, a step not yet run in its new place. Both misses come from the clock tree: the alias clock
-gates' enables are checked 1.1 ns ahead of their registers' clock, and the crossbar's
-registers sit behind local clock buffers whose input wires cross SRAMs. A floorplan in
+full, now 0.25. The clock-tree stage's repairs left strings of up to 39 buffers in series
+that hold does not need; the stage now removes them, which took setup after the tree from
+-0.631 to -0.132 ns with hold unchanged (`runs/buffer_chains.rst`, run `flow_d`). The
+antenna step's jumpers overflowed 3 tracks at global route, and it now inserts diodes
+only. Run `flow_d` (`runs/flow_d.rst`), `make grt` from an empty build folder, now ends
+its global route with no overflow, no net over the antenna ratio and setup -0.356 ns at
+the slow corner, within the -0.43 ns that detailed routing waits for; hold (-0.872 ns) is
+left to the ECO stage. The alias clock gates' enables are checked 0.86 ns ahead of their
+registers' clock, and the AXI4-Lite read path is now the worst at global route. A floorplan in
 rows, with every SRAM's pin band facing one open region, routes before its clock tree
 with 45 to 57 tracks over, but after the clock-tree stage it overflowed by 2,974 tracks
 or more (`runs/floorplan_rows.rst`). The supply taps are TopMetal2 pins at the die edge
@@ -48,10 +46,8 @@ Layout and sign-off figures come from the sign-off command's run in run `signoff
 `make signoff` on the files of commit `7f1f35d`, and the project's own checks ran on the
 same final database. Bench, coverage and mutant figures come from run `bench_faults` on
 the bench of commit `4d6bd37` (`runs/bench_tests.rst`). The global-route figures come
-from trial G9, the global-route stage of this commit run by hand on the placement and
-clock tree of trial G2 (the power grid and placement stages of `0bab910`, whose CI run
-placed with the same figures), and from trials C5 and R12 (`runs/grt_capacity.rst`,
-`runs/floorplan_rows.rst`).
+from run `flow_d`, `make grt` of this commit's stages from an empty build folder
+(`runs/flow_d.rst`), and from trial C5 (`runs/grt_capacity.rst`).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -67,7 +63,7 @@ placed with the same figures), and from trials C5 and R12 (`runs/grt_capacity.rs
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 38.2% of that 70% (`make em-check`) | met |
 | Planned size | about 33,000 cells | 77,262 standard cells at depth 6 (98,164 placed with tree, repair and diodes) | open, see `runs/trial_synthesis.rst` |
 | Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.8% placed (CI rehearsal of `0bab910`), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
-| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair, setup -0.602 ns (TNS -31.0 ns), hold -0.852 ns left to the ECO stage (trial G9); 205 tracks over in trial C5 before the fixes; 2,974 on the rows after the clock tree (trial R12) | overflow met in trial G9 but not repeated (537 tracks in trial S1), setup open, see `runs/grt_capacity.rst` and `runs/buffer_chains.rst` |
+| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair and antenna step, setup -0.356 ns (TNS -0.641 ns), hold -0.872 ns left to the ECO stage, no net over the antenna ratio (run `flow_d`); 205 tracks over in trial C5 before the fixes | met, see `runs/flow_d.rst` |
 | Detailed route | no router marker | 1,377 markers, 325 shorts, 12 antenna nets | open, see `runs/signoff_eco.rst` |
 | DRC and LVS | no marker, no mismatch | 240 DRC markers; LVS 7 shorts | open |
 | Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 1,030 ps; 523 slew and 235 capacitance pins over; 130 ports without a buffer (run `signoff_eco`, before the port buffers, the slew limits and the local clock buffers) | open |
@@ -92,9 +88,7 @@ supply entry at the taps (review case S5), the hand-off views with their checks
 flow of `7f1f35d`). Each of the project's own checks has been seen to fail on a bad
 input (`runs/own_checks.rst`).
 
-Open, each with a row in `signoff/pending`: the global route's setup (no overflow, but
-setup -0.602 ns before detailed routing, which waits for -0.43 ns), and
-from run `signoff_eco` routing, antennas, DRC and LVS, setup, clock slew and the
+Open, each with a row in `signoff/pending`: from run `signoff_eco` routing, antennas, DRC and LVS, setup, clock slew and the
 electrical limits; the cell count (about 2.3 times the plan, limited by the lanes'
 candidate evaluators and alias matching); and the floorplan check on a routed database,
 whose bound is now derived and not yet checked. Three mutants survive the bench, two of
@@ -171,9 +165,9 @@ simulation on the final netlist, the floorplan check on the final database and t
 four-state reset check. Each stage reruns only when the content of its inputs changes.
 On the flow of `7f1f35d`, `make signoff` took about four and a half hours on 15 cores
 from a clean checkout: the route and ECO stages about 80 and 70 minutes on 12 threads,
-and the sign-off command about 45 minutes. On the present flow the global-route
-stage ran by hand without overflow (trial G9, about 20 minutes on four threads); no
-`make signoff` has run on it.
+and the sign-off command about 45 minutes. On the present flow, `make grt` from an empty build folder took
+about 52 minutes on four threads (run `flow_d`: synthesis 2, placement 11, clock tree
+19, global route 10); no `make signoff` has run on it.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts (`$FLOW_HOME`) with Yosys and OpenROAD,

@@ -6,67 +6,68 @@ Every flow run that decided something, newest last. Slack is at the slow corner
 placement parasitics. Cells are standard cells after the floorplan stage, ABC buffers
 removed. Hold, overflow and DRC are not measured before the clock tree and routing.
 
-====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
-run                   commit   stage      WNS (ns)  TNS (ns)  hold    overflow  DRC  area mm²  cells    placed
-====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
-trial_place_d8_first  note 1   placement  -2.168    -7,277    --      --        --   1.519     111,482  137,833
-trial_place_d8        note 2   placement  -0.420    -27.5     --      --        --   1.502     108,398  --
-trial_place_d6        note 3   placement  -0.297    -5.82     --      --        --   1.264     89,119   102,448
-trial_place_d6_ties   fd832e7  placement  -0.138    -2.33     --      --        --   1.178     77,250   89,829
-trial_place_d6_final  5d541c1  placement  -0.063    -0.568    --      --        --   1.175     77,262   90,511
-fifo_south_80         a420ef6  GRT        -0.846    -13.46    -0.115  105       --   1.175     77,262   95,802
-route_first           note 4   GRT        -0.547    -2.784    -0.039  154       --   1.175     77,262   96,305
-route_first           9163a6b  sign-off   -3.195    -1,127    -0.558  --        436  1.608     77,262   97,040
-trial_t0              note 5   GRT        -0.321    -0.858    -0.042  321       --   --        77,262   --
-trial_t1              note 5   GRT        -1.225    -5.738    -0.132  5,205     --   --        77,262   --
-clean_signoff         a4b088d  GRT        -0.555    -5.732    -0.512  319       --   --        77,262   95,616
-clean_signoff         a4b088d  sign-off   -3.453    -976      -0.239  --        437  1.613     77,262   97,445
-trial_p4              note 6   placement  -0.125    -0.688    --      --        --   --        77,262   --
-trial_p4b             note 6   placement  -1.556    -42.80    --      --        --   --        77,262   --
-trial_p4c             note 6   placement  -1.752    -35.96    --      --        --   --        77,262   --
-trial_p5              note 6   GRT        -5.447    -715      -0.718  1,975     --   --        77,262   --
-trial_c1              note 7   GRT        -0.941    -9.626    -0.032  465       --   --        77,262   --
-trial_p5b             note 8   GRT        -3.476    -68.00    -0.222  1,123     --   --        77,262   --
-trial_p4g             note 8   GRT        -0.515    -20.11    -0.495  285       --   --        77,262   --
-trial_p4g             note 8   route      --        --        --      --        411  --        77,262   --
-trial_c2              note 9   CTS        -0.013    -0.026    +0.028  --        --   --        77,262   --
-signoff_eco           7f1f35d  GRT        -0.555    -5.732    -0.512  319       --   --        77,262   95,616
-signoff_eco           7f1f35d  sign-off   -7.042    -1,040    +0.033  --        240  1.621     77,262   98,164
-trial_r               note 10  GRT        -0.698    -23.26    -0.033  15,801    --   --        77,262   96,033
-trial_f               note 10  placement  -0.159    -2.902    --      --        --   --        77,262   --
-trial_c               note 10  GRT        -2.635    -16.61    -0.209  745       --   --        77,262   96,956
-trial_r2              note 10  placement  -0.185    -4.050    --      --        --   --        77,262   --
-trial_r4              note 10  placement  -0.341    -9.004    --      --        --   --        77,262   --
-trial_c2              note 10  GRT        -4.161    -115.3    -0.517  5,935     --   --        77,262   97,331
-flow_c                note 12  GRT        -2.596    -17.96    -0.277  1,656     --   --        77,262   --
-trial_eco1            note 11  ECO        -4.201    -406.8    -0.639  --        --   --        77,262   --
-trial_c3              note 13  GRT        -9.093    -118.4    -0.234  422       --   --        77,262   --
-trial_c4              note 13  GRT        -2.507    -23.19    -0.337  277       --   --        77,262   --
-trial_r5              note 13  placement  -0.194    -3.602    --      --        --   --        77,262   --
-trial_r6              note 13  CTS        -0.333    -0.961    -0.054  2,638     --   --        77,262   --
-trial_r8              note 13  CTS        -5.046    -33.42    +0.012  19,646    --   --        77,262   --
-trial_r9              note 13  CTS        -0.424    -2.519    +0.029  6,382     --   --        77,262   --
-trial_r10             note 13  CTS        -0.257    -1.916    +0.008  --        --   --        77,262   --
-trial_r11             note 13  CTS        -0.125    -0.348    +0.005  3,190     --   --        77,262   --
-trial_c6              note 13  CTS        -0.327    -1.866    +0.036  306       --   --        77,262   --
-trial_c5              note 13  GRT        -1.258    -68.68    -0.701  205       --   --        77,262   --
-trial_r12             note 13  CTS        -0.841    -15.13    -0.034  2,974     --   --        77,262   --
-trial_r13             note 13  CTS        -1.615    -38.00    -0.002  11,044    --   --        77,262   --
-trial_g1              note 14  GRT        --        --        --      120       --   --        77,262   --
-trial_c7              note 14  CTS        -1.955    -255.6    -0.040  --        --   --        77,262   --
-trial_g2              note 14  placement  -0.071    -0.413    --      --        --   --        77,262   --
-trial_g2              note 14  CTS        -0.631    -9.646    -0.079  137       --   --        77,262   --
-trial_g5              note 14  GRT        -0.850    -121.6    -0.225  89        --   --        77,262   --
-trial_g6              note 14  GRT        -0.902    -139.0    -0.852  5         --   --        77,262   --
-trial_g9              note 14  GRT        -0.602    -31.00    -0.852  0         --   --        77,262   --
-trial_g10             note 14  GRT        -1.062    -167.2    -0.852  9         --   --        77,262   --
-trial_s1              note 15  CTS        -0.631    -9.646    -0.079  --        --   --        77,262   --
-trial_s1              note 15  GRT        -0.607    -56.52    --      537       --   --        77,262   --
-flow_d                note 16  placement  -0.071    -0.413    --      --        --   --        77,262   --
-flow_d                note 16  CTS        -0.132    -0.152    -0.079  --        --   --        77,262   96,607
-flow_d                note 16  GRT        -0.095    -0.152    -0.764  3         --   --        77,262   --
-trial_d1              note 16  GRT        -0.356    -0.641    -0.872  0         --   --        77,262   --
-====================  =======  =========  ========  ========  ======  ========  ===  ========  =======  =======
+====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
+run                   commit   stage      WNS (ns)  TNS (ns)  hold    overflow  DRC    area mm²  cells    placed
+====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
+trial_place_d8_first  note 1   placement  -2.168    -7,277    --      --        --     1.519     111,482  137,833
+trial_place_d8        note 2   placement  -0.420    -27.5     --      --        --     1.502     108,398  --
+trial_place_d6        note 3   placement  -0.297    -5.82     --      --        --     1.264     89,119   102,448
+trial_place_d6_ties   fd832e7  placement  -0.138    -2.33     --      --        --     1.178     77,250   89,829
+trial_place_d6_final  5d541c1  placement  -0.063    -0.568    --      --        --     1.175     77,262   90,511
+fifo_south_80         a420ef6  GRT        -0.846    -13.46    -0.115  105       --     1.175     77,262   95,802
+route_first           note 4   GRT        -0.547    -2.784    -0.039  154       --     1.175     77,262   96,305
+route_first           9163a6b  sign-off   -3.195    -1,127    -0.558  --        436    1.608     77,262   97,040
+trial_t0              note 5   GRT        -0.321    -0.858    -0.042  321       --     --        77,262   --
+trial_t1              note 5   GRT        -1.225    -5.738    -0.132  5,205     --     --        77,262   --
+clean_signoff         a4b088d  GRT        -0.555    -5.732    -0.512  319       --     --        77,262   95,616
+clean_signoff         a4b088d  sign-off   -3.453    -976      -0.239  --        437    1.613     77,262   97,445
+trial_p4              note 6   placement  -0.125    -0.688    --      --        --     --        77,262   --
+trial_p4b             note 6   placement  -1.556    -42.80    --      --        --     --        77,262   --
+trial_p4c             note 6   placement  -1.752    -35.96    --      --        --     --        77,262   --
+trial_p5              note 6   GRT        -5.447    -715      -0.718  1,975     --     --        77,262   --
+trial_c1              note 7   GRT        -0.941    -9.626    -0.032  465       --     --        77,262   --
+trial_p5b             note 8   GRT        -3.476    -68.00    -0.222  1,123     --     --        77,262   --
+trial_p4g             note 8   GRT        -0.515    -20.11    -0.495  285       --     --        77,262   --
+trial_p4g             note 8   route      --        --        --      --        411    --        77,262   --
+trial_c2              note 9   CTS        -0.013    -0.026    +0.028  --        --     --        77,262   --
+signoff_eco           7f1f35d  GRT        -0.555    -5.732    -0.512  319       --     --        77,262   95,616
+signoff_eco           7f1f35d  sign-off   -7.042    -1,040    +0.033  --        240    1.621     77,262   98,164
+trial_r               note 10  GRT        -0.698    -23.26    -0.033  15,801    --     --        77,262   96,033
+trial_f               note 10  placement  -0.159    -2.902    --      --        --     --        77,262   --
+trial_c               note 10  GRT        -2.635    -16.61    -0.209  745       --     --        77,262   96,956
+trial_r2              note 10  placement  -0.185    -4.050    --      --        --     --        77,262   --
+trial_r4              note 10  placement  -0.341    -9.004    --      --        --     --        77,262   --
+trial_c2              note 10  GRT        -4.161    -115.3    -0.517  5,935     --     --        77,262   97,331
+flow_c                note 12  GRT        -2.596    -17.96    -0.277  1,656     --     --        77,262   --
+trial_eco1            note 11  ECO        -4.201    -406.8    -0.639  --        --     --        77,262   --
+trial_c3              note 13  GRT        -9.093    -118.4    -0.234  422       --     --        77,262   --
+trial_c4              note 13  GRT        -2.507    -23.19    -0.337  277       --     --        77,262   --
+trial_r5              note 13  placement  -0.194    -3.602    --      --        --     --        77,262   --
+trial_r6              note 13  CTS        -0.333    -0.961    -0.054  2,638     --     --        77,262   --
+trial_r8              note 13  CTS        -5.046    -33.42    +0.012  19,646    --     --        77,262   --
+trial_r9              note 13  CTS        -0.424    -2.519    +0.029  6,382     --     --        77,262   --
+trial_r10             note 13  CTS        -0.257    -1.916    +0.008  --        --     --        77,262   --
+trial_r11             note 13  CTS        -0.125    -0.348    +0.005  3,190     --     --        77,262   --
+trial_c6              note 13  CTS        -0.327    -1.866    +0.036  306       --     --        77,262   --
+trial_c5              note 13  GRT        -1.258    -68.68    -0.701  205       --     --        77,262   --
+trial_r12             note 13  CTS        -0.841    -15.13    -0.034  2,974     --     --        77,262   --
+trial_r13             note 13  CTS        -1.615    -38.00    -0.002  11,044    --     --        77,262   --
+trial_g1              note 14  GRT        --        --        --      120       --     --        77,262   --
+trial_c7              note 14  CTS        -1.955    -255.6    -0.040  --        --     --        77,262   --
+trial_g2              note 14  placement  -0.071    -0.413    --      --        --     --        77,262   --
+trial_g2              note 14  CTS        -0.631    -9.646    -0.079  137       --     --        77,262   --
+trial_g5              note 14  GRT        -0.850    -121.6    -0.225  89        --     --        77,262   --
+trial_g6              note 14  GRT        -0.902    -139.0    -0.852  5         --     --        77,262   --
+trial_g9              note 14  GRT        -0.602    -31.00    -0.852  0         --     --        77,262   --
+trial_g10             note 14  GRT        -1.062    -167.2    -0.852  9         --     --        77,262   --
+trial_s1              note 15  CTS        -0.631    -9.646    -0.079  --        --     --        77,262   --
+trial_s1              note 15  GRT        -0.607    -56.52    --      537       --     --        77,262   --
+flow_d                note 16  placement  -0.071    -0.413    --      --        --     --        77,262   --
+flow_d                note 16  CTS        -0.132    -0.152    -0.079  --        --     --        77,262   96,607
+flow_d                note 16  GRT        -0.095    -0.152    -0.764  3         --     --        77,262   --
+trial_d1              note 16  GRT        -0.356    -0.641    -0.872  0         --     --        77,262   --
+flow_d                note 16  route      --        --        --      --        1,415  --        77,262   --
+====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
 tree while the walk was being written, and cannot be rebuilt from a commit:
@@ -182,5 +183,7 @@ change needs a reason from a report, a review or a failing test.
 16. ``make grt`` with the files of ``ab1e189`` and the stage inputs of the next commit,
     four threads, from an empty build folder on a new machine (``flow_d.rst``). Trial D1
     is its global-route stage with diodes only in the antenna step, the stage of the next
-    commit, whose ``make grt`` wrote the same database. The hold figure is the slow
-    corner's.
+    commit, whose ``make grt`` wrote the same database. The route row is the route
+    stage of the next commit, twelve threads, on D1's database, taken into the build
+    folder as the stage's output; its DRC figure is the router's marker count. The hold
+    figure is the slow corner's.

@@ -86,3 +86,33 @@ the spine east of the west column and the band below the north row, with no gcel
 Hold at global route (-0.872 ns slow, -0.641 ns fast; worst ``scan_in[0]`` to the
 first flop of chain 0, then the crossbar's ``u_lanes.crossed[*]`` from ``rb3``'s read
 data) is left to the ECO stage, as since trial G6 (``grt_capacity.rst``).
+
+Detailed route
+--------------
+
+The route stage of this commit, twelve threads, ran in the trial folder of D1 on its
+global-route database, which has the same checksum as the one that ``make grt`` wrote;
+its database was then taken into the build folder as the route stage's output (the
+stage's script and its inputs are the same files). It took 4,272 s. The router stops
+after eight passes::
+
+    [INFO DRT-0199]   Number of violations = 66637.   (pass 0)
+    [INFO DRT-0199]   Number of violations = 26971.
+    [INFO DRT-0199]   Number of violations = 25056.
+    [INFO DRT-0199]   Number of violations = 4030.
+    [INFO DRT-0199]   Number of violations = 2534.
+    [INFO DRT-0199]   Number of violations = 2011.
+    [INFO DRT-0199]   Number of violations = 1633.
+    [INFO DRT-0199]   Number of violations = 1415.   (pass 7)
+    Detailed route markers: 1415
+    [INFO ANT-0002] Found 52 net violations.
+    Signal nets without wires: 0
+
+Of the 1,415 markers, 1,138 are shorts and 274 metal spacing; 758 lie on Metal5, 397 on
+Metal2, 155 on Metal4 and 100 on Metal3. By 250 um windows, 712 lie at x 250 to 750 um,
+y 750 to 1,000 um (the pixel channel between ``rb2`` and ``rb3`` and its mouth on the
+spine) and 353 at x 2,000 to 2,250 um, y 1,250 to 1,500 um (the busy region under the
+north row's ``rb6``, the dark patch at the top right of the congestion map). Both are
+regions that the map shows near full on every layer. The pass count is the stage's,
+set because passes 8 to 10 of an earlier route took 30 minutes for 18% fewer markers;
+the passes here took 13 to 5 minutes each, 67 minutes in all.

@@ -67,6 +67,7 @@ flow_d                note 16  CTS        -0.132    -0.152    -0.079  --        
 flow_d                note 16  GRT        -0.095    -0.152    -0.764  3         --     --        77,262   --
 trial_d1              note 16  GRT        -0.356    -0.641    -0.872  0         --     --        77,262   --
 flow_d                note 16  route      --        --        --      --        1,415  --        77,262   --
+flow_d                note 16  sign-off   -2.709    -268.2    -1.536  --        85     1.655     77,262   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -185,5 +186,7 @@ change needs a reason from a report, a review or a failing test.
     is its global-route stage with diodes only in the antenna step, the stage of the next
     commit, whose ``make grt`` wrote the same database. The route row is the route
     stage of the next commit, twelve threads, on D1's database, taken into the build
-    folder as the stage's output; its DRC figure is the router's marker count. The hold
+    folder as the stage's output; its DRC figure is the router's marker count. The
+    sign-off row is the sign-off command's run on the final database of ``make eco``
+    (its last steps by hand) and ``make gds``, with the kit's DRC markers. The hold
     figure is the slow corner's.

@@ -8,17 +8,27 @@ Runs closer than the programmed gap or width limit produce 64-bit defect records
 AXI4-Stream output. The block is flat in IHP SG13G2 at 115 MHz, with 13 SRAMs, memory
 BIST and an AXI4-Lite register file.
 
-![Routed design, run signoff_eco](runs/pictures/signoff_eco.png)
+![Routed design, run flow_d](runs/pictures/flow_d.png)
 
 The design is **not signed off**. The RTL is frozen at commit `5d541c1` (no RTL file has
-changed since), and the outline is fixed at 2,524.92 by 1,683.28 um. The last full
-`make signoff` ran from a clean clone of commit `7f1f35d` (run `signoff_eco`,
-`runs/signoff_eco.rst`) and gave SIGNOFF OPEN: the router left 1,377 markers, nearly all
-over two SRAMs of the west column, setup was missed by 7.0 ns at the slow corner, and
-clock slew and the electrical limits were missed. Hold, power, IR drop, current density,
-equivalence and the gate-level simulation on the final netlist passed.
+changed since), and the outline is fixed at 2,524.92 by 1,683.28 um. The last sign-off
+run is run `flow_d` (`runs/flow_d.rst`), on the final database of the stages of commit
+`1eb3904` built on an empty build folder: synthesis to global route and the finish
+stage by `make`, the route stage in a trial folder on a global-route database identical
+to the one that `make grt` wrote, and the ECO stage by `make` with its last steps run by
+hand after its process stopped. It is not a `make signoff` from a clean clone, and the
+hand-off views were not made. Its verdict is SIGNOFF OPEN (23 checks passed). Open are routing (341
+shorts), DRC (85 markers), LVS (53 shorts), setup (-2.709 ns at the slow corner), hold
+(-1.536 ns), one antenna net, and 120 slew, 41 capacitance and 29 fanout pins over the
+Liberty limits; the project's current-density check fails on 21 current segments at the
+taps that it finds no shape for. Clock slew (106 ps against 150 at the typical corner),
+IR drop, power, equivalence, the gate-level simulation on the final netlist, the scan
+shift on every chain, the four-state reset check and the floorplan check on the routed
+database (74.77% against 80%) pass.
 
-Since then the flow has changed, and no `make signoff` has run on it. The global-route
+Run `signoff_eco` (commit `7f1f35d`, the last `make signoff` from a clean clone) had
+missed setup by 7.0 ns, with 1,377 router markers over two SRAMs of the west column.
+Since then the flow has changed. The global-route
 stage fails on any overflow. On the west column with 130 um channels (trial C5) it
 overflowed by 171 tracks in the first pass and by 205 after its repair. Four causes were
 found and fixed (`runs/grt_capacity.rst`): the SRAM grid's Metal5 straps, now half as
@@ -42,9 +52,9 @@ that cross no strap of the other rail, every port has a buffer, repairs hold sle
 
 ## Targets and results
 
-Layout and sign-off figures come from the sign-off command's run in run `signoff_eco`,
-`make signoff` on the files of commit `7f1f35d`, and the project's own checks ran on the
-same final database. Bench, coverage and mutant figures come from run `bench_faults` on
+Layout and sign-off figures come from the sign-off command's run in run `flow_d` on the
+final database built from the stages of commit `1eb3904` (see above), and the project's
+own checks ran on the same final database. Bench, coverage and mutant figures come from run `bench_faults` on
 the bench of commit `4d6bd37` (`runs/bench_tests.rst`). The global-route figures come
 from run `flow_d`, `make grt` of this commit's stages from an empty build folder
 (`runs/flow_d.rst`), and from trial C5 (`runs/grt_capacity.rst`).
@@ -53,26 +63,26 @@ from run `flow_d`, `make grt` of this commit's stages from an empty build folder
 |---|---|---|---|
 | Throughput (`bench_line_cycles`, peak run) | at most 1,150 cycles a line | 1,150 | met |
 | Report latency (`bench_max_report_latency_cycles`) | at most 2,400 cycles | 567 | met |
-| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -7.042 ns, 1,379 endpoints, TNS -1,040 ns | open |
-| Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | +0.093 ns slow, +0.033 ns fast | met |
+| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -2.709 ns, 529 endpoints, TNS -268 ns (run `signoff_eco`: -7.042 ns) | open |
+| Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | -1.536 ns slow (149 endpoints), -0.710 ns fast (209); the ECO round that met hold was undone | open |
 | Pixel input and `pix_tready` budget | 5.65 ns | in the SDC; timed within the setup figure | open |
 | Defect output budget | 3.9 ns | in the SDC; timed within the setup figure | open |
 | AXI4-Lite budget | 8.7 ns | in the SDC; timed within the setup figure | open |
-| Test pins | 40% of their clock | in the SDC of both modes; shift mode setup +16.54 ns, hold +0.033 ns | met |
-| Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.402% (4.82 mV) on VSS at 89.8 mW | met |
-| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 38.2% of that 70% (`make em-check`) | met |
-| Planned size | about 33,000 cells | 77,262 standard cells at depth 6 (98,164 placed with tree, repair and diodes) | open, see `runs/trial_synthesis.rst` |
-| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.8% placed (CI rehearsal of `0bab910`), 73.2% on the final database of `signoff_eco` | fixed at RTL freeze; the bound for a routed database is now derived at 80% and not yet checked on one |
+| Test pins | 40% of their clock | in the SDC of both modes; shift mode timed within the setup and hold figures | open |
+| Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.503% (6.03 mV) on VSS at 90.2 mW | met |
+| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst judged 51.9% of that 70% (Metal1, VDD), but `make em-check` fails on 21 segments at the taps with no shape found | open |
+| Planned size | about 33,000 cells | 77,262 standard cells at depth 6; 75,566 logic cells, buffers and ties aside, in the sign-off's count (run `flow_d`) | open, see `runs/trial_synthesis.rst` |
+| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.8% placed, 74.77% on the final database (run `flow_d`, at most 80% on a routed database) | met |
 | Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair and antenna step, setup -0.356 ns (TNS -0.641 ns), hold -0.872 ns left to the ECO stage, no net over the antenna ratio (run `flow_d`); 205 tracks over in trial C5 before the fixes | met, see `runs/flow_d.rst` |
-| Detailed route | no router marker | 1,377 markers, 325 shorts, 12 antenna nets | open, see `runs/signoff_eco.rst` |
-| DRC and LVS | no marker, no mismatch | 240 DRC markers; LVS 7 shorts | open |
-| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 1,030 ps; 523 slew and 235 capacitance pins over; 130 ports without a buffer (run `signoff_eco`, before the port buffers, the slew limits and the local clock buffers) | open |
-| Scan | eight balanced chains | 8 chains of 1,498 and 1,499 flops, 1 lockup latch; shift simulation passes every chain of the final netlist | met |
+| Detailed route | no router marker | route stage 1,415 markers, 725 after the ECO's antenna round; sign-off 341 shorts and 118 spacing markers, 1 antenna net (run `flow_d`) | open, see `runs/flow_d.rst` |
+| DRC and LVS | no marker, no mismatch | 85 DRC markers; LVS 53 shorts (run `flow_d`) | open |
+| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 106 ps at the typical corner; 120 slew, 41 capacitance and 29 fanout pins over at the slow corner (run `flow_d`) | clock slew met; electrical open |
+| Scan | eight balanced chains | 8 chains of 1,498 and 1,499 flops, 1 lockup latch; shift simulation passes every chain of the final netlist (run `flow_d`) | met |
 | Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles | met at RTL |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; 3 survivors, each with the reason no test kills it, in `runs/bench_tests.rst` | met |
-| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL (run `bench_faults`), 24 of 24 on the synthesized and final netlists (run `signoff_eco`); review cases S3, S4 and S6 print as known misses | met |
-| Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database | met |
+| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL (run `bench_faults`), 24 of 24 on the synthesized and final netlists (run `flow_d`); review cases S3, S4 and S6 print as known misses | met |
+| Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database (run `flow_d`) | met |
 
 ## Closed and open
 
@@ -80,18 +90,24 @@ Closed: the specification and interface, the reference model (83 unit tests, and
 that assert the right outcome of the review cases S3, S4 and S6 and are expected to
 fail), the full RTL at depth 6 (frozen), the twelve-run bench with coverage and the mutant
 bars, a second bench that runs memory BIST with a stuck SRAM cell, the four-state reset
-check, the scan shift simulation on the final netlist, hold at every corner, power,
-static IR drop and current density at the peak load, the netlist checks and gate-level
-simulation on the final netlist, the early sign-off check on the placed database, the
-supply entry at the taps (review case S5), the hand-off views with their checks
-(`make handoff`), and `make signoff` from a clean checkout through the ECO stage (on the
-flow of `7f1f35d`). Each of the project's own checks has been seen to fail on a bad
+check, the scan shift simulation on the final netlist, power and static IR drop at the
+peak load, clock slew, the netlist checks and gate-level simulation on the final
+netlist, the early sign-off check on the placed database, the floorplan check on a
+routed database, the supply entry at the taps (review case S5), the hand-off views with
+their checks (`make handoff`, last made on the flow of `7f1f35d`), the global route
+without overflow and within the setup gate, and `make signoff` from a clean checkout
+through the ECO stage (on the flow of `7f1f35d`). Each of the project's own checks has been seen to fail on a bad
 input (`runs/own_checks.rst`).
 
-Open, each with a row in `signoff/pending`: from run `signoff_eco` routing, antennas, DRC and LVS, setup, clock slew and the
-electrical limits; the cell count (about 2.3 times the plan, limited by the lanes'
-candidate evaluators and alias matching); and the floorplan check on a routed database,
-whose bound is now derived and not yet checked. Three mutants survive the bench, two of
+Open, each with a row in `signoff/pending`: from run `flow_d` routing, one antenna net,
+DRC and LVS, setup and hold, and the electrical limits; the current-density check, which
+finds no shape for 21 current segments at the taps; and the cell count (about 2.3 times
+the plan, limited by the lanes' candidate evaluators and alias matching). Routing, DRC,
+LVS and much of the timing come from two hot regions of the route, the pixel channel
+between `rb2` and `rb3` with its mouth on the spine and the region under `rb6`, and from
+read-data nets of the column's collars that the router took far longer than the global
+route; the ECO stage's timing round met hold but its reroute through those regions
+left 12,194 markers, so it was undone (`runs/flow_d.rst`). Three mutants survive the bench, two of
 them with no difference at the ports (`runs/bench_tests.rst`). A probe found a line that
 overruns outside the case that the specification lists, and no test holds it yet.
 
@@ -104,7 +120,8 @@ route overflows by 745 tracks, and by 1,656 with the clock tree's local buffers 
 new taps (run `flow_c`). With Metal2 and Metal3 held back less and thirty rerouting
 passes, the same clock tree left 422 tracks after repair (trial C3), and 277 without the
 local clock buffers (trial C4). The SRAM straps, the clock layers and the router's reductions
-took the column's global route to no overflow (trial G9, `runs/grt_capacity.rst`).
+took the column's global route to no overflow (trial G9, `runs/grt_capacity.rst`, and
+run `flow_d` with the antenna step's diodes only).
 The rows floorplan took the crossing nets to 252 and routes before its clock tree, but
 its placement packs the north half, where four run-buffer bands face, so that the tree
 could not be legalized there, and after the clock-tree stage its global route overflows

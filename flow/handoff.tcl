@@ -25,7 +25,12 @@ set ::clock_tree_built 1
 # delays and derates aside by itself.
 if {$view eq "model"} {
   proc set_driving_cell {args} {}
+  # The SDC's output load is left out as well, so that the measurement below starts from no load.
+  rename set_load sdc_set_load
+  proc set_load {args} {}
   read_sdc constraints/func.sdc
+  rename set_load ""
+  rename sdc_set_load set_load
   read_sdc $slews
   set_load -pin_load 0 [all_outputs]
   set model $out/bowline_wgc_$corner.lib
@@ -67,6 +72,12 @@ if {$view eq "model"} {
     dict for {pin clocks} $tables {
       set_load -pin_load $load [get_ports $pin]
     }
+    # The parasitics are read again after each change of load. OpenSTA keeps the reduced network of a port's net
+    # from the load that it first saw: on the final database of run flow_d a port with 3.5 fF of wire read
+    # 4.5 fF at a 1 fF load, but then 20 fF at 20 fF and 50 fF at 50 fF, where the block's own timing sees 23.5 fF
+    # at 20 fF. The tables came out up to 27.5 ps off the block, optimistic or pessimistic by how the SDC's
+    # load was read. Read again, the same port gave 4.5, 23.5 and 53.5 fF.
+    read_spef $out/bowline_wgc_$corner.spef
     dict for {pin clocks} $tables {
       dict for {clock index} $clocks {
         if {[lsort -real $index] ne $index} {

@@ -29,6 +29,15 @@ check                  bad input                                        result
                        placed database)
 =====================  ===============================================  =========================================
 
+The EM check's matching of current segments to shapes was widened on the final database
+of run ``flow_d``, where it had found no shape for 21 segments (``flow_e.rst``): the tap
+pins now count as metal of their net, and a via segment whose two nodes lie off its array
+(a TopVia2 array of 6 by 12 um with its nodes 2.3 and 3 um off its edges) is matched to
+the one array that the box between the nodes meets. The widened check was run once on
+that database's shapes with that TopVia2 array deleted from the shapes file: exit 1,
+``6 of 522779 segments of VSS have no shape in the database``, ``EM FAIL``; on the
+unchanged file it passes.
+
 The EM check was also run on that placed database's VDD currents, which come from
 OpenROAD's default activity at the slow corner and not from the peak-load workload. It
 found no shape missing and gave 60.4% of the allowed density on a Metal1 rail as the

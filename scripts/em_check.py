@@ -66,14 +66,14 @@ def read_shapes(path, order):
         x0, y0, x1, y1 = (int(value) / units for value in fields[3:7])
         cuts = int(fields[7])
         if kind == "tap":
+            # A tap is metal of its net as well: the solver puts nodes along it from the strap to the die edge.
             taps[net].append((layer, x0, y0, x1, y1))
-            continue
         if kind == "via":
             if cuts == 0 or layer == "none":
                 raise CheckError(f"a via of {net} at ({x0}, {y0}) has no cut")
             entry = (x0, y0, x1, y1, len(vias))
             vias.append((net, layer, cuts, (x0 + x1) / 2, (y0 + y1) / 2))
-        elif kind in ("wire", "pin"):
+        elif kind in ("wire", "pin", "tap"):
             entry = (x0, y0, x1, y1, None)
         else:
             raise CheckError(f"unknown shape kind in {path}: {line}")
@@ -92,6 +92,19 @@ def shapes_at(shapes, net, layer, x, y, margin=0.0):
     bucket = shapes.get((net, layer), {}).get((int(x // BUCKET), int(y // BUCKET)), [])
     return [shape for shape in bucket
             if shape[0] - margin <= x <= shape[2] + margin and shape[1] - margin <= y <= shape[3] + margin]
+
+
+def arrays_between(shapes, net, cut_layer, x0, y0, x1, y1):
+    """The via array of a cut layer that the box spanned by a segment's two nodes meets, if it is the only one."""
+    left, right, bottom, top = min(x0, x1), max(x0, x1), min(y0, y1), max(y0, y1)
+    met = {}
+    for bx in range(int(left // BUCKET), int(right // BUCKET) + 1):
+        for by in range(int(bottom // BUCKET), int(top // BUCKET) + 1):
+            for shape in shapes.get((net, cut_layer), {}).get((bx, by), []):
+                if (shape[4] is not None and shape[0] - VIA_MARGIN <= right and left <= shape[2] + VIA_MARGIN
+                        and shape[1] - VIA_MARGIN <= top and bottom <= shape[3] + VIA_MARGIN):
+                    met[shape[4]] = shape
+    return list(met.values()) if len(met) == 1 else []
 
 
 def read_net_current(log_path):
@@ -180,6 +193,12 @@ def check_net(net, csv_path, shapes, vias, taps, limits, order, types):
                 for x, y in ((x1, y1), (x0, y0)):
                     found = found or [shape for shape in shapes_at(shapes, net, cut_layer, x, y, VIA_MARGIN)
                                       if shape[4] is not None]
+                # It may also put the two nodes of a large array apart, each a few microns off the array: the
+                # node on the strap below beside the strap above and the other way round (a TopVia2 array of 6 by
+                # 12 um had its nodes 2.3 and 3 um off its edges). The array is then the one that the box spanned
+                # by the two nodes meets, if there is exactly one.
+                if not found:
+                    found = arrays_between(shapes, net, cut_layer, x0, y0, x1, y1)
                 if not found:
                     unmatched.append(row)
                     continue

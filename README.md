@@ -70,7 +70,7 @@ from run `flow_d`, `make grt` of this commit's stages from an empty build folder
 | AXI4-Lite budget | 8.7 ns | in the SDC; timed within the setup figure | open |
 | Test pins | 40% of their clock | in the SDC of both modes; shift mode timed within the setup and hold figures | open |
 | Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.503% (6.03 mV) on VSS at 90.2 mW | met |
-| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst judged 51.9% of that 70% (Metal1, VDD), but `make em-check` fails on 21 segments at the taps with no shape found | open |
+| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 51.9% of that 70% (Metal1, VDD), every segment judged, `make em-check` and the hand-off report pass on run `flow_d`'s final database once the check takes tap pins as metal and via nodes off their arrays (`runs/flow_e.rst`) | met |
 | Planned size | about 33,000 cells | 77,262 standard cells at depth 6; 75,566 logic cells, buffers and ties aside, in the sign-off's count (run `flow_d`) | open, see `runs/trial_synthesis.rst` |
 | Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.8% placed, 74.77% on the final database (run `flow_d`, at most 80% on a routed database) | met |
 | Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair and antenna step, setup -0.356 ns (TNS -0.641 ns), hold -0.872 ns left to the ECO stage, no net over the antenna ratio (run `flow_d`); 205 tracks over in trial C5 before the fixes | met, see `runs/flow_d.rst` |
@@ -94,14 +94,15 @@ check, the scan shift simulation on the final netlist, power and static IR drop 
 peak load, clock slew, the netlist checks and gate-level simulation on the final
 netlist, the early sign-off check on the placed database, the floorplan check on a
 routed database, the supply entry at the taps (review case S5), the hand-off views with
-their checks (`make handoff`, last made on the flow of `7f1f35d`), the global route
+their checks (`make handoff`, which passes on run `flow_d`'s final database once the
+model's clock-to-output tables were measured with the parasitics read again at each
+load, `runs/flow_e.rst`), the current-density check, the global route
 without overflow and within the setup gate, and `make signoff` from a clean checkout
 through the ECO stage (on the flow of `7f1f35d`). Each of the project's own checks has been seen to fail on a bad
 input (`runs/own_checks.rst`).
 
 Open, each with a row in `signoff/pending`: from run `flow_d` routing, one antenna net,
-DRC and LVS, setup and hold, and the electrical limits; the current-density check, which
-finds no shape for 21 current segments at the taps; and the cell count (about 2.3 times
+DRC and LVS, setup and hold, and the electrical limits; and the cell count (about 2.3 times
 the plan, limited by the lanes' candidate evaluators and alias matching). Routing, DRC,
 LVS and much of the timing come from two hot regions of the route, the pixel channel
 between `rb2` and `rb3` with its mouth on the spine and the region under `rb6`, and from

@@ -525,7 +525,10 @@ lockup latches                         1
 =====================================  ====================
 
 The 199 clock gates are ``sg13g2_slgcp_1`` inside ``bw_clock_gate``, with their test
-enable driven by ``test_mode`` or ``scan_en``, so every gate is open during shift. Shift
+enable driven by ``test_mode`` or ``scan_en``, so every gate is open during shift.
+The gate is the weakest driver in its tree, so once the tree is built, a gate whose
+output reaches its tree's root buffer over more than 50 um moves beside that buffer
+(``flow/cts.tcl``); its enable, which is data, takes the longer wire instead. Shift
 runs at 25 MHz on both clocks, with ``scan_en`` and ``test_mode`` at 1.
 
 Memory BIST

@@ -243,6 +243,45 @@ foreach net [$block getNets] {
 }
 puts "Local clock buffers: $local_buffers, on $far_nets clock nets with registers over 200 um from their driver"
 
+# Clock gates beside their trees
+# The tree builder leaves a clock gate where placement put it and may start the gate's own tree far from it. In
+# run flow_d the gate of the crossbar's second group stood 473 um from the root buffer of its tree, and the
+# gate's output, a sg13g2_slgcp_1, drove 324 fF at a 2.05 ns slew once routed; that one net made the worst
+# hold path of the sign-off (-1.536 ns at the slow corner). A gate whose output net reaches a single buffer more
+# than 50 um away moves beside that buffer, so that the weak gate drives a short net and the buffer the long
+# one. Its enable then travels further, which is data and is repaired below.
+set gate_reach [expr {50 * $dbu}]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || [loads_of $net] != 1} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set load [$iterm getInst]
+    }
+  }
+  if {![is_buffer $load]} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$load getLocation] load_x load_y
+  set distance [expr {abs($gate_x - $load_x) + abs($gate_y - $load_y)}]
+  if {$distance <= $gate_reach} {
+    continue
+  }
+  puts [format "Clock gate %s moved %.0f um to its tree's root buffer %s" [$inst getName] \
+    [expr {double($distance) / $dbu}] [$load getName]]
+  $inst setLocation $load_x $load_y
+  $inst setPlacementStatus PLACED
+  incr gates_moved
+}
+puts "Clock gates moved beside their trees: $gates_moved"
+
 # Legal placement of the tree
 detailed_placement
 

@@ -27,20 +27,6 @@ proc signal_nets {} {
   return $nets
 }
 
-# A net's pins with their cells' masters and places, to find the nets that a repair touched
-proc connection_key {net} {
-  set key {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend key [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                   [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend key [$bterm getName]
-  }
-  return [lsort $key]
-}
-
 proc detailed_route_step {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
@@ -83,15 +69,6 @@ switch $step {
     set repair_cap_margin 20
     set_dont_use sg13g2_buf_1
 
-    set keys [dict create]
-    foreach net [signal_nets] {
-      dict set keys [$net getName] [connection_key $net]
-    }
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-
     remove_fillers
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
@@ -105,42 +82,142 @@ switch $step {
     repair_timing -hold -hold_margin 0.05
 
     # Legal placement of new and resized cells
-    # Cells that the repair leaves as they are stay locked, so that only the touched nets need new wires. Those
-    # nets lose their old wires and are routed again.
+    detailed_placement
+    global_connect
+
+    # Routing again from the start
+    # In run flow_d the round routed only the 3,424 nets that the repair had touched, incrementally. Their new global
+    # routes went through gcells that the routed nets already filled, and the detailed router's first pass ended at
+    # 47,559 markers and its eighth at 12,194, where the route stage's whole route had left 1,415. So every signal
+    # net loses its wires here, and the round routes the design again as the global-route and route stages do: the
+    # global route with their layer settings (flow/grt.tcl gives the reasons), diodes, fill cells and a full
+    # detailed route. The design then keeps only the cells of the repair, sized on extracted wires.
+    set destroyed 0
+    foreach net [signal_nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "Signal nets whose wires are removed for the new route: $destroyed"
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
+    set_global_routing_layer_adjustment Metal2 0.5
+    set_global_routing_layer_adjustment Metal3 0.25
+    set_global_routing_layer_adjustment Metal4-TopMetal2 0
+    global_route -congestion_iterations 30 -allow_congestion -verbose
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion -diode_only
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    detailed_route_step
+  }
+
+  touchup {
+    # Last timing repair on the routed database, routed incrementally
+    # After the full round, a few endpoints are left that the new wires moved. Their repair adds few cells, so only
+    # the nets that it touches are routed again, around the routed design. Cells that the repair leaves alone stay
+    # locked during legal placement. If some new or resized cell then finds no free site, the cells within 10 um of
+    # any new or resized cell are freed for a second try; in run flow_d four resized flops found none, and freeing
+    # every cell then moved enough of them to send 3,424 nets into the incremental route.
+    read_spef $::env(ECO_SPEF)
+    est::set_parasitics_src placement
+    set_dont_use sg13g2_buf_1
+    set dbu [$block getDbUnitsPerMicron]
+    remove_fillers
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    # Slew, capacitance and fanout are repaired to the Liberty limits only, since the wires are final. In a trial
+    # on run flow_d's routed database the setup repair without this step first stopped with a crash in the global
+    # router's callback (signal 11 in addDirtyNet); with it, the step ran through.
+    repair_design
+    if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+      repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    }
+    repair_timing -hold -hold_margin 0.05
+    # The incremental route starts after the repair, which would otherwise take its wires from the guides of the
+    # routed database and stop where they miss a pin (RSZ-0074).
     global_route -start_incremental
+    set changed {}
     set locked {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-          && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      } else {
+        lappend changed $inst
       }
     }
-    set legal [expr {![catch {detailed_placement}]}]
+    puts "Cells added or resized by the last repair: [llength $changed]"
+    if {[catch {detailed_placement}]} {
+      # Changed cells by 50 um squares, so that each locked cell looks only at the squares around it
+      set reach [expr {10 * $dbu}]
+      set square [expr {50 * $dbu}]
+      set squares [dict create]
+      foreach other $changed {
+        set near [$other getBBox]
+        dict lappend squares "[expr {[$near xMin] / $square}] [expr {[$near yMin] / $square}]" \
+          [list [$near xMin] [$near yMin] [$near xMax] [$near yMax]]
+      }
+      set freed 0
+      foreach inst $locked {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        set hit 0
+        for {set column [expr {$x0 / $square - 1}]} {$column <= $x1 / $square && !$hit} {incr column} {
+          for {set row [expr {$y0 / $square - 1}]} {$row <= $y1 / $square && !$hit} {incr row} {
+            if {![dict exists $squares "$column $row"]} {
+              continue
+            }
+            foreach near [dict get $squares "$column $row"] {
+              lassign $near nx0 ny0 nx1 ny1
+              if {$x0 <= $nx1 && $nx0 <= $x1 && $y0 <= $ny1 && $ny0 <= $y1} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+        if {$hit} {
+          $inst setPlacementStatus PLACED
+          incr freed
+        }
+      }
+      puts "Legal placement failed with the unchanged cells locked; $freed cells within 10 um of a changed one are freed"
+      detailed_placement
+    }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-
-    # A resized cell can find no free site among locked neighbours (DPL-0036 on six cells in the first trial),
-    # and then every cell may move. Cells that move take their nets along for rerouting.
-    if {!$legal} {
-      puts "Legal placement failed with the unchanged cells locked, and runs again with them free"
-      detailed_placement
-    }
     global_connect
-
-    set touched 0
-    foreach net [signal_nets] {
-      set name [$net getName]
-      if {![dict exists $keys $name] || [dict get $keys $name] ne [connection_key $net]} {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name]
+          && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
         }
-        incr touched
       }
     }
-    puts "Nets routed again after timing repair: $touched"
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "Nets routed again after the last repair: [dict size $touched]"
     global_route -end_incremental -allow_congestion
     check_placement -verbose
     detailed_route_step
@@ -260,17 +337,21 @@ switch $step {
 
     # Timing rounds
     # Each round repairs on the parasitics extracted from the previous round's wires, until a round improves
-    # nothing. Three rounds bound the stage's time, since each costs a detailed route.
-    set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+    # nothing. A round routes the whole design again (about 75 minutes at twelve threads), so the stage runs one
+    # round unless ECO_ROUNDS asks for more.
+    set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
     for {set round 1} {$round <= $max_rounds && ![all_met $figures]} {incr round} {
       set name eco_round$round
-      run_step repair [list ECO_DB $database ECO_SPEF $parasitics ECO_OUT build/flow/$name.odb \
-        ECO_DRC build/flow/${name}_drc.rpt]
+      if {[catch {run_step repair [list ECO_DB $database ECO_SPEF $parasitics ECO_OUT build/flow/$name.odb \
+                    ECO_DRC build/flow/${name}_drc.rpt]} message]} {
+        puts "Round $round stopped ($message) and is undone"
+        break
+      }
       set round_markers [count_markers build/flow/${name}_drc.rpt]
       set round_figures [measure $name build/flow/$name.odb]
       report_figures "Routed: round $round" $round_figures $round_markers
-      if {![improved $round_figures $figures]} {
-        puts "Round $round improved nothing and is undone"
+      if {![improved $round_figures $figures] || $round_markers > 1.25 * $markers} {
+        puts "Round $round improved nothing, or left a quarter more router markers, and is undone"
         break
       }
       set database build/flow/$name.odb
@@ -278,6 +359,28 @@ switch $step {
       set drc build/flow/${name}_drc.rpt
       set markers $round_markers
       set figures $round_figures
+    }
+
+    # Last timing repair
+    # It is kept on the same terms as a round. A step that stops with an error is undone too.
+    if {![all_met $figures]} {
+      if {[catch {run_step touchup [list ECO_DB $database ECO_SPEF $parasitics ECO_OUT build/flow/eco_touchup.odb \
+                   ECO_DRC build/flow/eco_touchup_drc.rpt]} message]} {
+        puts "The last timing repair stopped ($message) and is undone"
+      } else {
+        set touchup_markers [count_markers build/flow/eco_touchup_drc.rpt]
+        set touchup_figures [measure eco_touchup build/flow/eco_touchup.odb]
+        report_figures "Routed: last timing repair" $touchup_figures $touchup_markers
+        if {[improved $touchup_figures $figures] && $touchup_markers <= 1.25 * $markers} {
+          set database build/flow/eco_touchup.odb
+          set parasitics build/flow/eco_touchup.spef
+          set drc build/flow/eco_touchup_drc.rpt
+          set markers $touchup_markers
+          set figures $touchup_figures
+        } else {
+          puts "The last timing repair improved nothing, or left a quarter more router markers, and is undone"
+        }
+      }
     }
 
     # Antennas

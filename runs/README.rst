@@ -68,6 +68,10 @@ flow_d                note 16  GRT        -0.095    -0.152    -0.764  3         
 trial_d1              note 16  GRT        -0.356    -0.641    -0.872  0         --     --        77,262   --
 flow_d                note 16  route      --        --        --      --        1,415  --        77,262   --
 flow_d                note 16  sign-off   -2.709    -268.2    -1.536  --        85     1.655     77,262   --
+flow_e                note 17  CTS        -0.132    -0.152    -0.079  --        --     --        77,262   96,621
+flow_e                note 17  GRT        -0.187    -0.345    -0.244  0         --     --        77,262   --
+flow_e                note 17  route      -0.745    -70.16    -0.156  --        1,094  --        77,262   --
+flow_e                note 17  ECO        -0.745    -70.20    -0.155  --        771    --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -163,7 +167,9 @@ at placement and global route to take them off the SRAMs) ``clean_signoff.rst``
 (where the slow clock pins are, repeaters on long clock wires, and a slew limit in the
 constraints) and ``signoff_eco.rst`` (``make signoff`` with the ECO stage from a clean
 clone, and its sign-off run) and ``flow_d.rst`` (the flow from synthesis to global route
-on an empty build folder, and the antenna step with diodes only).
+on an empty build folder, and the antenna step with diodes only) and ``flow_e.rst``
+(clock gates beside their trees, the ECO round routed from the start, and the own
+checks mended on ``flow_d``'s final database).
 
 RTL freeze
 ----------
@@ -190,3 +196,11 @@ change needs a reason from a report, a review or a failing test.
     sign-off row is the sign-off command's run on the final database of ``make eco``
     (its last steps by hand) and ``make gds``, with the kit's DRC markers. The hold
     figure is the slow corner's.
+
+17. The clock-tree stage of ``db12a18`` (clock gates beside their trees) and the
+    global-route, route and ECO stages of that commit, run in trial folder E1 on run
+    ``flow_d``'s placed database (``flow_e.rst``), four threads for the tree and global
+    route and twelve for the route and ECO stages, and taken into the build folder as the
+    stages' outputs. The route and ECO rows are on extracted wires, from the ECO stage's
+    own measures; their DRC figure is the router's marker count. The hold figure is the
+    slow corner's.

@@ -191,3 +191,116 @@ three threads:
 
 A round or a last repair that stops with an error is now undone, and one that leaves more
 than a quarter more router markers is undone as well.
+
+**What the stage did in E1.** ``make eco``'s steps, twelve threads, in the trial folder.
+Its own lines::
+
+    Routed: before the ECO: setup -0.745 ns (TNS -70.155) slow, 1.939 ns fast; hold -0.156 ns (TNS -3.939) slow, -0.148 ns (TNS -2.290) fast; slew 83, capacitance 20; antenna nets 63; router markers 1094
+    Routed: round 1: setup -4.091 ns (TNS -61.488) slow, 2.008 ns fast; hold -0.142 ns (TNS -1.449) slow, -0.148 ns (TNS -8.513) fast; slew 315, capacitance 54; antenna nets 48; router markers 1423
+    Round 1 improved nothing, or left a quarter more router markers, and is undone
+    Cells added or resized by the last repair: 702
+    Nets routed again after the last repair: 1319
+    [ERROR DRT-0206] checkConnectivity error.
+    The last timing repair stopped (child process exited abnormally) and is undone
+
+- Round 1 routed the repaired design from the start; its router passes gave 65,533,
+  26,048, 24,509, 4,676, 2,920, 1,955, 1,587 and 1,424 markers, close to the route
+  stage's. But the new wires took other nets around the hot regions: the worst path,
+  ``u_lanes.written[6]`` to ``u_lanes.crossed[354]``, runs through ``place45425``
+  (``sg13g2_buf_2``) driving 973 fF at a 2.94 ns slew and ``_159781_``
+  (``sg13g2_nand2_2``) driving 742 fF, and slew misses went from 83 to 315 pins. What the
+  repair had fixed on the first route's wires did not carry over to the second route's,
+  because the detours in the two hot regions fall on different nets in each route. The
+  stage undid the round.
+- The last repair then ran on the routed database. ``repair_design`` at the Liberty
+  limits found 10 slew, 151 fanout and 16 capacitance violations and inserted 223
+  buffers; the setup repair took 255 endpoints to -0.692 ns with 23 buffers and 82
+  resized cells; the hold repair inserted 375 buffers for 409 endpoints. Legal placement
+  with the other cells locked placed all 702 new or resized cells, and 1,319 nets were
+  routed again. The router's passes gave 16,120, 3,711 and 3,379 markers, and then the
+  router stopped on eight nets with a pin that its guides did not reach (``1 pin not
+  visited``, ``DRT-0206``). The stage undid the step.
+
+- The antenna round on the routed database then took the antenna nets from 63 to 1 and
+  the router's markers from 1,094 to 771 (its passes 3,518, 1,484, 1,446, 1,038, ...),
+  with setup and hold unchanged; the stage kept it. Its finish step left no signal net
+  without wires. The stage took 7,399 s::
+
+    Routed: after the ECO: setup -0.745 ns (TNS -70.202) slow, 1.938 ns fast; hold -0.155 ns (TNS -3.548) slow, -0.146 ns (TNS -2.282) fast; slew 83, capacitance 19; antenna nets 1; router markers 771
+
+Taking the databases into the build folder
+------------------------------------------
+
+The stage scripts that E1 ran are those of commit ``db12a18`` (``flow/`` compared equal
+before the ECO stage started). In the build folder, ``make`` wrote the hashes of the
+clock-tree, global-route, route and ECO stages from that commit's inputs, and E1's
+databases, reports and logs were copied in after them, so that ``make`` takes them as
+those stages' outputs. ``make signoff`` then ran the finish stage (142 s), the GDS, the
+sign-off command's IR check for the hand-off, ``make handoff``, the sign-off command and
+the project's own checks; it did not run any earlier stage. This is not a ``make signoff``
+from a clean checkout.
+
+Sign-off
+--------
+
+``make signoff`` ended with exit 0; the sign-off command's verdict::
+
+    SIGNOFF OPEN bowline_wgc (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The pending rows were given this run's figures afterwards; the verdict does not depend on
+their text.
+
+===========  ======================================  ======================================
+check        run ``flow_d``                          run ``flow_e``
+===========  ======================================  ======================================
+setup        -2.709 ns, 529 endpoints, TNS -268 ns   -1.255 ns, 584 endpoints, TNS -232 ns
+hold         -1.536 ns slow, -1.002 typical,         -0.152 ns slow (48 endpoints), -0.101
+             -0.710 fast                             typical, -0.105 fast (104)
+electrical   120 slew, 41 capacitance, 29 fanout     141 slew, 38 capacitance, 29 fanout
+             pins                                    pins
+routing      341 shorts, 118 spacing markers         342 shorts, 156 spacing markers
+antenna      1 net (274.9)                           1 net (367.7)
+drc          85 markers                              95 markers
+lvs          53 shorts                               43 shorts
+clock slew   106 ps                                  98.5 ps
+ir           0.503% (VSS)                            0.490% (VSS), 0.453% (VDD)
+power        90.21 mW                                90.23 mW
+===========  ======================================  ======================================
+
+Gate-level simulation (24 of 24), equivalence, mutants, coverage and the rest pass as in
+``flow_d``. The worst setup path, ``u_link.label_queue[6]`` to
+``u_link.above_resolved[15]``, runs through three ``sg13g2_buf_2`` repair buffers that
+each drive 160 to 190 fF of routed wire; the worst hold path is a lane's ``run_end``
+register into ``u_extract.item_data[109]``. The project's own checks on the same final
+database: ``make em-check`` passes (worst 50.0% of the budget on VDD, 44.2% on VSS, the
+taps carrying 93.99 mA of each net's 93.96 mA), the scan shift passes on all eight
+chains, the floorplan check passes (74.80% of the free area against 80%), and the
+four-state reset check passes. ``make handoff`` passed every check of its views:
+
+::
+
+    LEF PASS
+    NETLIST CHECK PASS
+      setup slack differs by at most 2.7 ps, at s_axil_wready (model 3.918 ns, block 3.915 ns)
+    LIBERTY PASS
+    IR VDD: 177128 pins, worst 5.43 mV at the workload's power, 6.79 mV (0.57% of 1.20 V) at 1.25 times, average 3.95 mV, limit 24.00 mV (2%)
+    IR VSS: 177115 pins, worst 5.88 mV at the workload's power, 7.35 mV (0.61% of 1.20 V) at 1.25 times, average 4.81 mV, limit 24.00 mV (2%)
+    EM PASS
+
+The layout picture of the final database: ``pictures/flow_e.png``.
+
+What limits
+-----------
+
+Moving the clock gates took hold from -1.5 ns to -0.15 ns and setup from -2.7 to
+-1.3 ns, but routing, DRC and LVS did not move: the two hot regions, the pixel channel
+between ``rb2`` and ``rb3`` and the region under ``rb6``, are where the router's markers,
+the shorts and the long detoured nets are, in both runs. Routing the whole design again
+after a repair only moved the detours to other nets (round 1 above), and the incremental
+route after a large repair did not converge on this database (T1) or stopped on pins that
+its guides missed (the last repair above). The cause read so far is the hot regions' density.
+On ``flow_d``'s final database, cells filled 69% of the window x 400 to 800, y 790 to
+895 um in the pixel channel (about 80% of the rows that the halos leave there), and 79%
+of the window x 2,000 to 2,250, y 1,300 to 1,440 um under ``rb6`` (``u_link.u_alias``
+and its repair buffers), against 74.8% of the free area on average. No fix for that
+density was tried in this run.

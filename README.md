@@ -8,23 +8,32 @@ Runs closer than the programmed gap or width limit produce 64-bit defect records
 AXI4-Stream output. The block is flat in IHP SG13G2 at 115 MHz, with 13 SRAMs, memory
 BIST and an AXI4-Lite register file.
 
-![Routed design, run flow_d](runs/pictures/flow_d.png)
+![Routed design, run flow_e](runs/pictures/flow_e.png)
 
-The design is **not signed off**. The RTL is frozen at commit `5d541c1` (no RTL file has
-changed since), and the outline is fixed at 2,524.92 by 1,683.28 um. The last sign-off
-run is run `flow_d` (`runs/flow_d.rst`), on the final database of the stages of commit
-`1eb3904` built on an empty build folder: synthesis to global route and the finish
-stage by `make`, the route stage in a trial folder on a global-route database identical
-to the one that `make grt` wrote, and the ECO stage by `make` with its last steps run by
-hand after its process stopped. It is not a `make signoff` from a clean clone, and the
-hand-off views were not made. Its verdict is SIGNOFF OPEN (23 checks passed). Open are routing (341
-shorts), DRC (85 markers), LVS (53 shorts), setup (-2.709 ns at the slow corner), hold
-(-1.536 ns), one antenna net, and 120 slew, 41 capacitance and 29 fanout pins over the
-Liberty limits; the project's current-density check fails on 21 current segments at the
-taps that it finds no shape for. Clock slew (106 ps against 150 at the typical corner),
-IR drop, power, equivalence, the gate-level simulation on the final netlist, the scan
-shift on every chain, the four-state reset check and the floorplan check on the routed
-database (74.77% against 80%) pass.
+The design is **not signed off**, and release 1.0 has not been made. The RTL is frozen at
+commit `5d541c1` (no RTL file has changed since), and the outline is fixed at 2,524.92
+by 1,683.28 um. The last sign-off run is run `flow_e` (`runs/flow_e.rst`): `make
+signoff` on commit `db12a18`, whose clock-tree, global-route, route and ECO databases
+were built by those stages' scripts of that commit in a trial folder, on run `flow_d`'s
+placed database, and taken into the build folder under the hashes of the same inputs;
+the finish stage, the GDS, the hand-off views, the sign-off command and the project's
+own checks ran from `make signoff`. It is not a `make signoff` from a clean clone. Its
+verdict is SIGNOFF OPEN (23 checks passed). Open are routing (342 shorts), DRC (95
+markers), LVS (43 shorts), setup (-1.255 ns at the slow corner), hold (-0.152 ns), one
+antenna net, and 141 slew, 38 capacitance and 29 fanout pins over the Liberty limits.
+Clock slew (98.5 ps against 150 at the typical corner), IR drop, power, equivalence, the
+gate-level simulation on the final netlist, the current-density check, the scan shift on
+every chain, the four-state reset check, the floorplan check on the routed database
+(74.80% against 80%) and every check of the hand-off views pass.
+
+Against run `flow_d`, setup went from -2.709 to -1.255 ns and hold from -1.536 to
+-0.152 ns: the crossbar's clock gate had stood 473 um from the root buffer of its own
+tree, and its weak output drove 324 fF; gates now move beside their tree's root once the
+tree is built. Routing, DRC and LVS did not move. The ECO stage's timing round now
+routes the whole design again, since its incremental reroute had left 12,194 markers,
+but the new route moved the detours to other nets (setup -4.09 ns) and was undone, and
+an incremental last repair stopped in the router (`DRT-0206`). Both hot regions of the
+route, the pixel channel between `rb2` and `rb3` and the region under `rb6`, remain.
 
 Run `signoff_eco` (commit `7f1f35d`, the last `make signoff` from a clean clone) had
 missed setup by 7.0 ns, with 1,377 router markers over two SRAMs of the west column.
@@ -52,37 +61,37 @@ that cross no strap of the other rail, every port has a buffer, repairs hold sle
 
 ## Targets and results
 
-Layout and sign-off figures come from the sign-off command's run in run `flow_d` on the
-final database built from the stages of commit `1eb3904` (see above), and the project's
-own checks ran on the same final database. Bench, coverage and mutant figures come from run `bench_faults` on
+Layout and sign-off figures come from the sign-off command's run in run `flow_e` on the
+final database of the stages of commit `db12a18` (see above), and the project's own
+checks and hand-off checks ran on the same final database. Bench, coverage and mutant figures come from run `bench_faults` on
 the bench of commit `4d6bd37` (`runs/bench_tests.rst`). The global-route figures come
-from run `flow_d`, `make grt` of this commit's stages from an empty build folder
-(`runs/flow_d.rst`), and from trial C5 (`runs/grt_capacity.rst`).
+from trial E1 of run `flow_e` (`runs/flow_e.rst`), and from trial C5
+(`runs/grt_capacity.rst`).
 
 | target | limit | measured | status |
 |---|---|---|---|
 | Throughput (`bench_line_cycles`, peak run) | at most 1,150 cycles a line | 1,150 | met |
 | Report latency (`bench_max_report_latency_cycles`) | at most 2,400 cycles | 567 | met |
-| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -2.709 ns, 529 endpoints, TNS -268 ns (run `signoff_eco`: -7.042 ns) | open |
-| Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | -1.536 ns slow (149 endpoints), -0.710 ns fast (209); the ECO round that met hold was undone | open |
+| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -1.255 ns, 584 endpoints, TNS -232 ns (run `flow_e`; `flow_d`: -2.709 ns) | open |
+| Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | -0.152 ns slow (48 endpoints), -0.105 ns fast (104) (run `flow_e`; `flow_d`: -1.536 ns) | open |
 | Pixel input and `pix_tready` budget | 5.65 ns | in the SDC; timed within the setup figure | open |
 | Defect output budget | 3.9 ns | in the SDC; timed within the setup figure | open |
 | AXI4-Lite budget | 8.7 ns | in the SDC; timed within the setup figure | open |
 | Test pins | 40% of their clock | in the SDC of both modes; shift mode timed within the setup and hold figures | open |
-| Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.503% (6.03 mV) on VSS at 90.2 mW | met |
-| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 51.9% of that 70% (Metal1, VDD), every segment judged, `make em-check` and the hand-off report pass on run `flow_d`'s final database once the check takes tap pins as metal and via nodes off their arrays (`runs/flow_e.rst`) | met |
-| Planned size | about 33,000 cells | 77,262 standard cells at depth 6; 75,566 logic cells, buffers and ties aside, in the sign-off's count (run `flow_d`) | open, see `runs/trial_synthesis.rst` |
-| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.8% placed, 74.77% on the final database (run `flow_d`, at most 80% on a routed database) | met |
-| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair and antenna step, setup -0.356 ns (TNS -0.641 ns), hold -0.872 ns left to the ECO stage, no net over the antenna ratio (run `flow_d`); 205 tracks over in trial C5 before the fixes | met, see `runs/flow_d.rst` |
-| Detailed route | no router marker | route stage 1,415 markers, 725 after the ECO's antenna round; sign-off 341 shorts and 118 spacing markers, 1 antenna net (run `flow_d`) | open, see `runs/flow_d.rst` |
-| DRC and LVS | no marker, no mismatch | 85 DRC markers; LVS 53 shorts (run `flow_d`) | open |
-| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 106 ps at the typical corner; 120 slew, 41 capacitance and 29 fanout pins over at the slow corner (run `flow_d`) | clock slew met; electrical open |
-| Scan | eight balanced chains | 8 chains of 1,498 and 1,499 flops, 1 lockup latch; shift simulation passes every chain of the final netlist (run `flow_d`) | met |
+| Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.490% (5.88 mV) on VSS at 90.23 mW in the sign-off; 0.61% on VSS at 1.25 times in the hand-off report (run `flow_e`) | met |
+| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 50.0% of that 70% (Metal1, VDD), every segment judged (run `flow_e`); the check now takes tap pins as metal and via nodes off their arrays (`runs/flow_e.rst`) | met |
+| Planned size | about 33,000 cells | 77,262 standard cells at depth 6; 75,566 logic cells, buffers and ties aside, in the sign-off's count (runs `flow_d` and `flow_e`) | open, see `runs/trial_synthesis.rst` |
+| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.8% placed, 74.80% on the final database (run `flow_e`, at most 80% on a routed database) | met |
+| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair and antenna step, setup -0.187 ns (TNS -0.345 ns), hold -0.244 ns left to the ECO stage, 6 nets over the antenna ratio left to the ECO stage (trial E1 of run `flow_e`); 205 tracks over in trial C5 before the fixes | met, see `runs/flow_e.rst` |
+| Detailed route | no router marker | route stage 1,094 markers, 771 after the ECO's antenna round; sign-off 342 shorts and 156 spacing markers, 1 antenna net (run `flow_e`) | open, see `runs/flow_e.rst` |
+| DRC and LVS | no marker, no mismatch | 95 DRC markers; LVS 43 shorts (run `flow_e`) | open |
+| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 98.5 ps at the typical corner; 141 slew, 38 capacitance and 29 fanout pins over at the slow corner (run `flow_e`) | clock slew met; electrical open |
+| Scan | eight balanced chains | 8 chains of 1,498 and 1,499 flops, 1 lockup latch; shift simulation passes every chain of the final netlist (run `flow_e`) | met |
 | Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles | met at RTL |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; 3 survivors, each with the reason no test kills it, in `runs/bench_tests.rst` | met |
-| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL (run `bench_faults`), 24 of 24 on the synthesized and final netlists (run `flow_d`); review cases S3, S4 and S6 print as known misses | met |
-| Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database (run `flow_d`) | met |
+| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL (run `bench_faults`), 24 of 24 on the synthesized and final netlists (run `flow_e`); review cases S3, S4 and S6 print as known misses | met |
+| Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database (run `flow_e`) | met |
 
 ## Closed and open
 
@@ -94,21 +103,25 @@ check, the scan shift simulation on the final netlist, power and static IR drop 
 peak load, clock slew, the netlist checks and gate-level simulation on the final
 netlist, the early sign-off check on the placed database, the floorplan check on a
 routed database, the supply entry at the taps (review case S5), the hand-off views with
-their checks (`make handoff`, which passes on run `flow_d`'s final database once the
-model's clock-to-output tables were measured with the parasitics read again at each
+their checks (`make handoff`, which passes on run `flow_e`'s final database, with the
+model's clock-to-output tables now measured with the parasitics read again at each
 load, `runs/flow_e.rst`), the current-density check, the global route
 without overflow and within the setup gate, and `make signoff` from a clean checkout
 through the ECO stage (on the flow of `7f1f35d`). Each of the project's own checks has been seen to fail on a bad
 input (`runs/own_checks.rst`).
 
-Open, each with a row in `signoff/pending`: from run `flow_d` routing, one antenna net,
+Open, each with a row in `signoff/pending`: from run `flow_e` routing, one antenna net,
 DRC and LVS, setup and hold, and the electrical limits; and the cell count (about 2.3 times
-the plan, limited by the lanes' candidate evaluators and alias matching). Routing, DRC,
-LVS and much of the timing come from two hot regions of the route, the pixel channel
-between `rb2` and `rb3` with its mouth on the spine and the region under `rb6`, and from
-read-data nets of the column's collars that the router took far longer than the global
-route; the ECO stage's timing round met hold but its reroute through those regions
-left 12,194 markers, so it was undone (`runs/flow_d.rst`). Three mutants survive the bench, two of
+the plan, limited by the lanes' candidate evaluators and alias matching). Release 1.0 is
+not made: it needs one `make signoff` and `make handoff` from a
+clean checkout, which this session did not run; the sign-off command's `--release` run on
+run `flow_e`'s database is recorded in `runs/flow_e.rst`. Routing, DRC, LVS and most of
+the remaining timing come from two hot regions of the route, the pixel channel between
+`rb2` and `rb3` with its mouth on the spine and the region under `rb6`, where the router
+takes nets far longer than the global route. The ECO stage's round routed from the start
+moved those detours to other nets, and its incremental last repair stopped in the router
+(`DRT-0206`), so both were undone (`runs/flow_e.rst`); the density of the two regions is
+the cause read so far, and no fix for it has been tried. Three mutants survive the bench, two of
 them with no difference at the ports (`runs/bench_tests.rst`). A probe found a line that
 overruns outside the case that the specification lists, and no test holds it yet.
 
@@ -185,7 +198,11 @@ On the flow of `7f1f35d`, `make signoff` took about four and a half hours on 15 
 from a clean checkout: the route and ECO stages about 80 and 70 minutes on 12 threads,
 and the sign-off command about 45 minutes. On the present flow, `make grt` from an empty build folder took
 about 52 minutes on four threads (run `flow_d`: synthesis 2, placement 11, clock tree
-19, global route 10); no `make signoff` has run on it.
+19, global route 10). In run `flow_e` the clock tree took 20 minutes, global route 8,
+the route stage 73 on twelve threads and the ECO stage 123 (one round routed from the
+start, a last repair and an antenna round), and `make signoff` from the ECO database on
+took about 45 minutes (finish, GDS, hand-off views, the sign-off command and the own
+checks); no `make signoff` from a clean checkout has run on the present flow.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts (`$FLOW_HOME`) with Yosys and OpenROAD,

@@ -154,26 +154,22 @@ edge crosses a TopMetal2 shape of the other rail, or when a tap lies more than 4
 from its planned x.
 
 The current per tap is reported by the hand-off in ``bowline_wgc_em.rpt`` at 1.25 times
-peak load. The latest figures are from a trial run of the hand-off on the final database
-of run ``signoff_eco``. That database had the old grid, with both rails' taps at the
-same x on the outermost strap of their rail and no path to the die edge, so these
-figures describe the old taps and will be replaced by those of the release run.
+peak load. The figures below are from ``make handoff`` in run ``flow_e``, on its final
+database, which is not signed off (``runs/flow_e.rst``).
 
-=====  ======  ===========================  =====================  ===================
-rail   edge    old tap x (um)               tap x now (um)         mA at 1.25x (old)
-=====  ======  ===========================  =====================  ===================
-VDD    north   420.82, 1,262.46, 2,104.10   381.90, 1,281.90,      15.49, 15.07, 15.98
-                                            2,091.90
-VDD    south   631.23, 1,893.69             651.90, 1,911.90       21.47, 25.53
-VSS    north   420.82, 1,262.46, 2,104.10   426.90, 1,236.90,      15.72, 15.55, 16.34
-                                            2,136.90
-VSS    south   631.23, 1,893.69             606.90, 1,866.90       21.27, 24.66
-=====  ======  ===========================  =====================  ===================
+=====  ======  ==============================  ======================
+rail   edge    tap x (um)                      mA at 1.25x
+=====  ======  ==============================  ======================
+VDD    north   381.90, 1,281.90, 2,091.90      15.45, 15.38, 15.83
+VDD    south   651.90, 1,911.90                22.09, 25.24
+VSS    north   426.90, 1,236.90, 2,136.90      15.65, 15.80, 16.28
+VSS    south   606.90, 1,866.90                20.59, 25.67
+=====  ======  ==============================  ======================
 
-The taps of each rail add up to 93.54 mA, which is 1.25 times the current of the
-89.81 mW that ``signoff_eco`` measured at peak load on the typical corner, at 1.2 V. The south taps
-carry more than the north ones. The chip's stripes and the pads behind them should be
-sized for the release run's figures.
+The taps of each rail add up to 93.99 mA, against the 93.96 mA that is 1.25 times the
+current of the 90.23 mW that run ``flow_e`` measured at peak load on the typical corner,
+at 1.2 V. The south taps carry more than the north ones. The chip's stripes and the pads
+behind them should be sized for the release run's figures.
 
 IR drop and current density
 ---------------------------
@@ -188,16 +184,15 @@ therefore fit in what remains of the chip's limit once the block's drop is taken
 using the block's measured figure where it is known and its 2% where a bound is needed.
 
 =====================================  ================  ================  ====================
-figure at 1.25 times peak load (old)   VDD               VSS               limit
+figure at 1.25 times peak load         VDD               VSS               limit
 =====================================  ================  ================  ====================
-worst static drop                      5.59 mV (0.47%)   6.03 mV (0.50%)   24 mV (2%)
-worst current density                  38.2% of the      38.1% of the      70% of the DC limit
+worst static drop                      6.79 mV (0.57%)   7.35 mV (0.61%)   24 mV (2%)
+worst current density                  50.0% of the      44.2% of the      70% of the DC limit
                                        allowed           allowed
 =====================================  ================  ================  ====================
 
-These figures come from the same trial run on the ``signoff_eco`` database with the old
-grid. The worst drop and the worst current density of both rails are on Metal1 rails.
-The release run will replace them.
+These figures come from ``make handoff`` in run ``flow_e``. The worst drop and the worst
+current density of both rails are on Metal1 rails. The release run will replace them.
 
 Scan
 ----
@@ -358,5 +353,6 @@ Status
 
 The block is not signed off. The README's table of targets against measured results
 gives the current status, and each target still missed stands in ``signoff/pending``
-with its figure. The figures above from run ``signoff_eco`` and its trial hand-off rest
-on the old column floorplan and grid, and the release run will replace them.
+with its figure. The supply figures above come from run ``flow_e``, which is not signed
+off, and the release run will replace them; the other figures named from run
+``signoff_eco`` rest on that run's flow.

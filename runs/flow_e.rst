@@ -304,3 +304,16 @@ On ``flow_d``'s final database, cells filled 69% of the window x 400 to 800, y 7
 of the window x 2,000 to 2,250, y 1,300 to 1,440 um under ``rb6`` (``u_link.u_alias``
 and its repair buffers), against 74.8% of the free area on average. No fix for that
 density was tried in this run.
+
+Release bars
+------------
+
+``signoff run -j 8 signoff/bowline_wgc.toml --release --out build/signoff/release`` on
+the same final database, started right after ``make signoff`` (before the pending rows
+were given this run's figures), ended::
+
+    SIGNOFF FAIL bowline_wgc (not signed off): 24 passed; failed: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The release bars admit no open item, so the six open checks fail there, with the same
+figures as above. Release 1.0 is not made: it needs one ``make signoff`` and ``make
+handoff`` from a clean checkout, which was not run.

@@ -282,6 +282,73 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates moved beside their trees: $gates_moved"
 
+# Fanout of the tree's buffers
+# The tree builder can leave a branch point with more loads than the Liberty's fanout limit of 8: in run flow_e
+# the root buffer of the report writer's gated tree drove 17 buffers, which the sign-off's fanout check counts
+# (repair after the tree leaves clock nets alone). Such a net's loads are split by halving their box along its
+# longer side until no group has more than 8, and each group gets a buffer of the driver's kind at its centre.
+# Every load then sits one buffer deeper, so the branches stay balanced against each other.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_loads [lrange $sorted $half end] $limit]]
+}
+set split_buffers 0
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [loads_of $net] <= $fanout_limit} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {![is_buffer [$driver getInst]]} {
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set groups [split_loads $loads $fanout_limit]
+  if {[llength $groups] > $fanout_limit} {
+    error "clock net [$net getName] has [llength $loads] loads, more than one level of buffers can take"
+  }
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $master clkbuf_split_$split_buffers]
+    set split_net [odb::dbNet_create $block clknet_split_$split_buffers]
+    $split_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $split_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "Clock nets over the fanout limit split: $split_nets, with $split_buffers buffers"
+
 # Legal placement of the tree
 detailed_placement
 

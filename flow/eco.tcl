@@ -27,17 +27,62 @@ proc signal_nets {} {
   return $nets
 }
 
+# Parasitics of each corner
+# The sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times
+# (the C_UNIT of its slow and fast SPEF files). On run flow_e's final database the nominal file gave the net of
+# place44873/X 161.0 fF and a worst setup slack of -0.745 ns, and the slow corner's file 177.7 fF and -1.255 ns,
+# the sign-off's figure. The extraction writes a scaled copy for each corner (flow/extract.tcl), and the ECO repairs
+# and judges on those.
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
+
+# Drivers over the Liberty's fanout limit of 8, antenna diodes aside, as the sign-off counts them. OpenSTA's own
+# count takes the diodes in (152 drivers on trial E1's routed database, most of them through diodes only).
+proc fanout_violations {} {
+  set count 0
+  foreach net [signal_nets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The pins of a net, by instance and pin name
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 proc detailed_route_step {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
-  detailed_route -output_drc $::env(ECO_DRC) -drc_report_iter_step 2 -droute_end_iter 7 -verbose 1
+  # Eight passes unless the step asks for more (ECO_PASSES)
+  set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 8}]
+  detailed_route -output_drc $::env(ECO_DRC) -drc_report_iter_step 2 -droute_end_iter [expr {$passes - 1}] \
+    -verbose 1
   write_db $::env(ECO_OUT)
 }
 
 switch $step {
   time {
     # Figures on extracted parasitics
-    read_spef $::env(ECO_SPEF)
+    read_parasitics $::env(ECO_SPEF)
     set figures {}
     foreach scene {slow fast} {
       foreach {check side} {setup max hold min} {
@@ -47,7 +92,7 @@ switch $step {
       }
     }
     lappend figures slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-      antennas [check_antennas]
+      fanout [fanout_violations] antennas [check_antennas]
     report_checks -scenes slow -path_delay max -fields {slew cap fanout} -digits 3
     set file [open $::env(ECO_FIGURES) w]
     puts $file $figures
@@ -61,7 +106,7 @@ switch $step {
     # for them (EST-0027) and sized its buffers for no wire at all, so a sg13g2_buf_1 came to drive 1.08 pF.
     # The global routes don't serve here, because the guides in the routed database miss some pins and the
     # repair stopped on them (RSZ-0074).
-    read_spef $::env(ECO_SPEF)
+    read_parasitics $::env(ECO_SPEF)
     est::set_parasitics_src placement
 
     # Repair limits as in placement: data slews to 1 ns, no sg13g2_buf_1
@@ -120,7 +165,7 @@ switch $step {
     # locked during legal placement. If some new or resized cell then finds no free site, the cells within 10 um of
     # any new or resized cell are freed for a second try; in run flow_d four resized flops found none, and freeing
     # every cell then moved enough of them to send 3,424 nets into the incremental route.
-    read_spef $::env(ECO_SPEF)
+    read_parasitics $::env(ECO_SPEF)
     est::set_parasitics_src placement
     set_dont_use sg13g2_buf_1
     set dbu [$block getDbUnitsPerMicron]
@@ -128,6 +173,13 @@ switch $step {
     set before [dict create]
     foreach inst [$block getInsts] {
       dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    # The pins of every signal net, so that a net whose pins change is routed again even where no cell on it was
+    # added, resized or moved. The setup repair swaps the inputs of cells that it leaves in place (16 in trial E1),
+    # and the router then stopped on eight nets whose wires missed a pin (DRT-0206, "1 pin not visited").
+    set connections [dict create]
+    foreach net [signal_nets] {
+      dict set connections [$net getName] [net_pins $net]
     }
     # Slew, capacitance and fanout are repaired to the Liberty limits only, since the wires are final. In a trial
     # on run flow_d's routed database the setup repair without this step first stopped with a crash in the global
@@ -212,6 +264,16 @@ switch $step {
         }
       }
     }
+    set rewired 0
+    foreach net [signal_nets] {
+      set name [$net getName]
+      if {![dict exists $touched $name]
+          && (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
+        dict set touched $name $net
+        incr rewired
+      }
+    }
+    puts "Nets whose pins changed on cells left in place: $rewired"
     dict for {name net} $touched {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -265,8 +327,15 @@ switch $step {
       }
       set ::env(ECO_STEP) $step
       puts "ECO step $step on $::env(ECO_DB)"
-      exec openroad -exit -no_init -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
+      # The step's settings are cleared afterwards, also when it stops, so that none reaches a later step.
+      set failed [catch {exec openroad -exit -no_init -threads $threads flow/eco.tcl >@ stdout 2>@ stderr} message]
       unset ::env(ECO_STEP)
+      foreach {name value} $arguments {
+        unset -nocomplain ::env($name)
+      }
+      if {$failed} {
+        error $message
+      }
     }
 
     # Parasitics and figures of one database
@@ -299,9 +368,9 @@ switch $step {
     proc report_figures {label figures markers} {
       dict with figures {
         puts [format "%s: setup %.3f ns (TNS %.3f) slow, %.3f ns fast; hold %.3f ns (TNS %.3f) slow,\
-          %.3f ns (TNS %.3f) fast; slew %d, capacitance %d; antenna nets %d; router markers %d" \
+          %.3f ns (TNS %.3f) fast; slew %d, capacitance %d, fanout %d; antenna nets %d; router markers %d" \
           $label $setup_wns_slow $setup_tns_slow $setup_wns_fast $hold_wns_slow $hold_tns_slow \
-          $hold_wns_fast $hold_tns_fast $slew $capacitance $antennas $markers]
+          $hold_wns_fast $hold_tns_fast $slew $capacitance $fanout $antennas $markers]
       }
     }
 
@@ -309,7 +378,7 @@ switch $step {
       return [expr {min([dict get $figures hold_wns_slow], [dict get $figures hold_wns_fast])}]
     }
 
-    # A round is kept when setup, hold, slew or capacitance improves and neither worst slack drops by more
+    # A round is kept when setup, hold, slew, capacitance or fanout improves and neither worst slack drops by more
     # than 10 ps.
     proc improved {new old} {
       set setup_gain [expr {[dict get $new setup_wns_slow] - [dict get $old setup_wns_slow]}]
@@ -319,12 +388,14 @@ switch $step {
       }
       return [expr {$setup_gain > 0.010 || $hold_gain > 0.010
                     || [dict get $new slew] < [dict get $old slew]
-                    || [dict get $new capacitance] < [dict get $old capacitance]}]
+                    || [dict get $new capacitance] < [dict get $old capacitance]
+                    || [dict get $new fanout] < [dict get $old fanout]}]
     }
 
     proc all_met {figures} {
       return [expr {[dict get $figures setup_wns_slow] >= 0 && [hold_wns $figures] >= 0
-                    && [dict get $figures slew] == 0 && [dict get $figures capacitance] == 0}]
+                    && [dict get $figures slew] == 0 && [dict get $figures capacitance] == 0
+                    && [dict get $figures fanout] == 0}]
     }
 
     # Routed database
@@ -337,9 +408,11 @@ switch $step {
 
     # Timing rounds
     # Each round repairs on the parasitics extracted from the previous round's wires, until a round improves
-    # nothing. A round routes the whole design again (about 75 minutes at twelve threads), so the stage runs one
-    # round unless ECO_ROUNDS asks for more.
-    set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+    # nothing. A round routes the whole design again (about 75 minutes at twelve threads). In run flow_e the new
+    # route put the detours of the two hot regions on other nets (setup -4.09 ns against -0.745 ns before it) and
+    # the round was undone, so the stage runs none unless ECO_ROUNDS asks for them; the last repair below, routed
+    # incrementally, serves instead.
+    set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
     for {set round 1} {$round <= $max_rounds && ![all_met $figures]} {incr round} {
       set name eco_round$round
       if {[catch {run_step repair [list ECO_DB $database ECO_SPEF $parasitics ECO_OUT build/flow/$name.odb \
@@ -364,8 +437,10 @@ switch $step {
     # Last timing repair
     # It is kept on the same terms as a round. A step that stops with an error is undone too.
     if {![all_met $figures]} {
+      # Twelve router passes: the incremental route of trial E1 left 3,379 markers at its third pass, and the
+      # router's later passes each took 5 to 8% of the markers away in the antenna round.
       if {[catch {run_step touchup [list ECO_DB $database ECO_SPEF $parasitics ECO_OUT build/flow/eco_touchup.odb \
-                   ECO_DRC build/flow/eco_touchup_drc.rpt]} message]} {
+                   ECO_DRC build/flow/eco_touchup_drc.rpt ECO_PASSES 12]} message]} {
         puts "The last timing repair stopped ($message) and is undone"
       } else {
         set touchup_markers [count_markers build/flow/eco_touchup_drc.rpt]

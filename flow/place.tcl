@@ -22,8 +22,29 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
 
+# Density of the two hot regions
+# In runs flow_d and flow_e the router left most of its markers in two windows: the pixel channel between rb2
+# and rb3 with its mouth (x 250 to 750, y 750 to 1,000 um: 493 of flow_e's 1,094) and the rows under rb6's pin
+# band (x 2,000 to 2,250, y 1,250 to 1,500 um: 295, of them 214 on Metal2, where the cells' pins are reached).
+# On flow_e's databases the cells filled 75% and 71% of the rows there after placement and 81% and 80% after
+# the clock tree (u_link.u_alias and its gated trees under rb6), where the global placer's target was 73% to
+# 75% over the whole free area. A partial blockage lets the global placer use 80% of each window's sites, so
+# that it packs them to about 80% of its target. The detailed placer takes any blockage that is not soft as
+# fully blocked, and a soft one can't carry a density, so the blockages are removed after global placement.
+set dense_windows {
+  pixel_channel {250 797 800 887}
+  under_rb6     {1990 1290 2260 1440}
+}
+set window_blockages {}
+foreach {name window} $dense_windows {
+  lappend window_blockages [create_blockage -region $window -max_density 80]
+}
+
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+foreach blockage $window_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Shared SRAM nets
 source flow/shared_nets.tcl
@@ -102,6 +123,33 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "Utilisation of the free area after placement: %.1f%% (%.0f um2 of cells in %.0f um2)" \
   [expr {100 * $cell_area / ($core_area - $blocked_area)}] $cell_area [expr {$core_area - $blocked_area}]]
+
+# Density of the hot windows: cell area over row area, cells counted by their centre
+foreach {name window} $dense_windows {
+  lassign $window x0 y0 x1 y1
+  set window_cells 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set window_cells [expr {$window_cells + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+    }
+  }
+  set window_rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dx [expr {min([$box xMax] / double($dbu), $x1) - max([$box xMin] / double($dbu), $x0)}]
+    set dy [expr {min([$box yMax] / double($dbu), $y1) - max([$box yMin] / double($dbu), $y0)}]
+    if {$dx > 0 && $dy > 0} {
+      set window_rows [expr {$window_rows + $dx * $dy}]
+    }
+  }
+  puts [format "Utilisation of window %s: %.1f%% of its rows" $name [expr {100 * $window_cells / $window_rows}]]
+}
 
 write_db build/flow/place.odb
 

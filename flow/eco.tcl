@@ -435,10 +435,21 @@ switch $step {
     }
 
     # Last timing repair
-    # It is kept on the same terms as a round. A step that stops with an error is undone too.
-    if {![all_met $figures]} {
+    # It is kept on the same terms as a round. A step that stops with an error is undone too. The stage runs it only
+    # when ECO_TOUCHUP is 1. In trial E3 of run flow_f, on trial E1's routed database, it met hold (+0.098 ns slow,
+    # +0.018 ns fast) and its router's twelve passes left 251 markers, but rerouting its 1,667 nets took setup from
+    # the -0.908 ns of its own repair to -2.603 ns: a net that crosses the west column from the pixel channel to the
+    # channel above rb1 came back with 1,063 fF, as in run flow_e's full round, and slew misses went from 137 to 280
+    # pins. It was undone, and on that evidence it would cost an hour and a half for nothing until such nets keep
+    # their routes.
+    set touchup [expr {[info exists ::env(ECO_TOUCHUP)] && $::env(ECO_TOUCHUP)}]
+    if {!$touchup} {
+      puts "The last timing repair is not run (ECO_TOUCHUP is not 1)"
+    }
+    if {$touchup && ![all_met $figures]} {
       # Twelve router passes: the incremental route of trial E1 left 3,379 markers at its third pass, and the
-      # router's later passes each took 5 to 8% of the markers away in the antenna round.
+      # router's later passes each took 5 to 8% of the markers away in the antenna round. In trial E3 the twelve
+      # passes ended at 255 markers, against the route stage's 1,094.
       if {[catch {run_step touchup [list ECO_DB $database ECO_SPEF $parasitics ECO_OUT build/flow/eco_touchup.odb \
                    ECO_DRC build/flow/eco_touchup_drc.rpt ECO_PASSES 12]} message]} {
         puts "The last timing repair stopped ($message) and is undone"
@@ -462,8 +473,10 @@ switch $step {
     # The diodes' round is kept only if it leaves fewer antenna nets, no more router markers and no worse slack.
     set antenna_rounds 0
     if {[dict get $figures antennas]} {
+      # Twelve router passes, as in the last repair: in trial E3 of run flow_f its ninth to twelfth passes took the
+      # markers from 829 to 255.
       run_step antenna [list ECO_DB $database ECO_OUT build/flow/eco_antenna.odb \
-        ECO_DRC build/flow/eco_antenna_drc.rpt]
+        ECO_DRC build/flow/eco_antenna_drc.rpt ECO_PASSES 12]
       set antenna_markers [count_markers build/flow/eco_antenna_drc.rpt]
       set antenna_figures [measure eco_antenna build/flow/eco_antenna.odb]
       report_figures "Routed: antenna round" $antenna_figures $antenna_markers

@@ -22,20 +22,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
 
-# Density under rb6
+# Density of the two hot regions
 # In runs flow_d and flow_e the router left most of its markers in two windows: the pixel channel between rb2
 # and rb3 with its mouth (x 250 to 750, y 750 to 1,000 um: 493 of flow_e's 1,094) and the rows under rb6's pin
 # band (x 2,000 to 2,250, y 1,250 to 1,500 um: 295, of them 214 on Metal2, where the cells' pins are reached).
-# On flow_e's databases the cells filled 71% of the rows under rb6 after placement and 80% after the clock tree
-# (u_link.u_alias and its gated trees), where the global placer's target was 73% to 75% over the whole free area.
-# A partial blockage lets the global placer use 80% of the window's sites, so that it packs them to about 80% of
-# its target. The detailed placer takes any blockage that is not soft as fully blocked, and a soft one can't
-# carry a density, so the blockage is removed after global placement. The pixel channel had a window of its own
-# in run flow_f: its rows filled 55% instead of 75% (a third of the cells that left went to the spine), and the
-# route stage left 2,625 markers against flow_e's 1,094, 1,452 of them Metal4 shorts over the column's SRAMs on
-# 140 nets that join the column's channels, where flow_e had 63 (runs/flow_f.rst).
+# On flow_e's databases the cells filled 75% and 71% of the rows there after placement and 81% and 80% after
+# the clock tree (u_link.u_alias and its gated trees under rb6), where the global placer's target was 73% to
+# 75% over the whole free area. A partial blockage lets the global placer use 80% of each window's sites, so
+# that it packs them to about 80% of its target. The detailed placer takes any blockage that is not soft as
+# fully blocked, and a soft one can't carry a density, so the blockages are removed after global placement.
 set dense_windows {
-  under_rb6 {1990 1290 2260 1440}
+  pixel_channel {250 797 800 887}
+  under_rb6     {1990 1290 2260 1440}
 }
 set window_blockages {}
 foreach {name window} $dense_windows {

@@ -154,22 +154,21 @@ edge crosses a TopMetal2 shape of the other rail, or when a tap lies more than 4
 from its planned x.
 
 The current per tap is reported by the hand-off in ``bowline_wgc_em.rpt`` at 1.25 times
-peak load. The figures below are from ``make handoff`` in run ``flow_e``, on its final
-database, which is not signed off (``runs/flow_e.rst``).
+peak load. The figures below are from ``make handoff`` in run ``flow_f``, the release run,
+on its final database, which is not signed off (``runs/flow_f.rst``).
 
 =====  ======  ==============================  ======================
 rail   edge    tap x (um)                      mA at 1.25x
 =====  ======  ==============================  ======================
-VDD    north   381.90, 1,281.90, 2,091.90      15.45, 15.38, 15.83
-VDD    south   651.90, 1,911.90                22.09, 25.24
-VSS    north   426.90, 1,236.90, 2,136.90      15.65, 15.80, 16.28
-VSS    south   606.90, 1,866.90                20.59, 25.67
+VDD    north   381.90, 1,281.90, 2,091.90      15.19, 15.17, 15.61
+VDD    south   651.90, 1,911.90                22.15, 25.42
+VSS    north   426.90, 1,236.90, 2,136.90      15.42, 15.58, 16.09
+VSS    south   606.90, 1,866.90                20.62, 25.83
 =====  ======  ==============================  ======================
 
-The taps of each rail add up to 93.99 mA, against the 93.96 mA that is 1.25 times the
-current of the 90.23 mW that run ``flow_e`` measured at peak load on the typical corner,
-at 1.2 V. The south taps carry more than the north ones. The chip's stripes and the pads
-behind them should be sized for the release run's figures.
+The taps carry 93.53 mA (VDD) and 93.54 mA (VSS), against the 93.54 mA that is 1.25
+times the current of the 89.79 mW that run ``flow_f`` measured at peak load on the
+typical corner, at 1.2 V. The south taps carry more than the north ones.
 
 IR drop and current density
 ---------------------------
@@ -186,13 +185,13 @@ using the block's measured figure where it is known and its 2% where a bound is 
 =====================================  ================  ================  ====================
 figure at 1.25 times peak load         VDD               VSS               limit
 =====================================  ================  ================  ====================
-worst static drop                      6.79 mV (0.57%)   7.35 mV (0.61%)   24 mV (2%)
-worst current density                  50.0% of the      44.2% of the      70% of the DC limit
+worst static drop                      7.74 mV (0.64%)   8.69 mV (0.72%)   24 mV (2%)
+worst current density                  47.2% of the      48.7% of the      70% of the DC limit
                                        allowed           allowed
 =====================================  ================  ================  ====================
 
-These figures come from ``make handoff`` in run ``flow_e``. The worst drop and the worst
-current density of both rails are on Metal1 rails. The release run will replace them.
+These figures come from ``make handoff`` in run ``flow_f``, the release run. The worst
+drop and the worst current density of both rails are on Metal1 rails.
 
 Scan
 ----
@@ -353,6 +352,6 @@ Status
 
 The block is not signed off. The README's table of targets against measured results
 gives the current status, and each target still missed stands in ``signoff/pending``
-with its figure. The supply figures above come from run ``flow_e``, which is not signed
-off, and the release run will replace them; the other figures named from run
-``signoff_eco`` rest on that run's flow.
+with its figure. Release 1.0 is the final database of run ``flow_f`` (``runs/release_1.0.rst``),
+which is not signed off, and the supply figures above come from its ``make handoff``;
+the other figures named from run ``signoff_eco`` rest on that run's flow.

@@ -441,6 +441,22 @@ With the tree placed (trials R10 to R13), the global route after the clock-tree 
 overflowed by 2,974 tracks or more. The column stays in
 the flow until an arrangement passes global route after its clock tree.
 
+Hot regions at placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two windows filled about 80% of their rows after the clock tree while the free area as a
+whole filled about 75%: the pixel channel between ``rb2`` and ``rb3``, and the rows under
+``rb6``'s pin band, where ``u_link.u_alias`` and its gated clock trees stand. During global
+placement each window carries a partial blockage at 80% density, which the placer fills
+with dummy cells, and the blockages are removed before legal placement. In run
+``flow_f`` the rows under ``rb6`` then filled 60% after placement and 67% after the tree,
+and the router left no marker there (295 in run ``flow_e``). The pixel channel filled
+55% and 60%, but the route over the column got worse (``runs/flow_f.rst``), and
+without that window the same flow's global route overflowed by three tracks at the
+channel's mouth (run ``flow_g``). The channel's mouth carries every net between the
+channel and the spine within a track of its capacity, which is one more reason for the
+floorplan in rows.
+
 Power grid
 ----------
 

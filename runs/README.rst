@@ -72,6 +72,15 @@ flow_e                note 17  CTS        -0.132    -0.152    -0.079  --        
 flow_e                note 17  GRT        -0.187    -0.345    -0.244  0         --     --        77,262   --
 flow_e                note 17  route      -0.745    -70.16    -0.156  --        1,094  --        77,262   --
 flow_e                note 17  ECO        -0.745    -70.20    -0.155  --        771    --        77,262   --
+trial_p1              note 18  placement  -0.057    -0.057    --      --        --     --        77,262   --
+trial_p1              note 18  CTS        -0.034    -0.155    +0.061  --        --     --        77,262   96,393
+trial_p1              note 18  GRT        -0.133    -0.157    -0.169  0         --     --        77,262   --
+trial_e3              note 18  ECO        -2.603    -634.4    +0.098  --        251    --        77,262   --
+flow_f                note 18  route      -1.700    -131.8    -0.224  --        2,625  --        77,262   --
+flow_f                note 18  ECO        -1.700    -133.1    -0.221  --        1,794  --        77,262   --
+flow_f                note 18  sign-off   -1.700    -133.1    -0.221  --        182    1.648     77,262   97,318
+flow_g                note 18  CTS        -0.282    -9.493    -0.124  --        --     --        77,262   96,830
+flow_g                note 18  GRT        --        --        --      3         --     --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -204,3 +213,18 @@ change needs a reason from a report, a review or a failing test.
     stages' outputs. The route and ECO rows are on extracted wires, from the ECO stage's
     own measures; their DRC figure is the router's marker count. The hold figure is the
     slow corner's.
+
+18. Commit ``ed4b8c3`` (a placement window at 80% density on the pixel channel and under
+    ``rb6``, corner parasitics and the pin-swap fix in the ECO stage), ``flow_f.rst``.
+    Trial P1 ran its placement, clock-tree and global-route stages with four threads on
+    run ``flow_e``'s power-grid database; ``make signoff`` from a clean clone wrote the
+    same figures for those stages. Trial E3 is that commit's ECO stage on trial E1's
+    routed database, eight threads; its row gives the last repair's figures, which the
+    stage undid. Run ``flow_f`` is ``make signoff`` from a clean clone of ``ed4b8c3``,
+    twelve threads for the route and ECO stages, with the ECO stage and what follows
+    from ``cdc6a72`` (last repair off, twelve passes in the antenna round). Its route and
+    ECO rows are the ECO stage's own measures on the corner parasitics; the DRC figure is
+    the router's marker count there and the sign-off's DRC markers in the sign-off row.
+    Run ``flow_g`` is ``make signoff`` from a clean clone of ``ea9e6e2`` (the window
+    under ``rb6`` only), which stopped at the global-route stage's overflow check. Hold
+    figures are the slow corner's.

@@ -8,32 +8,53 @@ Runs closer than the programmed gap or width limit produce 64-bit defect records
 AXI4-Stream output. The block is flat in IHP SG13G2 at 115 MHz, with 13 SRAMs, memory
 BIST and an AXI4-Lite register file.
 
-![Routed design, run flow_e](runs/pictures/flow_e.png)
+![Routed design, run flow_f (release 1.0)](runs/pictures/flow_f.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL is frozen at
-commit `5d541c1` (no RTL file has changed since), and the outline is fixed at 2,524.92
-by 1,683.28 um. The last sign-off run is run `flow_e` (`runs/flow_e.rst`): `make
-signoff` on commit `db12a18`, whose clock-tree, global-route, route and ECO databases
-were built by those stages' scripts of that commit in a trial folder, on run `flow_d`'s
-placed database, and taken into the build folder under the hashes of the same inputs;
-the finish stage, the GDS, the hand-off views, the sign-off command and the project's
-own checks ran from `make signoff`. It is not a `make signoff` from a clean clone. Its
-verdict is SIGNOFF OPEN (23 checks passed). Open are routing (342 shorts), DRC (95
-markers), LVS (43 shorts), setup (-1.255 ns at the slow corner), hold (-0.152 ns), one
-antenna net, and 141 slew, 38 capacitance and 29 fanout pins over the Liberty limits.
-Clock slew (98.5 ps against 150 at the typical corner), IR drop, power, equivalence, the
+The design is **not signed off**. Release 1.0 is the final database of run `flow_f`
+(`runs/release_1.0.rst`, `runs/flow_f.rst`), handed to chip integration as the best
+routed database that one `make signoff` from a clean checkout has made, with its
+hand-off views from `make handoff`; the RTL is frozen at commit `5d541c1`, and the
+outline is fixed at 2,524.92 by 1,683.28 um. Run `flow_f` is `make signoff` from a clean
+clone of commit `ed4b8c3` through the route stage and, after the clone took commit
+`cdc6a72`, which changed only the ECO stage, from the ECO stage on. The stage scripts of
+the release commit equal those that run `flow_f` used. The sign-off command's verdict
+from the project's checkout on that database is SIGNOFF OPEN, with 23 checks passing.
+Open are routing (281 shorts and 1,764 router markers, most of them over the west
+column's SRAMs), DRC (182 markers), LVS (6 shorts), setup (-1.700 ns at the slow corner,
+359 endpoints, TNS -133 ns), hold (-0.221 ns slow, -0.153 ns fast), three antenna nets,
+and 8 capacitance and 28 fanout pins over the Liberty limits (no slew miss). Clock slew
+(129.0 ps against 150 at the typical corner), IR drop, power, equivalence, the
 gate-level simulation on the final netlist, the current-density check, the scan shift on
 every chain, the four-state reset check, the floorplan check on the routed database
-(74.80% against 80%) and every check of the hand-off views pass.
+(74.44% against 80%) and every check of the hand-off views pass. The sign-off command's
+`--release` run on the same database fails on the six open checks, as it must while any
+is open.
 
-Against run `flow_d`, setup went from -2.709 to -1.255 ns and hold from -1.536 to
--0.152 ns: the crossbar's clock gate had stood 473 um from the root buffer of its own
-tree, and its weak output drove 324 fF; gates now move beside their tree's root once the
-tree is built. Routing, DRC and LVS did not move. The ECO stage's timing round now
-routes the whole design again, since its incremental reroute had left 12,194 markers,
-but the new route moved the detours to other nets (setup -4.09 ns) and was undone, and
-an incremental last repair stopped in the router (`DRT-0206`). Both hot regions of the
-route, the pixel channel between `rb2` and `rb3` and the region under `rb6`, remain.
+Against run `flow_e` (`runs/flow_e.rst`), the last sign-off run before it, built from
+trial folders: LVS went from 43 shorts to 6, slew misses from 141 to none, capacitance
+misses from 38 to 8, shorts from 342 to 281 and setup TNS from -232 to -133 ns, while
+setup WNS went from -1.255 to -1.700 ns, hold from -0.152 to -0.221 ns, DRC from 95 to
+182 markers and the router's markers from 738 to 1,764. What changed:
+
+- The ECO stage times the slow and fast corners with the sign-off's max-RC and min-RC
+  capacitance (1.12 and 0.88 times nominal). It had repaired against nominal
+  capacitance, which read -0.745 ns where the sign-off read -1.255 ns.
+- Its fanout count leaves antenna diodes out, as the sign-off does (29, not 152). Its
+  incremental last repair, whose router had stopped on nets whose pins a pin swap had
+  moved (`DRT-0206`), now reroutes every net whose pins changed. In trial E3 it met hold
+  and cut the markers from 1,094 to 251, but its reroute took a net across the west
+  column into a 1 pF detour (setup -2.603 ns), so the step is off unless
+  `ECO_TOUCHUP=1`. The antenna round gets twelve router passes.
+- Global placement holds the pixel channel and the rows under `rb6` to 80% of their
+  sites. Under `rb6` the router's markers went from 295 to none. Over the west column,
+  140 nets that join its channels crossed its SRAMs on Metal4 (1,452 markers); without
+  the pixel channel's window (run `flow_g`) global route overflowed by three tracks at
+  the channel's mouth, so the window stays.
+- The clock-tree stage splits any clock net over the fanout limit of 8 (none on this
+  tree).
+
+The west column is what limits: every net that joins two of its channels has only
+TopMetal1 to cross an SRAM upright, and the pixel channel's mouth has no track to spare.
 
 Run `signoff_eco` (commit `7f1f35d`, the last `make signoff` from a clean clone) had
 missed setup by 7.0 ns, with 1,377 router markers over two SRAMs of the west column.
@@ -61,37 +82,37 @@ that cross no strap of the other rail, every port has a buffer, repairs hold sle
 
 ## Targets and results
 
-Layout and sign-off figures come from the sign-off command's run in run `flow_e` on the
-final database of the stages of commit `db12a18` (see above), and the project's own
-checks and hand-off checks ran on the same final database. Bench, coverage and mutant figures come from run `bench_faults` on
-the bench of commit `4d6bd37` (`runs/bench_tests.rst`). The global-route figures come
-from trial E1 of run `flow_e` (`runs/flow_e.rst`), and from trial C5
-(`runs/grt_capacity.rst`).
+Layout and sign-off figures come from run `flow_f` (`make signoff` from a clean clone of
+commit `ed4b8c3`, the ECO stage on from `cdc6a72`; see above), with the sign-off command's
+verdict from the project's checkout on its final database, and the project's own checks and
+the hand-off checks ran in the same `make signoff`. Bench, coverage and mutant figures come
+from the same sign-off run, on the bench of commit `4d6bd37` (`runs/bench_tests.rst`). The
+global-route figures come from run `flow_f` (`runs/flow_f.rst`).
 
 | target | limit | measured | status |
 |---|---|---|---|
 | Throughput (`bench_line_cycles`, peak run) | at most 1,150 cycles a line | 1,150 | met |
 | Report latency (`bench_max_report_latency_cycles`) | at most 2,400 cycles | 567 | met |
-| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -1.255 ns, 584 endpoints, TNS -232 ns (run `flow_e`; `flow_d`: -2.709 ns) | open |
-| Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | -0.152 ns slow (48 endpoints), -0.105 ns fast (104) (run `flow_e`; `flow_d`: -1.536 ns) | open |
+| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -1.700 ns, 359 endpoints, TNS -133 ns (run `flow_f`; `flow_e`: -1.255 ns, TNS -232 ns) | open |
+| Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | -0.221 ns slow (60 endpoints), -0.153 ns fast (124) (run `flow_f`; `flow_e`: -0.152 ns) | open |
 | Pixel input and `pix_tready` budget | 5.65 ns | in the SDC; timed within the setup figure | open |
 | Defect output budget | 3.9 ns | in the SDC; timed within the setup figure | open |
 | AXI4-Lite budget | 8.7 ns | in the SDC; timed within the setup figure | open |
 | Test pins | 40% of their clock | in the SDC of both modes; shift mode timed within the setup and hold figures | open |
-| Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.490% (5.88 mV) on VSS at 90.23 mW in the sign-off; 0.61% on VSS at 1.25 times in the hand-off report (run `flow_e`) | met |
-| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 50.0% of that 70% (Metal1, VDD), every segment judged (run `flow_e`); the check now takes tap pins as metal and via nodes off their arrays (`runs/flow_e.rst`) | met |
-| Planned size | about 33,000 cells | 77,262 standard cells at depth 6; 75,566 logic cells, buffers and ties aside, in the sign-off's count (runs `flow_d` and `flow_e`) | open, see `runs/trial_synthesis.rst` |
-| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.8% placed, 74.80% on the final database (run `flow_e`, at most 80% on a routed database) | met |
-| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair and antenna step, setup -0.187 ns (TNS -0.345 ns), hold -0.244 ns left to the ECO stage, 6 nets over the antenna ratio left to the ECO stage (trial E1 of run `flow_e`); 205 tracks over in trial C5 before the fixes | met, see `runs/flow_e.rst` |
-| Detailed route | no router marker | route stage 1,094 markers, 771 after the ECO's antenna round; sign-off 342 shorts and 156 spacing markers, 1 antenna net (run `flow_e`) | open, see `runs/flow_e.rst` |
-| DRC and LVS | no marker, no mismatch | 95 DRC markers; LVS 43 shorts (run `flow_e`) | open |
-| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 98.5 ps at the typical corner; 141 slew, 38 capacitance and 29 fanout pins over at the slow corner (run `flow_e`) | clock slew met; electrical open |
-| Scan | eight balanced chains | 8 chains of 1,498 and 1,499 flops, 1 lockup latch; shift simulation passes every chain of the final netlist (run `flow_e`) | met |
-| Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles | met at RTL |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; 3 survivors, each with the reason no test kills it, in `runs/bench_tests.rst` | met |
-| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL (run `bench_faults`), 24 of 24 on the synthesized and final netlists (run `flow_e`); review cases S3, S4 and S6 print as known misses | met |
-| Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database (run `flow_e`) | met |
+| Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.580% (6.96 mV) on VSS at 89.79 mW in the sign-off; 0.72% on VSS at 1.25 times in the hand-off report (run `flow_f`) | met |
+| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 48.7% of that 70% (Metal1, VSS), every segment judged (run `flow_f`) | met |
+| Planned size | about 33,000 cells | 77,262 standard cells at depth 6; 75,566 logic cells, buffers and ties aside, in the sign-off's count (run `flow_f`) | open, see `runs/trial_synthesis.rst` |
+| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.9% placed, 74.44% on the final database (run `flow_f`, at most 80% on a routed database) | met |
+| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair and antenna step, setup -0.133 ns (TNS -0.157 ns), hold -0.169 ns left to the ECO stage, 3 nets over the antenna ratio left to the ECO stage (run `flow_f`); run `flow_g` (window under `rb6` only) stopped at 3 tracks over | met, see `runs/flow_f.rst` |
+| Detailed route | no router marker | route stage 2,625 markers, 1,794 after the ECO's antenna round; sign-off 281 shorts, 1,764 router markers, 3 antenna nets (run `flow_f`) | open, see `runs/flow_f.rst` |
+| DRC and LVS | no marker, no mismatch | 182 DRC markers; LVS 6 shorts (run `flow_f`) | open |
+| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 129.0 ps at the typical corner; no slew miss, 8 capacitance and 28 fanout pins over at the slow corner (run `flow_f`) | clock slew met; electrical open |
+| Scan | eight balanced chains | 8 chains of 1,498 and 1,499 flops, 1 lockup latch; shift simulation passes every chain of the final netlist (run `flow_f`) | met |
+| Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles (run `flow_f`) | met at RTL |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches (run `flow_f`) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (run `flow_f`); 3 survivors, each with the reason no test kills it, in `runs/bench_tests.rst` | met |
+| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL, 24 of 24 on the synthesized and final netlists (run `flow_f`); review cases S3, S4 and S6 print as known misses | met |
+| Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database (run `flow_f`) | met |
 
 ## Closed and open
 
@@ -103,27 +124,23 @@ check, the scan shift simulation on the final netlist, power and static IR drop 
 peak load, clock slew, the netlist checks and gate-level simulation on the final
 netlist, the early sign-off check on the placed database, the floorplan check on a
 routed database, the supply entry at the taps (review case S5), the hand-off views with
-their checks (`make handoff`, which passes on run `flow_e`'s final database, with the
-model's clock-to-output tables now measured with the parasitics read again at each
-load, `runs/flow_e.rst`), the current-density check, the global route
-without overflow and within the setup gate, and `make signoff` from a clean checkout
-through the ECO stage (on the flow of `7f1f35d`). Each of the project's own checks has been seen to fail on a bad
-input (`runs/own_checks.rst`).
+their checks (`make handoff`, which passes on run `flow_f`'s final database), the
+current-density check, the global route without overflow and within the setup gate, `make
+signoff` from a clean checkout through every stage (run `flow_f`), and release 1.0 of
+that database, not signed off (`runs/release_1.0.rst`). Each of the project's own checks
+has been seen to fail on a bad input (`runs/own_checks.rst`).
 
-Open, each with a row in `signoff/pending`: from run `flow_e` routing, one antenna net,
+Open, each with a row in `signoff/pending`: from run `flow_f` routing, three antenna nets,
 DRC and LVS, setup and hold, and the electrical limits; and the cell count (about 2.3 times
-the plan, limited by the lanes' candidate evaluators and alias matching). Release 1.0 is
-not made: it needs one `make signoff` and `make handoff` from a
-clean checkout, which this session did not run; the sign-off command's `--release` run on
-run `flow_e`'s database is recorded in `runs/flow_e.rst`. Routing, DRC, LVS and most of
-the remaining timing come from two hot regions of the route, the pixel channel between
-`rb2` and `rb3` with its mouth on the spine and the region under `rb6`, where the router
-takes nets far longer than the global route. The ECO stage's round routed from the start
-moved those detours to other nets, and its incremental last repair stopped in the router
-(`DRT-0206`), so both were undone (`runs/flow_e.rst`); the density of the two regions is
-the cause read so far, and no fix for it has been tried. Three mutants survive the bench, two of
-them with no difference at the ports (`runs/bench_tests.rst`). A probe found a line that
-overruns outside the case that the specification lists, and no test holds it yet.
+the plan, limited by the lanes' candidate evaluators and alias matching). Routing, DRC, LVS
+and most of the remaining timing come from the west column: in run `flow_f` 140 nets that
+join its channels crossed its SRAMs on Metal4, and the pixel channel's mouth is within a
+track of its capacity at global route (run `flow_g`). Hold is repaired on the routed wires
+only by the ECO's incremental last repair, which is off, since its reroute sent a
+column-crossing net into a 1 pF detour in trial E3 (`runs/flow_f.rst`). Three mutants
+survive the bench, two of them with no difference at the ports (`runs/bench_tests.rst`).
+A probe found a line that overruns outside the case that the specification lists, and no
+test holds it yet.
 
 The column's overflow has one cause: nets that join two of its channels must cross an
 SRAM. About 550 nets did, the write data and BIST signals that all six run buffers share
@@ -146,11 +163,13 @@ and the placer settings and blockages tried against the packing cost more than t
 gained (trials R6 and R8 to R13). Its scripts are kept in `runs/trials/`, and
 `runs/floorplan_rows.rst` says what the next trial must find.
 
-The ECO stage (`make eco`) now repairs on extracted wires in rounds, each round routed,
-extracted and timed again and undone if it makes things worse, and it counts each marker
-once. Tried by hand on the routed database of `signoff_eco`, its one round changed 5,519
-nets, the reroute through the column's hot spot left 12,556 markers, and the round was
-undone; its antenna round and finish step have not run yet (`runs/eco_rounds.rst`). The
+The ECO stage (`make eco`) times the routed database on the sign-off's corner
+parasitics and counts each router marker once. It can repair in rounds that route the
+whole design again (`ECO_ROUNDS`) and in an incremental last repair (`ECO_TOUCHUP=1`);
+both are off by default, since in runs `flow_e` and `flow_f` their reroutes moved
+detours onto critical nets (`runs/eco_rounds.rst`, `runs/flow_e.rst`, `runs/flow_f.rst`).
+Its antenna round, with twelve router passes, and its finish step run every time, and
+a step that makes things worse is undone. The
 gap between the old stage's 2,810 markers and the sign-off command's 1,377 is traced: a
 second route in one session carried the first route's markers into its report. The known
 limits of the function are listed at the end of the specification, and the design
@@ -194,15 +213,12 @@ clean checkout and runs the sign-off command (which writes its figures to
 `runs/signoff.csv`), the current-density check, the scan shift
 simulation on the final netlist, the floorplan check on the final database and the
 four-state reset check. Each stage reruns only when the content of its inputs changes.
-On the flow of `7f1f35d`, `make signoff` took about four and a half hours on 15 cores
-from a clean checkout: the route and ECO stages about 80 and 70 minutes on 12 threads,
-and the sign-off command about 45 minutes. On the present flow, `make grt` from an empty build folder took
-about 52 minutes on four threads (run `flow_d`: synthesis 2, placement 11, clock tree
-19, global route 10). In run `flow_e` the clock tree took 20 minutes, global route 8,
-the route stage 73 on twelve threads and the ECO stage 123 (one round routed from the
-start, a last repair and an antenna round), and `make signoff` from the ECO database on
-took about 45 minutes (finish, GDS, hand-off views, the sign-off command and the own
-checks); no `make signoff` from a clean checkout has run on the present flow.
+In run `flow_f`, `make signoff` from a clean checkout took about two and a half hours on
+15 cores: synthesis 2 minutes, placement 14, clock tree 4, global route 4, the route
+stage 48 and the ECO stage 37 on twelve threads (extraction and the antenna round; the
+last repair is off), and finish, GDS, hand-off views, the sign-off command and the own
+checks about 40. The ECO's last repair, with `ECO_TOUCHUP=1`, adds about an hour and a
+half.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts (`$FLOW_HOME`) with Yosys and OpenROAD,

@@ -161,11 +161,14 @@ puts [format "Core as built %.2f x %.2f um, free area %.0f um2, %.1f%% used by c
 
 # Tracks
 # The platform's tracks miss the cells' grid, so the lower five layers get the site pitch across and the
-# row-rail pitch up. The two top metals keep the platform's tracks.
+# row-rail pitch up. TopMetal1 gets the LEF's pitch of 3.28 um. The platform's 2.28 um puts two 1.64 um wires
+# 0.64 um apart where the layer needs 1.64, so global route counted three tracks in each gcell over an SRAM where
+# the detailed router could use one and a half, and the nets that it sent across the west column on TopMetal1 came
+# back as Metal4 shorts over the SRAMs (run flow_f).
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Macro sizes

@@ -55,6 +55,7 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+source flow/channel_mouths.tcl
 
 # Halos
 # The halos go onto the SRAM instances for the placer and the DEF only now, because pdngen keeps its vias out of

@@ -108,7 +108,9 @@ if {[llength $tree_buffers]} {
 # One buffer for each wrapper on each shared net
 # A tree whose leaves do not all come back to one net is left as the resizer put it together again.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set fanout_limit 8
 set count 0
+set group_count 0
 set kept 0
 foreach by_wrapper $trees {
   set roots {}
@@ -126,17 +128,49 @@ foreach by_wrapper $trees {
   dict for {wrapper iterms} $by_wrapper {
     set buffer [odb::dbInst_create $block $buffer_master shared_buffer_$count]
     set branch [odb::dbNet_create $block shared_net_$count]
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $branch
-    }
     [$buffer findITerm A] connect [lindex $roots 0]
     [$buffer findITerm X] connect $branch
-    $buffer setLocation {*}[dict get $anchors $wrapper]
+    lassign [dict get $anchors $wrapper] anchor_x anchor_y
+    $buffer setLocation $anchor_x $anchor_y
     $buffer setPlacementStatus PLACED
+    if {[llength $iterms] <= $fanout_limit} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    } else {
+      # A BIST data bit reaches every other data pin of an SRAM (32 of a 64-bit one). The repair does not split
+      # such a net by fanout, and its wire repeaters drove 15 pins each (run flow_f), so the pins along the band
+      # get a buffer for each group of at most eight.
+      set placed {}
+      foreach iterm $iterms {
+        lappend placed [list [lindex [$iterm getAvgXY] 1] $iterm]
+      }
+      set placed [lsort -integer -index 0 $placed]
+      set groups [expr {([llength $placed] + $fanout_limit - 1) / $fanout_limit}]
+      set size [expr {([llength $placed] + $groups - 1) / $groups}]
+      for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set group_buffer [odb::dbInst_create $block $buffer_master shared_buffer_${count}_$group]
+        set group_net [odb::dbNet_create $block shared_net_${count}_$group]
+        set x_sum 0
+        foreach member $members {
+          lassign $member x iterm
+          incr x_sum $x
+          $iterm disconnect
+          $iterm connect $group_net
+        }
+        [$group_buffer findITerm A] connect $branch
+        [$group_buffer findITerm X] connect $group_net
+        $group_buffer setLocation [expr {$x_sum / [llength $members]}] $anchor_y
+        $group_buffer setPlacementStatus PLACED
+        incr group_count
+      }
+    }
     incr count
   }
 }
 puts [format "Shared nets: %d reach several SRAM wrappers; %d placement buffers removed, %d wrapper buffers added" \
   [llength $trees] [llength $tree_buffers] $count]
+puts "Group buffers on wrapper nets with over $fanout_limit pins: $group_count"
 puts "Shared nets left as rebuilt, since their leaves came back on several nets: $kept"

@@ -81,6 +81,14 @@ flow_f                note 18  ECO        -1.700    -133.1    -0.221  --        
 flow_f                note 18  sign-off   -1.700    -133.1    -0.221  --        182    1.648     77,262   97,318
 flow_g                note 18  CTS        -0.282    -9.493    -0.124  --        --     --        77,262   96,830
 flow_g                note 18  GRT        --        --        --      3         --     --        77,262   --
+trial_k1              note 19  GRT        -0.604    --        -0.252  5         --     --        77,262   --
+trial_k2              note 19  placement  -0.070    --        --      --        --     --        77,262   --
+trial_k2              note 19  CTS        +0.012    0.000     -0.012  --        --     --        77,262   96,736
+trial_k2              note 19  GRT        -0.206    --        -0.474  10        --     --        77,262   --
+trial_k2c             note 19  GRT        -0.057    -0.361    -0.346  3         --     --        77,262   --
+flow_h                note 19  placement  -0.070    --        --      --        --     --        77,262   --
+flow_h                note 19  CTS        +0.014    0.000     -0.012  --        --     --        77,262   96,761
+flow_h                note 19  GRT        -0.108    -0.695    -0.441  4         --     --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -178,7 +186,9 @@ constraints) and ``signoff_eco.rst`` (``make signoff`` with the ECO stage from a
 clone, and its sign-off run) and ``flow_d.rst`` (the flow from synthesis to global route
 on an empty build folder, and the antenna step with diodes only) and ``flow_e.rst``
 (clock gates beside their trees, the ECO round routed from the start, and the own
-checks mended on ``flow_d``'s final database).
+checks mended on ``flow_d``'s final database), ``flow_f.rst`` (placement windows, the ECO on corner
+parasitics, release 1.0) and ``flow_h.rst`` (TopMetal1 tracks as the router uses them, and
+the pixel channel's mouth at global route).
 
 RTL freeze
 ----------
@@ -228,3 +238,13 @@ change needs a reason from a report, a review or a failing test.
     Run ``flow_g`` is ``make signoff`` from a clean clone of ``ea9e6e2`` (the window
     under ``rb6`` only), which stopped at the global-route stage's overflow check. Hold
     figures are the slow corner's.
+
+19. TopMetal1 tracks at 3.28 um, rail stacks out of the channel mouths and shared nets
+    split to fanout 8 (``flow_h.rst``). Trial K1 is the global-route stage of
+    ``92b7d5b`` on run ``flow_f``'s clock-tree database with the TopMetal1 tracks made
+    again at 3.28 um, eight threads. Trial K2 ran the stages from the floorplan to global
+    route of ``92b7d5b`` with 3.28 um tracks from run ``flow_f``'s synthesized netlist,
+    six threads, and K2C its global-route stage again on K2's clock-tree database with
+    the mouths' stacks removed. Run ``flow_h`` is ``make signoff`` from a clean clone of
+    ``7965bcd``, which stopped at the global-route stage's overflow check. Hold figures
+    are the slow corner's.

@@ -30,6 +30,20 @@ every chain, the four-state reset check, the floorplan check on the routed datab
 `--release` run on the same database fails on the six open checks, as it must while any
 is open.
 
+The flow of the present commit does not reach that database. Commit `7965bcd` makes the
+TopMetal1 tracks at the LEF's 3.28 um pitch instead of the platform's 2.28 um, on which
+two 1.64 um wires stand 0.64 um apart. Global route had counted every 2.28 um track over
+the west column where the detailed router can use one in two, and that is where run
+`flow_f`'s 1,452 Metal4 shorts over the SRAMs came from. With true tracks the column's
+pixel channel has no spare track at its mouth. The same commit drops the rail via stacks
+of the TopMetal1 strap at each dead-end channel's mouth, which took about 30 of its 616
+west-east tracks, and splits the shared SRAM nets to at most eight pins a buffer. Run
+`flow_h` (`runs/flow_h.rst`), `make signoff` from a clean clone of `7965bcd`, routed
+globally without overflow in its first pass, but after the repair and 1,224 antenna
+diodes the stage stopped 4 tracks over at the mouth, with setup -0.108 ns and hold
+-0.441 ns at the slow corner. It has no detailed route, so release 1.0 stays the
+handed-over database, and the figures below are run `flow_f`'s.
+
 Against run `flow_e` (`runs/flow_e.rst`), the last sign-off run before it, built from
 trial folders: LVS went from 43 shorts to 6, slew misses from 141 to none, capacitance
 misses from 38 to 8, shorts from 342 to 281 and setup TNS from -232 to -133 ns, while
@@ -87,7 +101,8 @@ commit `ed4b8c3`, the ECO stage on from `cdc6a72`; see above), with the sign-off
 verdict from the project's checkout on its final database, and the project's own checks and
 the hand-off checks ran in the same `make signoff`. Bench, coverage and mutant figures come
 from the same sign-off run, on the bench of commit `4d6bd37` (`runs/bench_tests.rst`). The
-global-route figures come from run `flow_f` (`runs/flow_f.rst`).
+global-route figures come from run `flow_h` (`runs/flow_h.rst`, commit `7965bcd`), whose
+`make signoff` stopped at that stage.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -103,7 +118,7 @@ global-route figures come from run `flow_f` (`runs/flow_f.rst`).
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 48.7% of that 70% (Metal1, VSS), every segment judged (run `flow_f`) | met |
 | Planned size | about 33,000 cells | 77,262 standard cells at depth 6; 75,566 logic cells, buffers and ties aside, in the sign-off's count (run `flow_f`) | open, see `runs/trial_synthesis.rst` |
 | Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.9% placed, 74.44% on the final database (run `flow_f`, at most 80% on a routed database) | met |
-| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair and antenna step, setup -0.133 ns (TNS -0.157 ns), hold -0.169 ns left to the ECO stage, 3 nets over the antenna ratio left to the ECO stage (run `flow_f`); run `flow_g` (window under `rb6` only) stopped at 3 tracks over | met, see `runs/flow_f.rst` |
+| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | 4 tracks over at the pixel channel's mouth after repair and antenna step, setup -0.108 ns, hold -0.441 ns (run `flow_h`, TopMetal1 tracks as the router uses them); run `flow_f` had no overflow on 2.28 um TopMetal1 tracks that the detailed router could use only one in two of | open, see `runs/flow_h.rst` |
 | Detailed route | no router marker | route stage 2,625 markers, 1,794 after the ECO's antenna round; sign-off 281 shorts, 1,764 router markers, 3 antenna nets (run `flow_f`) | open, see `runs/flow_f.rst` |
 | DRC and LVS | no marker, no mismatch | 182 DRC markers; LVS 6 shorts (run `flow_f`) | open |
 | Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 129.0 ps at the typical corner; no slew miss, 8 capacitance and 28 fanout pins over at the slow corner (run `flow_f`) | clock slew met; electrical open |
@@ -125,11 +140,13 @@ peak load, clock slew, the netlist checks and gate-level simulation on the final
 netlist, the early sign-off check on the placed database, the floorplan check on a
 routed database, the supply entry at the taps (review case S5), the hand-off views with
 their checks (`make handoff`, which passes on run `flow_f`'s final database), the
-current-density check, the global route without overflow and within the setup gate, `make
-signoff` from a clean checkout through every stage (run `flow_f`), and release 1.0 of
-that database, not signed off (`runs/release_1.0.rst`). Each of the project's own checks
+current-density check, `make signoff` from a clean checkout through every stage (run
+`flow_f`, commit `ed4b8c3`), and release 1.0 of that database, not signed off
+(`runs/release_1.0.rst`). Each of the project's own checks
 has been seen to fail on a bad input (`runs/own_checks.rst`).
 
+Open: the global route of the present flow, 4 tracks over at the pixel channel's mouth
+(run `flow_h`), so `make signoff` from the present commit stops at the global-route stage.
 Open, each with a row in `signoff/pending`: from run `flow_f` routing, three antenna nets,
 DRC and LVS, setup and hold, and the electrical limits; and the cell count (about 2.3 times
 the plan, limited by the lanes' candidate evaluators and alias matching). Routing, DRC, LVS
@@ -213,7 +230,8 @@ clean checkout and runs the sign-off command (which writes its figures to
 `runs/signoff.csv`), the current-density check, the scan shift
 simulation on the final netlist, the floorplan check on the final database and the
 four-state reset check. Each stage reruns only when the content of its inputs changes.
-In run `flow_f`, `make signoff` from a clean checkout took about two and a half hours on
+From commit `7965bcd` on, `make signoff` stops at the global-route stage's overflow check
+(28 minutes in run `flow_h`). In run `flow_f`, `make signoff` from a clean checkout took about two and a half hours on
 15 cores: synthesis 2 minutes, placement 14, clock tree 4, global route 4, the route
 stage 48 and the ECO stage 37 on twelve threads (extraction and the antenna round; the
 last repair is off), and finish, GDS, hand-off views, the sign-off command and the own

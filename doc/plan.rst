@@ -457,6 +457,13 @@ channel's mouth (run ``flow_g``). The channel's mouth carries every net between 
 channel and the spine within a track of its capacity, which is one more reason for the
 floorplan in rows.
 
+TopMetal1 tracks follow the LEF's pitch of 3.28 um. On the platform's 2.28 um two 1.64 um
+wires stand 0.64 um apart, so the detailed router can use only one track in two, while
+global route counted all of them. Over the column that sent nets across the SRAMs on
+TopMetal1 tracks that did not exist, and they came back as Metal4 over the SRAMs' supply
+(run ``flow_f``). With true tracks the pixel channel's mouth is the limit: in run
+``flow_h`` global route ended 4 tracks over there (``runs/flow_h.rst``).
+
 Power grid
 ----------
 
@@ -488,6 +495,13 @@ the cut by a 52 um TopMetal1 bridge with a TopVia2 array at each end. The rails'
 have their own places, 45 um apart: each tap stands over the nearest TopMetal1 strap of
 the other rail, so a bridge lies on its own rail's TopMetal1 strap and clear of the
 other rail's. The sign-off command feeds each rail at its block pins.
+
+At the mouth of each dead-end channel in the west column (the last 45 um before its open
+end), the TopMetal1 strap keeps its TopVia2 arrays but has no via stacks down to the rails
+inside the channel. The stacks' landing pads took about 30 of the mouth's 616 west-east
+tracks on Metal3 and Metal5. The rails there are fed by the same rail's straps 90 um to
+either side, which by estimate doubles the current in the rail beside those stacks. The IR-drop and
+current-density checks have not yet run on this grid.
 
 =====  ======  ================  =================================  ===================
 rail   edge    planned x         x on this die (um)                 cut strap

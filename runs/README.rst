@@ -89,6 +89,9 @@ trial_k2c             note 19  GRT        -0.057    -0.361    -0.346  3         
 flow_h                note 19  placement  -0.070    --        --      --        --     --        77,262   --
 flow_h                note 19  CTS        +0.014    0.000     -0.012  --        --     --        77,262   96,761
 flow_h                note 19  GRT        -0.108    -0.695    -0.441  4         --     --        77,262   --
+trial_k4              note 19  placement  -0.028    --        --      --        --     --        77,262   --
+trial_k4              note 19  CTS        +0.005    0.000     -0.086  --        --     --        77,262   96,544
+trial_k4              note 19  GRT        -0.192    -1.994    -0.584  4         --     --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -246,5 +249,7 @@ change needs a reason from a report, a review or a failing test.
     route of ``92b7d5b`` with 3.28 um tracks from run ``flow_f``'s synthesized netlist,
     six threads, and K2C its global-route stage again on K2's clock-tree database with
     the mouths' stacks removed. Run ``flow_h`` is ``make signoff`` from a clean clone of
-    ``7965bcd``, which stopped at the global-route stage's overflow check. Hold figures
-    are the slow corner's.
+    ``7965bcd``, which stopped at the global-route stage's overflow check. Trial K4 ran
+    the placement, clock-tree and global-route stages of ``7965bcd`` with six threads on
+    ``flow_h``'s grid database, with a 50% window on the pixel channel's mouth. Hold
+    figures are the slow corner's.

@@ -56,7 +56,8 @@ Trials
 
 Each trial ran the global-route stage of ``7965bcd``'s parent by hand with eight
 threads, from the clock-tree database named. K2 placed anew from the synthesized
-netlist of run ``flow_f`` with the new tracks (six threads). Overflow is the stage's
+netlist of run ``flow_f`` with the new tracks (six threads), and K4 is described below.
+K2C took ``flow/channel_mouths.tcl`` on K2's clock-tree database. Overflow is the stage's
 final count, after its repair, incremental route and five antenna rounds; hold is the
 slow corner's.
 
@@ -69,6 +70,7 @@ K1B    K1, Metal3 reduction 0.2          6          5          -1.210     -0.238
 K2     placed with 3.28 um tracks        10         10         -0.206     -0.474  1,528
 K2C    K2, mouth stacks removed          2          3          -0.057     -0.346  1,257
 K2D    K2C, Metal3 reduction 0.2         2          2          -0.186     -0.567  1,637
+K4     H, 50% window on the mouth        3          4          -0.192     -0.584  1,385
 H      run ``flow_h`` (``7965bcd``)      0          4          -0.108     -0.441  1,224
 =====  ================================  =========  =========  =========  ======  =========
 
@@ -102,10 +104,15 @@ buffers. The congestion map: ``pictures/flow_h_grt.png``. The run stopped there,
 it has no detailed route, sign-off or hand-off, and release 1.0 (run ``flow_f``)
 stays the handed-over database.
 
-Trial K4, started from run ``flow_h``'s grid database with a window of 50% density on
-the mouth (x 720 to 816 um) and the pixel channel's window ending at x 720 um, placed
-with -0.028 ns and 57.7% of the mouth's rows; its clock tree and global route had not
-ended when this record was written.
+Trial K4 ran the placement, clock-tree and global-route stages of ``7965bcd`` with six
+threads from run ``flow_h``'s grid database, with a window of 50% density on the mouth
+(x 720 to 816 um) and the pixel channel's window ending at x 720 um. It placed with
+-0.028 ns and 57.7% of the mouth's rows, and after the tree had setup +0.005 ns and hold
+-0.086 ns. Its global route was 3 tracks over in the first pass and 4 at the end
+(1,385 diodes), setup -0.192 ns and hold -0.584 ns, now all in the gcell column at
+x 734.4 to 741.6 um. That column holds the next strap west, VSS at x 738.9 to 744.9 um,
+whose stacks lie outside the 45 um mouth and were kept. Thinning the mouth's cells
+moved the limit one strap west and did not lower it.
 
 What limits
 -----------

@@ -404,9 +404,14 @@ Metal5 and TopMetal1 above them, so every net between the columns goes through t
 or around the open ends of the columns. Signals and clock nets may also use TopMetal1,
 the only layer that carries a net north to south over an SRAM. Clock nets capped at
 Metal5 crossed the SRAMs on Metal4 between the SRAMs' own obstructions and overflowed
-there (``runs/grt_capacity.rst``). Both stay off TopMetal2, whose spacing
-rule beside the wide straps (TM2.bR in the kit's DRC deck) the routing LEF does not
-carry.
+there (``runs/grt_capacity.rst``). Clock nets stop at TopMetal1. Signal nets may also
+use TopMetal2, which adds about 16 west-east tracks across each 130 um channel mouth of
+the column, where Metal3 and Metal5 alone came out 2 to 4 tracks short after the repair
+at global route (``runs/flow_h.rst``). TopMetal2 wires must stand 5 um from the 12 um
+straps where they run beside them for over 50 um (TM2.bR in the kit's DRC deck), and the
+signal wires of run ``route_first`` broke that rule 66 times. So the grid stage puts a
+routing obstruction 3 um wide along each side of every TopMetal2 supply shape, and a wire
+at the layer's 2 um spacing from it then stands 5 um from the strap.
 
 Shared nets and the revision under way
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -57,16 +57,17 @@ export MACRO_PLACE_HALO = 20 20
 export MACRO_CHANNEL = 130
 
 # Placement and routing layers
-# Signals may use every layer up to TopMetal1, because TopMetal1 is the only layer that carries a net north to
-# south across an SRAM. They stay off TopMetal2: the kit's DRC deck wants wider spacing beside the 12 um
-# TopMetal2 straps (TM2.bR) than the routing LEF gives, and run route_first left 66 such markers on signal
-# wires there. Clock nets take the same layers, for the same reason: capped at Metal5, a clock net that reaches
-# registers on both sides of an SRAM could cross it only on Metal4, between the SRAM's Metal4 obstructions. Global
-# route overflowed by 95 tracks of Metal4 over the column's SRAMs, the sampled gcells held clock nets, and with
-# clocks up to TopMetal1 the same route had none (trial G2, runs/grt_capacity.rst).
+# Signals may use every layer up to TopMetal2. TopMetal1 is the only layer that carries a net north to south across
+# an SRAM. TopMetal2 adds west-east tracks at the column's channel mouths, which Metal3 and Metal5 alone left 2 to
+# 4 tracks short after the repair at global route (run flow_h, trials K2C, K4, K5 and K6). The grid stage keeps
+# TopMetal2 wires 5 um clear of the supply's wide shapes (TM2.bR), which the signal wires of run route_first broke.
+# Clock nets stop at TopMetal1: capped at Metal5, a clock net that reaches registers on both sides of an SRAM
+# could cross it only on Metal4, between the SRAM's Metal4 obstructions. Global route overflowed by 95 tracks of
+# Metal4 over the column's SRAMs, the sampled gcells held clock nets, and with clocks up to TopMetal1 the same
+# route had none (trial G2, runs/grt_capacity.rst).
 export PLACE_DENSITY = 0.65
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
+export MAX_ROUTING_LAYER = TopMetal2
 export MAX_CLOCK_ROUTING_LAYER = TopMetal1
 
 # Scan

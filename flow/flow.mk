@@ -25,7 +25,7 @@ SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk
 FLOORPLAN_INPUTS = $(FLOW_DIR)/synth.hash flow/floorplan.tcl flow/corners.tcl flow/config.mk \
                    constraints/flow.sdc constraints/func_ports.sdc constraints/common.sdc
 SCAN_INPUTS = $(FLOW_DIR)/floorplan.hash flow/scan.tcl flow/corners.tcl
-PDN_INPUTS = $(FLOW_DIR)/scan.hash flow/pdn.tcl flow/channel_mouths.tcl
+PDN_INPUTS = $(FLOW_DIR)/scan.hash flow/pdn.tcl flow/channel_mouths.tcl flow/topmetal2_keepout.tcl
 PLACE_INPUTS = $(FLOW_DIR)/pdn.hash flow/place.tcl flow/shared_nets.tcl flow/stitch.tcl flow/corners.tcl constraints/flow.sdc \
                constraints/func_ports.sdc constraints/common.sdc
 

@@ -277,6 +277,18 @@ foreach net [$block getNets] {
   }
 }
 
+# TopMetal2 carries signals too, so the whole outline is obstructed on it except the tap pins, where the chip's
+# stripes land.
+set tap_layer TopMetal2
+if {![dict exists $supply_layers $tap_layer]} {
+  set die [$block getDieArea]
+  set pieces [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+  foreach box [dict get $pins $tap_layer] {
+    set pieces [concat {*}[lmap piece $pieces {subtract $piece $box}]]
+  }
+  dict set supply_layers $tap_layer $pieces
+}
+
 # The abstract writer gives each layer one rectangle, which is replaced on the supply layers.
 set stream [open $out/bowline_wgc.lef]
 set lef [read $stream]

@@ -218,5 +218,6 @@ foreach {net_name other_name} {VDD VSS VSS VDD} {
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -floorplanning
 }
+source flow/topmetal2_keepout.tcl
 
 write_db build/flow/pdn.odb

@@ -44,24 +44,99 @@ bench about 10 s.
 Survivors
 ---------
 
-Three mutants survive, each listed with why no test kills it:
+Run ``bench_overrun`` is the bench and then the mutant check alone, on the bench that adds
+the six-beat burst (the commit after ``464947e``):
 
-- ``rtl/bw_regs.sv:164``, bit 2 of the ``OVERRUN_LINES`` address constant inverted. In
-  the netlist it changes only bits 12:10 of that counter's read, which show once the
-  counter passes 1,023. One-beat lines do not overrun, so a test would need about 1,024
-  dense lines, some 1.2 million cycles and 20 s of simulation, over the bench's budget.
-- ``rtl/bw_mem_rb.sv:31``, ``u_rb1.write`` stuck at 0 in the collar's functional read. The
-  read register takes write-through data only while ``rb1`` holds the line being
-  written, and no lane reads that buffer then; every later read reloads it. No port sees
-  a difference.
-- ``rtl/bw_link.sv:802``, lane 1's target run outside ``WALK`` (control). A line ends only
-  once lane 1 is empty, and lane 1 has nothing to fetch until the next line opens. A
-  pattern built to cost cycles gave the same report latency with and without it (1,008
-  cycles).
+    make bench
+    signoff run signoff/bowline_wgc.toml --only mutants -j 4
+
+::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 28 s
+    PASS  mutants      2 of 2 items passed, 311 s
+            note: survivor 11 (all): rtl/bw_mem_rb.sv:31: u_rb1.write stuck at 0 in '~write', ...
+            note: survivor 100 (control): rtl/bw_link.sv:802: 'state == WALK' stuck at 1, ...
+
+Mutants: 29 of 30 caught (28 before) and 19 of 20 in control, as before. The twelve runs
+simulate for 10.3 s in all, and the ``registers`` run now ends at 57,814 cycles against
+49,768.
+
+==========================  ==================  ====================================
+mutant                      before              after
+==========================  ==================  ====================================
+``rtl/bw_regs.sv:164``      survived            caught by run ``registers``
+``rtl/bw_mem_rb.sv:31``     survived            survived, equivalent
+``rtl/bw_link.sv:802``      survived            survived, equivalent
+==========================  ==================  ====================================
+
+``rtl/bw_regs.sv:164`` inverts bit 2 of the ``OVERRUN_LINES`` address constant. In the
+netlist it changes only bits 12:10 of that counter's read, so the counter must pass
+1,023. The ``registers`` run now sends a second burst of 1,100 lines back to back, each
+of six beats of ``AAAA``. Each line starts in the buffer of the line two before it
+while the extractor has not yet delivered any run of that earlier line, so 1,097 of the
+lines overrun, each cut at column 1 with no run kept. The burst takes about 8,000
+cycles. The bench judges every line record of the burst as it does the one-beat lines
+and reads the counters back after it. With the mutant the run fails::
+
+    ERROR cycle 57790: after the six-beat lines: OVERRUN_LINES: register 0x028 reads 0x00000049, expected 0x00000449 (mask 0xffffffff)
+    ERROR cycle 57810: after the six-beat lines: unmapped 0x038: register 0x038 reads 0x00000400, expected 0x00000000 (mask 0xffffffff)
+
+In such a burst, lines of one to four beats did not overrun, and lines of 6, 8, 16, 32 and
+64 beats did (five beats was not tried).
+
+The other two survivors are equivalent. With ``scan_en`` and ``test_mode`` low, as the
+interface requires in functional use, no input sequence makes an output or a register
+read differ. The mutant check's proof did not settle either within its time, so both
+stay survivors, within the bars of 26 of 30 and 14 of 20.
+
+``rtl/bw_mem_rb.sv:31`` holds ``write`` at 0 in ``rb1``'s functional read, so ``A_REN``
+also rises on every write. The kit's model then writes the word through to ``A_DOUT``,
+and the collar's read register takes it a cycle later. The memory's content is the
+same, so the read register differs only from a write of ``rb1`` until its next read.
+Two things use that register:
+
+- The BIST compare uses it only on reads that BIST issued itself, and the datapath is
+  held in reset for the whole BIST run, so no functional write comes between.
+- Lane k's crossbar register takes it three cycles after the lane fetched from its
+  source buffer. That buffer is the one written k lines before, and with k from 1 to 6
+  among seven buffers a lane never reads the buffer being written. The access that the
+  lane sees is therefore its own read, the same in both designs. Only when the line's
+  close rotates the buffers between a fetch and its sample does a lane take another
+  buffer's word, and that word is dropped in both designs: no run is absorbed outside
+  ``WALK``, the linker leaves ``IDLE`` only when every lane is idle, so the word has
+  arrived by then, and ``OPEN`` empties every lane's queue.
+
+``rtl/bw_link.sv:802`` holds ``state == WALK`` at 1 in lane 1's ``target_run``. That
+input then also rises in ``IDLE`` and ``OPEN`` when the next line's first run is at the
+head of the token queue (in ``FINISH`` and ``CLOSE`` the head is the line end). In lane 1
+it acts only through ``absorb`` and ``drop``:
+
+- The linker leaves ``WALK`` only on ``line_done``, which needs lane 1's ``done``:
+  nothing left to fetch, nothing in flight and an empty queue. Lane 1 fetches nothing
+  more until the next ``OPEN``, so ``absorb`` stays low and no run is passed to the
+  linker.
+- ``drop`` can shift lane 1's tail, but ``OPEN`` sets the tail count to 0, and a tail
+  entry is counted only after an absorb has written it.
+- The readiness registers loaded in ``IDLE`` and ``OPEN`` are read only by the a-step,
+  which ``fresh`` holds off in the first ``WALK`` cycle. From the next cycle on, both
+  designs hold the same state.
+
+A probe built on a copy of the bench, since the bench may not reach inside the design,
+counted these cases over the twelve runs. Lane 1 never held a run outside ``WALK``, its
+tail was shifted outside ``WALK`` six times (runs ``dense``, ``overflow`` and ``alias``,
+twice each), and no lane's crossbar register took ``rb1``'s read register after a write.
 
 A probe outside the bench also found a line that overruns although the specification
 names only two dense window lines as a cause. It is listed in the specification's known
-limits, and no test holds it yet.
+limits, and no test holds it yet. The six-beat burst is not that case: its lines overrun
+by the specification's rule, since the line two later starts in their buffer before the
+extractor has finished them.
+
+Coverage and the gate-level simulation were not run on this bench. In the gate-level
+simulation of run ``flow_f`` the ``registers`` run took 23.7 s on the final netlist
+(433 us simulated), so the burst's extra 70 us should add about 4 s to each of its four
+starts there. That is an estimate.
 
 Memory BIST with a stuck cell
 -----------------------------

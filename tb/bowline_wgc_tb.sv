@@ -757,13 +757,13 @@ module bowline_wgc_tb;
     group_since.delete();
   endfunction
 
-  // One-beat lines
-  // Their records are judged here, because no case file holds them. Each line holds the eight one-pixel runs of
-  // SHORT_BEAT at odd columns. A line that overruns must keep its first runs and be cut after the last of them, at or
-  // before the first one dropped.
+  // Short lines
+  // Their records are judged here, because no case file holds them. Each beat of a short line is SHORT_BEAT, which
+  // puts eight one-pixel runs at odd columns. A line that overruns must keep its first runs and be cut after the last
+  // of them, at or before the first one dropped.
   localparam logic [15:0] SHORT_BEAT = 16'hAAAA;
-  localparam int SHORT_RUNS = 8;
   bit short_burst = 1'b0;
+  int short_runs = 8;
   int short_taken = 0;
 
   function automatic void take_short_line(logic [63:0] record, logic last);
@@ -773,13 +773,13 @@ module bowline_wgc_tb;
     int cut;
     bit fits;
     if (record[63:62] != 2'd3 || !last) begin
-      error_note($sformatf("one-beat line %0d: got %s with dfx_tlast %0d", short_taken, describe(record), last));
+      error_note($sformatf("short line %0d: got %s with dfx_tlast %0d", short_taken, describe(record), last));
       return;
     end
     expected = '0;
     expected[63:62] = 2'd3;
     expected[61:46] = 16'(short_taken);
-    expected[31:22] = 10'(SHORT_RUNS);
+    expected[31:22] = 10'(short_runs);
     expected[18] = 1'b1;
     mask = '1;
     fits = 1'b1;
@@ -789,12 +789,12 @@ module bowline_wgc_tb;
       expected[20] = 1'b1;
       mask[45:32] = '0;
       mask[31:22] = '0;
-      fits = kept <= SHORT_RUNS && cut != 0 && (kept == 0 || cut > 2 * kept - 1)
-             && (kept == SHORT_RUNS || cut <= 2 * kept + 1);
+      fits = kept <= short_runs && cut != 0 && (kept == 0 || cut > 2 * kept - 1)
+             && (kept == short_runs || cut <= 2 * kept + 1);
     end
     if (((record ^ expected) & mask) != '0 || !fits) begin
-      error_note($sformatf("one-beat line %0d: got %s", short_taken, describe(record)));
-      error_note($sformatf("one-beat line %0d: expected %s", short_taken, describe(expected)));
+      error_note($sformatf("short line %0d: got %s", short_taken, describe(record)));
+      error_note($sformatf("short line %0d: expected %s", short_taken, describe(expected)));
     end
     short_taken++;
     seen_lines++;
@@ -1644,11 +1644,18 @@ module bowline_wgc_tb;
     // Both limits are 0, so the lines make no defect records and only their line records leave.
     axil_write(ADDR_GAP_SQ, 32'h0);
     axil_write(ADDR_WIDTH_SQ, 32'h0);
-    send_short_lines(SHORT_LINES);
+    send_short_lines(SHORT_LINES, 1);
     check_counters("after the one-beat lines");
     if (seen_lines != SHORT_LINES || seen_errors != SHORT_LINES) begin
       error_note($sformatf("%0d line records with %0d error flags for %0d one-beat lines", seen_lines, seen_errors,
                            SHORT_LINES));
+    end
+
+    // OVERRUN_LINES past 1,023
+    send_short_lines(SHORT_LINES, OVERRUN_BEATS);
+    check_counters("after the six-beat lines");
+    if (seen_overrun < 1024) begin
+      error_note($sformatf("only %0d lines overran, so OVERRUN_LINES never passed 1,023", seen_overrun));
     end
   endtask
 
@@ -1657,21 +1664,34 @@ module bowline_wgc_tb;
   // pix_tready low between them.
   localparam int SHORT_LINES = 1100;
 
-  task automatic send_short_lines(int count);
+  // Six-beat lines back to back overwrite nearly every line two lines later, before the extractor has delivered its
+  // first run, so a burst of them takes OVERRUN_LINES past bit 10 in about 8,000 cycles. Lines of four beats or
+  // fewer did not overrun in this burst.
+  localparam int OVERRUN_BEATS = 6;
+
+  task automatic send_short_lines(int count, int beats);
     int sent;
+    int beat;
     int waited;
+    int overrun_before;
     short_burst = 1'b1;
+    short_runs = 8 * beats;
     short_taken = 0;
+    overrun_before = seen_overrun;
     clk_align();
     sent = 0;
+    beat = 0;
     while (sent < count) begin
       pix_tvalid = 1'b1;
       pix_tdata = SHORT_BEAT;
-      pix_tlast = 1'b1;
-      pix_tuser = sent == 0;
+      pix_tlast = beat == beats - 1;
+      pix_tuser = sent == 0 && beat == 0;
       @(posedge clk);
-      if (pix_tready) begin
+      if (pix_tready && beat == beats - 1) begin
         sent++;
+        beat = 0;
+      end else if (pix_tready) begin
+        beat++;
       end
     end
     pix_tvalid = 1'b0;
@@ -1683,11 +1703,12 @@ module bowline_wgc_tb;
       waited++;
     end
     if (short_taken != count) begin
-      error_note($sformatf("%0d line records came for %0d one-beat lines", short_taken, count));
+      error_note($sformatf("%0d line records came for %0d lines of %0d pixels", short_taken, count, 16 * beats));
     end
     wait_cycles(64);
     short_burst = 1'b0;
-    $display("cycle %0d: %0d one-beat lines, %0d of them overrun", cycle, short_taken, seen_overrun);
+    $display("cycle %0d: burst of %0d lines of %0d pixels, %0d of them overrun", cycle, short_taken, 16 * beats,
+             seen_overrun - overrun_before);
   endtask
 
   // Memory BIST
@@ -1942,7 +1963,7 @@ module bowline_wgc_tb;
         run_resets();
       end
       "registers": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 90000;
         run_registers();
       end
       "bist": begin

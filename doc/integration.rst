@@ -30,10 +30,9 @@ south        ``VDD``, ``VSS``                     2, 2   TopMetal2  see Supply t
 ===========  ===================================  =====  =========  ==============================
 
 The clock pins lie inside the range of the other south pins. The block routes signals on
-Metal1 to TopMetal1 and keeps TopMetal2 for its supply straps, because the routing LEF
-does not carry the kit's spacing rule beside wide TopMetal2 (TM2.bR). A chip wire that
-passes over the block between its straps must therefore be held to that rule by the
-chip's own DRC.
+Metal2 to TopMetal2 and clocks on Metal2 to TopMetal1. Its TopMetal2 signal wires keep
+5 um from the supply straps (TM2.bR). The chip may not route on TopMetal2 over the
+block, and its TopMetal2 stripes meet the block only at the tap pins.
 
 Clocks
 ------
@@ -282,8 +281,8 @@ LVS netlist    ``bowline_wgc_pg.v``            with supply pins, for chip LVS, i
                                                master against the database, less the fillers
 LEF            ``bowline_wgc.lef``             outline and each pin's shape, layer and label
                                                against the GDS (signal layers are obstructed
-                                               over the used area, TopMetal2 strap by strap
-                                               with the tap pins cut out)
+                                               over the used area, TopMetal2 over the
+                                               whole outline with the tap pins cut out)
 Liberty        ``bowline_wgc_slow.lib``,       ports against the netlist at each corner, and
                ``bowline_wgc_typical.lib``,    setup and hold slack of each port against the
                ``bowline_wgc_fast.lib``        block's own timing at the slow corner, within

@@ -467,7 +467,9 @@ wires stand 0.64 um apart, so the detailed router can use only one track in two,
 global route counted all of them. Over the column that sent nets across the SRAMs on
 TopMetal1 tracks that did not exist, and they came back as Metal4 over the SRAMs' supply
 (run ``flow_f``). With true tracks the pixel channel's mouth is the limit: in run
-``flow_h`` global route ended 4 tracks over there (``runs/flow_h.rst``).
+``flow_h`` global route ended 4 tracks over there (``runs/flow_h.rst``). TopMetal2,
+now open to signal nets, gives the mouth about 16 more west-east tracks, and run
+``flow_i`` routed globally with no overflow (``runs/flow_i.rst``).
 
 Power grid
 ----------

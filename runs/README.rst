@@ -92,6 +92,15 @@ flow_h                note 19  GRT        -0.108    -0.695    -0.441  4         
 trial_k4              note 19  placement  -0.028    --        --      --        --     --        77,262   --
 trial_k4              note 19  CTS        +0.005    0.000     -0.086  --        --     --        77,262   96,544
 trial_k4              note 19  GRT        -0.192    -1.994    -0.584  4         --     --        77,262   --
+trial_k5              note 20  GRT        -0.295    --        -0.453  2         --     --        77,262   --
+trial_k6              note 20  GRT        -0.272    -0.648    -0.745  2         --     --        77,262   --
+trial_k7              note 20  GRT        -0.106    -0.529    -0.278  0         --     --        77,262   --
+flow_i                note 20  placement  +0.004    --        --      --        --     --        77,262   --
+flow_i                note 20  CTS        -0.011    -0.023    -0.148  --        --     --        77,262   96,746
+flow_i                note 20  GRT        -0.568    -1.643    -0.393  0         --     --        77,262   --
+flow_i                note 20  route      -2.507    -200.3    -0.161  --        300    --        77,262   --
+flow_i                note 20  ECO        -2.507    -199.1    -0.167  --        81     --        77,262   --
+flow_i                note 20  sign-off   -2.507    -199.1    -0.167  --        1      1.662     77,262   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -190,8 +199,9 @@ clone, and its sign-off run) and ``flow_d.rst`` (the flow from synthesis to glob
 on an empty build folder, and the antenna step with diodes only) and ``flow_e.rst``
 (clock gates beside their trees, the ECO round routed from the start, and the own
 checks mended on ``flow_d``'s final database), ``flow_f.rst`` (placement windows, the ECO on corner
-parasitics, release 1.0) and ``flow_h.rst`` (TopMetal1 tracks as the router uses them, and
-the pixel channel's mouth at global route).
+parasitics, release 1.0), ``flow_h.rst`` (TopMetal1 tracks as the router uses them, and
+the pixel channel's mouth at global route) and ``flow_i.rst`` (TopMetal2 for signals, and
+the first sign-off run on the true TopMetal1 tracks).
 
 RTL freeze
 ----------
@@ -253,3 +263,13 @@ change needs a reason from a report, a review or a failing test.
     the placement, clock-tree and global-route stages of ``7965bcd`` with six threads on
     ``flow_h``'s grid database, with a 50% window on the pixel channel's mouth. Hold
     figures are the slow corner's.
+
+20. TopMetal2 for signal nets, with keep-outs beside the supply (``flow_i.rst``). Trials
+    K5 to K8 ran the global-route stage of ``52928e6`` by hand with four threads on run
+    ``flow_h``'s clock-tree database: K5 routed ``flow_h``'s final netlist again from the
+    start, K6 took the rail stacks out over 90 um of each mouth, K7 let signals use
+    TopMetal2, and K8 (void, not in the table) gave Metal3 its full capacity in the
+    mouth. Run ``flow_i`` is ``make signoff`` from a clean clone of ``464947e``, the
+    first run on the true TopMetal1 tracks to reach sign-off. The DRC column holds the
+    router's markers in its route and ECO rows and the sign-off's DRC markers in its
+    sign-off row. Hold figures are the slow corner's.

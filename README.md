@@ -8,67 +8,46 @@ Runs closer than the programmed gap or width limit produce 64-bit defect records
 AXI4-Stream output. The block is flat in IHP SG13G2 at 115 MHz, with 13 SRAMs, memory
 BIST and an AXI4-Lite register file.
 
-![Routed design, run flow_f (release 1.0)](runs/pictures/flow_f.png)
+![Routed design, run flow_i](runs/pictures/flow_i_final.png)
 
-The design is **not signed off**. Release 1.0 is the final database of run `flow_f`
-(`runs/release_1.0.rst`, `runs/flow_f.rst`), handed to chip integration as the best
-routed database that one `make signoff` from a clean checkout has made, with its
-hand-off views from `make handoff`; the RTL is frozen at commit `5d541c1`, and the
-outline is fixed at 2,524.92 by 1,683.28 um. Run `flow_f` is `make signoff` from a clean
-clone of commit `ed4b8c3` through the route stage and, after the clone took commit
-`cdc6a72`, which changed only the ECO stage, from the ECO stage on. The stage scripts of
-the release commit equal those that run `flow_f` used. The sign-off command's verdict
-from the project's checkout on that database is SIGNOFF OPEN, with 23 checks passing.
-Open are routing (281 shorts and 1,764 router markers, most of them over the west
-column's SRAMs), DRC (182 markers), LVS (6 shorts), setup (-1.700 ns at the slow corner,
-359 endpoints, TNS -133 ns), hold (-0.221 ns slow, -0.153 ns fast), three antenna nets,
-and 8 capacitance and 28 fanout pins over the Liberty limits (no slew miss). Clock slew
-(129.0 ps against 150 at the typical corner), IR drop, power, equivalence, the
-gate-level simulation on the final netlist, the current-density check, the scan shift on
-every chain, the four-state reset check, the floorplan check on the routed database
-(74.44% against 80%) and every check of the hand-off views pass. The sign-off command's
-`--release` run on the same database fails on the six open checks, as it must while any
-is open.
+The design is **not signed off**. The RTL is frozen at commit `5d541c1`, and the
+outline is fixed at 2,524.92 by 1,683.28 um. The latest sign-off run is run `flow_i`
+(`runs/flow_i.rst`), `make signoff` from a clean clone of commit `464947e`, and the
+table below comes from it. Its sign-off verdict is SIGNOFF OPEN with 22 checks passing
+(the lock, which the clone could not compare, passes in the project's checkout). Open
+are routing (47 shorts, 86 rule markers, nearly all at the pixel channel's mouth against
+the top of `rb3`), DRC (1 marker), LVS (3 shorts), two antenna nets, setup (-2.507 ns at
+the slow corner, 489 endpoints, TNS -199 ns), hold (-0.167 ns slow, -0.138 ns fast), and
+13 slew and 17 capacitance pins over the Liberty limits. IR drop, current density,
+power, the grid, equivalence, the gate-level simulation on the final netlist, the scan
+shift on every chain, the four-state reset check, the floorplan check on the routed
+database (75.04% against 80%) and the hand-off views' checks pass. `make signoff` ended
+with status 0.
 
-The flow of the present commit does not reach that database. Commit `7965bcd` makes the
-TopMetal1 tracks at the LEF's 3.28 um pitch instead of the platform's 2.28 um, on which
-two 1.64 um wires stand 0.64 um apart. Global route had counted every 2.28 um track over
-the west column where the detailed router can use one in two, and that is where run
-`flow_f`'s 1,452 Metal4 shorts over the SRAMs came from. With true tracks the column's
-pixel channel has no spare track at its mouth. The same commit drops the rail via stacks
-of the TopMetal1 strap at each dead-end channel's mouth, which took about 30 of its 616
-west-east tracks, and splits the shared SRAM nets to at most eight pins a buffer. Run
-`flow_h` (`runs/flow_h.rst`), `make signoff` from a clean clone of `7965bcd`, routed
-globally without overflow in its first pass, but after the repair and 1,224 antenna
-diodes the stage stopped 4 tracks over at the mouth, with setup -0.108 ns and hold
--0.441 ns at the slow corner. It has no detailed route, so release 1.0 stays the
-handed-over database, and the figures below are run `flow_f`'s.
+Release 1.0 stays the handed-over database: the final database of run `flow_f`
+(`runs/release_1.0.rst`, `runs/flow_f.rst`, commit `ed4b8c3`), with 281 shorts, 182 DRC
+markers, 6 LVS shorts and setup -1.700 ns. Run `flow_i` is far cleaner in its layout
+but 0.8 ns worse in setup, and no `--release` run was made on it.
 
-Against run `flow_e` (`runs/flow_e.rst`), the last sign-off run before it, built from
-trial folders: LVS went from 43 shorts to 6, slew misses from 141 to none, capacitance
-misses from 38 to 8, shorts from 342 to 281 and setup TNS from -232 to -133 ns, while
-setup WNS went from -1.255 to -1.700 ns, hold from -0.152 to -0.221 ns, DRC from 95 to
-182 markers and the router's markers from 738 to 1,764. What changed:
+What took the flow from run `flow_f` to run `flow_i`:
 
-- The ECO stage times the slow and fast corners with the sign-off's max-RC and min-RC
-  capacitance (1.12 and 0.88 times nominal). It had repaired against nominal
-  capacitance, which read -0.745 ns where the sign-off read -1.255 ns.
-- Its fanout count leaves antenna diodes out, as the sign-off does (29, not 152). Its
-  incremental last repair, whose router had stopped on nets whose pins a pin swap had
-  moved (`DRT-0206`), now reroutes every net whose pins changed. In trial E3 it met hold
-  and cut the markers from 1,094 to 251, but its reroute took a net across the west
-  column into a 1 pF detour (setup -2.603 ns), so the step is off unless
-  `ECO_TOUCHUP=1`. The antenna round gets twelve router passes.
-- Global placement holds the pixel channel and the rows under `rb6` to 80% of their
-  sites. Under `rb6` the router's markers went from 295 to none. Over the west column,
-  140 nets that join its channels crossed its SRAMs on Metal4 (1,452 markers); without
-  the pixel channel's window (run `flow_g`) global route overflowed by three tracks at
-  the channel's mouth, so the window stays.
-- The clock-tree stage splits any clock net over the fanout limit of 8 (none on this
-  tree).
+- TopMetal1 tracks at the LEF's 3.28 um pitch (commit `7965bcd`). At the platform's
+  2.28 um two 1.64 um wires stand 0.64 um apart, so global route counted every track
+  over the west column where the detailed router can use one in two, and run `flow_f`'s
+  1,452 Metal4 shorts over the SRAMs came from there (`runs/flow_h.rst`).
+- With true tracks the pixel channel's mouth had no spare track. The rail via stacks of
+  the TopMetal1 strap at each dead-end channel's mouth are gone, and the shared SRAM nets
+  are split to at most eight pins a buffer. Run `flow_h` still stopped 4 tracks over.
+- TopMetal2 is open to signal nets, with a routing obstruction 3 um wide along each
+  side of every TopMetal2 supply shape for the kit's TM2.bR rule (commit `464947e`).
+  It adds about 16 west-east tracks across each channel mouth. Global route then had no
+  overflow, and the route stage's markers went from 2,625 to 300.
 
-The west column is what limits: every net that joins two of its channels has only
-TopMetal1 to cross an SRAM upright, and the pixel channel's mouth has no track to spare.
+What limits now is timing on the routed wires. Extraction took setup from -0.568 ns at
+global route to -2.507 ns, on the input register's logic, whose cells reach over 1.2 mm
+with one-drive gates. The ECO stage's last repair, which repairs setup and hold on
+extracted wires, is off by default (`ECO_TOUCHUP`), because in run `flow_f` its
+reroute moved a column-crossing net into a 1 pF detour.
 
 Run `signoff_eco` (commit `7f1f35d`, the last `make signoff` from a clean clone) had
 missed setup by 7.0 ns, with 1,377 router markers over two SRAMs of the west column.
@@ -96,38 +75,36 @@ that cross no strap of the other rail, every port has a buffer, repairs hold sle
 
 ## Targets and results
 
-Layout and sign-off figures come from run `flow_f` (`make signoff` from a clean clone of
-commit `ed4b8c3`, the ECO stage on from `cdc6a72`; see above), with the sign-off command's
-verdict from the project's checkout on its final database, and the project's own checks and
-the hand-off checks ran in the same `make signoff`. Bench, coverage and mutant figures come
-from the same sign-off run, on the bench of commit `4d6bd37` (`runs/bench_tests.rst`). The
-global-route figures come from run `flow_h` (`runs/flow_h.rst`, commit `7965bcd`), whose
-`make signoff` stopped at that stage.
+Layout, sign-off and global-route figures come from run `flow_i` (`make signoff` from a
+clean clone of commit `464947e`, `runs/flow_i.rst`), with the project's own checks and
+the hand-off checks from the same `make signoff`. Bench, coverage and mutant figures
+come from the same run, on the bench of that commit; the bench of commit `e60cb25`
+kills one more mutant (run `bench_overrun`, `runs/bench_tests.rst`).
 
 | target | limit | measured | status |
 |---|---|---|---|
 | Throughput (`bench_line_cycles`, peak run) | at most 1,150 cycles a line | 1,150 | met |
 | Report latency (`bench_max_report_latency_cycles`) | at most 2,400 cycles | 567 | met |
-| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -1.700 ns, 359 endpoints, TNS -133 ns (run `flow_f`; `flow_e`: -1.255 ns, TNS -232 ns) | open |
-| Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | -0.221 ns slow (60 endpoints), -0.153 ns fast (124) (run `flow_f`; `flow_e`: -0.152 ns) | open |
+| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -2.507 ns, 489 endpoints, TNS -199 ns (run `flow_i`; `flow_f`: -1.700 ns, TNS -133 ns) | open |
+| Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | -0.167 ns slow (67 endpoints), -0.138 ns fast (175) (run `flow_i`; `flow_f`: -0.221 ns) | open |
 | Pixel input and `pix_tready` budget | 5.65 ns | in the SDC; timed within the setup figure | open |
 | Defect output budget | 3.9 ns | in the SDC; timed within the setup figure | open |
 | AXI4-Lite budget | 8.7 ns | in the SDC; timed within the setup figure | open |
 | Test pins | 40% of their clock | in the SDC of both modes; shift mode timed within the setup and hold figures | open |
-| Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.580% (6.96 mV) on VSS at 89.79 mW in the sign-off; 0.72% on VSS at 1.25 times in the hand-off report (run `flow_f`) | met |
-| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 48.7% of that 70% (Metal1, VSS), every segment judged (run `flow_f`) | met |
-| Planned size | about 33,000 cells | 77,262 standard cells at depth 6; 75,566 logic cells, buffers and ties aside, in the sign-off's count (run `flow_f`) | open, see `runs/trial_synthesis.rst` |
-| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.1% at the floorplan, 67.9% placed, 74.44% on the final database (run `flow_f`, at most 80% on a routed database) | met |
-| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | 4 tracks over at the pixel channel's mouth after repair and antenna step, setup -0.108 ns, hold -0.441 ns (run `flow_h`, TopMetal1 tracks as the router uses them); run `flow_f` had no overflow on 2.28 um TopMetal1 tracks that the detailed router could use only one in two of | open, see `runs/flow_h.rst` |
-| Detailed route | no router marker | route stage 2,625 markers, 1,794 after the ECO's antenna round; sign-off 281 shorts, 1,764 router markers, 3 antenna nets (run `flow_f`) | open, see `runs/flow_f.rst` |
-| DRC and LVS | no marker, no mismatch | 182 DRC markers; LVS 6 shorts (run `flow_f`) | open |
-| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 129.0 ps at the typical corner; no slew miss, 8 capacitance and 28 fanout pins over at the slow corner (run `flow_f`) | clock slew met; electrical open |
-| Scan | eight balanced chains | 8 chains of 1,498 and 1,499 flops, 1 lockup latch; shift simulation passes every chain of the final netlist (run `flow_f`) | met |
-| Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles (run `flow_f`) | met at RTL |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches (run `flow_f`) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (run `flow_f`); 3 survivors, each with the reason no test kills it, in `runs/bench_tests.rst` | met |
-| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL, 24 of 24 on the synthesized and final netlists (run `flow_f`); review cases S3, S4 and S6 print as known misses | met |
-| Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database (run `flow_f`) | met |
+| Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.503% (6.04 mV) on VSS at 91.07 mW in the sign-off; 0.63% on VSS at 1.25 times in the hand-off report (run `flow_i`) | met |
+| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 42.8% of that 70% (Metal1, VSS), every segment judged (run `flow_i`) | met |
+| Planned size | about 33,000 cells | 77,262 standard cells at depth 6; 75,566 logic cells, buffers and ties aside, in the sign-off's count (run `flow_i`) | open, see `runs/trial_synthesis.rst` |
+| Outline | 3:2, 53% of the free area | 2,524.92 x 1,683.28 um, 53.07% at the floorplan, 67.8% placed, 75.04% on the final database (run `flow_i`, at most 80% on a routed database) | met |
+| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair and antenna step, setup -0.568 ns, hold -0.393 ns (run `flow_i`, TopMetal2 open to signals) | overflow met; setup 0.14 ns outside the guide |
+| Detailed route | no router marker | route stage 300 markers, 81 after the ECO's antenna round; sign-off 47 shorts, 86 rule markers, 2 antenna nets (run `flow_i`) | open, see `runs/flow_i.rst` |
+| DRC and LVS | no marker, no mismatch | 1 DRC marker (M2.b); LVS 3 shorts (run `flow_i`) | open |
+| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 139.4 ps at the typical corner; 13 slew and 17 capacitance pins over at the slow corner, no fanout miss (run `flow_i`) | clock slew met; electrical open |
+| Scan | eight balanced chains | 8 chains of 1,498 and 1,499 flops, 1 lockup latch; shift simulation passes every chain of the final netlist (run `flow_i`) | met |
+| Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles (run `flow_i`) | met at RTL |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches (run `flow_i`) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (run `flow_i`); 29 of 30 with the bench of `e60cb25` (run `bench_overrun`); the 2 survivors change no port or register by the reasoning in `runs/bench_tests.rst`, which the check's proof did not settle | met |
+| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL, 24 of 24 on the synthesized and final netlists (run `flow_i`); review cases S3, S4 and S6 print as known misses | met |
+| Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database (run `flow_i`) | met |
 
 ## Closed and open
 
@@ -139,25 +116,24 @@ check, the scan shift simulation on the final netlist, power and static IR drop 
 peak load, clock slew, the netlist checks and gate-level simulation on the final
 netlist, the early sign-off check on the placed database, the floorplan check on a
 routed database, the supply entry at the taps (review case S5), the hand-off views with
-their checks (`make handoff`, which passes on run `flow_f`'s final database), the
-current-density check, `make signoff` from a clean checkout through every stage (run
-`flow_f`, commit `ed4b8c3`), and release 1.0 of that database, not signed off
+their checks (`make handoff`, which passes on run `flow_i`'s final database), the
+current-density check, the global route with no overflow, `make signoff` from a clean
+checkout through every stage (run `flow_i`, commit `464947e`, and run `flow_f`, commit
+`ed4b8c3`), and release 1.0 of run `flow_f`'s database, not signed off
 (`runs/release_1.0.rst`). Each of the project's own checks
 has been seen to fail on a bad input (`runs/own_checks.rst`).
 
-Open: the global route of the present flow, 4 tracks over at the pixel channel's mouth
-(run `flow_h`), so `make signoff` from the present commit stops at the global-route stage.
-Open, each with a row in `signoff/pending`: from run `flow_f` routing, three antenna nets,
-DRC and LVS, setup and hold, and the electrical limits; and the cell count (about 2.3 times
-the plan, limited by the lanes' candidate evaluators and alias matching). Routing, DRC, LVS
-and most of the remaining timing come from the west column: in run `flow_f` 140 nets that
-join its channels crossed its SRAMs on Metal4, and the pixel channel's mouth is within a
-track of its capacity at global route (run `flow_g`). Hold is repaired on the routed wires
-only by the ECO's incremental last repair, which is off, since its reroute sent a
-column-crossing net into a 1 pF detour in trial E3 (`runs/flow_f.rst`). Three mutants
-survive the bench, two of them with no difference at the ports (`runs/bench_tests.rst`).
-A probe found a line that overruns outside the case that the specification lists, and no
-test holds it yet.
+Open, each with a row in `signoff/pending`, from run `flow_i`: routing (47 shorts at the
+pixel channel's mouth), two antenna nets, DRC (1 marker) and LVS (3 shorts), setup and
+hold, and the electrical limits; and the cell count (about 2.3 times the plan, limited by
+the lanes' candidate evaluators and alias matching). Setup is lost on the routed wires:
+-0.568 ns at global route, -2.507 ns extracted. Hold is repaired on the routed wires only
+by the ECO's incremental last repair, which is off, since its reroute sent a
+column-crossing net into a 1 pF detour in trial E3 (`runs/flow_f.rst`). The rows
+floorplan has not been judged again with true TopMetal1 tracks and TopMetal2. Two
+mutants survive the bench, with no difference at the ports by reasoning
+(`runs/bench_tests.rst`). A probe found a line that overruns outside the case that the
+specification lists, and no test holds it yet.
 
 The column's overflow has one cause: nets that join two of its channels must cross an
 SRAM. About 550 nets did, the write data and BIST signals that all six run buffers share
@@ -230,8 +206,12 @@ clean checkout and runs the sign-off command (which writes its figures to
 `runs/signoff.csv`), the current-density check, the scan shift
 simulation on the final netlist, the floorplan check on the final database and the
 four-state reset check. Each stage reruns only when the content of its inputs changes.
-From commit `7965bcd` on, `make signoff` stops at the global-route stage's overflow check
-(28 minutes in run `flow_h`). In run `flow_f`, `make signoff` from a clean checkout took about two and a half hours on
+In run `flow_i`, `make signoff` from a clean checkout took 2 hours and 35 minutes on 15
+cores: synthesis 2 minutes, placement 13, clock tree 5, global route 6, the route stage
+56 (half an hour of it beside a trial on six threads) and the ECO stage 23, and the
+extraction, finish, GDS, hand-off views, the sign-off command and the own checks about
+50.
+In run `flow_f`, `make signoff` from a clean checkout took about two and a half hours on
 15 cores: synthesis 2 minutes, placement 14, clock tree 4, global route 4, the route
 stage 48 and the ECO stage 37 on twelve threads (extraction and the antenna round; the
 last repair is off), and finish, GDS, hand-off views, the sign-off command and the own

@@ -101,6 +101,8 @@ flow_i                note 20  GRT        -0.568    -1.643    -0.393  0         
 flow_i                note 20  route      -2.507    -200.3    -0.161  --        300    --        77,262   --
 flow_i                note 20  ECO        -2.507    -199.1    -0.167  --        81     --        77,262   --
 flow_i                note 20  sign-off   -2.507    -199.1    -0.167  --        1      1.662     77,262   --
+trial_e4              note 20  ECO        -10.208   -1,102    +0.093  --        31     --        77,262   --
+trial_e5              note 20  ECO        -8.896    -461.1    +0.136  --        57     --        77,262   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -272,4 +274,7 @@ change needs a reason from a report, a review or a failing test.
     mouth. Run ``flow_i`` is ``make signoff`` from a clean clone of ``464947e``, the
     first run on the true TopMetal1 tracks to reach sign-off. The DRC column holds the
     router's markers in its route and ECO rows and the sign-off's DRC markers in its
-    sign-off row. Hold figures are the slow corner's.
+    sign-off row. Trials E4 and E5 are the ECO stage of ``e60cb25`` with its last repair
+    on, run by hand on ``flow_i``'s routed database (six and twelve threads), E5 with the
+    hold repair alone and a bound on legal displacement; their rows give the last
+    repair's own figures, which the stage then undid. Hold figures are the slow corner's.

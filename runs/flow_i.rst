@@ -140,6 +140,45 @@ the ECO stage repairs hold only in its last repair, which is off.
 
 .. image:: pictures/flow_i_final.png
 
+The ECO's last repair on these wires
+------------------------------------
+
+Trial E4 ran the ECO stage of ``e60cb25`` with ``ECO_TOUCHUP=1`` on run ``flow_i``'s
+routed database and its extracted parasitics, six threads. The repair on extracted
+wires met hold and, in its own view, took setup from -2.507 to -0.520 ns: 251 buffers
+from the electrical repair, 355 buffers and 404 resized cells from the setup repair and
+444 hold buffers. Legal placement with the unchanged cells locked moved new cells by up
+to 257.8 um, and the router rerouted 2,456 nets in twelve passes down to 31 markers.
+Timed again on the new wires, the result was far worse::
+
+    Routed: last timing repair: setup -10.208 ns (TNS -1102.320) slow, 1.066 ns fast; hold 0.093 ns (TNS 0.000) slow, 0.013 ns (TNS 0.000) fast; slew 445, capacitance 93, fanout 0; antenna nets 114; router markers 31
+    The last timing repair improved nothing, or left a quarter more router markers, and is undone
+
+The worst path runs from ``u_link.u_alias.live[2]`` to
+``u_link.u_alias.allocated_index[2]`` through a string of 39 ``rebuffer`` cells that the
+setup repair put on one net, some of them driving 110 to 226 fF after legalisation. So
+the setup repair's buffer strings and the displacement of new cells into full rows undo
+the repair.
+
+Trial E5 took the setup and electrical repairs out of the step and kept the hold repair
+alone, with legal placement limited to 40 um (100 um once the cells within 10 um of a
+new one are freed), twelve threads. The hold repair added 443 cells and met hold in its
+own view (+0.041 ns). Legal placement with the locked cells failed at 40 um, and with
+9,439 neighbours freed it moved cells by up to 117.4 um. The router rerouted 1,339 nets
+down to 57 markers::
+
+    Routed: last timing repair: setup -8.896 ns (TNS -461.099) slow, 1.728 ns fast; hold 0.136 ns (TNS 0.000) slow, 0.033 ns (TNS 0.000) fast; slew 41, capacitance 25, fanout 0; antenna nets 77; router markers 57
+
+Hold is met, but the worst path, from ``u_lanes.g_lane[1].u_lane.body_read[1]`` to
+``u_lanes.g_lane[1].u_lane.pass_data[31]``, now has an ``sg13g2_a22oi_1`` and an
+``sg13g2_nand2_1`` that each drive one pin through about 0.5 pF (495 and 507 fF, 4.5 and
+8.1 ns). Single-pin nets of that load are detours of several millimetres, as in trial E3
+of run ``flow_f``: the incremental global route sends some of the rerouted nets round
+rows that the routed wires already fill. Both trials were undone by the stage's own
+rule, so the ECO's last repair stays off. It needs a check of each rerouted net's guide
+against its pins' span before the detailed route, and no buffer strings, before it can
+be used.
+
 What was not run
 ----------------
 

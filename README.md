@@ -46,8 +46,10 @@ What took the flow from run `flow_f` to run `flow_i`:
 What limits now is timing on the routed wires. Extraction took setup from -0.568 ns at
 global route to -2.507 ns, on the input register's logic, whose cells reach over 1.2 mm
 with one-drive gates. The ECO stage's last repair, which repairs setup and hold on
-extracted wires, is off by default (`ECO_TOUCHUP`), because in run `flow_f` its
-reroute moved a column-crossing net into a 1 pF detour.
+extracted wires, is off by default (`ECO_TOUCHUP`). On run `flow_i`'s routed database it
+met hold, but its reroute took setup to -10.2 ns (trial E4) and, with the hold repair
+alone, to -8.9 ns (trial E5), because the incremental global route sent some rerouted
+nets on detours of about 0.5 pF, as it did in run `flow_f`.
 
 Run `signoff_eco` (commit `7f1f35d`, the last `make signoff` from a clean clone) had
 missed setup by 7.0 ns, with 1,377 router markers over two SRAMs of the west column.

@@ -203,7 +203,8 @@ on an empty build folder, and the antenna step with diodes only) and ``flow_e.rs
 checks mended on ``flow_d``'s final database), ``flow_f.rst`` (placement windows, the ECO on corner
 parasitics, release 1.0), ``flow_h.rst`` (TopMetal1 tracks as the router uses them, and
 the pixel channel's mouth at global route) and ``flow_i.rst`` (TopMetal2 for signals, and
-the first sign-off run on the true TopMetal1 tracks).
+the first sign-off run on the true TopMetal1 tracks), and ``release_1.1.rst`` (the
+release of run ``flow_i``'s database).
 
 RTL freeze
 ----------

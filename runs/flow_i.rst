@@ -179,9 +179,12 @@ rule, so the ECO's last repair stays off. It needs a check of each rerouted net'
 against its pins' span before the detailed route, and no buffer strings, before it can
 be used.
 
-What was not run
-----------------
+Release and what was not run
+----------------------------
 
-``signoff run --release`` was not run on this database, and release 1.0 (run
-``flow_f``) stays the handed-over database. The hand-off views were written and
-checked by ``make handoff`` inside this ``make signoff``.
+The final database became release 1.1 (``release_1.1.rst``). The sign-off command ran
+again from the project's checkout on this build folder, with the bench of ``e60cb25``
+(23 passed, the lock among them, and mutants 29 of 30), and its ``--release`` run is
+recorded there. The hand-off views were written and checked by ``make handoff`` inside
+this ``make signoff``. Nothing here judged the rows floorplan again with true TopMetal1
+tracks and TopMetal2.

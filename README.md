@@ -14,7 +14,8 @@ The design is **not signed off**. The RTL is frozen at commit `5d541c1`, and the
 outline is fixed at 2,524.92 by 1,683.28 um. The latest sign-off run is run `flow_i`
 (`runs/flow_i.rst`), `make signoff` from a clean clone of commit `464947e`, and the
 table below comes from it. Its sign-off verdict is SIGNOFF OPEN with 22 checks passing
-(the lock, which the clone could not compare, passes in the project's checkout). Open
+(the lock, which the clone could not compare, passes in the project's checkout, where
+the sign-off command's run on the same database gives 23). Open
 are routing (47 shorts, 86 rule markers, nearly all at the pixel channel's mouth against
 the top of `rb3`), DRC (1 marker), LVS (3 shorts), two antenna nets, setup (-2.507 ns at
 the slow corner, 489 endpoints, TNS -199 ns), hold (-0.167 ns slow, -0.138 ns fast), and
@@ -24,10 +25,11 @@ shift on every chain, the four-state reset check, the floorplan check on the rou
 database (75.04% against 80%) and the hand-off views' checks pass. `make signoff` ended
 with status 0.
 
-Release 1.0 stays the handed-over database: the final database of run `flow_f`
-(`runs/release_1.0.rst`, `runs/flow_f.rst`, commit `ed4b8c3`), with 281 shorts, 182 DRC
-markers, 6 LVS shorts and setup -1.700 ns. Run `flow_i` is far cleaner in its layout
-but 0.8 ns worse in setup, and no `--release` run was made on it.
+Release 1.1 (`runs/release_1.1.rst`) is the handed-over database: run `flow_i`'s final
+database with its hand-off views, not signed off. It replaces release 1.0 (run `flow_f`,
+`runs/release_1.0.rst`), whose layout had 281 shorts, 182 DRC markers and 6 LVS shorts,
+though its setup (-1.700 ns) was 0.8 ns better. The sign-off command's `--release` run
+on release 1.1 fails on the six open checks, as it must while any is open.
 
 What took the flow from run `flow_f` to run `flow_i`:
 
@@ -121,8 +123,8 @@ routed database, the supply entry at the taps (review case S5), the hand-off vie
 their checks (`make handoff`, which passes on run `flow_i`'s final database), the
 current-density check, the global route with no overflow, `make signoff` from a clean
 checkout through every stage (run `flow_i`, commit `464947e`, and run `flow_f`, commit
-`ed4b8c3`), and release 1.0 of run `flow_f`'s database, not signed off
-(`runs/release_1.0.rst`). Each of the project's own checks
+`ed4b8c3`), and releases 1.0 (run `flow_f`) and 1.1 (run `flow_i`), not signed off
+(`runs/release_1.0.rst`, `runs/release_1.1.rst`). Each of the project's own checks
 has been seen to fail on a bad input (`runs/own_checks.rst`).
 
 Open, each with a row in `signoff/pending`, from run `flow_i`: routing (47 shorts at the

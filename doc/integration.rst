@@ -79,7 +79,8 @@ reset                  domain            a reset of this domain alone
                                          ``bvalid`` and ``rvalid`` are low from the first edge at
                                          which it is sampled low until it ends. The datapath runs on
                                          and uses the reset limits (0, records off) from its next
-                                         line, and a BIST run in progress continues.
+                                         line, and a BIST request that is pending or running
+                                         continues.
 =====================  ================  ==========================================================
 
 At power-up both resets are asserted with the clocks running and released in either

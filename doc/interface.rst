@@ -35,8 +35,11 @@ pix_tuser     in    1      first beat of a frame
 
 ``pix_tready`` is high whenever the block can take pixels. It is low during ``rst_n``
 and in the first cycle after it, during a BIST run, and from the end of a line at which a
-BIST request is taken. It never drops inside a line otherwise, so the source can send a
-line every 1,150 cycles without stalls.
+BIST request is taken. It is also low at the end of a line while both line buffers hold
+lines that the extractor has not begun. That happens only when the output has been held
+or lines come less than 1,150 cycles apart, and such lines may be cut as overrun.
+It never drops inside a line otherwise, so the source can send a line every 1,150 cycles
+without stalls.
 
 Defect output (AXI4-Stream master, ``clk``)
 -------------------------------------------
@@ -72,7 +75,7 @@ offset   name                    type  reset       fields
                                                    clears the counters, reads 0)
 0x008    STATUS                  RO    0           bit 0 mbist_busy (requested or running);
                                                    bit 1 mbist_done; bit 2 mbist_fail;
-                                                   bit 3 frame_active (``pix_tuser`` seen since the last reset or BIST run)
+                                                   bit 3 frame_active (``pix_tuser`` seen since ``rst_n`` or the start of the last BIST run)
 0x00C    GAP_SQ                  RW    0           bits 9:0, gap limit, capped at 961
 0x010    WIDTH_SQ                RW    0           bits 9:0, width limit, capped at 961
 0x014    LABEL_START             RW    0           bits 15:0, first label of each frame
@@ -113,19 +116,20 @@ In functional use ``scan_en`` and ``test_mode`` are held low.
 Requests that meet
 ------------------
 
-=====================================================  =========================================
-case                                                   outcome
-=====================================================  =========================================
-write and read of one register accepted in one cycle   the read returns the value before the write
-write of a limit while a line is being checked         the walk takes it from its next line
-BIST requested by pin and register in one cycle        one BIST run
-BIST requested while a run is pending or running       merged into that run
-BIST requested while ``dfx_tready`` holds a record     the record stays valid until taken; BIST
-                                                       starts after it, the queued ones are
-                                                       discarded and counted
-``CTRL.CLEAR`` and a counter event in one cycle        the counter reads 0 afterwards
-``rst_n`` alone                                        registers keep their values; see the
-                                                       specification, section Resets
-``s_axil_aresetn`` alone                               the datapath runs on with reset limits
-                                                       from its next line
-=====================================================  =========================================
+================================================================  ===========================================
+case                                                              outcome
+================================================================  ===========================================
+write and read of one register accepted in one cycle              the read returns the value before the write
+write of a limit while a line is being checked                    the walk takes it from its next line
+BIST requested by pin and register in one cycle                   one BIST run
+BIST requested while a run is pending or running                  merged into that run
+BIST requested at the ``clk`` edge at which ``mbist_done`` rises  merged into the run that ends
+BIST requested while ``dfx_tready`` holds a record                the record stays valid until taken; BIST
+                                                                  starts after it, the queued ones are
+                                                                  discarded and counted
+``CTRL.CLEAR`` and a counter event in one cycle                   the counter reads 0 afterwards
+``rst_n`` alone                                                   registers keep their values; see the
+                                                                  specification, section Resets
+``s_axil_aresetn`` alone                                          the datapath runs on with reset limits
+                                                                  from its next line
+================================================================  ===========================================

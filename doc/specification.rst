@@ -45,7 +45,7 @@ set, and its *cut column* is the start of run 512. A line that the walk cannot f
 time is *overrun* (see Line timing) and is cut the same way at the first column that it
 did not deliver. Every other line is not cut, and in the comparisons below its cut
 column counts as 16,385, so that it never skips a pair. A line that ends early is
-clipped at column 16,367 before the 512-run limit applies, and it is not cut.
+completed with background, and the 512-run limit applies to it as to any line.
 
 Labels
 ------
@@ -274,7 +274,8 @@ return 0 while the ``clk`` domain is in reset. After reset the block waits for
 return to their reset values, and the AXI4-Lite channels accept nothing while it is low.
 From the first edge at which it is sampled low, ``awready``, ``wready``, ``arready``,
 ``bvalid`` and ``rvalid`` are low until the reset ends. The datapath goes
-on, with the new limits from its next line. A BIST run in progress continues.
+on, with the new limits from its next line. A BIST request that is pending or running
+continues.
 
 Memory BIST
 -----------
@@ -283,7 +284,9 @@ A BIST run is requested by a write of 1 to ``CTRL.MBIST_START`` or by a rising e
 the ``mbist_start`` pin. Requests that arrive while one is pending or running are merged
 into it. The request is taken at the next line boundary of the input stage once no
 output transfer is pending: ``pix_tready`` goes low after the last beat of the present
-line, and the reporter presents no new record once ``dfx_tvalid`` has been accepted. The
+line, and the reporter presents no new record once ``dfx_tvalid`` has been accepted. For
+a line that runs past beat 1,024, the boundary is the ``pix_tlast`` that ends its dropped
+beats. A record presented in the two ``clk`` cycles after the request is still sent. The
 records still queued are then discarded and counted in ``DISCARDED_RECORDS``.
 
 The run applies March C- (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0``) with a

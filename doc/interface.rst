@@ -113,6 +113,10 @@ In functional use ``scan_en`` and ``test_mode`` are held low.
 Requests that meet
 ------------------
 
+In the cases with ``rst_n``, the ``clk`` domain is in reset from the edge after the one at
+which ``rst_n`` is first sampled low up to the edge at which it is first sampled high,
+where the reset ends.
+
 =====================================================  =========================================
 case                                                   outcome
 =====================================================  =========================================
@@ -126,6 +130,17 @@ BIST requested while ``dfx_tready`` holds a record     the record stays valid un
 ``CTRL.CLEAR`` and a counter event in one cycle        the counter reads 0 afterwards
 ``rst_n`` alone                                        registers keep their values; see the
                                                        specification, section Resets
+``MBIST_START`` or ``CLEAR`` written in ``clk`` reset  held by the register file and passed on at
+                                                       the first ``s_axil_aclk`` edge after the
+                                                       reset ends, where it takes effect as a
+                                                       write at that edge would (one BIST run, or
+                                                       the counters cleared)
+that write accepted as ``rst_n`` is first sampled low  lost with the reset
+``s_axil_aresetn`` while such a write is held          the request is lost
+``mbist_start`` rising in ``clk`` reset                no BIST run, as for an edge first sampled
+                                                       high as ``rst_n`` is first sampled low. An
+                                                       edge first sampled high in the first cycle
+                                                       after the reset requests a run.
 ``s_axil_aresetn`` alone                               the datapath runs on with reset limits
                                                        from its next line
 =====================================================  =========================================

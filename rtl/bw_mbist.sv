@@ -64,14 +64,16 @@ module bw_mbist (
 
   // start events
   // The copies follow their inputs without a reset. bw_regs clears the toggle while this domain is in reset, and that
-  // change can arrive in the first cycle after rst_n_q rises, so events are ignored in that cycle too.
+  // change can arrive in the first cycle after rst_n_q rises, so toggle events are ignored in that cycle. A real
+  // request never reaches the toggle in that cycle, and the pin's copy follows the pin through the reset, so the pin
+  // needs no mask.
   always_ff @(posedge clk) begin
     pin_seen <= start_pin;
     toggle_seen <= start_toggle;
     reset_released <= rst_n_q;
   end
 
-  assign start = ((start_pin & ~pin_seen) | (start_toggle ^ toggle_seen)) & reset_released;
+  assign start = (start_pin & ~pin_seen) | ((start_toggle ^ toggle_seen) & reset_released);
   assign take = state == PENDING && quiet;
 
   // March position

@@ -67,6 +67,10 @@ module bw_regs (
   logic        write_ready;
   logic        write_accept;
   logic        response_next;
+  logic        start_write;
+  logic        clear_write;
+  logic        start_waiting;
+  logic        clear_waiting;
   logic [9:0]  write_word;
   logic [9:0]  limit_value;
   logic        read_accept;
@@ -118,15 +122,31 @@ module bw_regs (
     end
   end
 
+  // requests toward the clk domain
+  assign start_write = write_accept & (write_word == CTRL_WORD) & s_axil_wdata[0];
+  assign clear_write = write_accept & (write_word == CTRL_WORD) & s_axil_wdata[2];
+
+  // A request written while the clk domain is in reset would vanish in the cleared toggle, so we hold it and pass it on
+  // at the first edge after that reset.
+  always_ff @(posedge s_axil_aclk) begin
+    if (!s_axil_aresetn || !clk_in_reset) begin
+      start_waiting <= 1'b0;
+      clear_waiting <= 1'b0;
+    end else begin
+      start_waiting <= start_waiting | start_write;
+      clear_waiting <= clear_waiting | clear_write;
+    end
+  end
+
   // The toggles are cleared with the clk domain and never by s_axil_aresetn, so that a register reset alone cannot
   // look like a write of MBIST_START or CLEAR to the clk side.
   always_ff @(posedge s_axil_aclk) begin
     if (clk_in_reset) begin
       mbist_start_toggle <= 1'b0;
       clear_toggle <= 1'b0;
-    end else if (write_accept && write_word == CTRL_WORD) begin
-      mbist_start_toggle <= mbist_start_toggle ^ s_axil_wdata[0];
-      clear_toggle <= clear_toggle ^ s_axil_wdata[2];
+    end else begin
+      mbist_start_toggle <= mbist_start_toggle ^ (start_write | start_waiting);
+      clear_toggle <= clear_toggle ^ (clear_write | clear_waiting);
     end
   end
 

@@ -22,8 +22,8 @@ unit                module (instance)    function
 ==================  ===================  ===================================================
 input stage         ``bw_input``         AXI4-Stream slave with its register at the west
                     (``u_input``)        pins, packs two beats into a 32-bit word, writes
-                                         ``lb0`` or ``lb1``, keeps the group flags, checks
-                                         line length and ``pix_tuser``
+                                         ``lb0`` or ``lb1``, keeps the group flags, counts
+                                         run starts, checks line length and ``pix_tuser``
 run extractor       ``bw_extract``       reads the stored line while it arrives, skips
                     (``u_extract``)      uniform groups, sends runs to the walk through a
                                          short token FIFO, keeps the first 512 runs
@@ -90,7 +90,9 @@ A line slot is 1,150 cycles of ``clk``, of which 1,024 carry a beat. We follow o
 
 1. The input stage writes a 32-bit word into its line buffer at every second beat, so
    the 512 words of a line are written in 1,024 cycles. For each group of 16 words it
-   records whether the group is uniform and its value.
+   records whether the group is uniform and its value. Two register stages behind the
+   write it counts the line's run starts, so the ``overflow`` flag of a line does not
+   depend on how far the extractor gets.
 2. The extractor reads the same buffer in the cycles that the input stage leaves free,
    which is every second cycle while the line arrives and every cycle after it. It never
    reads a word that is not yet written. A uniform group that continues the present state

@@ -43,9 +43,11 @@ indexed from 0 in order of their start. A line keeps at most 512 runs. A line wi
 is *overflowed*: the runs from index 512 on are dropped, the line's ``overflow`` flag is
 set, and its *cut column* is the start of run 512. A line that the walk cannot finish in
 time is *overrun* (see Line timing) and is cut the same way at the first column that it
-did not deliver. Every other line is not cut, and in the comparisons below its cut
-column counts as 16,385, so that it never skips a pair. A line that ends early is
-clipped at column 16,367 before the 512-run limit applies, and it is not cut.
+did not deliver. An overrun line of more than 512 runs carries both flags, and its cut
+column and run count are those of the overrun. Every other line is not cut, and in the
+comparisons below its cut column counts as 16,385, so that it never skips a pair. A line
+that ends early is clipped at column 16,367 before the 512-run limit applies, and it is
+not cut.
 
 Labels
 ------

@@ -172,6 +172,7 @@ module bowline_wgc
   logic [1:0][9:0]  line_words;
   logic [1:0]       line_ended;
   logic [1:0]       line_error;
+  logic [1:0]       line_crowded;
   logic [1:0][31:0] group_uniform;
   logic [1:0][31:0] group_value;
 
@@ -199,6 +200,7 @@ module bowline_wgc
     .line_words(line_words),
     .line_ended(line_ended),
     .line_error(line_error),
+    .line_crowded(line_crowded),
     .group_uniform(group_uniform),
     .group_value(group_value),
     .frame_active(frame_active),
@@ -248,6 +250,7 @@ module bowline_wgc
     .line_words(line_words),
     .line_ended(line_ended),
     .line_error(line_error),
+    .line_crowded(line_crowded),
     .group_uniform(group_uniform),
     .group_value(group_value),
     .read_valid(lb_read_valid),

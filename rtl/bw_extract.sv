@@ -15,6 +15,7 @@ module bw_extract (
   input  logic [1:0][9:0]  line_words,
   input  logic [1:0]       line_ended,
   input  logic [1:0]       line_error,
+  input  logic [1:0]       line_crowded,
   input  logic [1:0][31:0] group_uniform,
   input  logic [1:0][31:0] group_value,
 
@@ -72,6 +73,7 @@ module bw_extract (
   logic        first_token;
   logic        closing;
   logic        close_overflow;
+  logic        crowded;
   logic        close_overrun;
   logic [14:0] close_cut;
   logic        take;
@@ -232,10 +234,17 @@ module bw_extract (
     end
   end
 
+  // The input stage's flag of a line settles two cycles after the line's last word is written. The buffer's next line
+  // starts two cycles after that word at the earliest and changes the flag two cycles after its start, so we follow
+  // the flag until overwritten_seen and keep the line's own final value. An end token without an overwrite comes
+  // several cycles after the flag settles, except after an overflow stop, which already carries close_overflow.
   always_ff @(posedge clk) begin
     if (take) begin
       number <= line_number[current];
       frame <= line_frame[current];
+    end
+    if (active && !overwritten_seen) begin
+      crowded <= line_crowded[current];
     end
     if (!closing) begin
       close_overflow <= overflow_stop;
@@ -432,7 +441,7 @@ module bw_extract (
   assign token_pop = token_valid & token_ready;
   assign push_eol = emit_eol;
   assign push_first = emit_eol ? close_cut : {1'b0, start_column};
-  assign push_second = emit_eol ? {11'd0, close_overflow, close_overrun, error_seen} : end_column;
+  assign push_second = emit_eol ? {11'd0, close_overflow | crowded, close_overrun, error_seen} : end_column;
 
   always_ff @(posedge clk) begin
     if (!resetn) begin

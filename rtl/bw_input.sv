@@ -1,8 +1,9 @@
 // The input stage takes the pixel stream through one register at the west pins, pairs its beats into 32-bit words
 // and writes each frame line into lb0 and lb1 in turn. For each buffer it shows the extractor the line's number, its
-// frame flag, the words written so far, the end and error of the line, and for each group of 16 words whether the
-// group is uniform and its value. A line that ends early stops short and the extractor fills it with background, and a
-// line that runs past beat 1,024 ends there while the rest of the source line is dropped.
+// frame flag, the words written so far, the end and error of the line, whether it holds more than 512 runs, and for
+// each group of 16 words whether the group is uniform and its value. A line that ends early stops short and the
+// extractor fills it with background, and a line that runs past beat 1,024 ends there while the rest of the source
+// line is dropped.
 module bw_input (
   input  logic             clk,
   input  logic             resetn,
@@ -35,6 +36,7 @@ module bw_input (
   output logic [1:0][9:0]  line_words,
   output logic [1:0]       line_ended,
   output logic [1:0]       line_error,
+  output logic [1:0]       line_crowded,
   output logic [1:0][31:0] group_uniform,
   output logic [1:0][31:0] group_value,
 
@@ -84,6 +86,35 @@ module bw_input (
   logic [9:0]  words_next;
   logic        clear_seen;
   logic        clear;
+
+  logic        previous_pixel;
+  logic [31:0] word_starts;
+  logic        count_valid;
+  logic        count_buffer;
+  logic        count_first;
+  logic [5:0]  count_word;
+  logic [9:0]  line_starts;
+  logic [9:0]  starts_total;
+
+  function automatic logic [5:0] count_ones(input logic [31:0] bits);
+    logic [15:0][1:0] pairs;
+    logic [7:0][2:0]  quads;
+    logic [3:0][3:0]  octets;
+    logic [1:0][4:0]  halves;
+    for (int i = 0; i < 16; i++) begin
+      pairs[i] = {1'b0, bits[2 * i]} + {1'b0, bits[2 * i + 1]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      halves[i] = {1'b0, octets[2 * i]} + {1'b0, octets[2 * i + 1]};
+    end
+    return {1'b0, halves[0]} + {1'b0, halves[1]};
+  endfunction
 
   // west pin register
   always_ff @(posedge clk) begin
@@ -227,6 +258,42 @@ module bw_input (
     write_buffer <= target;
     write_address <= word_address;
     write_data <= word;
+  end
+
+  // run starts per line
+  // We count the run starts of every stored word, so that a line of more than 512 runs is flagged even where the
+  // extractor stops before run 512. The count works from the write register in two stages to stay off the pixel
+  // path, and a flag settles two cycles after its line's last word is written.
+  assign word_starts = write_data & ~{write_data[30:0], previous_pixel & (write_address != 9'd0)};
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      previous_pixel <= write_data[31];
+    end
+    count_buffer <= write_buffer;
+    count_first <= write_address == 9'd0;
+    count_word <= count_ones(word_starts);
+  end
+
+  // The count stops at 513, which is all that the flag needs.
+  assign starts_total = (count_first ? 10'd0 : line_starts) + {4'd0, count_word};
+
+  always_ff @(posedge clk) begin
+    if (!resetn) begin
+      line_starts <= 10'd0;
+      line_crowded <= 2'b00;
+    end else if (count_valid) begin
+      line_starts <= starts_total > 10'(bw_pkg::RUNS) ? 10'(bw_pkg::RUNS + 1) : starts_total;
+      line_crowded[count_buffer] <= starts_total > 10'(bw_pkg::RUNS);
+    end
   end
 
   // FRAME_ERRORS

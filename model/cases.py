@@ -7,8 +7,8 @@ import random
 import re
 import sys
 
-from model.bowline import (ALIAS_ENTRIES, DEPTH, KIND_GAP, KIND_LINE, KIND_WIDTH, REACH, WIDTH, Case,
-                           Checker, ImageLine, RightOutcome, Settings, check, decode, defect_record,
+from model.bowline import (ALIAS_ENTRIES, DEPTH, KIND_GAP, KIND_LINE, KIND_WIDTH, LIMIT_CAP, REACH, WIDTH,
+                           Case, Checker, ImageLine, RightOutcome, Settings, check, decode, defect_record,
                            write_case)
 
 CASE_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -280,6 +280,99 @@ def overrun_case() -> Case:
     for y in range(canvas.height):
         canvas.set_runs(y, pattern[y % 4])
     return make_case(canvas, gap_sq=1, width_sq=1)
+
+
+# Walk cases
+# Inputs that hold the walk back, each a frame followed by three blank lines. Every line has at most 512 runs, except
+# in the frame of overflowed lines.
+
+TRAILING_BLANK_LINES = 3
+
+
+def spaced_runs(first: int, pitch: int, length: int, count: int) -> list[tuple[int, int]]:
+    return [(first + pitch * j, first + pitch * j + length - 1) for j in range(count)]
+
+
+def frames_canvas(frames: list[list[list[tuple[int, int]]]], blank_after: list[int]) -> Canvas:
+    """Lines of each frame given as runs, each frame followed by its count of blank lines."""
+    height = sum(len(frame) + blank for frame, blank in zip(frames, blank_after))
+    canvas = Canvas(height)
+    canvas.frames = set()
+    y = 0
+    for frame, blank in zip(frames, blank_after):
+        canvas.frames.add(y)
+        for runs in frame + [[]] * blank:
+            canvas.set_runs(y, runs)
+            y += 1
+    return canvas
+
+
+def coarse_then_fine_frame() -> list[list[tuple[int, int]]]:
+    coarse = spaced_runs(0, 16, 8, 500)
+    fine = [(0, 7999)] + spaced_runs(8001, 6, 3, 500)
+    return [coarse] * 6 + [[]] + [fine] * 2
+
+
+def stripes_then_comb_frame() -> list[list[tuple[int, int]]]:
+    fine = [(0, 15399)] + spaced_runs(15401, 2, 1, (WIDTH - 15401 + 1) // 2)
+    return [spaced_runs(0, 32, 16, 512)] * 6 + [[]] + [fine] * 2
+
+
+def review_r8_frame() -> list[list[tuple[int, int]]]:
+    return [spaced_runs(8192, 2, 1, 512), spaced_runs(0, 2, 1, 512)] + [spaced_runs(128, 256, 4, 64)] * 6
+
+
+def east_then_fine_frame() -> list[list[tuple[int, int]]]:
+    east = [spaced_runs(8192 + y % 8, 16, 8, 512) for y in range(7)]
+    fine = [spaced_runs(12288 + y % 4, 8, 4, 512) for y in range(7, 14)]
+    return east + fine
+
+
+def crosshatch_frame() -> list[list[tuple[int, int]]]:
+    canvas = Canvas(24)
+    for y in range(canvas.height):
+        shift = y % 64
+        for x0 in range(-64, WIDTH + 1, 64):
+            canvas.fill(x0 + shift, x0 + shift + 3, y)
+            canvas.fill(x0 - shift + 32, x0 - shift + 35, y)
+    return [canvas.runs(y) for y in range(canvas.height)]
+
+
+def overflow_cut_frame() -> list[list[tuple[int, int]]]:
+    """Lines of 690 runs below the two dense window lines of review case R8, dense only beyond column 14,000."""
+    busy = spaced_runs(128, 256, 4, 40) + spaced_runs(14000, 2, 1, 650)
+    return [spaced_runs(8192, 2, 1, 512), spaced_runs(0, 2, 1, 512)] + [busy] * 6
+
+
+def latency_frame(dense_runs: int) -> list[list[tuple[int, int]]]:
+    lines = []
+    for y in range(7):
+        dense = spaced_runs(2340 * y, 4, 1, dense_runs)
+        lines.append(sorted(dense + spaced_runs(130, 256, 1, 64)))
+    return lines
+
+
+def walk_capped_case() -> Case:
+    frames = [coarse_then_fine_frame(), stripes_then_comb_frame(), review_r8_frame()]
+    canvas = frames_canvas(frames, [TRAILING_BLANK_LINES] * len(frames))
+    return make_case(canvas, gap_sq=LIMIT_CAP, width_sq=LIMIT_CAP)
+
+
+def walk_zero_case() -> Case:
+    frames = [review_r8_frame(), east_then_fine_frame(), crosshatch_frame()]
+    canvas = frames_canvas(frames, [TRAILING_BLANK_LINES] * len(frames))
+    return make_case(canvas, gap_sq=0, width_sq=0)
+
+
+def walk_overflow_case() -> Case:
+    canvas = frames_canvas([overflow_cut_frame()], [TRAILING_BLANK_LINES])
+    return make_case(canvas, gap_sq=0, width_sq=0)
+
+
+def walk_latency_case() -> Case:
+    # No line follows the last frame, so nothing but the walk itself brings out its last records.
+    canvas = frames_canvas([latency_frame(320), latency_frame(256)], [TRAILING_BLANK_LINES, 0])
+    return make_case(canvas, gap_sq=100, width_sq=0)
 
 
 def comb(canvas: Canvas, x: int, top: int, fingers: int) -> None:
@@ -574,6 +667,10 @@ CASES = {
     "dense": dense_case,
     "overflow": overflow_case,
     "overrun_r8": overrun_case,
+    "walk_capped": walk_capped_case,
+    "walk_zero": walk_zero_case,
+    "walk_overflow": walk_overflow_case,
+    "walk_latency": walk_latency_case,
     "alias": alias_case,
     "labels": labels_case,
     "backpressure": backpressure_case,

@@ -596,6 +596,19 @@ def test_peak_case_load():
     assert all(len(group) > 1 for group in groups)
 
 
+def test_walk_cases_overflow_only_where_meant():
+    # The bench wants every line of at most 512 runs whole, so only walk_overflow may hold longer lines
+    for name in ("walk_capped", "walk_zero", "walk_latency"):
+        case = cases.CASES[name]()
+        assert max(len(line.runs) for line in case.lines) <= bowline.MAX_RUNS, name
+
+    case = cases.walk_overflow_case()
+    assert [len(line.runs) for line in case.lines[2:8]] == [690] * 6
+    flags = [group[-1]["overflow"] for group in
+             ([decode(record) for record in group] for group in check(case.lines, case.settings))]
+    assert flags == [0, 0] + [1] * 6 + [0] * cases.TRAILING_BLANK_LINES
+
+
 def test_alias_case_fills_and_overflows_the_table():
     case = cases.alias_case()
     checker = Checker(case.settings)

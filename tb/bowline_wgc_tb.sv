@@ -27,6 +27,11 @@ module bowline_wgc_tb;
   localparam int BEATS = 1024;
   localparam logic [31:0] CASE_MAGIC = 32'hB017_1E01;
   localparam int PRINTED_ERRORS = 40;
+  localparam int PRINTED_DIFFERENCES = 4;
+
+  // Whole lines and report latency
+  localparam int MAX_RUNS = 512;
+  localparam longint REPORT_LATENCY_LIMIT = 2400;
 
   // Kinds that a zero limit drops
   localparam logic [2:0] DROP_NONE = 3'b000;
@@ -232,15 +237,23 @@ module bowline_wgc_tb;
   );
 
   // Error accounting
+  // Printing is limited per case, so that a case that fails everywhere does not hide the next one.
   int errors = 0;
+  int case_errors = 0;
 
   function automatic void error_note(string text);
     errors++;
-    if (errors <= PRINTED_ERRORS) begin
+    case_errors++;
+    if (case_errors <= PRINTED_ERRORS) begin
       $display("ERROR cycle %0d: %s", cycle, text);
-    end else if (errors == PRINTED_ERRORS + 1) begin
-      $display("ERROR cycle %0d: further errors are counted but not printed", cycle);
+    end else if (case_errors == PRINTED_ERRORS + 1) begin
+      $display("ERROR cycle %0d: further errors of this case are counted but not printed", cycle);
     end
+  endfunction
+
+  function automatic void error_summary(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
   task automatic finish_run();
@@ -302,7 +315,7 @@ module bowline_wgc_tb;
   int frame_first [MAX_LINES];
   int frame_last [MAX_LINES];
   int error_line = -1;
-  bit overrun_case = 1'b0;
+  bit overrun_run = 1'b0;
 
   // Known limits of the case
   // Each entry is a record that the right outcome has or lacks on one case line, where the specification's rules
@@ -322,6 +335,10 @@ module bowline_wgc_tb;
     return {case_words[record_at + 2 * index], case_words[record_at + 2 * index + 1]};
   endfunction
 
+  function automatic int line_runs(int line);
+    return int'(case_words[header_at[line]][15:0]);
+  endfunction
+
   task automatic load_case();
     int at;
     int record;
@@ -329,6 +346,7 @@ module bowline_wgc_tb;
     string path;
 
     path = {"tests/cases/", case_name, ".hex"};
+    case_errors = 0;
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_words[i] = '0;
     end
@@ -539,11 +557,12 @@ module bowline_wgc_tb;
     int i;
     int j;
     bit relaxed;
+    string exception;
 
     expected_line = build_expected(line, drop, flag_error);
     got = group_records;
     got.sort();
-    relaxed = overrun_case && line_record[20];
+    relaxed = overrun_allowed(line, line_record);
     differences = 0;
 
     // Defect records as multisets
@@ -553,7 +572,7 @@ module bowline_wgc_tb;
       if (j >= got.size() || (i < expected_defects.size() && expected_defects[i] < got[j])) begin
         if (!relaxed) begin
           differences++;
-          if (report) begin
+          if (report && differences <= PRINTED_DIFFERENCES) begin
             error_note($sformatf("line %0d (case line %0d): missing %s", expected_line[61:46], line,
                                  describe(expected_defects[i])));
           end
@@ -561,7 +580,7 @@ module bowline_wgc_tb;
         i++;
       end else if (i >= expected_defects.size() || got[j] < expected_defects[i]) begin
         differences++;
-        if (report) begin
+        if (report && differences <= PRINTED_DIFFERENCES) begin
           error_note($sformatf("line %0d (case line %0d): unexpected %s", expected_line[61:46], line, describe(got[j])));
         end
         j++;
@@ -570,10 +589,17 @@ module bowline_wgc_tb;
         j++;
       end
     end
+    if (report && differences > PRINTED_DIFFERENCES) begin
+      error_note($sformatf("line %0d (case line %0d): %0d more defect records missing or unexpected",
+                           expected_line[61:46], line, differences - PRINTED_DIFFERENCES));
+    end
 
-    // Line record, where an overrun line may differ in its overrun flag, cut column, run count and defect count
+    // Line record, where an overflowed line cut early by the walk may differ in its overrun flag, cut column, run
+    // count and defect count, but not in its overflow flag
     mask = '1;
+    exception = "";
     if (relaxed) begin
+      exception = ", apart from the cut, runs, overrun and defects of a line cut by the walk";
       mask[45:32] = '0;
       mask[31:22] = '0;
       mask[20] = 1'b0;
@@ -589,10 +615,16 @@ module bowline_wgc_tb;
       differences++;
       if (report) begin
         error_note($sformatf("case line %0d: got %s", line, describe(line_record)));
-        error_note($sformatf("case line %0d: expected %s", line, describe(expected_line)));
+        error_note($sformatf("case line %0d: expected %s%s", line, describe(expected_line), exception));
       end
     end
     return differences;
+  endfunction
+
+  // Only run overrun_r8 lets the walk cut a line, and only a line of more than 512 runs, whose records may outrun the
+  // output. Every line of at most 512 runs must come out whole.
+  function automatic bit overrun_allowed(int line, logic [63:0] line_record);
+    return overrun_run && line_record[20] && line_runs(line) > MAX_RUNS;
   endfunction
 
   // An overrun line keeps its first runs and is cut after the last of them, at or before the first one dropped
@@ -722,7 +754,49 @@ module bowline_wgc_tb;
     end
   endtask
 
-  function automatic void close_group(logic [63:0] line_record);
+  // Per-case tallies of whole lines and latency
+  int case_lines_cut = 0;
+  int case_late_lines = 0;
+  int case_late_records = 0;
+  longint case_latency_worst = 0;
+  int case_latency_line = -1;
+
+  function automatic void clear_case_tallies();
+    case_lines_cut = 0;
+    case_late_lines = 0;
+    case_late_records = 0;
+    case_latency_worst = 0;
+    case_latency_line = -1;
+  endfunction
+
+  // Every record of a line, its line record included, must leave within the limit of the line's last beat
+  function automatic void check_latency(int line, logic [63:0] line_record, longint line_since);
+    longint latency;
+    longint worst;
+    int late;
+    worst = line_since - last_beat_cycle[line];
+    late = int'(worst > REPORT_LATENCY_LIMIT);
+    foreach (group_since[i]) begin
+      latency = group_since[i] - last_beat_cycle[line];
+      late += int'(latency > REPORT_LATENCY_LIMIT);
+      if (latency > worst) begin
+        worst = latency;
+      end
+    end
+    if (worst > case_latency_worst || case_latency_line < 0) begin
+      case_latency_worst = worst;
+      case_latency_line = line;
+    end
+    if (late > 0) begin
+      case_late_lines++;
+      case_late_records += late;
+      error_note($sformatf("case line %0d: expected its records within %0d cycles of its last beat, got %0d of %0d later, the %s %0d cycles after it",
+                           line, REPORT_LATENCY_LIMIT, late, group_records.size() + 1, describe(line_record),
+                           line_since - last_beat_cycle[line]));
+    end
+  endfunction
+
+  function automatic void close_group(logic [63:0] line_record, longint since);
     expectation_t entry;
 
     seen_lines++;
@@ -733,14 +807,16 @@ module bowline_wgc_tb;
     if (int'(line_record[10:0]) != group_records.size()) begin
       error_note($sformatf("%s came after %0d defect records", describe(line_record), group_records.size()));
     end
-    if (line_record[20] && !overrun_case) begin
-      error_note($sformatf("line %0d overran: %s", line_record[61:46], describe(line_record)));
-    end
 
     if (expected_lines.size() == 0) begin
       error_note($sformatf("no line was due, but came %s", describe(line_record)));
     end else begin
       entry = expected_lines.pop_front();
+      if (line_record[20] && !overrun_allowed(int'(entry.line), line_record)) begin
+        case_lines_cut++;
+        error_note($sformatf("case line %0d of %0d runs overran: expected the whole line with no overrun", entry.line,
+                             line_runs(int'(entry.line))));
+      end
       judge_group(entry, line_record);
       note_right_outcome(int'(entry.line), line_record);
       groups_checked++;
@@ -751,6 +827,7 @@ module bowline_wgc_tb;
           end
           latency_count++;
         end
+        check_latency(int'(entry.line), line_record, since);
       end
     end
     group_records.delete();
@@ -816,7 +893,7 @@ module bowline_wgc_tb;
       error_note($sformatf("dfx_tlast is %0d on %s", last, describe(record)));
     end
     if (is_line) begin
-      close_group(record);
+      close_group(record, since);
     end else begin
       if (expected_lines.size() == 0 && group_records.size() == 0) begin
         error_note($sformatf("no line was due, but came %s", describe(record)));
@@ -1340,10 +1417,24 @@ module bowline_wgc_tb;
     end_limit_change();
   endtask
 
+  // Lines that the model flags as overflowed
+  function automatic int model_overflow_lines();
+    logic [63:0] line_record;
+    int count;
+    count = 0;
+    for (int line = frame_first[0]; line < line_count; line++) begin
+      line_record = expected_record(group_first[line] + group_size[line] - 1);
+      count += int'(line_record[21]);
+    end
+    return count;
+  endfunction
+
   // Case runs
   task automatic run_case();
     bit stalling;
+    logic [31:0] data;
     start_block();
+    clear_case_tallies();
     configure_from_case();
     expect_register(ADDR_STATUS, 32'h0, "STATUS before the first frame");
     stall_check = pitch >= 1150;
@@ -1365,10 +1456,27 @@ module bowline_wgc_tb;
     check_counters("after the case");
     report_known_limits();
 
-    // What the case must show
-    if (test_name == "overrun_r8" && seen_overrun == 0) begin
-      error_note("no line overran, so the overrun rules were not exercised");
+    // Whole lines, latency and overflow count
+    if (latency_measured && case_latency_line >= 0) begin
+      $display("case %s: latest record %0d cycles after the last beat of its line (case line %0d)", case_name,
+               case_latency_worst, case_latency_line);
     end
+    if (case_lines_cut > 0) begin
+      error_summary($sformatf("case %s: expected every line of at most %0d runs whole, got lines cut by the walk: %0d",
+                              case_name, MAX_RUNS, case_lines_cut));
+    end
+    if (case_late_lines > 0) begin
+      error_summary($sformatf("case %s: expected every record within %0d cycles of its line's last beat, got later records: %0d on %0d lines, the latest %0d cycles after (case line %0d)",
+                              case_name, REPORT_LATENCY_LIMIT, case_late_records, case_late_lines, case_latency_worst,
+                              case_latency_line));
+    end
+    axil_read(ADDR_OVERFLOW_LINES, data);
+    if (int'(data) != model_overflow_lines()) begin
+      error_summary($sformatf("case %s: expected OVERFLOW_LINES %0d, the lines of more than %0d runs, got %0d",
+                              case_name, model_overflow_lines(), MAX_RUNS, data));
+    end
+
+    // What the case must show
     if (test_name == "overflow" && seen_overflow == 0) begin
       error_note("no line overflowed");
     end
@@ -1910,6 +2018,7 @@ module bowline_wgc_tb;
 
   // Test selection
   string shape_cases [2] = '{"window", "limits"};
+  string walk_cases [4] = '{"walk_capped", "walk_zero", "walk_overflow", "walk_latency"};
 
   function automatic longint case_cycles();
     return longint'(line_count) * (pitch > 1150 ? pitch : 1150) * 3 / 2 + 40000;
@@ -1932,13 +2041,23 @@ module bowline_wgc_tb;
       "resets", "registers", "bist": case_name = "traffic";
       default: case_name = test_name;
     endcase
-    overrun_case = case_name.substr(0, 6) == "overrun";
+    overrun_run = test_name == "overrun_r8";
     load_case();
 
     case (test_name)
-      "peak", "random", "dense", "overflow", "overrun_r8", "alias", "backpressure": begin
+      "peak", "random", "dense", "overflow", "alias", "backpressure": begin
         watchdog_cycles = case_cycles();
         run_case();
+      end
+      "overrun_r8": begin
+        watchdog_cycles = case_cycles();
+        run_case();
+        foreach (walk_cases[i]) begin
+          case_name = walk_cases[i];
+          load_case();
+          watchdog_cycles = cycle + case_cycles();
+          run_case();
+        end
       end
       "labels": begin
         watchdog_cycles = case_cycles();

@@ -2013,7 +2013,144 @@ module bowline_wgc_tb;
     stream_lines(first, first + 5);
     wait_drained(4000, "frame after rst_n");
     stall_check = 1'b0;
+    check_counters("after the frame");
+
+    // Requests around the end of rst_n
+    for (int offer = -3; offer <= 1; offer++) begin
+      bist_write_around_reset(offer);
+    end
+    bist_pin_after_reset(1);
+    bist_pin_after_reset(2);
     check_counters("at the end");
+  endtask
+
+  // Reset edges and register handshakes at the pins, in clk cycles
+  logic rst_n_sampled = 1'b0;
+  logic mbist_start_sampled = 1'b0;
+  longint core_release_cycle = -1;
+  longint pin_rise_cycle = -1;
+  longint address_taken_cycle = -1;
+  longint data_taken_cycle = -1;
+
+  always @(posedge clk) begin
+    rst_n_sampled <= pin_rst_n;
+    mbist_start_sampled <= pin_mbist_start;
+    if (pin_rst_n && !rst_n_sampled) begin
+      core_release_cycle <= cycle;
+    end
+    if (pin_mbist_start && !mbist_start_sampled) begin
+      pin_rise_cycle <= cycle;
+    end
+  end
+
+  always @(posedge s_axil_aclk) begin
+    if (pin_s_axil_awvalid && s_axil_awready) begin
+      address_taken_cycle <= cycle;
+    end
+    if (pin_s_axil_wvalid && s_axil_wready) begin
+      data_taken_cycle <= cycle;
+    end
+  end
+
+  // Edges are named from h, the clk edge that first samples rst_n high
+  function automatic string edge_name(longint at);
+    if (at < 0) begin
+      return "never";
+    end
+    if (at == core_release_cycle) begin
+      return "h";
+    end
+    if (at > core_release_cycle) begin
+      return $sformatf("h+%0d", at - core_release_cycle);
+    end
+    return $sformatf("h-%0d", core_release_cycle - at);
+  endfunction
+
+  // A run must follow a request that the block took
+  task automatic expect_bist_run(string what);
+    logic [31:0] data;
+    int waited;
+    axil_read(ADDR_STATUS, data);
+    if (data[1:0] == 2'b00) begin
+      error_note($sformatf("%s: STATUS reads 0x%08h, expected mbist_busy or mbist_done set", what, data));
+    end
+    clk_align();
+    waited = 0;
+    while (!mbist_done && waited < BIST_ACCESSES + 2 * BIST_OVERHEAD) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!mbist_done) begin
+      error_note($sformatf("%s: expected a BIST run, got none (mbist_done low %0d cycles after the request)", what,
+                           waited));
+      return;
+    end
+    $display("cycle %0d: %s ends %0d cycles after its request", cycle, what, waited);
+    expect_bist_result(what, '0);
+  endtask
+
+  // rst_n low with no traffic, left at an s_axil_aclk edge
+  task automatic hold_core_reset();
+    clk_align();
+    rst_n = 1'b0;
+    frame_open = 1'b0;
+    repeat (10) @(posedge clk);
+    if (mbist_done) begin
+      error_note("mbist_done high in rst_n");
+    end
+    clear_mirrors();
+    axil_align();
+  endtask
+
+  // BIST by register around the end of rst_n
+  // The block first sees the write offer edges of s_axil_aclk from the edge that first samples rst_n high. It may take
+  // the write in reset or hold it off until the clk domain is out of reset, and either way a run must follow.
+  task automatic bist_write_around_reset(int offer);
+    longint taken;
+    string what;
+    hold_core_reset();
+    address_taken_cycle = -1;
+    data_taken_cycle = -1;
+    fork
+      begin
+        repeat (4) @(posedge s_axil_aclk);
+        @(posedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4 + offer) @(posedge s_axil_aclk);
+        axil_write(ADDR_CTRL, CTRL_MBIST_START);
+      end
+    join
+    repeat (2) @(posedge clk);
+    taken = address_taken_cycle > data_taken_cycle ? address_taken_cycle : data_taken_cycle;
+    what = $sformatf("BIST write to CTRL first seen at edge %s and taken at edge %s", edge_name(core_release_cycle
+                     + 2 * offer), edge_name(taken));
+    $display("cycle %0d: %s, where h first samples rst_n high", cycle, what);
+    if (taken >= 0) begin
+      expect_bist_run(what);
+    end
+  endtask
+
+  // BIST by pin after rst_n
+  // The pin is first sampled high delay edges after the edge that first samples rst_n high, and held three cycles.
+  task automatic bist_pin_after_reset(int delay);
+    string what;
+    hold_core_reset();
+    @(posedge clk);
+    rst_n = 1'b1;
+    repeat (delay) @(posedge clk);
+    mbist_start = 1'b1;
+    repeat (3) @(posedge clk);
+    mbist_start = 1'b0;
+    @(posedge clk);
+    what = $sformatf("BIST by mbist_start first sampled high at edge %s and held three cycles",
+                     edge_name(pin_rise_cycle));
+    $display("cycle %0d: %s, where h first samples rst_n high", cycle, what);
+    if (pin_rise_cycle - core_release_cycle != delay) begin
+      error_note($sformatf("%s, not at h+%0d as the bench intended", what, delay));
+    end
+    expect_bist_run(what);
   endtask
 
   // Test selection
@@ -2086,7 +2223,7 @@ module bowline_wgc_tb;
         run_registers();
       end
       "bist": begin
-        watchdog_cycles = 150000;
+        watchdog_cycles = 250000;
         run_bist();
       end
       default: begin

@@ -1,16 +1,18 @@
-# Scan shift at 25 MHz
+# Scan shift, and capture at the shift rate
 
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name s_axil_aclk -period 40.0 [get_ports s_axil_aclk]
 
-# Shift held on
-# Shift mode is timed with the scan muxes selecting scan_in and every clock gate open, as the tester holds them.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode held on
+# test_mode is set before the first shift of a test and kept until after the last capture, so it launches no edge
+# that a flop samples. Held at 1 it keeps every clock gate open, and the gates' test enables are then constant.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/common.sdc
 
 # Every port at 40% of its clock
+# scan_en is free here and gets the same budget, so its tree into every scan enable is timed. The scan flops'
+# checks at D carry no condition on SCE, so the functional paths are timed too, as a capture at 25 MHz uses them.
 set budget [expr {0.4 * [get_property [get_clocks clk] period]}]
 set core_clock [at_mean_arrival clk]
 set axi_clock [at_mean_arrival s_axil_aclk]

@@ -165,7 +165,9 @@ module bowline_wgc_fault_tb;
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (1'b1)
+    .s_axil_rready  (1'b1),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0)
   );
 
   // Error accounting

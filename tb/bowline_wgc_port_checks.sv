@@ -29,7 +29,9 @@ module bowline_wgc_port_checks (
   input logic [31:0] s_axil_rdata,
   input logic [1:0]  s_axil_rresp,
   input logic        s_axil_rvalid,
-  input logic        s_axil_rready
+  input logic        s_axil_rready,
+  input logic        scan_en,
+  input logic        test_mode
 );
 
   // Start-up
@@ -153,5 +155,20 @@ module bowline_wgc_port_checks (
       read_responses <= read_responses + int'(s_axil_rvalid && s_axil_rready);
     end
   end
+
+  // Test controls
+  // The flow times every path from scan_en and test_mode over three cycles of clk, so a value of either pin must
+  // stay for at least three edges of clk before it changes again.
+  logic [1:0] test_controls;
+
+  assign test_controls = {scan_en, test_mode};
+
+  property test_controls_held;
+    @(posedge clk) disable iff (!core_started)
+      $changed(test_controls) |-> $past(test_controls, 2) == $past(test_controls)
+                                  && $past(test_controls, 3) == $past(test_controls);
+  endproperty
+  assert property (test_controls_held)
+    else $error("scan_en or test_mode held a value for fewer than three cycles of clk");
 
 endmodule

@@ -228,7 +228,9 @@ module bowline_wgc_tb;
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (pin_s_axil_rready)
+    .s_axil_rready  (pin_s_axil_rready),
+    .scan_en        (pin_scan_en),
+    .test_mode      (pin_test_mode)
   );
 
   // Error accounting

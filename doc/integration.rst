@@ -202,15 +202,17 @@ the one chain that passes from the ``s_axil_aclk`` flops to the ``clk`` flops. T
 are not in the chains, since memory BIST tests them. The chain order is in the hand-off
 netlist.
 
-Shift is timed at 25 MHz on both clocks, rising together, with ``scan_en`` and
-``test_mode`` at 1. ``test_mode`` opens every clock gate. The trees behind the two pins
-reach every scan flop and clock gate and are built to settle within three ``clk``
-cycles, so the test controller should change them at least one shift cycle (40 ns)
-before the first edge that must see the new value. A load or unload takes 1,499 shift
-cycles. Capture is not timed as a mode of its own, so it should run at the shift rate
-with ``test_mode`` at 1 and ``scan_en`` at 0. In functional use ``scan_en`` and ``test_mode`` must be held at
-0, which is how the ``func`` mode is timed. ``make scan-shift-final`` simulates a shift
-through each chain of the final database, and passed in run ``signoff_eco``.
+Shift is timed at 25 MHz on both clocks, rising together, with ``test_mode`` at 1,
+which opens every clock gate. ``test_mode`` is static during a test. It must be set at
+least one shift cycle (40 ns) before the first shift edge and held until after the last
+capture. ``scan_en`` is timed in that mode as an input of ``clk`` with 16 ns outside the
+block, 40% of the shift clock as for the other test pins, and the test controller must
+drive it within that time of a clock edge. Both inputs of every scan mux are timed
+there, which also covers a capture at the shift rate (``test_mode`` at 1, ``scan_en`` at
+0). A capture at speed is not timed. A load or unload takes 1,499 shift cycles. In
+functional use ``scan_en`` and ``test_mode`` must be held at 0, which is how the
+``func`` mode is timed. ``make scan-shift-final`` simulates a shift through each chain
+of the final database, and passed in run ``signoff_eco``.
 
 Memory BIST
 -----------

@@ -223,22 +223,42 @@ BIST run            ``clk``           the datapath is held in reset while BIST r
 
 Both resets are synchronous, active low and timed as inputs.
 
-=========  ===================  ======================  =============================
-mode       SDC                  ``scan_en``,            what is timed
-                                ``test_mode``
-=========  ===================  ======================  =============================
-``func``   ``func.sdc``         0, 0                    the function and memory BIST
-``shift``  ``shift.sdc``        1, 1                    scan shift through the chains
-=========  ===================  ======================  =============================
+=========  ==============  =============  ==============  ====================================
+mode       SDC             ``scan_en``    ``test_mode``   what is timed
+=========  ==============  =============  ==============  ====================================
+``func``   ``func.sdc``    0              0               the function and memory BIST
+``shift``  ``shift.sdc``   data input     1               scan shift through the chains,
+                                                          ``scan_en`` at every scan flop, and
+                                                          capture at the shift rate
+=========  ==============  =============  ==============  ====================================
+
+In a scan test the tester sets ``test_mode`` to 1 before the first shift and keeps it
+there until after the last capture, and it drives ``scan_en`` to 1 for each load and to
+0 for each capture. ``shift.sdc`` therefore holds ``test_mode`` at 1 by case analysis and
+times ``scan_en`` as a data input of ``clk`` with 40% of the 40 ns clock (16 ns) outside
+the block, like every other port in that mode. The tree of ``scan_en`` into the scan
+enable of each of the 11,985 scan flops is then timed for setup and hold. The Liberty
+checks at a scan flop's D input carry no condition on its scan enable, so the
+functional paths are timed in ``shift`` as well, as a capture at 25 MHz uses them. A
+capture at speed is not timed.
+
+With ``test_mode`` at 1 the test enable of every clock gate (``test_mode | scan_en``) is
+constant, so no sign-off mode times ``scan_en`` into the clock gates. That path matters
+only while ``test_mode`` is 0, and in functional use ``scan_en`` is then 0 as well.
 
 The flow itself reads ``flow.sdc``, the functional constraints with ``scan_en`` and
-``test_mode`` left free, so that the scan paths also get hold repair. In that file only,
-the two pins have a setup multicycle of three ``clk`` cycles with hold at the launch
-edge. They change only around a scan shift at 25 MHz, and without the exception the flow
-would build their trees, which reach every scan flop and clock gate, for a single
-8.695 ns cycle. Three cycles less the 40% input delay leave 22.4 ns, which is still within
-the 23.75 ns that ``shift`` allows. The sign-off modes hold both pins constant and carry
-no such exception.
+``test_mode`` left free, so that the scan paths also get hold repair and the trees into
+the clock gates are built too. In that file only, paths from the two pins have a setup
+multicycle of three ``clk`` cycles (26.085 ns). The cycles are counted on ``clk``, the
+launching clock (``-start``), so paths into ``s_axil_aclk`` flops get the same three,
+and the hold check stays at the launch edge (``-hold -start 2``). Three cycles less the
+3.48 ns input delay and the 0.25 ns uncertainty leave 22.36 ns, a little less than the
+23.75 ns that ``shift`` gives ``scan_en``. The exception is true only while every value
+of the two pins lasts at least three ``clk`` cycles, and the testbench's port checks
+assert that in every run. The testbench holds both pins at 0, so the assertion guards
+any run that drives them. ``shift`` carries no exception. The slack figures of run
+``flow_i`` were taken with ``scan_en`` held at 1 in ``shift``, so they do not cover it,
+and its first sign-off figure will come from the next run on a routed database.
 
 Ports
 -----

@@ -94,7 +94,7 @@ kills one more mutant (run `bench_overrun`, `runs/bench_tests.rst`).
 | Pixel input and `pix_tready` budget | 5.65 ns | in the SDC; timed within the setup figure | open |
 | Defect output budget | 3.9 ns | in the SDC; timed within the setup figure | open |
 | AXI4-Lite budget | 8.7 ns | in the SDC; timed within the setup figure | open |
-| Test pins | 40% of their clock | in the SDC of both modes; shift mode timed within the setup and hold figures | open |
+| Test pins | 40% of their clock | `scan_en` timed as a data input in shift mode (16 ns of 40 ns), not yet on a routed database, since run `flow_i` held it at 1; `test_mode` static, held by case analysis in both modes | open |
 | Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.503% (6.04 mV) on VSS at 91.07 mW in the sign-off; 0.63% on VSS at 1.25 times in the hand-off report (run `flow_i`) | met |
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 42.8% of that 70% (Metal1, VSS), every segment judged (run `flow_i`) | met |
 | Planned size | about 33,000 cells | 77,262 standard cells at depth 6; 75,566 logic cells, buffers and ties aside, in the sign-off's count (run `flow_i`) | open, see `runs/trial_synthesis.rst` |

@@ -188,9 +188,15 @@ their ``+test`` value, and model tests are the unit tests of the Python model.
      - Label renewals of many long traces come in one burst on one line, overflow the
        alias table and switch off the gap checks with ``k >= 1`` for seven lines.
      - Still open, listed as a known limit in the specification. A burst needs 32,768
-       label issues and many parallel traces in one frame.
-     - model test ``test_renewal_burst_keeps_gap_checks`` (expected failure) and case
-       ``renewals`` in ``labels``, which prints it as a known miss
+       label issues and many parallel traces in one frame. Joins overflow the table the
+       same way on ordinary pictures (a comb of 60 fingers, a crosshatch that a frame
+       enters), and a table that never overflows needs a lookup in every lane into up to
+       about 512 joins of a line, which does not fit the outline (implementation plan,
+       section Alias table).
+     - model tests ``test_renewal_burst_keeps_gap_checks``,
+       ``test_comb_of_sixty_keeps_gap_checks`` and ``test_crosshatch_keeps_gap_checks``
+       (expected failures) and case ``renewals`` in ``labels``, which prints it as a
+       known miss
    * - S5
      - serious
      - The chip's TopMetal2 stripes of one rail must cross the block's outermost

@@ -332,8 +332,10 @@ Known limits of the function
 The specification lists, in its section Known limits, the cases that the function
 leaves out on purpose. Each lane compares at most four window runs for a checked run. A
 run reports only its smallest gap and width, so a second defect along one wide run can
-go unreported (S3). Label renewals of many long traces on one line can overflow the
-alias table and switch off the gap checks with ``k >= 1`` for seven lines (S4). A width
+go unreported (S3). The alias table holds 32 joins and renewals of seven lines, so a comb
+of more than 32 fingers, a crosshatched pour that a frame enters, or the renewal of many
+long traces on one line can overflow it and switch off the gap checks with ``k >= 1``
+for seven lines (S4). A width
 with ``k >= 1`` does not look at the lines between the two runs, so two arms of one net
 can show a width across background (S6). A shallow diagonal trace two lines thick is not
 measured vertically.

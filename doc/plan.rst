@@ -142,6 +142,28 @@ cycles of lane stalls before this cut. Only window lines that differ strongly in
 density from region to region use them up, as in the review's case with line ``y-3``
 dense in columns 0 to 1,023 and line ``y-4`` dense in columns 8,192 to 9,215.
 
+Alias table
+~~~~~~~~~~~
+
+The alias table has 32 entries, and an entry lives seven lines, so the table holds the
+joins and renewals of seven lines up to 32. Each entry costs about 440 cells. The linker
+compares its labels four ways in its one-cycle loop, and each lane compares the entering
+run's label with every *from* label (``bw_alias`` alone is 6,851 cells, and a lane's
+match about 1,200). Ordinary pictures make far more joins than 32. A comb makes one per
+finger on the line of its bar, and a crosshatch at a 64-pixel pitch makes one for each
+of its 256 cells on the line where its traces first cross. The specification therefore
+lists the overflow as a known limit.
+
+Writing each run's resolved label back into its run buffer as the run leaves a lane's
+tail would let entries die within about two lines instead of seven, but it does not
+remove the need for them. A join can name a label that window runs outside every tail
+still carry, for example the ends of branches that no run of line ``y-1`` continues. A
+lane meets such a run later in the line, at up to one run a cycle, and must then resolve
+a label joined earlier in that line. A line can make up to 511 joins, so a table that
+never overflows needs a lookup in every lane into about 512 joins a cycle, or six read
+ports on 512-entry maps of the line's classes, about 60,000 cells. That does not fit the
+outline, and no memory of the fixed list has a spare port for it.
+
 Memories
 --------
 

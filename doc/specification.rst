@@ -69,11 +69,11 @@ instead and ``join(old, N)`` is made. This keeps a label from being issued again
 run in the window still carries it.
 
 The alias table has 32 entries, each with a *from* label, a *to* label and the line
-number that made it. The size comes from the worst case that the block must carry
-without loss: a comb of 32 fingers joining a bar (31 joins) within the seven lines that
-an entry lives. It is cleared at the first line of each frame, and an entry made by
+number that made it. It is cleared at the first line of each frame, and an entry made by
 line ``c`` is freed at the start of line ``c + 7`` (``DEPTH + 1`` lines later), when no
-run in the window can carry its *from* label any more.
+run in the window can carry its *from* label any more. The table therefore holds at most
+32 joins and renewals made within seven lines, and ordinary pictures can make more (see
+Known limits).
 
 * ``resolve(X)`` is the *to* of the live entry whose *from* is ``X``, else ``X``.
 * ``join(F, T)`` rewrites the *to* of every live entry whose *to* is ``F`` into ``T``, and
@@ -317,12 +317,23 @@ that asserts the right outcome and a testbench case that shows the miss.
   reports only the first. The traces' runs look upwards and never see the plane, so the
   far trace's gap is not reported at all. Model test
   ``test_second_defect_along_wide_run``, testbench case ``limits`` in run ``shapes``.
-* Label renewals of many long traces on one line can overflow the alias table (S4). In
-  the example, 40 traces get their labels on the first line of a frame, and 468 new
-  labels a line bring all of them to renewal on line 70. Their 40 joins overflow the
-  table, so the gap checks with ``k >= 1`` are off on lines 70 to 76, and a pad two lines
-  above a stub on line 74 is not reported. Model test
-  ``test_renewal_burst_keeps_gap_checks``, testbench case ``renewals`` in run ``labels``.
+* The alias table holds at most 32 joins and renewals made within seven lines, and
+  ordinary pictures can make more (S4). The overflow then switches off the gap checks
+  with ``k >= 1`` for seven lines (see Suppression). In each example below, a pad two
+  lines above a stub lies in the suppressed lines, and the stub's gap (``d² = 1`` at
+  ``k = 2``) is not reported.
+
+  * A comb of 60 two-pixel fingers at a 6-pixel pitch, closed by a bar, makes its 59
+    joins on the bar's line.
+  * A 45° crosshatch of 4-pixel traces at a 64-pixel pitch that a frame enters makes a
+    join for each of its cells on the line where its traces first cross, 256 across the
+    whole line.
+  * 40 traces get their labels on the first line of a frame, and 468 new labels a line
+    bring all of them to renewal on line 70, where their 40 renewals overflow the table.
+
+  Model tests ``test_comb_of_sixty_keeps_gap_checks``,
+  ``test_crosshatch_keeps_gap_checks`` and ``test_renewal_burst_keeps_gap_checks``,
+  testbench case ``renewals`` in run ``labels``.
 * Widths with ``k >= 1`` do not check the lines between the two runs, so two arms of one
   net can show a width across background (S6). In the example, the arms of a serpentine
   lie three background lines apart and overlap by nine columns, and the lower arm reports
@@ -339,8 +350,9 @@ that asserts the right outcome and a testbench case that shows the miss.
   ``overrun`` set. No test holds this case yet, and whether the rule above or the walk's
   budget is at fault has not been worked out.
 
-The three model tests are marked as expected failures with a strict check, so the model
-tests pass while the rules above stand and fail once one of the right outcomes is met.
+The model tests of these limits are marked as expected failures with a strict check, so
+the model tests pass while the rules above stand and fail once one of the right outcomes
+is met.
 
 In the testbench, the block is held to the model's records in these cases as in any
 other, so a block that follows the rules passes the run. The case files also list the

@@ -667,11 +667,47 @@ def test_known_limits_under_the_present_rules():
         list(range(burst, burst + bowline.DEPTH + 1))
     assert defects(groups) == []
 
+    # S4 with joins: a comb of sixty fingers and a crosshatch overflow the table on one line each
+    groups = run_canvas(comb_of_sixty(), gap_sq=2, width_sq=0)
+    assert [y for y, record in enumerate(line_records(groups)) if record["alias"]] == list(range(8, 15))
+    assert defects(groups) == []
+    groups = run_canvas(crosshatch(), gap_sq=300, width_sq=961)
+    assert [y for y, record in enumerate(line_records(groups)) if record["alias"]] == list(range(7, 14))
+    assert not [r for r in defects(groups, KIND_GAP) if r["start"] >= 15000]
+
     # S6: a width across three background lines
     canvas = Canvas(cases.PLANE_TOP + 16)
     cases.serpentine(canvas, 6000)
     found = defects(run_canvas(canvas, cases.LIMITS_GAP_SQ, cases.LIMITS_WIDTH_SQ))
     assert summary(found) == [(KIND_WIDTH, 23, 6092, 6190, 4, 97)]
+
+
+def pad_above_stub(canvas, x, stub_line):
+    """A pad two lines above a stub, whose gap is (gap, stub_line, x + 5, x + 10, dy 2, d2 1)."""
+    canvas.fill(x, x + 15, stub_line - 4, stub_line - 2)
+    canvas.fill(x + 5, x + 10, stub_line)
+
+
+def comb_of_sixty():
+    """Sixty fingers at a 6 px pitch on lines 0 to 7, closed by a bar on line 8, and a stub on line 12."""
+    canvas = Canvas(20)
+    for n in range(60):
+        canvas.fill(2000 + 6 * n, 2001 + 6 * n, 0, 7)
+    canvas.fill(2000, 2355, 8)
+    pad_above_stub(canvas, 3000, 12)
+    return canvas
+
+
+def crosshatch():
+    """A 45-degree crosshatch that the frame enters seven lines before its first crossing, and a stub on line 11."""
+    canvas = Canvas(24)
+    for y in range(canvas.height):
+        phase = (y + 7) % 64
+        for x in range(-64, 12000, 64):
+            canvas.fill(x + phase, x + phase + 3, y)
+            canvas.fill(x - phase + 32, x - phase + 35, y)
+    pad_above_stub(canvas, 15000, 11)
+    return canvas
 
 
 def describe_entry(entry):
@@ -699,6 +735,24 @@ def test_renewal_burst_keeps_gap_checks():
     groups = run_canvas(canvas, settings.gap_sq, settings.width_sq)
     assert [y for y, record in enumerate(line_records(groups)) if record["alias"]] == []
     assert summary(defects(groups)) == [(KIND_GAP, burst + 4, 16200, 16205, 2, 1)]
+
+
+@pytest.mark.xfail(strict=True, reason="known limit of the present specification (review case S4): the 59 joins "
+                                       "of a comb of sixty fingers on one line overflow the alias table")
+def test_comb_of_sixty_keeps_gap_checks():
+    groups = run_canvas(comb_of_sixty(), gap_sq=2, width_sq=0)
+    assert [y for y, record in enumerate(line_records(groups)) if record["alias"]] == []
+    assert summary(defects(groups)) == [(KIND_GAP, 12, 3005, 3010, 2, 1)]
+
+
+@pytest.mark.xfail(strict=True, reason="known limit of the present specification (review case S4): a crosshatch "
+                                       "that the frame enters makes a join for each of its cells on the line of its "
+                                       "first crossings, which overflows the alias table")
+def test_crosshatch_keeps_gap_checks():
+    groups = run_canvas(crosshatch(), gap_sq=300, width_sq=961)
+    assert [y for y, record in enumerate(line_records(groups)) if record["alias"]] == []
+    assert summary(r for r in defects(groups, KIND_GAP) if r["start"] >= 15000) == \
+        [(KIND_GAP, 11, 15005, 15010, 2, 1)]
 
 
 @pytest.mark.xfail(strict=True, reason="known limit of the present specification (review case S6): a width with "

@@ -159,10 +159,14 @@ tail would let entries die within about two lines instead of seven, but it does 
 remove the need for them. A join can name a label that window runs outside every tail
 still carry, for example the ends of branches that no run of line ``y-1`` continues. A
 lane meets such a run later in the line, at up to one run a cycle, and must then resolve
-a label joined earlier in that line. A line can make up to 511 joins, so a table that
-never overflows needs a lookup in every lane into about 512 joins a cycle, or six read
-ports on 512-entry maps of the line's classes, about 60,000 cells. That does not fit the
-outline, and no memory of the fixed list has a spare port for it.
+a label joined earlier in that line. In a picture of 60 nested arches whose right legs
+end four lines above a bar that closes their left legs, the bar makes 59 joins between
+columns 1,000 and 1,473, and the right legs reach the lanes near column 8,500, after all
+of them. Read with their own labels, they give a false gap to each run that hangs from
+the bar beside them. A line can make up to 511 joins, so a table that never overflows
+needs a lookup in every lane into about 512 joins a cycle, or six read ports on
+512-entry maps of the line's classes, about 60,000 cells. That does not fit the outline,
+and no memory of the fixed list has a spare port for it.
 
 Memories
 --------

@@ -23,7 +23,7 @@ bench:
 lock:
 	signoff lock
 
-# Memory BIST on the RTL with a stuck cell in one SRAM model, and without
+# Memory BIST on the RTL, by register and by pin, with a stuck cell in one SRAM model and without
 .PHONY: bist-fault
 bist-fault:
 	scripts/bist_fault.sh

@@ -249,14 +249,39 @@ clear when a run starts and hold their values after it ends. Afterwards the data
 starts empty, and the next frame must begin with ``pix_tuser``. ``rst_n`` resets memory
 BIST with the rest of the ``clk`` domain, while ``s_axil_aresetn`` leaves a run going.
 
-``make bist-fault`` simulates the BIST in Verilator on the RTL with the kit's SRAM
-models. It starts a run by register write three times, with every memory fault-free,
-with bit 37 of word 341 of ``rb3`` stuck at 1, and with bit 0 of word 163 of ``lt1``
-stuck at 0, and checks ``STATUS`` and that ``MBIST_FAIL`` names only the faulty memory.
-On the final netlist the BIST is run, with fault-free memories and the invert bit, by
-the testbench's ``bist`` run in the sign-off's gate-level simulation, which passed in
-run ``signoff_eco``. The result of ``make bist-fault`` is to be filled from the release
-run.
+The BIST is simulated with the kit's SRAM models in four runs, on the RTL in Verilator
+by ``make bist-fault`` and on a gate netlist in Icarus Verilog by ``make bist-netlist``.
+Both use the same testbench, which holds ``scan_en`` and ``test_mode`` at 0. A stuck
+cell is a copy of the kit's single-port core in which one bit of one word keeps its
+value on every write.
+
+=========================  ===========================  ==========================================
+run                        request                      memories
+=========================  ===========================  ==========================================
+``register_fault_free``    write of ``CTRL``            all fault-free
+``pin_fault_free``         4-cycle pulse on             all fault-free
+                           ``mbist_start``
+``register_rb3_stuck_1``   write of ``CTRL``            bit 37 of word 341 of ``rb3`` stuck at 1
+``pin_lt1_stuck_0``        4-cycle pulse on             bit 0 of word 163 of ``lt1`` stuck at 0
+                           ``mbist_start``
+=========================  ===========================  ==========================================
+
+Each run checks that ``mbist_done`` and ``mbist_fail`` are low before the request, that
+``STATUS`` shows only ``mbist_busy`` after it, and that ``mbist_done`` rises within
+20,000 cycles. After the run, ``mbist_done`` must be high, and ``mbist_fail``, the busy,
+done and fail bits of ``STATUS`` and ``MBIST_FAIL`` must match the stuck cell, so that
+``MBIST_FAIL`` names the faulty memory and no other. Every comparison is four-state, so
+an unknown value fails. A run that fails, stops without a verdict or has none after 20
+minutes fails the target.
+
+``make handoff`` runs the four runs on its own netlist, ``bowline_wgc.v``, after the
+netlist check, and writes the log into the hand-off as ``bowline_wgc_bist.log``. The
+netlist is simulated with the kit's cell models and no delays except 100 ps from clock to
+output at every flop and latch, so the run checks function and not timing.
+``make bist-netlist BIST_NETLIST=file`` runs the same simulation on any netlist of the
+block. The sign-off's gate-level simulation also runs the testbench's ``bist`` run on the
+final netlist, with fault-free memories and the invert bit, and passed in run
+``signoff_eco``.
 
 Hand-off views
 --------------
@@ -300,6 +325,9 @@ EM report      ``bowline_wgc_em.rpt``          current density on each layer aga
                                                the DC limit at 1.25 times load, the current
                                                of each tap, and the taps' sum against the
                                                rail's current within 1%
+BIST log       ``bowline_wgc_bist.log``        memory BIST on ``bowline_wgc.v`` in the four
+                                               runs of section Memory BIST, each of which
+                                               must pass
 =============  ==============================  ================================================
 
 The Liberty corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``,
@@ -323,8 +351,9 @@ The views leave out the following, and the chip must cover these itself:
 * The SPEF is extracted once with the platform's nominal rules. The slow and fast files
   are that file with its capacitance scaled by 1.12 and 0.88, as the sign-off times
   those corners, and resistance is not scaled.
-* The BIST fault simulation runs on the RTL only, and on the single-port memories only,
-  since the two-port FIFO memories use the kit's ideal model without a stuck cell.
+* The BIST simulation places its stuck cell in the single-port memories only. The two-port
+  FIFO memories (``rf_lo``, ``rf_hi``) run on the kit's ideal model as it is, so a fault
+  in them is not simulated.
 
 Known limits of the function
 ----------------------------

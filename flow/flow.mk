@@ -238,6 +238,9 @@ handoff: $(FLOW_DIR)/final.gds $(HANDOFF_SIGNOFF)/ir/VDD.current.csv
 	@cat $(HANDOFF_CHECK)/lef.log
 	$(call handoff_step,netlist,HANDOFF_NETLIST=$(HANDOFF)/bowline_wgc.v HANDOFF_PG_NETLIST=$(HANDOFF)/bowline_wgc_pg.v $(OPENROAD) -db $(FLOW_DIR)/final.odb scripts/handoff_netlist.tcl)
 	@grep -E '^(Netlist |NETLIST)' $(HANDOFF_CHECK)/netlist.log
+	@echo "Memory BIST on the hand-off netlist"
+	@$(MAKE) --no-print-directory bist-netlist BIST_NETLIST=$(HANDOFF)/bowline_wgc.v BIST_NETLIST_DIR=$(HANDOFF_CHECK)/bist \
+	  BIST_NETLIST_LOG=$(HANDOFF)/bowline_wgc_bist.log
 	$(call handoff_step,sdc_func,HANDOFF_MODE=func sta -no_init -exit scripts/handoff_sdc.tcl)
 	$(call handoff_step,sdc_shift,HANDOFF_MODE=shift sta -no_init -exit scripts/handoff_sdc.tcl)
 	@grep -h -E '^(SDC )' $(HANDOFF_CHECK)/sdc_func.log $(HANDOFF_CHECK)/sdc_shift.log
@@ -255,6 +258,17 @@ handoff: $(FLOW_DIR)/final.gds $(HANDOFF_SIGNOFF)/ir/VDD.current.csv
 	  > $(HANDOFF)/bowline_wgc_em.rpt || status=1; \
 	cat $(HANDOFF)/bowline_wgc_ir.rpt $(HANDOFF)/bowline_wgc_em.rpt; \
 	ls $(HANDOFF); exit $$status
+
+# Memory BIST on a gate netlist with the kit's cell and SRAM models, started by register and by pin, with good
+# memories and with a stuck cell. make handoff runs it on its own netlist and keeps the log with the views.
+BIST_NETLIST ?= $(HANDOFF)/bowline_wgc.v
+BIST_NETLIST_DIR ?= build/owncheck/bist_netlist
+BIST_NETLIST_LOG ?= $(BIST_NETLIST_DIR)/bist.log
+
+.PHONY: bist-netlist
+bist-netlist:
+	@mkdir -p $(BIST_NETLIST_DIR) $(dir $(BIST_NETLIST_LOG))
+	@set -o pipefail; BIST_FAULT_DIR=$(BIST_NETLIST_DIR) scripts/bist_fault.sh $(BIST_NETLIST) 2>&1 | tee $(BIST_NETLIST_LOG)
 
 .PHONY: handoff-session handoff-liberty
 handoff-session:

@@ -1,4 +1,5 @@
-// Memory BIST run by register write, with or without a stuck cell in one SRAM model (scripts/bist_fault.sh)
+// Memory BIST started by register write or by mbist_start, with or without a stuck cell in one SRAM model
+// (scripts/bist_fault.sh)
 `timescale 1ns / 1ps
 
 module bist_fault;
@@ -12,11 +13,15 @@ module bist_fault;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_MBIST_FAIL = 12'h018;
   localparam logic [31:0] CTRL_MBIST_START = 32'h1;
+  localparam logic [31:0] STATUS_BUSY = 32'h1;
   localparam logic [31:0] STATUS_DONE = 32'h2;
   localparam logic [31:0] STATUS_FAIL = 32'h4;
+  localparam int PIN_CYCLES = 4;
+
   // MBIST_FAIL bit order
-  localparam string MEMORIES[13] = '{"u_lb0", "u_lb1", "u_rb0", "u_rb1", "u_rb2", "u_rb3", "u_rb4", "u_rb5",
-                                     "u_rb6", "u_lt0", "u_lt1", "u_rf_lo", "u_rf_hi"};
+  // Icarus Verilog takes no array parameter, so the names are a variable.
+  string memories[13] = '{"u_lb0", "u_lb1", "u_rb0", "u_rb1", "u_rb2", "u_rb3", "u_rb4", "u_rb5", "u_rb6", "u_lt0",
+                          "u_lt1", "u_rf_lo", "u_rf_hi"};
 
   // clocks, rising together
   logic clk = 1'b0;
@@ -50,6 +55,7 @@ module bist_fault;
   logic        dfx_tvalid;
   logic        dfx_tlast;
   logic [7:0]  scan_out;
+  logic        mbist_start = 1'b0;
   logic        mbist_done;
   logic        mbist_fail;
 
@@ -88,7 +94,7 @@ module bist_fault;
     .test_mode      (1'b0),
     .scan_in        (8'h0),
     .scan_out       (scan_out),
-    .mbist_start    (1'b0),
+    .mbist_start    (mbist_start),
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail)
   );
@@ -106,8 +112,8 @@ module bist_fault;
     do begin
       @(negedge s_axil_aclk);
       waited++;
-    end while (!(s_axil_awready && s_axil_wready) && waited < AXIL_CYCLES);
-    if (!(s_axil_awready && s_axil_wready)) begin
+    end while ((s_axil_awready & s_axil_wready) !== 1'b1 && waited < AXIL_CYCLES);
+    if ((s_axil_awready & s_axil_wready) !== 1'b1) begin
       $display("BIST FAULT: write to 0x%03h not accepted", address);
       errors++;
     end
@@ -125,14 +131,14 @@ module bist_fault;
     do begin
       @(negedge s_axil_aclk);
       waited++;
-    end while (!s_axil_arready && waited < AXIL_CYCLES);
+    end while (s_axil_arready !== 1'b1 && waited < AXIL_CYCLES);
     @(negedge s_axil_aclk);
     s_axil_arvalid = 1'b0;
-    while (!s_axil_rvalid && waited < AXIL_CYCLES) begin
+    while (s_axil_rvalid !== 1'b1 && waited < AXIL_CYCLES) begin
       @(negedge s_axil_aclk);
       waited++;
     end
-    if (!s_axil_rvalid) begin
+    if (s_axil_rvalid !== 1'b1) begin
       $display("BIST FAULT: no read data for 0x%03h", address);
       errors++;
       return;
@@ -143,15 +149,17 @@ module bist_fault;
 
   initial begin
     string stuck_memory;
+    string start_by;
     logic [31:0] expected_fail;
+    logic [31:0] expected_status;
     logic [31:0] status;
     logic [31:0] fail_bits;
     int waited;
 
     expected_fail = '0;
     if ($value$plusargs("stuck_memory=%s", stuck_memory)) begin
-      foreach (MEMORIES[index]) begin
-        if (MEMORIES[index] == stuck_memory) begin
+      foreach (memories[index]) begin
+        if (memories[index] == stuck_memory) begin
           expected_fail[index] = 1'b1;
         end
       end
@@ -163,51 +171,83 @@ module bist_fault;
     end else begin
       $display("BIST FAULT: every memory is fault-free");
     end
+    if (!$value$plusargs("start=%s", start_by)) begin
+      start_by = "register";
+    end
+    if (start_by != "register" && start_by != "pin") begin
+      $display("BIST FAULT: +start=%s is neither register nor pin", start_by);
+      $finish;
+    end
+    expected_status = STATUS_DONE | (expected_fail != '0 ? STATUS_FAIL : '0);
 
-    // Both resets, then a request by register write
+    // Both resets
     repeat (8) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     s_axil_aresetn = 1'b1;
     repeat (8) @(posedge clk);
     axil_read(ADDR_ID, status);
-    if (status != ID_VALUE) begin
+    if (status !== ID_VALUE) begin
       $display("BIST FAULT: ID reads 0x%08h", status);
       errors++;
     end
-    axil_write(ADDR_CTRL, CTRL_MBIST_START);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+      $display("BIST FAULT: mbist_done %b and mbist_fail %b before the request", mbist_done, mbist_fail);
+      errors++;
+    end
+
+    // Request
+    if (start_by == "pin") begin
+      @(negedge clk);
+      mbist_start = 1'b1;
+      repeat (PIN_CYCLES) @(negedge clk);
+      mbist_start = 1'b0;
+      $display("BIST FAULT: requested by a pulse of %0d cycles on mbist_start", PIN_CYCLES);
+    end else begin
+      axil_write(ADDR_CTRL, CTRL_MBIST_START);
+      $display("BIST FAULT: requested by a write of CTRL");
+    end
     axil_read(ADDR_STATUS, status);
     $display("BIST FAULT: STATUS 0x%08h after the request", status);
+    if ((status & (STATUS_BUSY | STATUS_DONE | STATUS_FAIL)) !== STATUS_BUSY) begin
+      $display("BIST FAULT: STATUS does not show a run in progress");
+      errors++;
+    end
 
     waited = 0;
-    while (!mbist_done && waited < BIST_CYCLES) begin
+    while (mbist_done !== 1'b1 && waited < BIST_CYCLES) begin
       @(posedge clk);
       waited++;
     end
-    if (!mbist_done) begin
+    if (mbist_done !== 1'b1) begin
       $display("BIST FAULT: mbist_done did not rise within %0d cycles", BIST_CYCLES);
       errors++;
     end
-    $display("BIST FAULT: mbist_done after %0d cycles, mbist_fail %0d", waited, mbist_fail);
+    $display("BIST FAULT: mbist_done after %0d cycles, mbist_fail %b", waited, mbist_fail);
 
+    // Result
     axil_read(ADDR_STATUS, status);
     axil_read(ADDR_MBIST_FAIL, fail_bits);
-    $display("BIST FAULT: STATUS 0x%08h (done %0d, fail %0d), MBIST_FAIL 0x%04h, expected 0x%04h", status,
-             status[1], status[2], fail_bits, expected_fail);
-    foreach (MEMORIES[index]) begin
-      if (fail_bits[index]) begin
-        $display("BIST FAULT: MBIST_FAIL names %s", MEMORIES[index]);
+    $display("BIST FAULT: STATUS 0x%08h (done %b, fail %b), MBIST_FAIL 0x%04h, expected 0x%04h", status,
+             status[1], status[2], fail_bits[12:0], expected_fail[12:0]);
+    foreach (memories[index]) begin
+      if (fail_bits[index] === 1'b1) begin
+        $display("BIST FAULT: MBIST_FAIL names %s", memories[index]);
       end
     end
-    if (mbist_fail != (expected_fail != '0)) begin
-      $display("BIST FAULT: mbist_fail is %0d", mbist_fail);
+    if (mbist_fail !== (expected_fail != '0)) begin
+      $display("BIST FAULT: mbist_fail is %b", mbist_fail);
       errors++;
     end
-    if ((status & (STATUS_DONE | STATUS_FAIL)) != (STATUS_DONE | (expected_fail != '0 ? STATUS_FAIL : '0))) begin
-      $display("BIST FAULT: STATUS done and fail bits are wrong");
+    if (mbist_done !== 1'b1) begin
+      $display("BIST FAULT: mbist_done is %b after the run", mbist_done);
       errors++;
     end
-    if (fail_bits != expected_fail) begin
+    if ((status & (STATUS_BUSY | STATUS_DONE | STATUS_FAIL)) !== expected_status) begin
+      $display("BIST FAULT: STATUS busy, done and fail bits are wrong");
+      errors++;
+    end
+    if (fail_bits !== expected_fail) begin
       $display("BIST FAULT: MBIST_FAIL is wrong");
       errors++;
     end

@@ -120,7 +120,8 @@ check, the scan shift simulation on the final netlist, power and static IR drop 
 peak load, clock slew, the netlist checks and gate-level simulation on the final
 netlist, the early sign-off check on the placed database, the floorplan check on a
 routed database, the supply entry at the taps (review case S5), the hand-off views with
-their checks (`make handoff`, which passes on run `flow_i`'s final database), the
+their checks (`make handoff`, whose views pass their checks on run `flow_i`'s final
+database; its memory BIST on the hand-off netlist has not yet run on a final database), the
 current-density check, the global route with no overflow, `make signoff` from a clean
 checkout through every stage (run `flow_i`, commit `464947e`, and run `flow_f`, commit
 `ed4b8c3`), and releases 1.0 (run `flow_f`) and 1.1 (run `flow_i`), not signed off
@@ -203,8 +204,10 @@ cases), the stages `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `gr
 `route`, `eco`, `finish` and `gds` (`FINISH_FROM=route` finishes the route stage's
 database without the ECO stage), `make handoff` (in `build/handoff`: GDS, netlists with
 and without supply pins, LEF abstract, Liberty and SPEF of each corner, SDC of each mode,
-and the IR-drop and current-density reports at 1.25 times peak load, each checked where
-it is written), `make bist-fault` (memory BIST on the RTL with a stuck SRAM cell), and
+the IR-drop and current-density reports at 1.25 times peak load, each checked where it
+is written, and the log of memory BIST on its netlist), `make bist-fault` and
+`make bist-netlist BIST_NETLIST=file` (memory BIST by register and by pin, with good
+memories and with a stuck SRAM cell, on the RTL and on a gate netlist), and
 `make signoff`, which rebuilds everything from a
 clean checkout and runs the sign-off command (which writes its figures to
 `runs/signoff.csv`), the current-density check, the scan shift

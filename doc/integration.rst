@@ -283,6 +283,14 @@ block. The sign-off's gate-level simulation also runs the testbench's ``bist`` r
 final netlist, with fault-free memories and the invert bit, and passed in run
 ``signoff_eco``.
 
+The four runs pass on the RTL of commit ``d80e556`` in 16 s. In Icarus they pass on two
+netlists of that commit written from the flow's databases: the placed netlist with its
+scan chains (91,055 cells) in 67 s, and the clock-tree netlist (96,759 cells, 4,119 of
+them clock buffers) in 84 s, each build included and with the four runs side by side.
+They have not run on a final netlist yet, because the final database of run ``flow_i``
+(release 1.1) was not at hand where they were run. The next ``make handoff`` runs them
+on its final netlist, and its log is the hand-off's result.
+
 Hand-off views
 --------------
 

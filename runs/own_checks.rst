@@ -96,3 +96,29 @@ EM report              120 mA on one TopMetal2 segment                  ``111.6%
 BIST fault             the kit's SRAM core without the stuck cell       ``mbist_fail is 0``,
                                                                         ``BIST FAULT CASE FAIL``
 =====================  ===============================================  =========================================
+
+Memory BIST on a netlist
+------------------------
+
+``make bist-netlist`` was run once on each wrong input below, scratch copies of the placed
+netlist of commit ``d80e556`` (91,055 cells, written from its placement database). Each
+one ended on a ``BIST FAULT FAIL`` line, and make exited with status 2. The unchanged
+netlist passes all four runs.
+
+=================  ==================================================  =========================================
+input              change                                              result
+=================  ==================================================  =========================================
+fail flop at 0     D of ``u_rb3``'s collar fail flop tied to 0         ``register_rb3_stuck_1`` fails with
+                                                                       ``MBIST_FAIL 0x0000, expected 0x0020``
+                                                                       and ``mbist_fail is 0``
+fail flop at X     D of the same flop tied to X                        all four fail with ``MBIST_FAIL 0x00X0``
+                                                                       and ``mbist_fail is x``
+no pin             input buffer of ``mbist_start`` fed with 0          ``pin_fault_free`` and ``pin_lt1_stuck_0``
+                                                                       fail with ``mbist_done did not rise
+                                                                       within 20000 cycles``
+unknown cell       one ``sg13g2_nand2_1`` renamed ``sg13g2_nand2_9``   ``Unknown module type``, ``Icarus did not
+                                                                       build the simulation``
+no netlist         a path that does not exist                          ``no netlist``
+time limit         ``BIST_FAULT_MINUTES=0.25`` (15 s)                  all four end with ``no verdict within
+                                                                       0.25 minutes``
+=================  ==================================================  =========================================

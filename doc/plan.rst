@@ -345,7 +345,10 @@ take 1.175 mm², so the core needs 1.175 / 0.53 + 1.937 = 4.155 mm². The script
 the die at 3:2 with a core margin of 24 sites (11.52 um) at the sides and three rows
 (11.34 um) at the top and bottom, and rounds the height up to 0.02 um. That gives a die
 of 2,524.92 by 1,683.28 um (4.250 mm²) and a core of 2,501.76 by 1,659.42 um, whose free
-area of 2.214 mm² is 53.1% used. This is the outline at RTL freeze.
+area of 2.214 mm² is 53.1% used. This is the outline at RTL freeze. It stays fixed when the
+RTL changes later, so the floorplan stage takes the die size from the flow settings and
+prints the share of the free area that the synthesized cells take, which the floorplan
+check holds at 52.5% or more.
 
 Later stages add cells to the same free area, and the floorplan check holds each stage
 to a bound. At placement, scan replaces every flop by its larger scan twin and the

@@ -48,11 +48,12 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
                         sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
 
 # Floorplan
-# The outline gives 53% of the core outside the SRAMs and their halos to the synthesized cells. A run-buffer
+# The outline was sized at RTL freeze so that the synthesized cells took 53% of the core outside the SRAMs and
+# their halos, and it stays fixed when the RTL changes (width and height in um). A run-buffer
 # pair sends about 220 nets along its channel. At 80 um the channels' cell rows filled to about 100% with the
 # SRAMs' registers and hold buffers, and 110 um gave 0.3 ns better setup slack at global route. At 130 um, as
 # much as the core's height allows, global route overflowed by 205 tracks after repair against 422 at 110 um.
-export FREE_AREA_UTILIZATION = 53
+export DIE_SIZE = 2524.92 1683.28
 export MACRO_PLACE_HALO = 20 20
 export MACRO_CHANNEL = 130
 

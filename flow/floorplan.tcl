@@ -129,21 +129,14 @@ foreach inst $macros {
 }
 
 # Outline
-# The die is 3:2 and the core sits a few rows inside it. With W = 1.5 H and margins mx and my,
-# (W - 2 mx)(H - 2 my) = A is 1.5 H^2 - (3 my + 2 mx) H + 4 mx my - A = 0.
-set utilization [expr {$::env(FREE_AREA_UTILIZATION) / 100.0}]
+# The die is fixed at its size at RTL freeze, 3:2 with the core a few rows inside it. The cells' share of the free
+# area is printed against the 53% that sized it.
 set margin_x [expr {24 * 0.48}]
 set margin_y [expr {3 * 3.78}]
-set free_area [expr {$cell_area / $utilization}]
-set core_target [expr {$free_area + $blocked_area}]
-set linear [expr {3 * $margin_y + 2 * $margin_x}]
-set constant [expr {4 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($linear + sqrt($linear * $linear - 6 * $constant)) / 3}]
-set die_height [expr {ceil($die_height / 0.02) * 0.02}]
-set die_width [expr {1.5 * $die_height}]
-puts [format "Free area %.0f um2 = %.0f um2 of cells / %.2f" $free_area $cell_area $utilization]
-puts [format "Core %.0f um2 = free area + %.0f um2 of SRAMs with %.0f um halos" $core_target $blocked_area $halo]
-puts [format "Die %.2f x %.2f um (3:2), core margins %.2f and %.2f um" $die_width $die_height $margin_x $margin_y]
+lassign $::env(DIE_SIZE) die_width die_height
+puts [format "Die %.2f x %.2f um, fixed at RTL freeze, core margins %.2f and %.2f um" $die_width $die_height \
+  $margin_x $margin_y]
+puts [format "SRAMs with %.0f um halos take %.0f um2 of the core" $halo $blocked_area]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

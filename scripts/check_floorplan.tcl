@@ -18,8 +18,10 @@ proc microns {value} {
 }
 
 # Targets
-# The outline may miss 53% by the rounding of the die to the grid and the rows to the core. Scan flops and repair
-# buffers then add area, which at placement may take the figure up to 72%.
+# The outline was sized at RTL freeze for 53%, missed only by the rounding of the die to the grid and the rows to
+# the core, and it stays fixed, so a later RTL may fill more of it but never less. Scan flops and repair buffers
+# then add area, which at placement may take the figure up to 72%.
+set die_target {2524.92 1683.28}
 set utilization_target 53.0
 set utilization_tolerance 0.5
 set placed_utilization_limit 72.0
@@ -46,8 +48,7 @@ for {set index 0} {[dict exists $orientations u_rb[expr {$index + 1}]]} {incr in
 }
 
 # Flow settings
-check {$::env(FREE_AREA_UTILIZATION) == $utilization_target} \
-  "flow sizes the outline for $::env(FREE_AREA_UTILIZATION)% of the free area (target $utilization_target%)"
+check {$::env(DIE_SIZE) eq $die_target} "flow keeps the die at $::env(DIE_SIZE) um (RTL freeze: $die_target um)"
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 check {$halo_x == $halo_target && $halo_y == $halo_target} "flow keeps halos of $halo_x by $halo_y um"
 check {$::env(MACRO_CHANNEL) == $channel_target} "flow channel setting is $::env(MACRO_CHANNEL) um"
@@ -69,6 +70,9 @@ check {$min_index >= 0 && $max_index >= $min_index && $max_index <= $top_index} 
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
+lassign $die_target die_width die_height
+check {abs([microns [$die dx]] - $die_width) < 0.005 && abs([microns [$die dy]] - $die_height) < 0.005} \
+  [format "die %.2f x %.2f um is the outline of RTL freeze" [microns [$die dx]] [microns [$die dy]]]
 check {abs($die_ratio - 1.5) < 0.001} [format "die %.2f x %.2f um is 3:2 (%.4f)" [microns [$die dx]] \
   [microns [$die dy]] $die_ratio]
 
@@ -100,8 +104,8 @@ if {$synthesized eq "NULL"} {
   check 0 "the floorplan recorded the synthesized cell area"
 } else {
   set outline_utilization [expr {100 * [$synthesized getValue] / $free_area}]
-  check {abs($outline_utilization - $utilization_target) <= $utilization_tolerance} \
-    [format "synthesized cells use %.2f%% of the free area %.0f um2 (target %.0f%% +- %.1f)" \
+  check {$outline_utilization >= $utilization_target - $utilization_tolerance} \
+    [format "synthesized cells use %.2f%% of the free area %.0f um2 (at least %.0f%% - %.1f)" \
       $outline_utilization $free_area $utilization_target $utilization_tolerance]
 }
 set placed_area 0.0

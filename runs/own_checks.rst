@@ -122,3 +122,12 @@ no netlist         a path that does not exist                          ``no netl
 time limit         ``BIST_FAULT_MINUTES=0.25`` (15 s)                  all four end with ``no verdict within
                                                                        0.25 minutes``
 =================  ==================================================  =========================================
+
+Outline of RTL freeze
+---------------------
+
+The floorplan check holds the die to the outline of RTL freeze since commit ``c6a264f``.
+It was run once on a placement database whose floorplan had been sized again for 53% of
+a larger netlist (92,775 cells, die 2,620.95 by 1,747.30 um), and it failed with ``FAIL
+die 2620.95 x 1747.30 um is the outline of RTL freeze``. The same check passes on the
+placed database of commit ``c6a264f``.

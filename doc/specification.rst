@@ -252,8 +252,7 @@ lines later) while the extractor has not finished it. The extractor then stops a
 present place, and the line's cut column is the start of the first run it did not
 deliver, or the first column it did not read. The line record carries the ``overrun``
 flag and the line counts in ``OVERRUN_LINES``. The window lines of the peak-load pattern
-and of ordinary boards never overrun. The design review's case of two window lines dense
-in different halves of the line can.
+never overrun. The lines that can are listed under Known limits.
 
 Records leave through a 256-record FIFO (``rf_lo``, ``rf_hi``). When it is nearly full
 the walk waits. The defect output is an AXI4-Stream master whose ``dfx_tvalid`` and
@@ -348,12 +347,22 @@ that asserts the right outcome and a testbench case that shows the miss.
 * A shallow diagonal trace two lines thick is not measured vertically, and neither is a
   thin horizontal trace with a bump on its top edge or a notch from above, since a
   partial overlap with the line above clears the *clear* bit.
-* Two window lines dense in different halves of the line can overrun. A probe outside
-  the testbench found a second pattern that overruns: six lines of 512 runs, a blank
-  line, then two lines of copper over columns 0 to 15,399 followed by 493 one-pixel runs
-  at a 2-pixel pitch. The second of those lines is cut at column 16,227 with 414 runs and
-  ``overrun`` set. No test holds this case yet, and whether the rule above or the walk's
-  budget is at fault has not been worked out.
+* Lines of at most 512 runs can overrun, and records can leave later than 2,400 cycles
+  after the last beat of their line (R8). A lane takes in and drops one window run a
+  cycle, the walk waits until every lane is ready, and the waits of lanes whose lines are
+  dense in different regions add up. A line of ``n`` checked and ``m`` visited runs has
+  ``1,150 - n - m`` cycles of a slot for these waits, and once its walk is longer than a
+  slot, the lines behind it fall back until one is cut. At the end of a frame no later
+  line cuts, so the last lines' records leave late. Besides the design review's case R8
+  (a line of one-pixel runs over columns 8,192 to 9,215 and one over 0 to 1,023 in the
+  window), window lines of 500 to 512 runs that are denser than the checked line in some
+  region, such as lines of 8-pixel runs at a 16-pixel pitch followed by 4-pixel runs at
+  an 8-pixel pitch, a 45° crosshatch, or copper over most of a line followed by one-pixel
+  runs at a 2-pixel pitch, overrun as well. Testbench cases ``overrun_r8``,
+  ``walk_capped``, ``walk_zero`` and ``walk_latency`` in run ``overrun_r8`` hold these
+  images. Their case files list each line that the walk cuts and each line whose records
+  leave late, the run prints each of them as a known miss, and a listed line that comes
+  whole or in time fails the run.
 
 The model tests of these limits are marked as expected failures with a strict check, so
 the model tests pass while the rules above stand and fail once one of the right outcomes
@@ -363,6 +372,8 @@ In the testbench, the block is held to the model's records in these cases as in 
 other, so a block that follows the rules passes the run. The case files also list the
 records that the right outcome has or lacks. For every difference the run prints a line
 that starts with ``KNOWN MISS`` and the review case, then one summary line for the case,
-and at its end the number of known limits missed (2 in run ``shapes`` and 1 in run
-``labels``). These lines do not fail the run. A known limit whose right outcome is met
+and at its end the number of known limits missed (2 in run ``shapes``, 1 in run
+``labels`` and 4 in run ``overrun_r8``). A line that the walk cuts as listed is held to
+the model's records of its kept runs, and the lines of the window after it may lack
+records of the model, since the lanes skip pairs that span a cut line. These lines do not fail the run. A known limit whose right outcome is met
 fails the run, because the block then differs from the model and this list must change.

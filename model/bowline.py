@@ -60,6 +60,7 @@ class RightOutcome:
     line: int
     has: bool
     record: int
+    series: str = "S"
 
 
 @dataclass
@@ -393,7 +394,8 @@ def case_words(case: Case) -> list[int]:
     if case.right:
         words.append(len(case.right))
         for entry in case.right:
-            words.append((int(entry.has) << 31) | ((entry.review_case & 0xFF) << 16) | (entry.line & 0xFFFF))
+            words.append((int(entry.has) << 31) | (int(entry.series == "R") << 30)
+                         | ((entry.review_case & 0xFF) << 16) | (entry.line & 0xFFFF))
             words.append(entry.record >> 32)
             words.append(entry.record & 0xFFFFFFFF)
     return words
@@ -433,7 +435,8 @@ def parse_case(words: list[int]) -> Case:
             raise ValueError("case file ends inside its known limits")
         for n in range(count):
             tag, high, low = entries[3 * n:3 * n + 3]
-            right.append(RightOutcome((tag >> 16) & 0xFF, tag & 0xFFFF, bool(tag >> 31), (high << 32) | low))
+            right.append(RightOutcome((tag >> 16) & 0xFF, tag & 0xFFFF, bool(tag >> 31), (high << 32) | low,
+                                      "R" if tag >> 30 & 1 else "S"))
     return Case(settings, lines, expected, right)
 
 

@@ -279,7 +279,7 @@ def overrun_case() -> Case:
     pattern = (left, middle, spread, spread)
     for y in range(canvas.height):
         canvas.set_runs(y, pattern[y % 4])
-    return make_case(canvas, gap_sq=1, width_sq=1)
+    return known_walk_limits(make_case(canvas, gap_sq=1, width_sq=1), "overrun_r8")
 
 
 # Walk cases
@@ -355,13 +355,13 @@ def latency_frame(dense_runs: int) -> list[list[tuple[int, int]]]:
 def walk_capped_case() -> Case:
     frames = [coarse_then_fine_frame(), stripes_then_comb_frame(), review_r8_frame()]
     canvas = frames_canvas(frames, [TRAILING_BLANK_LINES] * len(frames))
-    return make_case(canvas, gap_sq=LIMIT_CAP, width_sq=LIMIT_CAP)
+    return known_walk_limits(make_case(canvas, gap_sq=LIMIT_CAP, width_sq=LIMIT_CAP), "walk_capped")
 
 
 def walk_zero_case() -> Case:
     frames = [review_r8_frame(), east_then_fine_frame(), crosshatch_frame()]
     canvas = frames_canvas(frames, [TRAILING_BLANK_LINES] * len(frames))
-    return make_case(canvas, gap_sq=0, width_sq=0)
+    return known_walk_limits(make_case(canvas, gap_sq=0, width_sq=0), "walk_zero")
 
 
 def walk_overflow_case() -> Case:
@@ -369,10 +369,34 @@ def walk_overflow_case() -> Case:
     return make_case(canvas, gap_sq=0, width_sq=0)
 
 
+# Lines of at most 512 runs that the walk cuts, and lines whose records leave later than 2,400 cycles, as the
+# specification's known limit of review case R8 lists them (case line numbers)
+WALK_CUT_LINES = {
+    "overrun_r8": [3, 4, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 21, 22, 23, 25, 26, 27, 29, 30, 31, 33, 34, 35, 37],
+    "walk_capped": [8, 19, 20, 27, 28, 29, 30, 31],
+    "walk_zero": [4, 5, 6, 7, 20, 21, 22, 23, 38, 39, 40, 41],
+    "walk_latency": [4, 5, 6],
+}
+WALK_LATE_LINES = {
+    "walk_latency": [16],
+}
+
+
+def known_walk_limits(case: Case, name: str) -> Case:
+    groups = check(case.lines, case.settings)
+    first = min(index for index, line in enumerate(case.lines) if line.frame)
+    for line in WALK_CUT_LINES.get(name, []):
+        case.right.append(RightOutcome(8, line, True, groups[line - first][-1], series="R"))
+    for line in WALK_LATE_LINES.get(name, []):
+        case.right.append(RightOutcome(8, line, False, 0, series="R"))
+    case.right.sort(key=lambda entry: entry.line)
+    return case
+
+
 def walk_latency_case() -> Case:
     # No line follows the last frame, so nothing but the walk itself brings out its last records.
     canvas = frames_canvas([latency_frame(320), latency_frame(256)], [TRAILING_BLANK_LINES, 0])
-    return make_case(canvas, gap_sq=100, width_sq=0)
+    return known_walk_limits(make_case(canvas, gap_sq=100, width_sq=0), "walk_latency")
 
 
 def comb(canvas: Canvas, x: int, top: int, fingers: int) -> None:

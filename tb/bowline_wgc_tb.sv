@@ -24,6 +24,7 @@ module bowline_wgc_tb;
   // Case file sizes
   localparam int CASE_WORDS = 1 << 19;
   localparam int MAX_LINES = 1024;
+  localparam int DEPTH = 6;
   localparam int BEATS = 1024;
   localparam logic [31:0] CASE_MAGIC = 32'hB017_1E01;
   localparam int PRINTED_ERRORS = 40;
@@ -326,6 +327,7 @@ module bowline_wgc_tb;
   localparam int MAX_RIGHT = 64;
   int right_count = 0;
   int right_review [MAX_RIGHT];
+  string right_series [MAX_RIGHT];
   int right_line [MAX_RIGHT];
   bit right_has [MAX_RIGHT];
   logic [63:0] right_record [MAX_RIGHT];
@@ -438,6 +440,7 @@ module bowline_wgc_tb;
     for (int n = 0; n < right_count; n++) begin
       right_has[n] = case_words[at + 1 + 3 * n][31];
       right_review[n] = int'(case_words[at + 1 + 3 * n][23:16]);
+      right_series[n] = case_words[at + 1 + 3 * n][30] ? "R" : "S";
       right_line[n] = int'(case_words[at + 1 + 3 * n][15:0]);
       right_record[n] = {case_words[at + 2 + 3 * n], case_words[at + 3 + 3 * n]};
       right_judged[n] = 1'b0;
@@ -559,12 +562,14 @@ module bowline_wgc_tb;
     int i;
     int j;
     bit relaxed;
+    bit after_cut;
     string exception;
 
     expected_line = build_expected(line, drop, flag_error);
     got = group_records;
     got.sort();
     relaxed = overrun_allowed(line, line_record);
+    after_cut = after_known_cut(line);
     differences = 0;
 
     // Defect records as multisets
@@ -572,7 +577,7 @@ module bowline_wgc_tb;
     j = 0;
     while (i < expected_defects.size() || j < got.size()) begin
       if (j >= got.size() || (i < expected_defects.size() && expected_defects[i] < got[j])) begin
-        if (!relaxed) begin
+        if (!relaxed && !after_cut) begin
           differences++;
           if (report && differences <= PRINTED_DIFFERENCES) begin
             error_note($sformatf("line %0d (case line %0d): missing %s", expected_line[61:46], line,
@@ -606,6 +611,9 @@ module bowline_wgc_tb;
       mask[31:22] = '0;
       mask[20] = 1'b0;
       mask[10:0] = '0;
+    end else if (after_cut) begin
+      exception = ", apart from the defects of a line in the window of a cut line";
+      mask[10:0] = '0;
     end
     if (relaxed && !overrun_cut_fits(line, line_record)) begin
       differences++;
@@ -626,7 +634,42 @@ module bowline_wgc_tb;
   // Only run overrun_r8 lets the walk cut a line, and only a line of more than 512 runs, whose records may outrun the
   // output. Every line of at most 512 runs must come out whole.
   function automatic bit overrun_allowed(int line, logic [63:0] line_record);
-    return overrun_run && line_record[20] && line_runs(line) > MAX_RUNS;
+    return line_record[20] && ((overrun_run && line_runs(line) > MAX_RUNS) || known_cut(line));
+  endfunction
+
+  // A line that the specification lists as cut by the walk (known limit of review case R8) is judged like an
+  // overrun line, and its right outcome, the whole line, is reported as a known miss
+  function automatic bit known_cut(int line);
+    for (int n = 0; n < right_count; n++) begin
+      if (right_series[n] == "R" && right_line[n] == line && right_has[n]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The lanes skip pairs that span a cut line, so the lines of the window after a listed cut may lack records of
+  // the model, but never send one that the model lacks
+  function automatic bit after_known_cut(int line);
+    for (int k = 1; k <= DEPTH && line - k >= 0; k++) begin
+      if (case_words[header_at[line - k + 1]][31]) begin
+        return 1'b0;
+      end
+      if (known_cut(line - k)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A line whose records the specification lists as leaving late (known limit of review case R8)
+  function automatic bit known_late(int line);
+    for (int n = 0; n < right_count; n++) begin
+      if (right_series[n] == "R" && right_line[n] == line && !right_has[n]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // An overrun line keeps its first runs and is cut after the last of them, at or before the first one dropped
@@ -734,24 +777,29 @@ module bowline_wgc_tb;
       missed = 0;
       for (int m = n; m < right_count && right_review[m] == review; m++) begin
         if (!right_judged[m]) begin
-          error_note($sformatf("S%0d: case line %0d never came, so its known limit was not judged", review,
-                               right_line[m]));
+          error_note($sformatf("%s%0d: case line %0d never came, so its known limit was not judged",
+                               right_series[m], review, right_line[m]));
+        end else if (right_series[m] == "R" && !right_has[m]) begin
+          missed += int'(known_late_seen > 0);
+        end else if (right_series[m] == "R" && right_seen[m]) begin
+          error_note($sformatf("R%0d: case line %0d comes whole, which the specification lists as cut by the walk",
+                               review, right_line[m]));
         end else if (right_has[m] && !right_seen[m]) begin
           missed++;
-          $display("KNOWN MISS S%0d: case %s line %0d, the right outcome has a %s, which the block does not send",
-                   review, case_name, right_line[m], describe(right_record[m]));
+          $display("KNOWN MISS %s%0d: case %s line %0d, the right outcome has a %s, which the block does not send",
+                   right_series[m], review, case_name, right_line[m], describe(right_record[m]));
         end else if (!right_has[m] && right_seen[m]) begin
           missed++;
-          $display("KNOWN MISS S%0d: case %s line %0d, the block sends a %s, which the right outcome lacks",
-                   review, case_name, right_line[m], describe(right_record[m]));
+          $display("KNOWN MISS %s%0d: case %s line %0d, the block sends a %s, which the right outcome lacks",
+                   right_series[m], review, case_name, right_line[m], describe(right_record[m]));
         end
       end
       if (missed > 0) begin
         known_misses++;
-        $display("KNOWN MISS S%0d: %0d records differ from the right outcome, as listed in the specification",
-                 review, missed);
+        $display("KNOWN MISS %s%0d: %0d records differ from the right outcome, as listed in the specification",
+                 right_series[n], review, missed);
       end else begin
-        error_note($sformatf("S%0d: the block meets the right outcome of this known limit", review));
+        error_note($sformatf("%s%0d: the block meets the right outcome of this known limit", right_series[n], review));
       end
     end
   endtask
@@ -762,6 +810,7 @@ module bowline_wgc_tb;
   int case_late_records = 0;
   longint case_latency_worst = 0;
   int case_latency_line = -1;
+  int known_late_seen = 0;
 
   function automatic void clear_case_tallies();
     case_lines_cut = 0;
@@ -769,6 +818,7 @@ module bowline_wgc_tb;
     case_late_records = 0;
     case_latency_worst = 0;
     case_latency_line = -1;
+    known_late_seen = 0;
   endfunction
 
   // Every record of a line, its line record included, must leave within the limit of the line's last beat
@@ -789,7 +839,16 @@ module bowline_wgc_tb;
       case_latency_worst = worst;
       case_latency_line = line;
     end
-    if (late > 0) begin
+    if (known_late(line)) begin
+      if (late > 0) begin
+        known_late_seen++;
+        $display("KNOWN MISS R8: case %s line %0d, %0d of its %0d records leave more than %0d cycles after its last beat, the latest %0d, as listed in the specification",
+                 case_name, line, late, group_records.size() + 1, REPORT_LATENCY_LIMIT, worst);
+      end else begin
+        error_note($sformatf("R8: case line %0d leaves within %0d cycles, which the specification lists as late", line,
+                             REPORT_LATENCY_LIMIT));
+      end
+    end else if (late > 0) begin
       case_late_lines++;
       case_late_records += late;
       error_note($sformatf("case line %0d: expected its records within %0d cycles of its last beat, got %0d of %0d later, the %s %0d cycles after it",

@@ -192,6 +192,9 @@ router's capacity, the placer's density and the clock-tree stage), ``grt_capacit
 at global route),
 ``eco_rounds.rst`` (the ECO stage on extracted wires, and the two marker counts),
 ``bench_tests.rst`` (known misses, a counter burst and a faulty-memory bench),
+``walk_waits.rst`` (where the walk waited for the lanes, and lanes that read ahead and
+probe, kept as a patch), ``gap_records.rst`` (gap records of every pair and widths
+across solid copper, kept as a patch),
 ``column_crossings.rst`` (where the nets across the west column come from, and trials
 at placement and global route to take them off the SRAMs) ``clean_signoff.rst``
 (``make signoff`` from a clean clone, and its sign-off run), ``clock_slew.rst``

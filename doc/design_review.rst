@@ -8,7 +8,10 @@ revised plan added the cases S1 to S6. Trial synthesis then showed that the desi
 far larger than planned, and that finding is entered as T1. The floorplan was then
 redesigned, and the faults of an intermediate sketch are entered as F1 to F3. The
 revised plan was reviewed in the same way by a reviewer who had no part in it, and its
-findings are F4 to F6. The table gives each case
+findings are F4 to F6. Three changes that the function's known limits asked for (lanes
+that read ahead, a larger alias table, and gap records of every pair with widths across
+solid copper) were reviewed the same way before they were built, and their findings are
+W1 to W8, A1 and G1 to G4. The table gives each case
 with its severity, the fix or the reason for none, and the bench run or flow run that
 covers it, and it says where that run has not been made yet. Bench runs are named by
 their ``+test`` value, and model tests are the unit tests of the Python model.
@@ -273,6 +276,97 @@ their ``+test`` value, and model tests are the unit tests of the Python model.
      - the linker's paths at the slow corner on the placed database of trial R2: worst
        -0.132 ns (``u_link.step_kind`` to ``u_link.above_due``), the label-table read to
        its register +1.13 ns
+   * - W1
+     - serious
+     - With look-ahead entries alone, a lane still drops one dead run a cycle and only
+       against the present checked run, so the 45° crosshatch keeps 261 waits a line and
+       lines 10 to 13 are still cut (cycle model of the walk).
+     - The lane drops a run that leaves the reach in the step's own cycle.
+     - run ``walk_waits``: the crosshatch waits at most 15 cycles a line and no line is
+       cut (trial, not landed)
+   * - W2
+     - serious
+     - Window lines of a bus of 8-pixel traces that ends, with 20 traces continuing, and a
+       second bus of 490 traces from the next line: lines of 510 runs wait about 377
+       cycles each, and line 12 is cut, since ``1,150 - n - m`` leaves 130 cycles.
+     - None inside lock step at this cost. The specification's known limit R8 states the
+       class.
+     - not covered by a testbench case yet
+   * - W3
+     - serious
+     - A deadline cut 1,700 cycles after the last beat does not bound latency, since the
+       linker still visits every run of line ``y-1`` after a cut: 2,431 cycles in the
+       worst frame of the cycle model.
+     - The deadline was left out. Latency at the end of a frame is part of known limit R8.
+     - case ``walk_latency`` (its last line, listed as late)
+   * - W4
+     - serious
+     - The proposal left open when probes take the read port, and every reading of it
+       cut at least one of the request's images.
+     - Probes go out while the lane is not ready, 16 runs apart, and their verdict is
+       registered before it flushes the lane.
+     - run ``walk_waits``: no image of the request cut (trial, not landed)
+   * - W5
+     - moderate
+     - The latency image repeated over 24 lines waits about 610 cycles a line and falls
+       behind until lines 16 to 19 are cut.
+     - None inside lock step. Known limit R8.
+     - run ``walk_waits``: 21-line frames cut 7 and 13 lines
+   * - W6
+     - serious
+     - The added cells break the placement bound of the outline of RTL freeze.
+     - None yet. The change waits for room in the outline.
+     - run ``walk_waits``: 72.7% placed against 72%
+   * - W7
+     - minor
+     - A probe at an index at or past the line's run count reads a stale run of the line
+       stored seven lines earlier and can skip real runs.
+     - Not yet checked in the trial's RTL.
+     - not covered
+   * - W8
+     - moderate
+     - A deadline cut turns a latency miss into lost checks of a line of at most 512 runs.
+     - The deadline was left out.
+     - none needed
+   * - A1
+     - serious
+     - 250 nested inverted U's whose right legs end above no run of the line before a
+       plane: the plane's line makes 249 joins, and legs 4,000 columns east meet the
+       lanes later in the same line with stale labels, so every lane must resolve any of
+       about 250 joins of the line at one lookup a cycle. Holding them takes about 8,000
+       flops, more than the outline has room for, and no SRAM of the list has a port for
+       a label map.
+     - None. The alias table stays at 32 entries, and the known limit S4 states its
+       capacity with a comb of 60 fingers, a crosshatch and a renewal burst.
+     - model tests ``test_comb_of_sixty_keeps_gap_checks``,
+       ``test_crosshatch_keeps_gap_checks`` and ``test_renewal_burst_keeps_gap_checks``
+       (expected failures)
+   * - G1
+     - serious
+     - Reporting every gap pair that no touching pair beats, the peak case at limits 400
+       and 100 makes 1,534 records on four lines and the ``window`` case up to 1,523, more
+       than a slot carries, so lines behind them are cut.
+     - Not built into the trial, which lowered the peak case's gap limit. At most two gap
+       records a run is the suggested fix.
+     - run ``gap_records`` (trial, not landed)
+   * - G2
+     - serious
+     - The added cells break the placement bound.
+     - None yet. The trial waits for room in the outline.
+     - run ``gap_records``: 61.2% of the free area at synthesis
+   * - G3
+     - moderate
+     - A 45° trace beside a diagonal row of pads: the trace's run is the fifth in reach
+       of lanes 1 to 4, so the width check across the lines between finds no cover and
+       the trace's width is no longer reported.
+     - Not built. Take the cover from all eight runs in reach.
+     - not covered
+   * - G4
+     - minor
+     - Vertical traces 3 pixels apart with specks beside them: one gap is reported twice,
+       at ``k = 0`` and ``k = 4``, because a run between is not a candidate.
+     - Not built.
+     - not covered
    * - T1
      - serious
      - At depth 6 the trial netlist has 75,582 cells, about 2.3 times the planned 33,000.

@@ -118,9 +118,10 @@ west pins, so the chip must deliver the pixel inputs within 5.65 ns and take
 ``pix_tready`` within the same. ``pix_tready`` and the ``dfx_*`` outputs come straight
 from registers at their edge. Each input and output port meets one buffer at its pin,
 put in by the placement stage, so the port timing does not depend on where the logic
-behind it lands. The clock ports are left to the tree. The last full sign-off run
-(``signoff_eco``) was made before these buffers and counted 130 ports without one, so
-the release run must confirm them.
+behind it lands. The clock ports are left to the tree. On the final database of
+release 1.1, 177 of the 216 signal ports meet one buffer and 11 meet one delay cell that
+hold repair chose, the four response outputs come from tie cells, and the 24 inputs that
+no register reads meet nothing.
 
 Supply taps
 -----------
@@ -154,21 +155,22 @@ edge crosses a TopMetal2 shape of the other rail, or when a tap lies more than 4
 from its planned x.
 
 The current per tap is reported by the hand-off in ``bowline_wgc_em.rpt`` at 1.25 times
-peak load. The figures below are from ``make handoff`` in run ``flow_f``, the release run,
-on its final database, which is not signed off (``runs/flow_f.rst``).
+peak load. The figures below are from ``make handoff`` on the final database of release
+1.1, rebuilt from a clean clone as run ``flow_j``, which is not signed off
+(``runs/flow_j.rst``).
 
 =====  ======  ==============================  ======================
 rail   edge    tap x (um)                      mA at 1.25x
 =====  ======  ==============================  ======================
-VDD    north   381.90, 1,281.90, 2,091.90      15.19, 15.17, 15.61
-VDD    south   651.90, 1,911.90                22.15, 25.42
-VSS    north   426.90, 1,236.90, 2,136.90      15.42, 15.58, 16.09
-VSS    south   606.90, 1,866.90                20.62, 25.83
+VDD    north   381.90, 1,281.90, 2,091.90      15.32, 15.41, 15.94
+VDD    south   651.90, 1,911.90                22.47, 25.71
+VSS    north   426.90, 1,236.90, 2,136.90      15.59, 15.81, 16.40
+VSS    south   606.90, 1,866.90                20.92, 26.12
 =====  ======  ==============================  ======================
 
-The taps carry 93.53 mA (VDD) and 93.54 mA (VSS), against the 93.54 mA that is 1.25
-times the current of the 89.79 mW that run ``flow_f`` measured at peak load on the
-typical corner, at 1.2 V. The south taps carry more than the north ones.
+The taps carry 94.86 mA (VDD) and 94.85 mA (VSS) of the 94.90 mA that is 1.25 times the
+current at peak load on the typical corner, at 1.2 V. The south taps carry more than the
+north ones.
 
 IR drop and current density
 ---------------------------
@@ -185,20 +187,21 @@ using the block's measured figure where it is known and its 2% where a bound is 
 =====================================  ================  ================  ====================
 figure at 1.25 times peak load         VDD               VSS               limit
 =====================================  ================  ================  ====================
-worst static drop                      7.74 mV (0.64%)   8.69 mV (0.72%)   24 mV (2%)
-worst current density                  47.2% of the      48.7% of the      70% of the DC limit
+worst static drop                      6.44 mV (0.54%)   7.55 mV (0.63%)   24 mV (2%)
+worst current density                  41.6% of the      42.8% of the      70% of the DC limit
                                        allowed           allowed
 =====================================  ================  ================  ====================
 
-These figures come from ``make handoff`` in run ``flow_f``, the release run. The worst
-drop and the worst current density of both rails are on Metal1 rails.
+These figures come from ``make handoff`` on release 1.1's final database (run
+``flow_j``). The worst drop and the worst current density of both rails are on Metal1
+rails.
 
 Scan
 ----
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced to
-one flop. Run ``signoff_eco`` has 1,499 flops in one chain and 1,498 in each of the
-others, and one lockup latch (``sg13g2_dllrq_1``, open while ``s_axil_aclk`` is low) in
+one flop. Release 1.1 has 1,499 flops in one chain and 1,498 in each of the others,
+and one lockup latch (``sg13g2_dllrq_1``, open while ``s_axil_aclk`` is low) in
 the one chain that passes from the ``s_axil_aclk`` flops to the ``clk`` flops. The SRAMs
 are not in the chains, since memory BIST tests them. The chain order is in the hand-off
 netlist.
@@ -213,7 +216,7 @@ there, which also covers a capture at the shift rate (``test_mode`` at 1, ``scan
 0). A capture at speed is not timed. A load or unload takes 1,499 shift cycles. In
 functional use ``scan_en`` and ``test_mode`` must be held at 0, which is how the
 ``func`` mode is timed. ``make scan-shift-final`` simulates a shift through each chain
-of the final database, and passed in run ``signoff_eco``.
+of the final database, and passed on release 1.1 (run ``flow_i``).
 
 Memory BIST
 -----------
@@ -283,16 +286,18 @@ netlist is simulated with the kit's cell models and no delays except 100 ps from
 output at every flop and latch, so the run checks function and not timing.
 ``make bist-netlist BIST_NETLIST=file`` runs the same simulation on any netlist of the
 block. The sign-off's gate-level simulation also runs the testbench's ``bist`` run on the
-final netlist, with fault-free memories and the invert bit, and passed in run
-``signoff_eco``.
+final netlist, with fault-free memories and the invert bit, and passed on release 1.1
+(run ``flow_i``).
 
 The four runs pass on the RTL of commit ``d80e556`` in 16 s. In Icarus they pass on two
 netlists of that commit written from the flow's databases: the placed netlist with its
 scan chains (91,055 cells) in 67 s, and the clock-tree netlist (96,759 cells, 4,119 of
 them clock buffers) in 84 s, each build included and with the four runs side by side.
-They have not run on a final netlist yet, because the final database of run ``flow_i``
-(release 1.1) was not at hand where they were run. The next ``make handoff`` runs them
-on its final netlist, and its log is the hand-off's result.
+On the final netlist of release 1.1 (run ``flow_j``, 177,192 cells with the fill and
+tap cells) the four runs pass in 57 s side by side. Each run ends 10,246 to 10,249
+cycles after its request, the fault-free runs with ``MBIST_FAIL`` 0 and ``mbist_fail``
+0, and the stuck cells with ``MBIST_FAIL`` 0x0020 (``rb3``) and 0x0400 (``lt1``) and
+``mbist_fail`` 1.
 
 Hand-off views
 --------------
@@ -380,19 +385,25 @@ with ``k >= 1`` does not look at the lines between the two runs, so two arms of 
 can show a width across background (S6). A shallow diagonal trace two lines thick is not
 measured vertically.
 
-Two window lines dense in different halves of the line can overrun the walk's budget. A
-probe outside the testbench found a second pattern that overruns, six lines of 512 runs,
-a blank line and then two lines of copper over columns 0 to 15,399 followed by 493
-one-pixel runs at a 2-pixel pitch. The second of those lines is cut at column 16,227
-with 414 runs. No test holds this case yet. Software sees every line whose check was cut
-short, since the line record carries its ``overflow``, ``overrun`` and ``alias`` flags
-and ``OVERFLOW_LINES``, ``OVERRUN_LINES`` and ``ALIAS_OVERFLOW_LINES`` count them.
+Lines of at most 512 runs can overrun the walk's budget when the window lines are denser
+than the checked line in some region, as in a 45° crosshatch or lines of 500 runs that
+change pitch from one line to the next, and the records of the last lines of a frame can
+then leave later than 2,400 cycles after their last beat (known limit R8 of the
+specification, with the testbench cases that show it). Software sees every line whose
+check was cut short, since the line record carries its ``overflow``, ``overrun`` and
+``alias`` flags and ``OVERFLOW_LINES``, ``OVERRUN_LINES`` and ``ALIAS_OVERFLOW_LINES``
+count them. A line of more than 512 runs carries ``overflow`` whether the 512-run limit
+or the walk cut it.
 
 Status
 ------
 
 The block is not signed off. The README's table of targets against measured results
 gives the current status, and each target still missed stands in ``signoff/pending``
-with its figure. Release 1.0 is the final database of run ``flow_f`` (``runs/release_1.0.rst``),
-which is not signed off, and the supply figures above come from its ``make handoff``;
-the other figures named from run ``signoff_eco`` rest on that run's flow.
+with its figure. Release 1.1 is the final database of run ``flow_i``
+(``runs/release_1.1.rst``), which is not signed off. Its layout was rebuilt from a clean
+clone as run ``flow_j`` with the same figures, and the supply, port and BIST figures above
+come from that rebuild's ``make handoff``. The RTL has changed since release 1.1 (BIST
+requests around ``rst_n`` and the ``overflow`` flag of lines cut early), and no layout
+of the present RTL has been made yet, so its behaviour at the ports is that of the
+specification and interface, and the release's netlist does not have these mends.

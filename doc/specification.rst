@@ -309,9 +309,11 @@ the request.
 Known limits
 ------------
 
-These are listed here because the function above leaves them out on purpose. Three of
-them are cases of the design review (S3, S4 and S6), and each of those has a model test
-that asserts the right outcome and a testbench case that shows the miss.
+These are listed here because the function above leaves them out or the block falls
+short of it. Three of them are cases of the design review (S3, S4 and S6), and each of
+those has a model test that asserts the right outcome and a testbench case that shows the
+miss. A fourth (R8) is a limit of the walk, which the model does not have, and its
+testbench cases list the lines that it cuts or delays.
 
 * At most four window runs per lane and checked run are compared (window candidates).
 * A run reports only its smallest gap and its smallest width, so a second defect along

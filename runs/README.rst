@@ -103,6 +103,14 @@ flow_i                note 20  ECO        -2.507    -199.1    -0.167  --        
 flow_i                note 20  sign-off   -2.507    -199.1    -0.167  --        1      1.662     77,262   --
 trial_e4              note 20  ECO        -10.208   -1,102    +0.093  --        31     --        77,262   --
 trial_e5              note 20  ECO        -8.896    -461.1    +0.136  --        57     --        77,262   --
+flow_j                note 21  GRT        -0.568    -1.643    -0.393  0         --     --        77,262   --
+flow_j                note 21  ECO        -2.507    -199.1    -0.167  --        81     --        77,262   --
+trial_rc              note 21  placement  -0.191    --        --      --        --     --        77,262   --
+trial_rc              note 21  CTS        -0.400    -4.694    -0.111  --        --     --        77,262   98,668
+trial_rc              note 21  GRT        -1.444    -26.13    -0.470  0         --     --        77,262   --
+place_c6a264f         note 21  placement  +0.064    --        --      --        --     --        78,033   --
+walk_place            note 21  placement  +0.048    --        --      --        --     --        82,885   --
+rules_place_c         note 21  placement  -0.617    -8.912    --      --        --     --        93,906   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -282,3 +290,12 @@ change needs a reason from a report, a review or a failing test.
     on, run by hand on ``flow_i``'s routed database (six and twelve threads), E5 with the
     hold repair alone and a bound on legal displacement; their rows give the last
     repair's own figures, which the stage then undid. Hold figures are the slow corner's.
+
+21. Run ``flow_j`` is ``make grt``, ``make eco`` and ``make finish`` from a clean clone of
+    ``ea7399d``, release 1.1's RTL and flow, with the figures of run ``flow_i``
+    (``flow_j.rst``). Trial RC is its placement, clock-tree and global-route stages with
+    the wire capacitance fitted to its extraction. Run ``place_c6a264f`` is ``make place``
+    of the RTL with the BIST and overflow mends in the outline of RTL freeze (68.2% placed),
+    ``walk_place`` the same with the lanes that read ahead merged in (72.7%,
+    ``walk_waits.rst``), and ``rules_place_c`` the gap-record trial on a die sized again
+    for its cells (``gap_records.rst``).

@@ -359,8 +359,9 @@ testbench cases list the lines that it cuts or delays.
   (a line of one-pixel runs over columns 8,192 to 9,215 and one over 0 to 1,023 in the
   window), window lines of 500 to 512 runs that are denser than the checked line in some
   region, such as lines of 8-pixel runs at a 16-pixel pitch followed by 4-pixel runs at
-  an 8-pixel pitch, a 45° crosshatch, or copper over most of a line followed by one-pixel
-  runs at a 2-pixel pitch, overrun as well. Testbench cases ``overrun_r8``,
+  an 8-pixel pitch, a 45° crosshatch, copper over most of a line followed by one-pixel
+  runs at a 2-pixel pitch, or a bus of 8-pixel traces that ends where a second bus
+  begins, overrun as well. Testbench cases ``overrun_r8``,
   ``walk_capped``, ``walk_zero`` and ``walk_latency`` in run ``overrun_r8`` hold these
   images. Their case files list each line that the walk cuts and each line whose records
   leave late, the run prints each of them as a known miss, and a listed line that comes

@@ -338,6 +338,14 @@ def crosshatch_frame() -> list[list[tuple[int, int]]]:
     return [canvas.runs(y) for y in range(canvas.height)]
 
 
+def bus_handover_frame() -> list[list[tuple[int, int]]]:
+    """A bus of 512 traces that ends on line 6 but for every 25th trace, and a bus of 490 traces from line 7."""
+    east = spaced_runs(8192, 16, 8, 512)
+    continuing = east[::25]
+    west = spaced_runs(0, 16, 8, 490)
+    return [east] * 7 + [west + continuing] * 8
+
+
 def overflow_cut_frame() -> list[list[tuple[int, int]]]:
     """Lines of 690 runs below the two dense window lines of review case R8, dense only beyond column 14,000."""
     busy = spaced_runs(128, 256, 4, 40) + spaced_runs(14000, 2, 1, 650)
@@ -359,7 +367,7 @@ def walk_capped_case() -> Case:
 
 
 def walk_zero_case() -> Case:
-    frames = [review_r8_frame(), east_then_fine_frame(), crosshatch_frame()]
+    frames = [review_r8_frame(), east_then_fine_frame(), crosshatch_frame(), bus_handover_frame()]
     canvas = frames_canvas(frames, [TRAILING_BLANK_LINES] * len(frames))
     return known_walk_limits(make_case(canvas, gap_sq=0, width_sq=0), "walk_zero")
 
@@ -374,7 +382,7 @@ def walk_overflow_case() -> Case:
 WALK_CUT_LINES = {
     "overrun_r8": [3, 4, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 21, 22, 23, 25, 26, 27, 29, 30, 31, 33, 34, 35, 37],
     "walk_capped": [8, 19, 20, 27, 28, 29, 30, 31],
-    "walk_zero": [4, 5, 6, 7, 20, 21, 22, 23, 38, 39, 40, 41],
+    "walk_zero": [4, 5, 6, 7, 20, 21, 22, 23, 38, 39, 40, 41, 65, 66, 67, 68, 69],
     "walk_latency": [4, 5, 6],
 }
 WALK_LATE_LINES = {

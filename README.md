@@ -78,7 +78,7 @@ clone of commit `c76c830`.
 |---|---|---|---|
 | Throughput (`bench_line_cycles`, peak run) | at most 1,150 cycles a line | 1,150 | met |
 | Report latency (`bench_max_report_latency_cycles`) | at most 2,400 cycles | 2,565, the last line of case `walk_latency` (known limit R8); 567 in every run without it | open |
-| Lines of at most 512 runs checked whole | no overrun | 52 lines of the change request's images cut by the walk, listed as known misses (known limit R8) | open, see `runs/walk_waits.rst` |
+| Lines of at most 512 runs checked whole | no overrun | 57 lines of the change request's images and of the review's bus case cut by the walk, listed as known misses (known limit R8) | open, see `runs/walk_waits.rst` |
 | Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -2.507 ns, 489 endpoints, TNS -199 ns (run `flow_i`; `flow_f`: -1.700 ns, TNS -133 ns) | open |
 | Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | -0.167 ns slow (67 endpoints), -0.138 ns fast (175) (run `flow_i`; `flow_f`: -0.221 ns) | open |
 | Pixel input and `pix_tready` budget | 5.65 ns | in the SDC; timed within the setup figure | open |

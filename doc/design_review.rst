@@ -291,7 +291,7 @@ their ``+test`` value, and model tests are the unit tests of the Python model.
        cycles each, and line 12 is cut, since ``1,150 - n - m`` leaves 130 cycles.
      - None inside lock step at this cost. The specification's known limit R8 states the
        class.
-     - case ``walk_zero`` in run ``overrun_r8``: lines 8 to 12 of its bus frame are cut,
+     - case ``walk_overflow`` in run ``overrun_r8``: lines 8 to 12 of its bus frame are cut,
        listed as known misses
    * - W3
      - serious

@@ -361,8 +361,8 @@ testbench cases list the lines that it cuts or delays.
   region, such as lines of 8-pixel runs at a 16-pixel pitch followed by 4-pixel runs at
   an 8-pixel pitch, a 45° crosshatch, copper over most of a line followed by one-pixel
   runs at a 2-pixel pitch, or a bus of 8-pixel traces that ends where a second bus
-  begins, overrun as well. Testbench cases ``overrun_r8``,
-  ``walk_capped``, ``walk_zero`` and ``walk_latency`` in run ``overrun_r8`` hold these
+  begins, overrun as well. Testbench cases ``overrun_r8``, ``walk_capped``,
+  ``walk_zero``, ``walk_overflow`` and ``walk_latency`` in run ``overrun_r8`` hold these
   images. Their case files list each line that the walk cuts and each line whose records
   leave late, the run prints each of them as a known miss, and a listed line that comes
   whole or in time fails the run.
@@ -376,7 +376,7 @@ other, so a block that follows the rules passes the run. The case files also lis
 records that the right outcome has or lacks. For every difference the run prints a line
 that starts with ``KNOWN MISS`` and the review case, then one summary line for the case,
 and at its end the number of known limits missed (2 in run ``shapes``, 1 in run
-``labels`` and 4 in run ``overrun_r8``). A line that the walk cuts as listed is held to
+``labels`` and 5 in run ``overrun_r8``). A line that the walk cuts as listed is held to
 the model's records of its kept runs, and the lines of the window after it may lack
 records of the model, since the lanes skip pairs that span a cut line. These lines do not fail the run. A known limit whose right outcome is met
 fails the run, because the block then differs from the model and this list must change.

@@ -367,14 +367,15 @@ def walk_capped_case() -> Case:
 
 
 def walk_zero_case() -> Case:
-    frames = [review_r8_frame(), east_then_fine_frame(), crosshatch_frame(), bus_handover_frame()]
+    frames = [review_r8_frame(), east_then_fine_frame(), crosshatch_frame()]
     canvas = frames_canvas(frames, [TRAILING_BLANK_LINES] * len(frames))
     return known_walk_limits(make_case(canvas, gap_sq=0, width_sq=0), "walk_zero")
 
 
 def walk_overflow_case() -> Case:
-    canvas = frames_canvas([overflow_cut_frame()], [TRAILING_BLANK_LINES])
-    return make_case(canvas, gap_sq=0, width_sq=0)
+    frames = [overflow_cut_frame(), bus_handover_frame()]
+    canvas = frames_canvas(frames, [TRAILING_BLANK_LINES] * len(frames))
+    return known_walk_limits(make_case(canvas, gap_sq=0, width_sq=0), "walk_overflow")
 
 
 # Lines of at most 512 runs that the walk cuts, and lines whose records leave later than 2,400 cycles, as the
@@ -382,8 +383,9 @@ def walk_overflow_case() -> Case:
 WALK_CUT_LINES = {
     "overrun_r8": [3, 4, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 21, 22, 23, 25, 26, 27, 29, 30, 31, 33, 34, 35, 37],
     "walk_capped": [8, 19, 20, 27, 28, 29, 30, 31],
-    "walk_zero": [4, 5, 6, 7, 20, 21, 22, 23, 38, 39, 40, 41, 65, 66, 67, 68, 69],
+    "walk_zero": [4, 5, 6, 7, 20, 21, 22, 23, 38, 39, 40, 41],
     "walk_latency": [4, 5, 6],
+    "walk_overflow": [21, 22, 23, 24, 25],
 }
 WALK_LATE_LINES = {
     "walk_latency": [16],

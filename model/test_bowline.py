@@ -606,7 +606,8 @@ def test_walk_cases_overflow_only_where_meant():
     assert [len(line.runs) for line in case.lines[2:8]] == [690] * 6
     flags = [group[-1]["overflow"] for group in
              ([decode(record) for record in group] for group in check(case.lines, case.settings))]
-    assert flags == [0, 0] + [1] * 6 + [0] * cases.TRAILING_BLANK_LINES
+    bus_lines = len(cases.bus_handover_frame()) + cases.TRAILING_BLANK_LINES
+    assert flags == [0, 0] + [1] * 6 + [0] * cases.TRAILING_BLANK_LINES + [0] * bus_lines
 
 
 def test_alias_case_fills_and_overflows_the_table():

@@ -141,5 +141,5 @@ Not settled
   the lists of known cut lines in ``model/cases.py`` held only case line 6 of
   ``walk_latency``, the last line of its frame of 320 dense runs, which run
   ``overrun_r8`` printed as its one known miss. The mutant and coverage checks were not
-  run on the walk's RTL, and neither was the bus frame of case ``walk_zero``, which came
+  run on the walk's RTL, and neither was the bus frame of case ``walk_overflow``, which came
   later from the design review (finding W2).

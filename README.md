@@ -97,7 +97,7 @@ clone of commit `c76c830`.
 | Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles (run `flow_i`) | met at RTL |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors (`rtl/bw_mem_rb.sv:31`, `rtl/bw_link.sv:802`) change no port or register by the reasoning in `runs/bench_tests.rst`, which the check's proof did not settle | met |
-| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL; 24 of 24 on the synthesized and final netlists of release 1.1 (run `flow_i`); known misses: S3 and S6 in run `shapes`, S4 in `labels`, R8 in four cases of `overrun_r8` | met |
+| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL; 24 of 24 on the synthesized and final netlists of release 1.1 (run `flow_i`); known misses: S3 and S6 in run `shapes`, S4 in `labels`, R8 in five cases of `overrun_r8` | met |
 | Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database (run `flow_i`) | met |
 
 ## Closed and open

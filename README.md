@@ -72,7 +72,7 @@ Layout, sign-off and global-route figures come from run `flow_i` (`make signoff`
 clean clone of commit `464947e`, `runs/flow_i.rst`, the RTL of release 1.1), with the
 project's own checks and the hand-off checks from the same `make signoff`. Bench,
 coverage, mutant and placement figures of the present RTL come from `make ci` on a clean
-clone of commit `c76c830`.
+clone of commit `5455733` (20 minutes, empty HOME).
 
 | target | limit | measured | status |
 |---|---|---|---|

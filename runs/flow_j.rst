@@ -106,3 +106,9 @@ place of the platform's values in those stages::
 
 The repairs now see the heavier wires and add 1.3 points of area at placement, and
 global route reports -1.444 ns where it reported -0.568 ns with the platform's values.
+
+Its route stage left 1,321 router markers (300 in run ``flow_j``), and the extracted
+route database gives -1.83 ns setup at the slow corner (TNS -47.9 ns) against -2.51 ns
+(TNS -200 ns), with the extractor's fetch logic now worst. The trial stopped there: the
+ECO stage, hold and sign-off were not run on it, so the fitted values stay a trial until
+a full run shows their markers and hold.

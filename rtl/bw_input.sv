@@ -88,32 +88,30 @@ module bw_input (
   logic        clear;
 
   logic        previous_pixel;
+  logic        write_first;
   logic [31:0] word_starts;
   logic        count_valid;
   logic        count_buffer;
   logic        count_first;
-  logic [5:0]  count_word;
+  logic [4:0]  count_low;
+  logic [4:0]  count_high;
   logic [9:0]  line_starts;
   logic [9:0]  starts_total;
 
-  function automatic logic [5:0] count_ones(input logic [31:0] bits);
-    logic [15:0][1:0] pairs;
-    logic [7:0][2:0]  quads;
-    logic [3:0][3:0]  octets;
-    logic [1:0][4:0]  halves;
-    for (int i = 0; i < 16; i++) begin
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int i = 0; i < 8; i++) begin
       pairs[i] = {1'b0, bits[2 * i]} + {1'b0, bits[2 * i + 1]};
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 4; i++) begin
       quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 2; i++) begin
       octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
     end
-    for (int i = 0; i < 2; i++) begin
-      halves[i] = {1'b0, octets[2 * i]} + {1'b0, octets[2 * i + 1]};
-    end
-    return {1'b0, halves[0]} + {1'b0, halves[1]};
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
   endfunction
 
   // west pin register
@@ -257,14 +255,16 @@ module bw_input (
   always_ff @(posedge clk) begin
     write_buffer <= target;
     write_address <= word_address;
+    write_first <= word_address == 9'd0;
     write_data <= word;
   end
 
   // run starts per line
   // We count the run starts of every stored word, so that a line of more than 512 runs is flagged even where the
   // extractor stops before run 512. The count works from the write register in two stages to stay off the pixel
-  // path, and a flag settles two cycles after its line's last word is written.
-  assign word_starts = write_data & ~{write_data[30:0], previous_pixel & (write_address != 9'd0)};
+  // path: the first counts each half word's starts, the second adds both to the line's total. A flag settles two
+  // cycles after its line's last word is written.
+  assign word_starts = write_data & ~{write_data[30:0], previous_pixel & ~write_first};
 
   always_ff @(posedge clk) begin
     if (!resetn) begin
@@ -279,12 +279,13 @@ module bw_input (
       previous_pixel <= write_data[31];
     end
     count_buffer <= write_buffer;
-    count_first <= write_address == 9'd0;
-    count_word <= count_ones(word_starts);
+    count_first <= write_first;
+    count_low <= count_ones(word_starts[15:0]);
+    count_high <= count_ones(word_starts[31:16]);
   end
 
   // The count stops at 513, which is all that the flag needs.
-  assign starts_total = (count_first ? 10'd0 : line_starts) + {4'd0, count_word};
+  assign starts_total = (count_first ? 10'd0 : line_starts) + {5'd0, count_low} + {5'd0, count_high};
 
   always_ff @(posedge clk) begin
     if (!resetn) begin

@@ -111,6 +111,15 @@ trial_rc              note 21  GRT        -1.444    -26.13    -0.470  0         
 place_c6a264f         note 21  placement  +0.064    --        --      --        --     --        78,033   --
 walk_place            note 21  placement  +0.048    --        --      --        --     --        82,885   --
 rules_place_c         note 21  placement  -0.617    -8.912    --      --        --     --        93,906   --
+flow_k                183ea96  placement  +0.064    --        --      --        --     --        78,033   --
+flow_k                183ea96  CTS        -2.867    -15.47    -0.101  --        --     --        78,033   97,414
+flow_k                183ea96  GRT        -2.665    -15.30    -0.549  0         --     --        78,033   --
+trial_rc2             note 22  placement  -0.168    -4.760    --      --        --     --        78,033   --
+trial_rc2             note 22  CTS        -2.758    -16.71    -0.170  --        --     --        78,033   --
+trial_rc              note 22  ECO        -1.826    -49.54    -0.591  --        262    --        77,262   --
+flow_l                dcfea75  placement  -0.074    -0.256    --      --        --     --        78,676   --
+flow_l                dcfea75  CTS        -0.160    -0.963    +0.045  --        --     --        78,676   97,936
+flow_l                dcfea75  GRT        -1.276    -57.23    -0.711  8         --     --        78,676   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -214,19 +223,25 @@ on an empty build folder, and the antenna step with diodes only) and ``flow_e.rs
 checks mended on ``flow_d``'s final database), ``flow_f.rst`` (placement windows, the ECO on corner
 parasitics, release 1.0), ``flow_h.rst`` (TopMetal1 tracks as the router uses them, and
 the pixel channel's mouth at global route) and ``flow_i.rst`` (TopMetal2 for signals, and
-the first sign-off run on the true TopMetal1 tracks), and ``release_1.1.rst`` (the
-release of run ``flow_i``'s database).
+the first sign-off run on the true TopMetal1 tracks), ``release_1.1.rst`` (the
+release of run ``flow_i``'s database), ``flow_j.rst`` (release 1.1 rebuilt, its hand-off,
+and the flow's wire capacitance against extraction) and ``flow_k.rst`` (the first layouts
+of the BIST and overflow mends, the run-start count's path, and trial RC through the ECO
+stage).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``5d541c1``, the last commit that changed ``rtl/``. The runs
-since then (``route_first.rst``) called for floorplan and flow changes only: the worst
+The RTL was frozen at commit ``5d541c1``. The runs after it (``route_first.rst``) called
+for floorplan and flow changes only: the worst
 paths at global route are wire-bound (a clock gate's enable net across the spine in the 80 um run, and
 ``rb6``'s read data to its collar in the 110 um run), not logic depth. The outline at freeze is the one that
 the 53% rule gives from the synthesized cell area of 1,175,109 um²: a die of 2,524.92 by
 1,683.28 um (4,250,147 um², 3:2) with a core of 2,501.76 by 1,659.42 um. Any later RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. Since then the RTL has
+changed for the BIST requests around ``rst_n`` (``a63ff1d``), the ``overflow`` flag of
+lines that the walk cuts (``10bcd81``) and the timing of its run-start count
+(``dcfea75``, ``flow_k.rst``), all in the same outline.
 
 15. The clock-tree stage of ``3d92ef3`` with ``flow/buffer_chains.tcl``'s removal step
     right after the hold repair, and the global-route stage of ``3d92ef3``, run by hand
@@ -299,3 +314,10 @@ change needs a reason from a report, a review or a failing test.
     ``walk_place`` the same with the lanes that read ahead merged in (72.7%,
     ``walk_waits.rst``), and ``rules_place_c`` the gap-record trial on a die sized again
     for its cells (``gap_records.rst``).
+
+22. Run ``flow_k`` is ``make signoff`` from a clean clone of ``183ea96``, stopped by hand
+    in its route stage (``flow_k.rst``). ``trial_rc2`` is its placement and clock-tree
+    stages with the fitted wire capacitance of trial RC, from its grid database, stopped
+    in global route. The ``trial_rc`` ECO row is ``make eco`` on trial RC's routed database.
+    Run ``flow_l`` is ``make signoff`` from a clean clone of ``dcfea75``, stopped by the
+    global-route stage's overflow check.

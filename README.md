@@ -23,7 +23,7 @@ layout from a clean clone of `ea7399d` with the same figures at every stage, and
 `make handoff` gave the release's hand-off reports and the memory BIST simulation on its
 final netlist, which passes all four runs.
 
-The RTL has changed since release 1.1, and no layout of it has been made yet:
+The RTL has changed since release 1.1, and no layout of it has been routed yet:
 
 - A `MBIST_START` or `CLEAR` written while the `clk` domain is in reset is held and
   passed on after the reset, and an edge of `mbist_start` in the first cycle after the
@@ -31,6 +31,18 @@ The RTL has changed since release 1.1, and no layout of it has been made yet:
 - The input stage counts each stored line's runs, so a line of more than 512 runs carries
   `overflow` and counts in `OVERFLOW_LINES` even when the walk cuts it first (commit
   `10bcd81`).
+- That count works in two half-word counts, a stage apart from the line's total (commit
+  `dcfea75`).
+
+The first layout of the first two changes, run `flow_k` (`runs/flow_k.rst`, a clean
+clone of `183ea96`), was stopped before detailed routing. Its clock-tree stage ended at
+-2.867 ns and its global route at -2.665 ns, with no overflow, every failing endpoint on
+the new count's 32-bit population count. Commit `dcfea75` splits that count and gains
+1.5 ns on it in the synthesized netlist. Run `flow_l`, `make signoff` from a clean clone
+of `dcfea75`, then placed at -0.074 ns and 68.3% of the free area and ended the clock-tree
+stage at -0.160 ns with hold met at both corners, but its global route overflows by 8
+tracks, so the stage stopped, at -1.276 ns setup and -0.711 ns hold. Release 1.1 had no
+overflow and -0.568 ns there. The cause is not yet found.
 
 `scan_en` is now timed at sign-off in the `shift` mode as a data input with 40% of the
 shift clock, and the flow's multicycle on the test pins counts three cycles of `clk`
@@ -40,7 +52,7 @@ final netlist, by register and by pin, with good memories and with a stuck cell.
 
 Three mends of the function's known limits are built as trials but have not landed,
 because the locked outline has no room for them. The placed design of the present RTL
-takes 68.2% of the free area, against a bound of 72% that leaves room for the clock
+takes 68.3% of the free area, against a bound of 72% that leaves room for the clock
 tree, the hold buffers and the diodes within the 80% that a routed database may take.
 
 - Lanes that read one run ahead and skip runs out of reach cut no line of the change
@@ -64,7 +76,11 @@ average and 0.194 fF/um on Metal5, and the sign-off adds 12% at the slow corner.
 the extracted capacitance, the placement estimate on run `flow_j`'s routed database gave
 -2.44 ns where the extracted wires give -2.51 ns, against -1.03 ns with the flow's
 values (`runs/flow_j.rst`). The worst paths are the input stage's word count and the
-extractor's fetch, which run through chains of one-drive gates over 1.2 mm.
+extractor's fetch, which run through chains of one-drive gates over 1.2 mm. Trial RC,
+release 1.1 placed and routed with the fitted capacitance, ends the ECO stage at
+-1.826 ns (TNS -49.5 ns) where run `flow_j` ends at -2.507 ns (TNS -199 ns), but with hold
+at -0.591 ns against -0.167 ns and 262 router markers against 81 (`runs/flow_k.rst`), so
+the flow keeps the platform's values until a run with the fitted values meets hold too.
 
 ## Targets and results
 
@@ -72,7 +88,7 @@ Layout, sign-off and global-route figures come from run `flow_i` (`make signoff`
 clean clone of commit `464947e`, `runs/flow_i.rst`, the RTL of release 1.1), with the
 project's own checks and the hand-off checks from the same `make signoff`. Bench,
 coverage, mutant and placement figures of the present RTL come from `make ci` on a clean
-clone of commit `5455733` (20 minutes, empty HOME).
+clone of commit `dcfea75` (28 minutes beside two flow runs, empty HOME).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -87,8 +103,8 @@ clone of commit `5455733` (20 minutes, empty HOME).
 | Test pins | 40% of their clock | `scan_en` timed as a data input in shift mode (16 ns of 40 ns): +18.9 ns setup on a placed database, not yet on a routed one, since run `flow_i` held it at 1; `test_mode` static, held by case analysis in both modes | open |
 | Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.503% (6.04 mV) on VSS at 91.07 mW in the sign-off; 0.63% on VSS at 1.25 times in the hand-off report (run `flow_i`) | met |
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 42.8% of that 70% (Metal1, VSS), every segment judged (run `flow_i`) | met |
-| Planned size | about 33,000 cells | 78,033 standard cells at depth 6 for the present RTL; 77,262 in run `flow_i` | open, see `runs/trial_synthesis.rst` |
-| Outline | 3:2, 53% of the free area at RTL freeze | 2,524.92 x 1,683.28 um, 53.07% at the floorplan, 67.8% placed, 75.04% on the final database (run `flow_i`, at most 80% on a routed database); the present RTL takes 53.7% and 68.2% placed | met |
+| Planned size | about 33,000 cells | 78,676 standard cells at depth 6 for the present RTL (commit `dcfea75`); 77,262 in run `flow_i` | open, see `runs/trial_synthesis.rst` |
+| Outline | 3:2, 53% of the free area at RTL freeze | 2,524.92 x 1,683.28 um, 53.07% at the floorplan, 67.8% placed, 75.04% on the final database (run `flow_i`, at most 80% on a routed database); the present RTL takes 53.7% and 68.3% placed | met |
 | Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair and antenna step, setup -0.568 ns, hold -0.393 ns (run `flow_i`, TopMetal2 open to signals) | overflow met; setup 0.14 ns outside the guide |
 | Detailed route | no router marker | route stage 300 markers, 81 after the ECO's antenna round; sign-off 47 shorts, 86 rule markers, 2 antenna nets (run `flow_i`) | open, see `runs/flow_i.rst` |
 | DRC and LVS | no marker, no mismatch | 1 DRC marker (M2.b); LVS 3 shorts (run `flow_i`) | open |
@@ -126,8 +142,9 @@ RTL, the report latency (2,565 cycles on the last line of case `walk_latency`). 
 at most 512 runs that the walk cuts (known limit R8), a second gap along a wide run
 (S3), the alias table's capacity (S4) and widths across background (S6) stay known
 limits of the specification: the mends of R8, S3 and S6 are built as trials but do not
-fit the outline, and no design of S4 does. No layout of the present RTL has been made,
-and the sign-off figure of the test pins comes with it. Setup is lost on the routed
+fit the outline, and no design of S4 does. No layout of the present RTL has been routed
+(run `flow_k`, of the RTL before `dcfea75`, stopped at global route), and the sign-off
+figure of the test pins comes with the first that is. Setup is lost on the routed
 wires, -0.568 ns at global route and -2.507 ns extracted, where the flow's wire
 capacitance is low. Hold is repaired on the routed wires only by the ECO's incremental
 last repair, which is off, since its reroute sent nets into detours of 0.5 to 1 pF in

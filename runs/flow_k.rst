@@ -111,7 +111,10 @@ release 1.1, but the global-route stage stopped on its own overflow check::
 The overflow is 4 tracks on Metal3, 2 on Metal5 and 2 on TopMetal2, one track a gcell.
 The worst setup path at global route is ``u_report.sent_line`` into
 ``u_report.u_overrun_lines.count[9]``, and the worst hold path ``u_report.fifo_write_data``
-into ``u_rf_lo``. Release 1.1 gave -0.568 ns and -0.393 ns there with no overflow (run
+into ``u_rf_lo``. The setup path is the carry of ``bw_counter``'s 32-bit saturating add,
+mapped as a ripple through 44 gates and 5 buffers from the event to the saturation select,
+the same structure as ``u_input.u_frame_errors``, which was worst on the placed walk trial
+(``walk_waits.rst``). Release 1.1 gave -0.568 ns and -0.393 ns there with no overflow (run
 ``flow_i``), on a placement that started at +0.004 ns. Why the same floorplan now leaves
 more setup and hold to the global route was not found in this run. The congestion map is
 fullest west of the line buffers, between them and the west column.

@@ -114,7 +114,12 @@ The worst setup path at global route is ``u_report.sent_line`` into
 into ``u_rf_lo``. The setup path is the carry of ``bw_counter``'s 32-bit saturating add,
 mapped as a ripple through 44 gates and 5 buffers from the event to the saturation select,
 the same structure as ``u_input.u_frame_errors``, which was worst on the placed walk trial
-(``walk_waits.rst``). Release 1.1 gave -0.568 ns and -0.393 ns there with no overflow (run
+(``walk_waits.rst``). A carry-select form of the counter, whose upper half increments from
+the count alone while the lower half adds the event, passed the testbench, but on its
+synthesized netlist (ideal clocks, no wires) the worst slack into the counters moved by
+-0.20 to +0.75 ns against ``dcfea75`` (2.04 to 2.78 ns from ``sent_line`` into
+``u_overrun_lines``, 2.37 to 2.17 ns into ``u_discarded_records``), since ABC rebuilds the
+adders either way. It did not land. Release 1.1 gave -0.568 ns and -0.393 ns there with no overflow (run
 ``flow_i``), on a placement that started at +0.004 ns. Why the same floorplan now leaves
 more setup and hold to the global route was not found in this run. The congestion map is
 fullest west of the line buffers, between them and the west column.

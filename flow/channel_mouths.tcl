@@ -3,14 +3,18 @@
 # Metal5. The TopMetal1 strap that crosses the mouth takes about 30 of its 616 west-east tracks with the landing
 # pads of its rail via stacks (the TopVia1 pad alone is 6 by 1.26 um on Metal5), and with true TopMetal1 tracks
 # the pixel channel's global route overflowed by 5 to 10 tracks in exactly that gcell column (trials K1 and K2).
-# So the strap keeps its TopVia2 arrays but drops its stacks down to the rails inside the channel. Those rails are
-# fed by the same rail's straps 90 um to either side. Sourced by the grid stage after pdngen.
+# So the strap keeps its TopVia2 arrays but drops its stacks down to the rails inside the channel. The mouth is the
+# channel's last 90 um, two straps: with 45 um (one strap) the pixel channel of run flow_l overflowed by 8 tracks,
+# one a gcell, in the gcell column of the next strap in, the VSS strap at x 738.9 to 744.9 um, whose 12 stacks in
+# the channel were left. Those rails are fed by the same rail's straps 90 um to either side of the mouth. Channels
+# are looked for up to 180 um high, as before. Sourced by the grid stage after pdngen.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
-set mouth_depth [expr {round(45 * $dbu)}]
+set mouth_depth [expr {round(90 * $dbu)}]
+set channel_height [expr {round(180 * $dbu)}]
 set edge_reach [expr {$halo + round(25 * $dbu)}]
 
 set srams {}
@@ -32,7 +36,7 @@ foreach lower $srams {
       continue
     }
     set gap [expr {[$up_box yMin] - [$low_box yMax]}]
-    if {$gap <= 2 * $halo || $gap > 4 * $mouth_depth} {
+    if {$gap <= 2 * $halo || $gap > $channel_height} {
       continue
     }
     set west_closed [expr {[$low_box xMin] - [$core xMin] <= $edge_reach}]

@@ -470,7 +470,10 @@ switch $step {
     }
 
     # Antennas
-    # The diodes' round is kept only if it leaves fewer antenna nets, no more router markers and no worse slack.
+    # The diodes' round is kept only if it leaves fewer antenna nets and no more router markers, and neither worst
+    # slack drops by more than 50 ps. Its reroute moves slack by some tens of ps either way. On run flow_m's routed
+    # database it took the markers from 683 to 36 and the antenna nets from 50 to none for 21 ps of setup, and a
+    # 10 ps bound undid it.
     set antenna_rounds 0
     if {[dict get $figures antennas]} {
       # Twelve router passes, as in the last repair: in trial E3 of run flow_f its ninth to twelfth passes took the
@@ -481,8 +484,8 @@ switch $step {
       set antenna_figures [measure eco_antenna build/flow/eco_antenna.odb]
       report_figures "Routed: antenna round" $antenna_figures $antenna_markers
       if {[dict get $antenna_figures antennas] < [dict get $figures antennas] && $antenna_markers <= $markers
-          && [dict get $antenna_figures setup_wns_slow] >= [dict get $figures setup_wns_slow] - 0.010
-          && [hold_wns $antenna_figures] >= [hold_wns $figures] - 0.010} {
+          && [dict get $antenna_figures setup_wns_slow] >= [dict get $figures setup_wns_slow] - 0.050
+          && [hold_wns $antenna_figures] >= [hold_wns $figures] - 0.050} {
         set database build/flow/eco_antenna.odb
         set drc build/flow/eco_antenna_drc.rpt
         set markers $antenna_markers

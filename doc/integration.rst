@@ -119,7 +119,7 @@ west pins, so the chip must deliver the pixel inputs within 5.65 ns and take
 from registers at their edge. Each input and output port meets one buffer at its pin,
 put in by the placement stage, so the port timing does not depend on where the logic
 behind it lands. The clock ports are left to the tree. On the final database of
-release 1.1, 177 of the 216 signal ports meet one buffer and 11 meet one delay cell that
+release 1.2, 176 of the 216 signal ports meet one buffer and 12 meet one delay cell that
 hold repair chose, the four response outputs come from tie cells, and the 24 inputs that
 no register reads meet nothing.
 
@@ -156,19 +156,18 @@ from its planned x.
 
 The current per tap is reported by the hand-off in ``bowline_wgc_em.rpt`` at 1.25 times
 peak load. The figures below are from ``make handoff`` on the final database of release
-1.1, rebuilt from a clean clone as run ``flow_j``, which is not signed off
-(``runs/flow_j.rst``).
+1.2 (run ``flow_n``, ``runs/flow_m.rst``), which is not signed off.
 
 =====  ======  ==============================  ======================
 rail   edge    tap x (um)                      mA at 1.25x
 =====  ======  ==============================  ======================
-VDD    north   381.90, 1,281.90, 2,091.90      15.32, 15.41, 15.94
-VDD    south   651.90, 1,911.90                22.47, 25.71
-VSS    north   426.90, 1,236.90, 2,136.90      15.59, 15.81, 16.40
-VSS    south   606.90, 1,866.90                20.92, 26.12
+VDD    north   381.90, 1,281.90, 2,091.90      15.84, 15.78, 16.15
+VDD    south   651.90, 1,911.90                22.45, 25.74
+VSS    north   426.90, 1,236.90, 2,136.90      16.04, 16.18, 16.62
+VSS    south   606.90, 1,866.90                20.94, 26.17
 =====  ======  ==============================  ======================
 
-The taps carry 94.86 mA (VDD) and 94.85 mA (VSS) of the 94.90 mA that is 1.25 times the
+The taps carry 95.95 mA (VDD) and 95.94 mA (VSS) of the 95.94 mA that is 1.25 times the
 current at peak load on the typical corner, at 1.2 V. The south taps carry more than the
 north ones.
 
@@ -187,20 +186,20 @@ using the block's measured figure where it is known and its 2% where a bound is 
 =====================================  ================  ================  ====================
 figure at 1.25 times peak load         VDD               VSS               limit
 =====================================  ================  ================  ====================
-worst static drop                      6.44 mV (0.54%)   7.55 mV (0.63%)   24 mV (2%)
-worst current density                  41.6% of the      42.8% of the      70% of the DC limit
+worst static drop                      7.58 mV (0.63%)   7.83 mV (0.65%)   24 mV (2%)
+worst current density                  66.7% of the      38.3% of the      70% of the DC limit
                                        allowed           allowed
 =====================================  ================  ================  ====================
 
-These figures come from ``make handoff`` on release 1.1's final database (run
-``flow_j``). The worst drop and the worst current density of both rails are on Metal1
-rails.
+These figures come from ``make handoff`` on release 1.2's final database (run
+``flow_n``). The worst drop and the worst current density of both rails are on Metal1
+rails, the worst VDD density at x 1,318 um, y 801 um, just above ``lb1``.
 
 Scan
 ----
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced to
-one flop. Release 1.1 has 1,499 flops in one chain and 1,498 in each of the others,
+one flop. Release 1.2 has 1,502 flops in each of five chains and 1,501 in the others,
 and one lockup latch (``sg13g2_dllrq_1``, open while ``s_axil_aclk`` is low) in
 the one chain that passes from the ``s_axil_aclk`` flops to the ``clk`` flops. The SRAMs
 are not in the chains, since memory BIST tests them. The chain order is in the hand-off
@@ -213,10 +212,12 @@ capture. ``scan_en`` is timed in that mode as an input of ``clk`` with 16 ns out
 block, 40% of the shift clock as for the other test pins, and the test controller must
 drive it within that time of a clock edge. Both inputs of every scan mux are timed
 there, which also covers a capture at the shift rate (``test_mode`` at 1, ``scan_en`` at
-0). A capture at speed is not timed. A load or unload takes 1,499 shift cycles. In
+0). A capture at speed is not timed. A load or unload takes 1,502 shift cycles. In
 functional use ``scan_en`` and ``test_mode`` must be held at 0, which is how the
 ``func`` mode is timed. ``make scan-shift-final`` simulates a shift through each chain
-of the final database, and passed on release 1.1 (run ``flow_i``).
+of the final database, and passed on release 1.2 (run ``flow_n``). There ``scan_en``
+has +17.35 ns of setup slack at the slow corner and +0.403 ns of hold slack at the fast
+one.
 
 Memory BIST
 -----------
@@ -286,15 +287,15 @@ netlist is simulated with the kit's cell models and no delays except 100 ps from
 output at every flop and latch, so the run checks function and not timing.
 ``make bist-netlist BIST_NETLIST=file`` runs the same simulation on any netlist of the
 block. The sign-off's gate-level simulation also runs the testbench's ``bist`` run on the
-final netlist, with fault-free memories and the invert bit, and passed on release 1.1
-(run ``flow_i``).
+final netlist, with fault-free memories and the invert bit, and passed on release 1.2
+(run ``flow_n``).
 
 The four runs pass on the RTL of commit ``d80e556`` in 16 s. In Icarus they pass on two
 netlists of that commit written from the flow's databases: the placed netlist with its
 scan chains (91,055 cells) in 67 s, and the clock-tree netlist (96,759 cells, 4,119 of
 them clock buffers) in 84 s, each build included and with the four runs side by side.
-On the final netlist of release 1.1 (run ``flow_j``, 177,192 cells with the fill and
-tap cells) the four runs pass in 57 s side by side. Each run ends 10,246 to 10,249
+On the hand-off netlist of release 1.2 (run ``flow_n``, 99,945 cells) the four runs
+pass in 72 s side by side. Each run ends 10,246 to 10,249
 cycles after its request, the fault-free runs with ``MBIST_FAIL`` 0 and ``mbist_fail``
 0, and the stuck cells with ``MBIST_FAIL`` 0x0020 (``rb3``) and 0x0400 (``lt1``) and
 ``mbist_fail`` 1.
@@ -400,10 +401,8 @@ Status
 
 The block is not signed off. The README's table of targets against measured results
 gives the current status, and each target still missed stands in ``signoff/pending``
-with its figure. Release 1.1 is the final database of run ``flow_i``
-(``runs/release_1.1.rst``), which is not signed off. Its layout was rebuilt from a clean
-clone as run ``flow_j`` with the same figures, and the supply, port and BIST figures above
-come from that rebuild's ``make handoff``. The RTL has changed since release 1.1 (BIST
-requests around ``rst_n`` and the ``overflow`` flag of lines cut early), and no layout
-of the present RTL has been made yet, so its behaviour at the ports is that of the
-specification and interface, and the release's netlist does not have these mends.
+with its figure. Release 1.2 is the final database of run ``flow_n``
+(``runs/release_1.2.rst``), which is not signed off, and the supply, port, scan and BIST
+figures above come from that run's ``make handoff`` and sign-off. Its netlist has the
+present RTL, with the mends of BIST requests around ``rst_n`` and of the ``overflow``
+flag of lines cut early.

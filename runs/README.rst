@@ -120,6 +120,14 @@ trial_rc              note 22  ECO        -1.826    -49.54    -0.591  --        
 flow_l                dcfea75  placement  -0.074    -0.256    --      --        --     --        78,676   --
 flow_l                dcfea75  CTS        -0.160    -0.963    +0.045  --        --     --        78,676   97,936
 flow_l                dcfea75  GRT        -1.276    -57.23    -0.711  8         --     --        78,676   --
+flow_m                c6bd8db  placement  -0.074    -0.256    --      --        --     --        78,676   --
+flow_m                c6bd8db  CTS        -0.160    -0.963    +0.045  --        --     --        78,676   97,936
+flow_m                c6bd8db  GRT        -1.048    -90.49    -0.595  0         --     --        78,676   --
+flow_m                c6bd8db  route      -3.853    -1,060    -0.502  --        683    --        78,676   --
+flow_m                c6bd8db  sign-off   -3.853    -1,060    -0.502  --        66     1.668     78,676   --
+trial_eco_size        note 23  ECO        -9.668    -3,103    -0.211  --        42     --        78,676   --
+flow_n                5331674  ECO        -3.874    -1,075    -0.476  --        36     --        78,676   --
+flow_n                5331674  sign-off   -3.874    -1,075    -0.476  --        9      1.668     78,676   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -227,7 +235,10 @@ the first sign-off run on the true TopMetal1 tracks), ``release_1.1.rst`` (the
 release of run ``flow_i``'s database), ``flow_j.rst`` (release 1.1 rebuilt, its hand-off,
 and the flow's wire capacitance against extraction) and ``flow_k.rst`` (the first layouts
 of the BIST and overflow mends, the run-start count's path, and trial RC through the ECO
-stage).
+stage), ``flow_m.rst`` (the channel mouth's second strap, the first routed layout of the
+present RTL, the antenna round's bound and release 1.2), ``release_1.2.rst`` (the release
+of run ``flow_n``'s database) and ``area_room.rst`` (how much cell area the present RTL
+gives back).
 
 RTL freeze
 ----------
@@ -321,3 +332,13 @@ lines that the walk cuts (``10bcd81``) and the timing of its run-start count
     in global route. The ``trial_rc`` ECO row is ``make eco`` on trial RC's routed database.
     Run ``flow_l`` is ``make signoff`` from a clean clone of ``dcfea75``, stopped by the
     global-route stage's overflow check.
+
+23. Run ``flow_m`` is ``make signoff ROUTE_THREADS=8`` from a clean clone of ``c6bd8db``
+    on run ``flow_l``'s build folder (``flow_m.rst``); its ECO stage undid the antenna
+    round. Trial ``eco_size`` is the ECO stage of ``da61c31`` (the last repair on, sizing
+    and pin swaps only) on ``flow_m``'s routed database with six threads; its row gives the
+    last repair's own figures, which the stage undid, and the trial was stopped in its
+    antenna round. Run ``flow_n`` is ``make signoff ROUTE_THREADS=8`` from a clean clone of
+    ``5331674`` on ``flow_m``'s build folder, which ran the ECO stage and every later step
+    again; its final database is release 1.2. In the sign-off rows the DRC column holds
+    the sign-off's DRC markers. Hold figures are the slow corner's.

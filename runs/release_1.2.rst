@@ -43,9 +43,14 @@ The sign-off command in run ``flow_n``'s ``make signoff``::
     drc, lvs, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The antenna check failed only because its pending row had no miss left under it. The row
-is removed in the release commit. The lock is not applicable in a clone, and the sign-off
-was not run again from the project's checkout on this database, so neither the lock nor
-the release bars were run on it.
+is removed in the release commit. The lock is not applicable in a clone. From the
+project's checkout on the same build folder, with the release's pending list,
+``signoff run -j 10 --record signoff/bowline_wgc.toml --out build/signoff/checkout``::
+
+    SIGNOFF OPEN bowline_wgc (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks,
+    electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The release bars were not run on this database.
 
 Open items
 ----------

@@ -19,6 +19,9 @@ database. The sign-off command in that run gave SIGNOFF FAIL with 20 checks pass
 Of the two failed checks, antenna failed only because its pending row had no miss left
 under it (the final database has no antenna net over the ratio, and the row is gone),
 and clock slew failed on one clock net (178.61 ps against 150 ps, now a pending row).
+From the project's checkout on the same final database, with the present pending list,
+`signoff run -j 10 --record` gave SIGNOFF OPEN with 22 checks passing, the lock and the
+antenna check among them.
 Open are routing (13 shorts and 35 rule markers, most of them in two spots, near x
 1,017 um, y 1,343 um and in the pixel channel near x 411 um, y 845 um), DRC (9
 markers), LVS (8 shorts), setup (-3.874 ns at the slow corner, TNS -1,075 ns), hold

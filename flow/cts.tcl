@@ -4,7 +4,7 @@ source flow/corners.tcl
 read_db build/flow/place.odb
 set constraints constraints/flow.sdc
 read_sdc $constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Repair limits as in placement: data slews to 1 ns, no sg13g2_buf_1
@@ -171,6 +171,62 @@ puts [format "SRAM clock buffers: %d, for %d clock pins, the farthest %.0f um fr
 # of their clock net are grouped within 80 um and each group gets a buffer beside it, so that the long wire drives
 # a buffer input and no register's clock pin. Buffers, clock gates and SRAMs keep their places in the tree, since
 # a buffer on a trunk net shifts a whole subtree.
+proc far_loads {net limit registers_only} {
+  # Loads of a clock net, as {iterm x y}, more than limit from the net's driver: only registers if registers_only,
+  # else every load, an SRAM by its pin
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {$registers_only && ([regexp {^sg13g2_(buf|inv|slgcp)} [$master getName]] || [$master isBlock])} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {[$master isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+    }
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  return $far
+}
+proc group_loads {loads reach} {
+  # Loads as {iterm x y}, in groups within reach of each group's first load
+  set groups {}
+  while {[llength $loads]} {
+    lassign [lindex $loads 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $loads {
+      lassign $load iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set loads $rest
+    lappend groups $group
+  }
+  return $groups
+}
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
 set local_master [[ord::get_db] findMaster sg13g2_buf_4]
 set far_limit [expr {200 * $dbu}]
 set group_reach [expr {80 * $dbu}]
@@ -180,52 +236,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} {
-      continue
-    }
-    if {[regexp {^sg13g2_(buf|inv|slgcp)} [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-      lappend far [list $iterm $x $y]
-    }
-  }
+  set far [far_loads $net $far_limit 1]
   if {![llength $far]} {
     continue
   }
   incr far_nets
-  while {[llength $far]} {
-    lassign [lindex $far 0] seed seed_x seed_y
-    set group {}
-    set rest {}
-    foreach load $far {
-      lassign $load iterm x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
-        lappend group $load
-      } else {
-        lappend rest $load
-      }
-    }
-    set far $rest
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      set sum_x [expr {$sum_x + [lindex $load 1]}]
-      set sum_y [expr {$sum_y + [lindex $load 2]}]
-    }
+  foreach group [group_loads $far $group_reach] {
+    lassign [group_centre $group] centre_x centre_y
     set buffer [odb::dbInst_create $block $local_master clkbuf_local_$local_buffers]
     set local_net [odb::dbNet_create $block clknet_local_$local_buffers]
     $local_net setSigType CLOCK
@@ -236,7 +253,7 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $local_net
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $centre_x $centre_y
     $buffer setPlacementStatus PLACED
     incr local_buffers
   }
@@ -348,6 +365,79 @@ foreach net [$block getNets] {
   incr split_nets
 }
 puts "Clock nets over the fanout limit split: $split_nets, with $split_buffers buffers"
+
+# Repeaters on long clock wires
+# The tree builder can hang loads of one net on both sides of an SRAM. In run flow_n the sg13g2_buf_8 of crossbar
+# 3's gated tree at y 813 um drove registers and local buffers in the pixel channel and a local buffer at y 318 um,
+# across rb3 and rb4, and the routed net gave 178.61 ps of clock slew at the typical corner against 150 ps. Every
+# load of a clock net, buffers and SRAMs included, that lies more than 250 um from its driver is grouped with the
+# far loads within 80 um of it, and each group gets a string of sg13g2_buf_8 repeaters spaced evenly on the line
+# from the driver to the group, one for each 250 um after the first. A repeater that would land on an SRAM or its
+# halo goes to the nearest point outside them, so that legal placement finds a row beside it.
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
+set repeater_reach [expr {250 * $dbu}]
+set macro_boxes {}
+set halo [expr {[lindex $::env(MACRO_PLACE_HALO) 0] * $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+proc off_macros {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x0 - 1}] $y [expr {$x - $x0}]] [list [expr {$x1 + 1}] $y [expr {$x1 - $x}]] \
+        [list $x [expr {$y0 - 1}] [expr {$y - $y0}]] [list $x [expr {$y1 + 1}] [expr {$y1 - $y}]]]
+      lassign [lindex [lsort -integer -index 2 $moves] 0] x y
+    }
+  }
+  return [list $x $y]
+}
+set repeaters 0
+set repeated_nets 0
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+foreach net $clock_nets {
+  set far [far_loads $net $repeater_reach 0]
+  if {![llength $far]} {
+    continue
+  }
+  lassign [[[net_driver $net] getInst] getLocation] driver_x driver_y
+  incr repeated_nets
+  foreach group [group_loads $far $group_reach] {
+    lassign [group_centre $group] group_x group_y
+    set distance [expr {abs($group_x - $driver_x) + abs($group_y - $driver_y)}]
+    set count [expr {max(1, int(ceil(double($distance) / $repeater_reach)) - 1)}]
+    set from_net $net
+    for {set i 1} {$i <= $count} {incr i} {
+      set fraction [expr {double($i) / ($count + 1)}]
+      lassign [off_macros [expr {int($driver_x + $fraction * ($group_x - $driver_x))}] \
+        [expr {int($driver_y + $fraction * ($group_y - $driver_y))}] $macro_boxes] x y
+      set buffer [odb::dbInst_create $block $repeater_master clkbuf_repeat_$repeaters]
+      set repeat_net [odb::dbNet_create $block clknet_repeat_$repeaters]
+      $repeat_net setSigType CLOCK
+      [$buffer findITerm A] connect $from_net
+      [$buffer findITerm X] connect $repeat_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set from_net $repeat_net
+      incr repeaters
+    }
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $from_net
+    }
+  }
+}
+puts "Clock wire repeaters: $repeaters, on $repeated_nets clock nets with loads over 250 um from their driver"
 
 # Legal placement of the tree
 detailed_placement

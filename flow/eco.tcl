@@ -12,7 +12,7 @@ if {$step ne "drive"} {
   read_db $::env(ECO_DB)
   set ::clock_tree_built 1
   read_sdc constraints/flow.sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/wire_rc.tcl
   set_dont_use $::env(DONT_USE_CELLS)
   set block [ord::get_db_block]
 }
@@ -102,8 +102,8 @@ switch $step {
   repair {
     # Repair on extracted parasitics
     # The extracted parasitics stay on every net that the repair leaves alone, and the nets that it changes get
-    # placement estimates (Steiner trees with the platform's wire RC). The previous stage's repair had no source
-    # for them (EST-0027) and sized its buffers for no wire at all, so a sg13g2_buf_1 came to drive 1.08 pF.
+    # placement estimates (Steiner trees with the wire RC of flow/wire_rc.tcl). The previous stage's repair had no
+    # source for them (EST-0027) and sized its buffers for no wire at all, so a sg13g2_buf_1 came to drive 1.08 pF.
     # The global routes don't serve here, because the guides in the routed database miss some pins and the
     # repair stopped on them (RSZ-0074).
     read_parasitics $::env(ECO_SPEF)
@@ -162,13 +162,10 @@ switch $step {
     # Last timing repair on the routed database, routed incrementally
     # After the full round, a few endpoints are left that the new wires moved. Their repair adds few cells, so only
     # the nets that it touches are routed again, around the routed design. Cells that the repair leaves alone stay
-    # locked during legal placement. If some new or resized cell then finds no free site, the cells within 10 um of
-    # any new or resized cell are freed for a second try; in run flow_d four resized flops found none, and freeing
-    # every cell then moved enough of them to send 3,424 nets into the incremental route.
+    # in place during legal placement (flow/legalize.tcl).
     read_parasitics $::env(ECO_SPEF)
     est::set_parasitics_src placement
     set_dont_use sg13g2_buf_1
-    set dbu [$block getDbUnitsPerMicron]
     remove_fillers
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -192,63 +189,9 @@ switch $step {
     # The incremental route starts after the repair, which would otherwise take its wires from the guides of the
     # routed database and stop where they miss a pin (RSZ-0074).
     global_route -start_incremental
-    set changed {}
-    set locked {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-          $inst setPlacementStatus LOCKED
-          lappend locked $inst
-        }
-      } else {
-        lappend changed $inst
-      }
-    }
-    puts "Cells added or resized by the last repair: [llength $changed]"
-    if {[catch {detailed_placement}]} {
-      # Changed cells by 50 um squares, so that each locked cell looks only at the squares around it
-      set reach [expr {10 * $dbu}]
-      set square [expr {50 * $dbu}]
-      set squares [dict create]
-      foreach other $changed {
-        set near [$other getBBox]
-        dict lappend squares "[expr {[$near xMin] / $square}] [expr {[$near yMin] / $square}]" \
-          [list [$near xMin] [$near yMin] [$near xMax] [$near yMax]]
-      }
-      set freed 0
-      foreach inst $locked {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $reach}]
-        set y0 [expr {[$box yMin] - $reach}]
-        set x1 [expr {[$box xMax] + $reach}]
-        set y1 [expr {[$box yMax] + $reach}]
-        set hit 0
-        for {set column [expr {$x0 / $square - 1}]} {$column <= $x1 / $square && !$hit} {incr column} {
-          for {set row [expr {$y0 / $square - 1}]} {$row <= $y1 / $square && !$hit} {incr row} {
-            if {![dict exists $squares "$column $row"]} {
-              continue
-            }
-            foreach near [dict get $squares "$column $row"] {
-              lassign $near nx0 ny0 nx1 ny1
-              if {$x0 <= $nx1 && $nx0 <= $x1 && $y0 <= $ny1 && $ny0 <= $y1} {
-                set hit 1
-                break
-              }
-            }
-          }
-        }
-        if {$hit} {
-          $inst setPlacementStatus PLACED
-          incr freed
-        }
-      }
-      puts "Legal placement failed with the unchanged cells locked; $freed cells within 10 um of a changed one are freed"
-      detailed_placement
-    }
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+    source flow/legalize.tcl
+    set masters [dict map {name entry} $before {lindex $entry 0}]
+    puts "Cells added or resized by the last repair: [llength [legalize_changed $block $masters]]"
     global_connect
     set touched [dict create]
     foreach inst [$block getInsts] {
@@ -294,6 +237,12 @@ switch $step {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
     global_connect
     check_placement -verbose
+    detailed_route_step
+  }
+
+  clean {
+    # Another detailed route over the routed database, to clear the markers that the earlier passes left
+    remove_fillers
     detailed_route_step
   }
 
@@ -392,6 +341,22 @@ switch $step {
                     || [dict get $new fanout] < [dict get $old fanout]}]
     }
 
+    # A step that routes the database again with twelve router passes, and its markers and figures
+    proc reroute_round {step name database label} {
+      run_step $step [list ECO_DB $database ECO_OUT build/flow/$name.odb ECO_DRC build/flow/${name}_drc.rpt \
+        ECO_PASSES 12]
+      set round_markers [count_markers build/flow/${name}_drc.rpt]
+      set round_figures [measure $name build/flow/$name.odb]
+      report_figures $label $round_figures $round_markers
+      return [list $round_markers $round_figures]
+    }
+
+    # The antenna and marker rounds may cost up to 50 ps of either worst slack
+    proc slack_kept {new old} {
+      return [expr {[dict get $new setup_wns_slow] >= [dict get $old setup_wns_slow] - 0.050
+                    && [hold_wns $new] >= [hold_wns $old] - 0.050}]
+    }
+
     proc all_met {figures} {
       return [expr {[dict get $figures setup_wns_slow] >= 0 && [hold_wns $figures] >= 0
                     && [dict get $figures slew] == 0 && [dict get $figures capacitance] == 0
@@ -478,14 +443,9 @@ switch $step {
     if {[dict get $figures antennas]} {
       # Twelve router passes, as in the last repair: in trial E3 of run flow_f its ninth to twelfth passes took the
       # markers from 829 to 255.
-      run_step antenna [list ECO_DB $database ECO_OUT build/flow/eco_antenna.odb \
-        ECO_DRC build/flow/eco_antenna_drc.rpt ECO_PASSES 12]
-      set antenna_markers [count_markers build/flow/eco_antenna_drc.rpt]
-      set antenna_figures [measure eco_antenna build/flow/eco_antenna.odb]
-      report_figures "Routed: antenna round" $antenna_figures $antenna_markers
+      lassign [reroute_round antenna eco_antenna $database "Routed: antenna round"] antenna_markers antenna_figures
       if {[dict get $antenna_figures antennas] < [dict get $figures antennas] && $antenna_markers <= $markers
-          && [dict get $antenna_figures setup_wns_slow] >= [dict get $figures setup_wns_slow] - 0.050
-          && [hold_wns $antenna_figures] >= [hold_wns $figures] - 0.050} {
+          && [slack_kept $antenna_figures $figures]} {
         set database build/flow/eco_antenna.odb
         set drc build/flow/eco_antenna_drc.rpt
         set markers $antenna_markers
@@ -496,6 +456,23 @@ switch $step {
       }
     }
     puts "Antenna repair rounds in the ECO: $antenna_rounds"
+
+    # Router markers
+    # The sign-off's routing, DRC and LVS checks fail on every short that the router leaves. In run flow_n its
+    # antenna round ended at 36 markers, and the sign-off found 13 shorts and 35 rule markers in the same places.
+    # While markers are left, the router goes over the database again with twelve more passes. The round is kept on
+    # the antenna round's terms: fewer markers, and neither worst slack more than 50 ps worse.
+    if {$markers > 0} {
+      lassign [reroute_round clean eco_clean $database "Routed: marker round"] clean_markers clean_figures
+      if {$clean_markers < $markers && [slack_kept $clean_figures $figures]} {
+        set database build/flow/eco_clean.odb
+        set drc build/flow/eco_clean_drc.rpt
+        set markers $clean_markers
+        set figures $clean_figures
+      } else {
+        puts "The marker round is undone"
+      }
+    }
 
     # Final database
     file copy -force $drc build/flow/eco_drc.rpt

@@ -4,7 +4,7 @@ source flow/corners.tcl
 read_db build/flow/$::env(FINISH_FROM).odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set block [ord::get_db_block]
 
 global_connect

@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/synth.hash flow/floorplan.tcl flow/corners.tcl fl
                    constraints/flow.sdc constraints/func_ports.sdc constraints/common.sdc
 SCAN_INPUTS = $(FLOW_DIR)/floorplan.hash flow/scan.tcl flow/corners.tcl
 PDN_INPUTS = $(FLOW_DIR)/scan.hash flow/pdn.tcl flow/channel_mouths.tcl flow/topmetal2_keepout.tcl
-PLACE_INPUTS = $(FLOW_DIR)/pdn.hash flow/place.tcl flow/shared_nets.tcl flow/stitch.tcl flow/corners.tcl constraints/flow.sdc \
+PLACE_INPUTS = $(FLOW_DIR)/pdn.hash flow/place.tcl flow/wire_rc.tcl flow/shared_nets.tcl flow/stitch.tcl flow/corners.tcl constraints/flow.sdc \
                constraints/func_ports.sdc constraints/common.sdc
 
 define stage_hash
@@ -105,9 +105,9 @@ ci-flow:
 	$(MAKE) reset-xcheck
 
 # Clock tree and global route
-CTS_INPUTS = $(FLOW_DIR)/place.hash flow/cts.tcl flow/buffer_chains.tcl flow/corners.tcl constraints/flow.sdc \
+CTS_INPUTS = $(FLOW_DIR)/place.hash flow/cts.tcl flow/wire_rc.tcl flow/buffer_chains.tcl flow/corners.tcl constraints/flow.sdc \
              constraints/func_ports.sdc constraints/common.sdc
-GRT_INPUTS = $(FLOW_DIR)/cts.hash flow/grt.tcl flow/corners.tcl constraints/flow.sdc \
+GRT_INPUTS = $(FLOW_DIR)/cts.hash flow/grt.tcl flow/wire_rc.tcl flow/legalize.tcl flow/corners.tcl constraints/flow.sdc \
              constraints/func_ports.sdc constraints/common.sdc
 
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.hash FORCE
@@ -137,13 +137,13 @@ scan-shift: $(FLOW_DIR)/place.odb
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)
 
 # Detailed route, final database and GDS
-ROUTE_INPUTS = $(FLOW_DIR)/grt.hash flow/route.tcl flow/corners.tcl
-ECO_INPUTS = $(FLOW_DIR)/route.hash flow/eco.tcl flow/buffer_chains.tcl flow/extract.tcl flow/corners.tcl constraints/flow.sdc
+ROUTE_INPUTS = $(FLOW_DIR)/grt.hash flow/route.tcl flow/wire_rc.tcl flow/corners.tcl
+ECO_INPUTS = $(FLOW_DIR)/route.hash flow/eco.tcl flow/wire_rc.tcl flow/legalize.tcl flow/buffer_chains.tcl flow/extract.tcl flow/corners.tcl constraints/flow.sdc
 # The finish stage takes the ECO stage's database. FINISH_FROM=route finishes the route stage's database as it is,
 # for a first look at a routed design while the ECO stage has not run.
 FINISH_FROM ?= eco
 export FINISH_FROM
-FINISH_INPUTS = $(FLOW_DIR)/$(FINISH_FROM).hash flow/finish.tcl flow/port_nets.tcl flow/corners.tcl
+FINISH_INPUTS = $(FLOW_DIR)/$(FINISH_FROM).hash flow/finish.tcl flow/wire_rc.tcl flow/port_nets.tcl flow/corners.tcl
 ROUTE_THREADS ?= 12
 
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/grt.hash FORCE

@@ -4,7 +4,7 @@ source flow/corners.tcl
 read_db build/flow/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Repair limits as in placement: data slews to 1 ns, no sg13g2_buf_1
@@ -42,16 +42,25 @@ global_route -congestion_iterations 30 -congestion_report_file build/flow/grt_co
 # Nets that the router takes around a hot spot are longer than placement estimated. Without this repair a clock
 # gate's enable net came out with a 4.4 ns slew and 2.2 ns of negative slack. The cells that the repair adds or
 # resizes are placed legally and their nets routed again. The setup repair keeps every buffer: removing buffers took
-# out hold buffers of the clock-tree stage (106 in trial C5, 223 in trial G1). Hold is not repaired here. At
-# global-route parasitics about 1,000 endpoints missed hold by up to 1.1 ns, the crossbar's registers behind local
-# clock buffers whose input wires cross SRAMs. Repairing them took over 20 minutes and 0.5% more cell area, and the
-# stage then overflowed by 89 tracks against 5 without it (trials G5 and G6, runs/grt_capacity.rst). The ECO stage
-# repairs hold on extracted wires.
+# out hold buffers of the clock-tree stage (106 in trial C5, 223 in trial G1).
+# Hold is repaired here too, with the margin of the clock-tree stage. The routed layout of run flow_n missed hold by
+# 0.476 ns at the slow corner on paths into the FIFO SRAMs' data inputs, which the tree stage had met on Steiner
+# estimates and which nothing repaired on the routed wires, since every repair after detailed routing so far sent
+# rerouted nets round the hot spots (runs/flow_i.rst, runs/flow_m.rst).
+# Legal placement then moves only the new and resized cells (flow/legalize.tcl). With every cell free it pushed the
+# cells of a counter's carry chain by up to 200 um to make room for 631 hold buffers, and setup went from the
+# repair's -1.159 ns to -5.993 ns once the moved cells' nets were routed again (trial o1).
+source flow/legalize.tcl
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
-detailed_placement
+puts "Cells added or resized by the repair: [llength [legalize_changed $block $masters]]"
 global_route -end_incremental -congestion_iterations 30 -allow_congestion \
   -congestion_report_file build/flow/grt_congestion.rpt
 

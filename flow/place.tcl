@@ -3,7 +3,7 @@
 source flow/corners.tcl
 read_db build/flow/pdn.odb
 read_sdc constraints/flow.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 

@@ -82,7 +82,7 @@ check_antennas -report_file build/flow/grt_antennas.rpt
 
 # Overflow by layer
 # The router's own table is in the log. Here we count the gcells whose usage exceeds their capacity on each
-# signal layer. Detailed routing starts only from a global route without overflow, so the stage fails on any.
+# signal layer. Detailed routing is meant to start from a global route without overflow.
 set total_capacity 0.0
 set total_excess 0.0
 set worst_gcell 0
@@ -139,8 +139,14 @@ save_image -resolution 2.0 -display_option {{Heat Maps/Routing Congestion} true}
   -display_option {Nets/Power false} -display_option {Nets/Ground false} build/flow/grt_congestion.png
 puts "Congestion map written to build/flow/grt_congestion.png"
 
-if {$total_excess > 0} {
+# The stage fails on any overflow unless GRT_OVERFLOW_LIMIT, set in the environment for one run, allows that many
+# tracks; a run made so is recorded with the limit that it used.
+set overflow_limit [expr {[info exists ::env(GRT_OVERFLOW_LIMIT)] ? $::env(GRT_OVERFLOW_LIMIT) : 0}]
+if {$total_excess > $overflow_limit} {
   write_db build/flow/grt_overflow.odb
   error "global route overflows by [format %.0f $total_excess] tracks, see build/flow/grt_congestion.png"
+}
+if {$total_excess > 0} {
+  puts [format "Overflow of %.0f tracks allowed by GRT_OVERFLOW_LIMIT=%s" $total_excess $overflow_limit]
 }
 write_db build/flow/grt.odb

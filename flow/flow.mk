@@ -99,6 +99,7 @@ ci-flow:
 	signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/ci
 	signoff run -j 8 $(SIGNOFF_CONFIG) --only mutants --out build/signoff/ci_mutants
 	python3 -m pytest -q model
+	$(MAKE) counter-equiv
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
@@ -304,4 +305,5 @@ signoff: handoff
 	$(MAKE) scan-shift-final || failed="$$failed scan-shift-final"; \
 	$(MAKE) check-floorplan-final || failed="$$failed check-floorplan-final"; \
 	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
+	$(MAKE) counter-equiv || failed="$$failed counter-equiv"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi

@@ -29,6 +29,12 @@ check                  bad input                                        result
                        placed database)
 =====================  ===============================================  =========================================
 
+``counter_equiv`` (``make counter-equiv``) was run on two
+scratch copies of ``rtl/bw_counter.sv``: with each block's carry ORed instead of ANDed
+with the block's all-ones, and with each block adding 3 instead of 1. Both gave exit 1,
+``FAIL  bw_counter with AMOUNT_BITS=1 is not proven equivalent to the reference`` and the
+same for ``AMOUNT_BITS=9``, and ``COUNTER EQUIV FAIL``; on the file itself it passes.
+
 The EM check's matching of current segments to shapes was widened on the final database
 of run ``flow_d``, where it had found no shape for 21 segments (``flow_e.rst``): the tap
 pins now count as metal of their net, and a via segment whose two nodes lie off its array

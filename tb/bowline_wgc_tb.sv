@@ -1809,15 +1809,15 @@ module bowline_wgc_tb;
     expect_register(ADDR_WIDTH_SQ, 32'(case_width_sq), "WIDTH_SQ after CTRL.CLEAR");
     expect_register(ADDR_ID, ID_VALUE, "ID at the end");
 
-    // Counters past 1,023
+    // Counters past 16,383
     // Both limits are 0, so the lines make no defect records and only their line records leave.
     axil_write(ADDR_GAP_SQ, 32'h0);
     axil_write(ADDR_WIDTH_SQ, 32'h0);
-    send_short_lines(SHORT_LINES, 1);
+    send_short_lines(ONE_BEAT_LINES, 1);
     check_counters("after the one-beat lines");
-    if (seen_lines != SHORT_LINES || seen_errors != SHORT_LINES) begin
+    if (seen_lines != ONE_BEAT_LINES || seen_errors != ONE_BEAT_LINES) begin
       error_note($sformatf("%0d line records with %0d error flags for %0d one-beat lines", seen_lines, seen_errors,
-                           SHORT_LINES));
+                           ONE_BEAT_LINES));
     end
 
     // OVERRUN_LINES past 1,023
@@ -1829,8 +1829,12 @@ module bowline_wgc_tb;
   endtask
 
   // A line that ends at its first beat is completed with background, so a burst of them takes LINES and
-  // FRAME_ERRORS past bit 10 in about 50,000 cycles. The lines come back to back, and the input stage may hold
-  // pix_tready low between them.
+  // FRAME_ERRORS past bit 14 in about 740,000 cycles, where a count's first 8-bit block above its low block carries
+  // into its top bit (bw_counter). The lines come back to back, and the input stage may hold pix_tready low between
+  // them.
+  localparam int ONE_BEAT_LINES = 16500;
+
+  // Lines in the burst of six-beat lines
   localparam int SHORT_LINES = 1100;
 
   // Six-beat lines back to back overwrite nearly every line two lines later, before the extractor has delivered its
@@ -2280,7 +2284,7 @@ module bowline_wgc_tb;
         run_resets();
       end
       "registers": begin
-        watchdog_cycles = 90000;
+        watchdog_cycles = 900000;
         run_registers();
       end
       "bist": begin

@@ -215,11 +215,12 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
-model's unit tests, synthesis, floorplan, scan replacement, power grid and placement,
+model's unit tests, the counter's equivalence proof (`make counter-equiv`: the blocked
+32-bit event counter against a one-sum reference, for each amount width in use), synthesis, floorplan, scan replacement, power grid and placement,
 the sign-off command's early check on the placed database, the floorplan check and the
 four-state reset check.
 
-Other targets: `make test` (model tests and bench), `make cases` (regenerate the test
+Other targets: `make test` (model tests, bench and the counter's equivalence proof), `make cases` (regenerate the test
 cases), the stages `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`,
 `route`, `eco`, `finish` and `gds` (`FINISH_FROM=route` finishes the route stage's
 database without the ECO stage), `make handoff` (in `build/handoff`: GDS, netlists with
@@ -231,8 +232,8 @@ memories and with a stuck SRAM cell, on the RTL and on a gate netlist), and
 `make signoff`, which rebuilds everything from a
 clean checkout and runs the sign-off command (which writes its figures to
 `runs/signoff.csv`), the current-density check, the scan shift
-simulation on the final netlist, the floorplan check on the final database and the
-four-state reset check. Each stage reruns only when the content of its inputs changes.
+simulation on the final netlist, the floorplan check on the final database, the
+four-state reset check and the counter's equivalence proof. Each stage reruns only when the content of its inputs changes.
 In run `flow_m`, on eight threads beside other runs, placement took 15 minutes, the clock
 tree 5, global route 9, the route stage 107 and the ECO stage 35. In run `flow_n` the ECO
 stage took 40 minutes, and finish, GDS, hand-off views, the sign-off command and the own

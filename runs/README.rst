@@ -128,6 +128,19 @@ flow_m                c6bd8db  sign-off   -3.853    -1,060    -0.502  --        
 trial_eco_size        note 23  ECO        -9.668    -3,103    -0.211  --        42     --        78,676   --
 flow_n                5331674  ECO        -3.874    -1,075    -0.476  --        36     --        78,676   --
 flow_n                5331674  sign-off   -3.874    -1,075    -0.476  --        9      1.668     78,676   --
+trial_o1              note 24  placement  -0.697    -16.06    --      --        --     --        78,676   --
+trial_o1              note 24  CTS        -2.161    -151.0    +0.041  --        --     --        78,676   100,118
+trial_o1              note 24  GRT        -5.993    -641.7    -0.191  0         --     --        78,676   --
+trial_o1b             note 24  GRT        -5.570    -610.0    -0.149  0         --     --        78,676   --
+flow_o                e28b75a  placement  -0.099    -0.646    --      --        --     --        77,952   --
+flow_o                e28b75a  CTS        +0.003    0.000     -0.221  --        --     --        77,952   99,664
+flow_o                e28b75a  GRT        -2.955    -54.77    -0.068  36        --     --        77,952   --
+flow_o                e28b75a  route      -3.909    -64.59    -0.038  --        359    --        77,952   --
+flow_o                e28b75a  ECO        -3.909    -64.69    -0.048  --        0      --        77,952   --
+flow_o                e28b75a  sign-off   -3.909    -64.79    -0.048  --        0      1.740     77,952   102,792
+trial_o3              note 24  placement  -0.143    -0.962    --      --        --     --        77,530   --
+trial_o3              note 24  CTS        -0.727    -4.204    +0.001  --        --     --        77,530   99,130
+trial_o3              note 24  GRT        -1.807    -68.83    -0.175  0         --     --        77,530   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -237,8 +250,9 @@ and the flow's wire capacitance against extraction) and ``flow_k.rst`` (the firs
 of the BIST and overflow mends, the run-start count's path, and trial RC through the ECO
 stage), ``flow_m.rst`` (the channel mouth's second strap, the first routed layout of the
 present RTL, the antenna round's bound and release 1.2), ``release_1.2.rst`` (the release
-of run ``flow_n``'s database) and ``area_room.rst`` (how much cell area the present RTL
-gives back).
+of run ``flow_n``'s database), ``area_room.rst`` (how much cell area the present RTL
+gives back) and ``flow_o.rst`` (estimates with the extracted wire capacitance, repeaters
+on long clock wires, hold repair at global route, the blocked counter, release 1.3).
 
 RTL freeze
 ----------
@@ -342,3 +356,16 @@ lines that the walk cuts (``10bcd81``) and the timing of its run-start count
     ``5331674`` on ``flow_m``'s build folder, which ran the ECO stage and every later step
     again; its final database is release 1.2. In the sign-off rows the DRC column holds
     the sign-off's DRC markers. Hold figures are the slow corner's.
+
+24. Trials ``o1`` and ``o1b`` ran placement, the tree and global route of the flow
+    changes of ``8136b03`` on the RTL of release 1.2, from run ``flow_m``'s grid
+    database; ``o1`` legalized the global-route repair with every cell free, ``o1b`` with
+    the unchanged cells locked (``flow_o.rst``). Run ``flow_o``'s stages up to global
+    route ran on the working tree of ``8136b03`` from an empty build folder, and the run
+    is ``make signoff ROUTE_THREADS=12`` from a clean clone of ``e28b75a`` on that folder
+    with ``GRT_OVERFLOW_LIMIT=36``. Hold in these rows is the worse of the slow and fast
+    corners, except in the sign-off row, where it is the slow corner's. In the route and
+    ECO rows the DRC column holds router markers, in the sign-off row the sign-off's DRC
+    markers. Trial ``o3`` is ``0a152f1`` with ``runs/trials/input_number.patch``
+    applied, from synthesis on an empty build folder, four threads; its route was
+    started after this record was written.

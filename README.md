@@ -8,56 +8,50 @@ Runs closer than the programmed gap or width limit produce 64-bit defect records
 AXI4-Stream output. The block is flat in IHP SG13G2 at 115 MHz, with 13 SRAMs, memory
 BIST and an AXI4-Lite register file.
 
-![Routed design, run flow_n](runs/pictures/flow_n_final.png)
+![Routed design, run flow_o](runs/pictures/flow_o_final.png)
 
 The design is **not signed off**. The outline is fixed at 2,524.92 by 1,683.28 um, as at
-RTL freeze. The layout, sign-off and hand-off figures below come from run `flow_n`
-(`runs/flow_m.rst`), `make signoff` from a clean clone of commit `5331674` on the build
-folder of run `flow_m`, whose stages up to detailed routing it took over by their content
-hashes. Its final database is release 1.2 (`runs/release_1.2.rst`), the handed-over
-database. The sign-off command in that run gave SIGNOFF FAIL with 20 checks passing.
-Of the two failed checks, antenna failed only because its pending row had no miss left
-under it (the final database has no antenna net over the ratio, and the row is gone),
-and clock slew failed on one clock net (178.61 ps against 150 ps, now a pending row).
-From the project's checkout on the same final database, with the present pending list,
-`signoff run -j 10 --record` gave SIGNOFF OPEN with 22 checks passing, the lock and the
-antenna check among them.
-Open are routing (13 shorts and 35 rule markers, most of them in two spots, near x
-1,017 um, y 1,343 um and in the pixel channel near x 411 um, y 845 um), DRC (9
-markers), LVS (8 shorts), setup (-3.874 ns at the slow corner, TNS -1,075 ns), hold
-(-0.476 ns slow, -0.265 ns fast), 10 slew and 17 capacitance pins over the Liberty
-limits, and the report latency of the bench.
+RTL freeze. The layout, sign-off and hand-off figures below come from run `flow_o`
+(`runs/flow_o.rst`), `make signoff ROUTE_THREADS=12` from a clean clone of commit
+`e28b75a` with `GRT_OVERFLOW_LIMIT=36`, on the build folder in which the sources of commit
+`8136b03` had run from synthesis to global route (trial `o2`; `e28b75a` changes only the
+global-route stage's overflow gate); it took those stages over by their content hashes. Its final database is release 1.3 (`runs/release_1.3.rst`), the
+handed-over database. The sign-off command in that run gave SIGNOFF FAIL with 20 checks
+passing: routing, DRC and LVS failed only because their pending rows had nothing left
+under them (the rows are gone), and antenna failed on two nets (now a pending row). From
+the project's checkout on the same final database, with the present pending list and
+bench, `signoff run -j 10 --record` gave SIGNOFF OPEN with 24 checks passing.
+Routing, DRC and LVS are clean, for the first time: no router marker, no DRC marker and
+no LVS mismatch. Open are setup (-3.909 ns at the slow corner on 106 endpoints, TNS
+-64.8 ns), hold (-0.048 ns slow, -0.046 ns fast, on 1 to 3 endpoints), clock slew on one
+pin (251.33 ps against 150 ps) and the port skew of `clk` (0.576 ns against 0.5 ns), two
+antenna nets, 78 slew and 12 capacitance pins over the Liberty limits, and the report
+latency of the bench.
 
-Release 1.2 is the first layout of the present RTL. Against release 1.1 it carries three
-changes of the RTL:
+Release 1.3 changes against release 1.2:
 
-- A `MBIST_START` or `CLEAR` written while the `clk` domain is in reset is held and
-  passed on after the reset, and an edge of `mbist_start` in the first cycle after the
-  reset requests a run (commit `a63ff1d`).
-- The input stage counts each stored line's runs, so a line of more than 512 runs carries
-  `overflow` and counts in `OVERFLOW_LINES` even when the walk cuts it first (commit
-  `10bcd81`), in two half-word counts a stage apart from the line's total (commit
-  `dcfea75`).
-- `scan_en` is timed at sign-off in the `shift` mode as a data input with 40% of the
-  shift clock, and the flow's multicycle on the test pins counts three cycles of `clk`
-  into both clock domains.
-
-The global route of run `flow_l` had overflowed by 8 tracks in one gcell column of the
-pixel channel, under the second TopMetal1 strap in from the channel's mouth, which still
-had its rail via stacks. The grid stage now takes the stacks out over the mouth's last
-90 um (commit `c6bd8db`), and the global route of run `flow_m` had no overflow. Setup is
-lost on the routed wires: -1.048 ns at global route and -3.853 ns extracted, on lane
-paths through one-drive cells that drive about 0.1 pF of routed wire. The ECO's antenna
-round took the router's 683 markers to 36 and the antenna nets from 50 to none for 21 ps
-of setup, and commit `5331674` keeps such a round, which the stage had undone in run
-`flow_m`. `make handoff` runs memory BIST on its own final netlist, by register and by
-pin, with good memories and with a stuck cell, and passes all four runs on release 1.2.
+- `bw_counter`, the saturating 32-bit event counter of `LINES`, `OVERFLOW_LINES`,
+  `OVERRUN_LINES`, `ALIAS_OVERFLOW_LINES`, `DISCARDED_RECORDS` and `FRAME_ERRORS`,
+  forms its sum in 8-bit blocks, so that no carry ripples through all 32 bits (commit
+  `5481031`). `make counter-equiv` proves it sequentially equivalent to the one-sum
+  form for each amount width in use, and the bench's burst of one-beat lines now takes
+  two counts past bit 14.
+- Placement, the tree, global route and the ECO's estimates take the wire capacitance
+  that extraction gives on this block (`flow/wire_rc.tcl`), where the platform's values
+  were about a quarter low and had none for TopMetal1 and TopMetal2.
+- Every clock-net load more than 250 um from its driver gets repeaters, one for each
+  250 um after the first, placed off the SRAMs.
+- The global-route stage repairs hold as well, and its legal placement moves only new
+  and resized cells unless some find no site.
+- The ECO stage adds a marker round, which routes the database again while router
+  markers are left; in run `flow_o` it took them from 6 to none.
 
 Three mends of the function's known limits are built as trials but have not landed,
 because the locked outline has no room for them. The placed design of the present RTL
-takes 68.3% of the free area, against a bound of 72% that leaves room for the clock
+takes 69.3% of the free area with the wire capacitance that extraction gives (run
+`flow_o`; 68.3% in release 1.2 with the platform's), against a bound of 72% that leaves room for the clock
 tree, the hold buffers and the diodes within the 80% that a routed database may take.
-Trial `area_room` found 1.3% of the cell area that the present RTL can give back without
+Trial `area_room` found 1.3% of the cell area that release 1.2's RTL can give back without
 a change at its ports (`runs/area_room.rst`), far less than the walk's mend needs.
 
 - Lanes that read one run ahead and skip runs out of reach cut no line of the change
@@ -75,54 +69,58 @@ a change at its ports (`runs/area_room.rst`), far less than the walk's mend need
   (`doc/design_review.rst`, case A1). The table keeps 32 entries, and the specification's
   known limit S4 states its capacity.
 
-What limits the layout is timing on routed wires. The flow's estimates put 0.173 fF/um
-on a signal wire and 0.086 fF/um on Metal5, where extraction gives about 0.20 fF/um on
-average and 0.194 fF/um on Metal5, and the sign-off adds 12% at the slow corner. With
-the extracted capacitance, the placement estimate on run `flow_j`'s routed database gave
--2.44 ns where the extracted wires give -2.51 ns, against -1.03 ns with the flow's
-values (`runs/flow_j.rst`). In release 1.1 the worst paths were the input stage's word
-count and the extractor's fetch, which run through chains of one-drive gates over 1.2 mm.
-In release 1.2 they are the lanes' readiness paths (`pass_data` to `ready_target` and
-`ready_next`), where one-drive cells drive about 0.1 pF of routed wire each. Trial RC,
-release 1.1 placed and routed with the fitted capacitance, ends the ECO stage at
--1.826 ns (TNS -49.5 ns) where run `flow_j` ends at -2.507 ns (TNS -199 ns), but with hold
-at -0.591 ns against -0.167 ns and 262 router markers against 81 (`runs/flow_k.rst`), so
-the flow keeps the platform's values until a run with the fitted values meets hold too.
+What limits the layout is logic depth on routed wires. With estimates that match
+extraction, release 1.2's worst paths moved up to the tree stage, where they can be
+repaired: the counters' 32-bit ripple was the worst path there (-2.161 ns in trial `o1`),
+and the blocked counter met setup after the tree (+0.003 ns). The global-route stage's
+repair then takes setup to -0.528 ns in its own view, and its legal placement, which
+freed 32,097 cells around 1,982 new and resized ones, its incremental route and its
+diodes take it to -2.955 ns; routed and extracted, setup is -3.909 ns. The worst paths
+are now the input stage's 16-bit `number + 1`, another ripple of one-drive gates, and
+the lanes' `buffer_address` and `buffer_enable`. The blocked form of `number + 1`
+(`runs/trials/input_number.patch`) took global route to -1.807 ns with no overflow in
+trial `o3`, which has not been routed within this record. Hold is within 50 ps on the routed wires. The
+global route of run `flow_o` overflowed by 36 tracks in one region under the top-left
+SRAM row, and the run went on to detailed routing with `GRT_OVERFLOW_LIMIT=36` as its
+one recorded exception; the router and the ECO's rounds left no marker there.
 
 ## Targets and results
 
-Layout, sign-off and hand-off figures come from run `flow_n` (`make signoff` from a clean
-clone of commit `5331674`, `runs/flow_m.rst`, release 1.2), with the project's own checks
+Layout, sign-off and hand-off figures come from run `flow_o` (`make signoff` from a clean
+clone of commit `e28b75a`, `runs/flow_o.rst`, release 1.3), with the project's own checks
 and the hand-off checks from the same `make signoff`; placement, clock-tree and
-global-route figures come from run `flow_m`, whose stages it took over. Bench, coverage
-and mutant figures are the sign-off's in run `flow_n`, and `make ci` passed on a clean
-clone of `5331674` in 28 minutes with an empty HOME.
+global-route figures come from the stages that it took over (trial `o2`). Bench,
+coverage and mutant figures are those of the sign-off from the project's checkout on the
+same final database (the release commit), whose bench sends the longer burst of one-beat
+lines, and `make ci` passed on a clean clone of `8136b03` in 35 minutes with an empty
+HOME.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | Throughput (`bench_line_cycles`, peak run) | at most 1,150 cycles a line | 1,150 | met |
 | Report latency (`bench_max_report_latency_cycles`) | at most 2,400 cycles | 2,565, the last line of case `walk_latency` (known limit R8); 567 in every run without it | open |
 | Lines of at most 512 runs checked whole | no overrun | 57 lines of the change request's images and of the review's bus case cut by the walk, listed as known misses (known limit R8) | open, see `runs/walk_waits.rst` |
-| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -3.874 ns, 1,249 endpoints, TNS -1,075 ns (run `flow_n`; release 1.1: -2.507 ns, TNS -199 ns) | open |
-| Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | -0.476 ns slow (165 endpoints), -0.229 ns typical (265), -0.265 ns fast (534) (run `flow_n`; release 1.1: -0.167 ns) | open |
+| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -3.909 ns, 106 endpoints, TNS -64.8 ns, worst the input stage's `number + 1` (run `flow_o`; release 1.2: -3.874 ns, TNS -1,075 ns; release 1.1: -2.507 ns, TNS -199 ns) | open |
+| Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | -0.048 ns slow (1 endpoint), -0.051 ns typical (2), -0.046 ns fast (3), all into `u_lb1`'s `A_DIN[11]` (run `flow_o`; release 1.2: -0.476 ns; release 1.1: -0.167 ns) | open |
 | Pixel input and `pix_tready` budget | 5.65 ns | in the SDC; timed within the setup figure | open |
 | Defect output budget | 3.9 ns | in the SDC; timed within the setup figure | open |
 | AXI4-Lite budget | 8.7 ns | in the SDC; timed within the setup figure | open |
-| Test pins | 40% of their clock | `scan_en` timed as a data input in shift mode (16 ns of 40 ns): setup +17.35 ns at the slow corner, hold +0.403 ns at the fast corner (run `flow_n`); `test_mode` static, held by case analysis in both modes | met |
-| Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.522% (6.26 mV) on VSS at 92.11 mW in the sign-off; 0.65% (7.83 mV) on VSS at 1.25 times in the hand-off report (run `flow_n`) | met |
-| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 66.7% of that 70% (Metal1, VDD, at x 1,318 um, y 801 um), every segment judged (run `flow_n`; release 1.1: 42.8%) | met |
-| Planned size | about 33,000 cells | 78,676 standard cells at depth 6 (release 1.2); 77,262 in release 1.1 | open, see `runs/trial_synthesis.rst` and `runs/area_room.rst` |
-| Outline | 3:2, 53% of the free area at RTL freeze | 2,524.92 x 1,683.28 um, 53.66% at the floorplan, 68.3% placed, 75.35% on the final database (run `flow_n`, at most 80% on a routed database) | met |
-| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow after repair and antenna step, setup -1.048 ns, hold -0.595 ns (run `flow_m`, rail stacks out of 90 um of each channel mouth) | overflow met; setup 0.62 ns outside the guide |
-| Detailed route | no router marker | route stage 683 markers, 36 after the ECO's antenna round; sign-off 13 shorts and 35 rule markers, no antenna net (run `flow_n`) | open, see `runs/flow_m.rst` |
-| DRC and LVS | no marker, no mismatch | 9 DRC markers (8 M2.b, 1 M3.b); LVS 8 shorts (run `flow_n`) | open |
-| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 178.61 ps at the typical corner on 6 pins of one clock net across two SRAMs; 10 slew and 17 capacitance pins over at the slow corner, worst at SRAM pins, no fanout miss (run `flow_n`) | open |
-| Scan | eight balanced chains | 8 chains of 1,501 and 1,502 flops, 1 lockup latch; shift simulation passes every chain of the final netlist (run `flow_n`) | met |
-| Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles (run `flow_n`) | met at RTL |
+| Test pins | 40% of their clock | `scan_en` timed as a data input in shift mode (16 ns of 40 ns): setup +17.73 ns at the slow corner, hold +0.270 ns at the fast corner (run `flow_o`); `test_mode` static, held by case analysis in both modes | met |
+| Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.544% (6.53 mV) on VDD at 95.51 mW in the sign-off; 0.68% (8.16 mV) on VDD at 1.25 times in the hand-off report (run `flow_o`) | met |
+| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 44.2% of that 70% (Metal1, VSS, at x 1,284 um, y 813 um), every segment judged (run `flow_o`; release 1.2: 66.7%) | met |
+| Planned size | about 33,000 cells | 77,952 standard cells at depth 6 (release 1.3); 78,676 in release 1.2 | open, see `runs/trial_synthesis.rst` and `runs/area_room.rst` |
+| Outline | 3:2, 53% of the free area at RTL freeze | 2,524.92 x 1,683.28 um, 53.40% at the floorplan, 69.3% placed, 78.60% on the final database (run `flow_o`, at most 80% on a routed database) | met |
+| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | 36 tracks of overflow in one region after repair and antenna step, setup -2.955 ns, hold -0.068 ns (run `flow_o`, taken on to detailed routing with `GRT_OVERFLOW_LIMIT=36`) | open |
+| Detailed route | no router marker | route stage 359 markers, 6 after the ECO's antenna round, none after its marker round; the sign-off's routing check finds none (run `flow_o`) | met |
+| DRC and LVS | no marker, no mismatch | no DRC marker, LVS clean (run `flow_o`) | met |
+| Antennas | no net over the ratio | 2 nets on Metal5 into SRAM pins, ratios 212.43 and 239.13 against 200 (run `flow_o`) | open |
+| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 251.33 ps at the typical corner on 1 pin; port skew of `clk` 0.576 ns against 0.5 ns on 8 of 110 port registers; 78 slew and 12 capacitance pins over at the slow corner, worst on a shared SRAM net that spans the die's height, no fanout miss (run `flow_o`) | open |
+| Scan | eight balanced chains | 8 chains of 1,501 and 1,502 flops, 1 lockup latch; shift simulation passes every chain of the final netlist (run `flow_o`) | met |
+| Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles (run `flow_o`) | met at RTL |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors (`rtl/bw_mem_rb.sv:31`, `rtl/bw_link.sv:802`) change no port or register by the reasoning in `runs/bench_tests.rst`, which the check's proof did not settle | met |
-| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL; 24 of 24 on the synthesized and final netlists of release 1.2 (run `flow_n`); known misses: S3 and S6 in run `shapes`, S4 in `labels`, R8 in five cases of `overrun_r8` | met |
-| Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database (run `flow_n`) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (26 by the design's own bench alone), 19 of 20; survivors `rtl/bw_mem_rb.sv:31` and `rtl/bw_link.sv:802` change no port or register by the reasoning in `runs/bench_tests.rst`, which the check's proof did not settle, and `rtl/bw_counter.sv:28` changes a count only past bit 16, out of any bench run's reach; `make counter-equiv` proves the counter equivalent to its one-sum form instead | met |
+| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL; 24 of 24 on the synthesized and final netlists of release 1.3 (run `flow_o`); known misses: S3 and S6 in run `shapes`, S4 in `labels`, R8 in five cases of `overrun_r8` | met |
+| Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database (run `flow_o`) | met |
 
 ## Closed and open
 
@@ -135,28 +133,30 @@ load, the netlist checks and gate-level simulation on the final netlist, the ear
 sign-off check on the placed database, the floorplan check on a routed database, the
 supply entry at the taps (review case S5), the hand-off views with their checks and
 memory BIST on the hand-off netlist by register and by pin, with good memories and with
-a stuck cell (`make handoff`), the current-density check, the global route with no
-overflow, antennas on the final database, the test-pin budget of `scan_en` at sign-off,
-`make signoff` from a clean checkout through every stage (runs `flow_i`, `flow_m` and
-`flow_n`), and releases 1.0 (run `flow_f`), 1.1 (run `flow_i`) and 1.2 (run `flow_n`),
-not signed off (`runs/release_1.0.rst`, `runs/release_1.1.rst`,
-`runs/release_1.2.rst`). BIST requests made around `rst_n` and the `overflow` flag of
-lines that the walk cuts are mended in the RTL, tested and laid out in release 1.2. Each
-of the project's own checks has been seen to fail on a bad input (`runs/own_checks.rst`).
+a stuck cell (`make handoff`), the current-density check, the counter's equivalence
+proof, routing, DRC and LVS on the final database, the test-pin budget of `scan_en` at
+sign-off, `make signoff` from a clean checkout through every stage (runs `flow_i`,
+`flow_m`, `flow_n` and `flow_o`), and releases 1.0 (run `flow_f`), 1.1 (run `flow_i`),
+1.2 (run `flow_n`) and 1.3 (run `flow_o`), not signed off (`runs/release_1.0.rst` to
+`runs/release_1.3.rst`). BIST requests made around `rst_n` and the `overflow` flag of
+lines that the walk cuts are mended in the RTL, tested and laid out. Each of the
+project's own checks has been seen to fail on a bad input (`runs/own_checks.rst`).
 
-Open, each with a row in `signoff/pending`: from run `flow_n`, routing (13 shorts and 35 rule markers), DRC and
-LVS (9 DRC markers, 8 LVS shorts), setup and hold, clock slew on one clock net that crosses two SRAMs, and the
-electrical limits; the cell count (about 2.4 times the plan, limited by the lanes'
-candidate evaluators and alias matching); and from the bench, the report latency (2,565
-cycles on the last line of case `walk_latency`). Lines of at most 512 runs that the walk
+Open, each with a row in `signoff/pending`: from run `flow_o`, setup and hold, two
+antenna nets, clock slew on one pin and the port skew of `clk`, and the electrical
+limits; the cell count (about 2.4 times the plan, limited by the lanes' candidate
+evaluators and alias matching); and from the bench, the report latency (2,565 cycles on
+the last line of case `walk_latency`). The global route of run `flow_o` overflowed by 36
+tracks, which no sign-off check judges. Lines of at most 512 runs that the walk
 cuts (known limit R8), a second gap along a wide run (S3), the alias table's capacity
 (S4) and widths across background (S6) stay known limits of the specification: the
 mends of R8, S3 and S6 are built as trials but do not fit the outline, and no design of
-S4 does. Setup is lost on the routed wires, -1.048 ns at global route and -3.874 ns
-extracted, where the flow's wire capacitance is low. Hold is repaired on the routed
-wires only by the ECO's incremental last repair, which is off, since its reroute sent
-nets into detours of 0.4 to 1 pF in trials E3 to E5 and in trial `eco_size`, which only
-sized cells. The rows floorplan has not been judged again with true TopMetal1 tracks and
+S4 does. Setup is lost from the global-route repair's -0.528 ns to -3.909 ns
+extracted, through the stage's legal placement and incremental route, on ripple
+incrementers and strings of one-drive gates. Nothing repairs setup, hold or the
+electrical limits on the routed wires: the ECO's incremental last repair is off, since
+its reroute sent nets into detours of 0.4 to 1 pF in trials E3 to E5 and in trial
+`eco_size`, which only sized cells. The rows floorplan has not been judged again with true TopMetal1 tracks and
 TopMetal2.
 
 The column's overflow has one cause: nets that join two of its channels must cross an
@@ -185,9 +185,10 @@ parasitics and counts each router marker once. It can repair in rounds that rout
 whole design again (`ECO_ROUNDS`) and in an incremental last repair (`ECO_TOUCHUP=1`);
 both are off by default, since in runs `flow_e` and `flow_f` their reroutes moved
 detours onto critical nets (`runs/eco_rounds.rst`, `runs/flow_e.rst`, `runs/flow_f.rst`).
-Its antenna round, with twelve router passes, and its finish step run every time. A
-timing step that makes things worse is undone, and so is an antenna round that costs
-either worst slack more than 50 ps. The
+Its antenna round, with twelve router passes, a marker round of twelve more passes
+while router markers are left, and its finish step run every time. A timing step that
+makes things worse is undone, and so is an antenna or marker round that costs either
+worst slack more than 50 ps. The
 gap between the old stage's 2,810 markers and the sign-off command's 1,377 is traced: a
 second route in one session carried the first route's markers into its report. The known
 limits of the function are listed at the end of the specification, and the design
@@ -234,10 +235,12 @@ clean checkout and runs the sign-off command (which writes its figures to
 `runs/signoff.csv`), the current-density check, the scan shift
 simulation on the final netlist, the floorplan check on the final database, the
 four-state reset check and the counter's equivalence proof. Each stage reruns only when the content of its inputs changes.
-In run `flow_m`, on eight threads beside other runs, placement took 15 minutes, the clock
-tree 5, global route 9, the route stage 107 and the ECO stage 35. In run `flow_n` the ECO
-stage took 40 minutes, and finish, GDS, hand-off views, the sign-off command and the own
-checks about an hour.
+In run `flow_o` (trial `o2` for the stages up to global route, four threads beside other
+runs), synthesis took 2 minutes, placement 24, the clock tree 5, global route 52 (hold
+repair on global-route parasitics about 20 of them), the route stage 56 on twelve
+threads, the ECO stage 35 with its antenna and marker rounds, the finish stage 3, and
+GDS, hand-off views, the sign-off command and the own checks 50.
+In run `flow_m`, on eight threads beside other runs, the route stage took 107 minutes.
 In run `flow_i`, `make signoff` from a clean checkout took 2 hours and 35 minutes on 15
 cores: synthesis 2 minutes, placement 13, clock tree 5, global route 6, the route stage
 56 (half an hour of it beside a trial on six threads) and the ECO stage 23, and the

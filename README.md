@@ -92,8 +92,8 @@ and the hand-off checks from the same `make signoff`; placement, clock-tree and
 global-route figures come from the stages that it took over (trial `o2`). Bench,
 coverage and mutant figures are those of the sign-off from the project's checkout on the
 same final database (the release commit), whose bench sends the longer burst of one-beat
-lines, and `make ci` passed on a clean clone of `8136b03` in 35 minutes with an empty
-HOME.
+lines, and `make ci` passed on a clean clone of `da41a86` (the release record) in 32
+minutes with an empty HOME.
 
 | target | limit | measured | status |
 |---|---|---|---|

@@ -63,6 +63,7 @@ module bw_input (
   logic        buffer;
   logic        next_buffer;
   logic [15:0] number;
+  logic [15:0] number_next;
   logic [15:0] low_half;
   logic        error_seen;
   logic        run_uniform;
@@ -173,6 +174,10 @@ module bw_input (
                                                         : run_uniform & word_uniform & (word[0] == run_value);
   assign group_value_next = word_address[3:0] == 4'd0 ? word[0] : run_value;
 
+  // The next line's number, formed in 8-bit blocks so that no carry ripples through all 16 bits
+  assign number_next[7:0] = number[7:0] + 8'd1;
+  assign number_next[15:8] = &number[7:0] ? number[15:8] + 8'd1 : number[15:8];
+
   // line sequencing
   always_ff @(posedge clk) begin
     if (!resetn) begin
@@ -195,7 +200,7 @@ module bw_input (
       if (starts_line) begin
         buffer <= next_buffer;
         next_buffer <= ~next_buffer;
-        number <= starts_frame ? 16'd0 : number + 16'd1;
+        number <= starts_frame ? 16'd0 : number_next;
       end
     end
   end
@@ -222,7 +227,7 @@ module bw_input (
     end else begin
       if (starts_line) begin
         line_toggle[target] <= ~line_toggle[target];
-        line_number[target] <= starts_frame ? 16'd0 : number + 16'd1;
+        line_number[target] <= starts_frame ? 16'd0 : number_next;
         line_frame[target] <= starts_frame;
       end
       if (store_beat) begin

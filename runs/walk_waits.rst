@@ -8,12 +8,13 @@ clocks ran at their rated periods, lines came every 1,150 cycles and ``dfx_tread
 stayed high. A monitor bound into ``bw_link`` counted, for each line, the walk's cycles,
 its a-steps and b-steps, and the cycles in which a step waited for ``lanes_ready`` alone.
 
-The lanes that read ahead meet every image of the change request, but they have not
-landed: placed in the outline of RTL freeze, the block takes 72.7% of the free area
-against the bound of 72% (section Placement in the fixed outline). Their RTL and
-documents are kept as ``runs/trials/walk_read_ahead.patch``, which applies to
-``a305b1c``, and the RTL of the checkout still cuts the lines that the specification lists
-under its known limit R8.
+The lanes that read ahead meet most images of the change request, but they have not
+landed: placed in the outline of RTL freeze, the block takes 74.1% of the free area
+against the bound of 72% (section Carried onto release 1.3's RTL). Their RTL, with the
+lists of known cut lines emptied in ``model/cases.py``, is kept as
+``runs/trials/walk_read_ahead.patch``, which applies to the RTL of release 1.4, and the
+RTL of the checkout still cuts the lines that the specification lists under its known
+limit R8.
 
 Cause
 -----
@@ -143,3 +144,44 @@ Not settled
   ``overrun_r8`` printed as its one known miss. The mutant and coverage checks were not
   run on the walk's RTL, and neither was the bus frame of case ``walk_overflow``, which came
   later from the design review (finding W2).
+
+Carried onto release 1.3's RTL
+------------------------------
+
+The walk's RTL changes touch only ``bw_lane``, ``bw_lanes`` and ``bw_pkg``, which had not
+changed since ``a305b1c``, so they applied unchanged to the RTL of release 1.3 with the
+blocked ``number + 1`` of release 1.4. Trial ``w1`` ran the bench and ``make place`` on
+that RTL, beside trial ``w0`` on the same RTL without the walk's change (four threads
+each, the flow of release 1.3).
+
+With the lists of known cut lines and late lines emptied, every run of the bench passed
+except ``overrun_r8``, which stopped on five lines of at most 512 runs that the walk still
+cuts:
+
+- case ``walk_overflow``, the bus frame, case lines 22 to 25 (511 runs each, line
+  records 11 to 14, cut at columns 7,968, 12,192, 9,984 and 12,928, keeping 490 to 502
+  runs);
+- case ``walk_latency``, case line 6, the last line of the frame of 320 dense runs
+  (384 runs, cut at 14,484 keeping 168, so 208 of its records are missing).
+
+Cases ``overrun_r8``, ``walk_capped`` and ``walk_zero``, and the rest of
+``walk_overflow`` and ``walk_latency``, came out whole with the model's records, where the
+RTL of release 1.3 cuts 52 of their lines. The latest record of ``walk_latency`` left
+1,308 cycles after the last beat of its line.
+
+==========================================  ==============  ==============
+figure                                      ``w0``          ``w1``
+==========================================  ==============  ==============
+standard cells at the floorplan             77,530          82,417
+cell area at the floorplan                  1,177,524 um2   1,256,619 um2
+placed share of the free area               69.1%           74.1%
+setup at the slow corner after placement    -0.143 ns       -1.119 ns
+total negative setup slack                  -0.962 ns       -31.004 ns
+==========================================  ==============  ==============
+
+The walk adds 4,887 cells and 5.0 points of placed area, 2.1 points over the bound. In
+the denser placement setup falls to -1.119 ns, worst on a path into the report stage's
+``ALIAS_OVERFLOW_LINES`` counter, which the change does not touch. The lane length patch
+of trial ``area_room`` gives back about 0.9 points, which is not enough, so the change
+still waits for room in the outline and for a form of the lanes that lets each lane run
+ahead of the others.

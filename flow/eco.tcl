@@ -400,16 +400,16 @@ switch $step {
     }
 
     # Last timing repair
-    # It is kept on the same terms as a round. A step that stops with an error is undone too. The stage runs it only
-    # when ECO_TOUCHUP is 1. In trial E3 of run flow_f, on trial E1's routed database, it met hold (+0.098 ns slow,
-    # +0.018 ns fast) and its router's twelve passes left 251 markers, but rerouting its 1,667 nets took setup from
-    # the -0.908 ns of its own repair to -2.603 ns: a net that crosses the west column from the pixel channel to the
-    # channel above rb1 came back with 1,063 fF, as in run flow_e's full round, and slew misses went from 137 to 280
-    # pins. It was undone, and on that evidence it would cost an hour and a half for nothing until such nets keep
-    # their routes.
-    set touchup [expr {[info exists ::env(ECO_TOUCHUP)] && $::env(ECO_TOUCHUP)}]
+    # It is kept on the same terms as a round, and a step that stops with an error is undone too. It is the one step
+    # that repairs slew, capacitance and fanout on the routed wires. In trial E3 of run flow_f, on trial E1's routed
+    # database, it met hold (+0.098 ns slow, +0.018 ns fast) and its router's twelve passes left 251 markers, but
+    # rerouting its 1,667 nets took setup from the -0.908 ns of its own repair to -2.603 ns: legal placement then
+    # freed the cells around every changed one, and a net that crosses the west column from the pixel channel to the
+    # channel above rb1 came back with 1,063 fF. Legal placement now moves only the cells in conflict
+    # (flow/legalize.tcl), so the step runs unless ECO_TOUCHUP is 0.
+    set touchup [expr {![info exists ::env(ECO_TOUCHUP)] || $::env(ECO_TOUCHUP)}]
     if {!$touchup} {
-      puts "The last timing repair is not run (ECO_TOUCHUP is not 1)"
+      puts "The last timing repair is not run (ECO_TOUCHUP is 0)"
     }
     if {$touchup && ![all_met $figures]} {
       # Twelve router passes: the incremental route of trial E1 left 3,379 markers at its third pass, and the
@@ -439,20 +439,27 @@ switch $step {
     # slack drops by more than 50 ps. Its reroute moves slack by some tens of ps either way. On run flow_m's routed
     # database it took the markers from 683 to 36 and the antenna nets from 50 to none for 21 ps of setup, and a
     # 10 ps bound undid it.
+    # A second round takes the nets that the first left over the ratio. In run flow_o one round took 56 nets to 2,
+    # both on Metal5 into SRAM data pins, and nothing repaired those two.
     set antenna_rounds 0
-    if {[dict get $figures antennas]} {
+    foreach round {1 2} {
+      if {![dict get $figures antennas]} {
+        break
+      }
       # Twelve router passes, as in the last repair: in trial E3 of run flow_f its ninth to twelfth passes took the
       # markers from 829 to 255.
-      lassign [reroute_round antenna eco_antenna $database "Routed: antenna round"] antenna_markers antenna_figures
+      set name [expr {$round == 1 ? "eco_antenna" : "eco_antenna$round"}]
+      lassign [reroute_round antenna $name $database "Routed: antenna round $round"] antenna_markers antenna_figures
       if {[dict get $antenna_figures antennas] < [dict get $figures antennas] && $antenna_markers <= $markers
           && [slack_kept $antenna_figures $figures]} {
-        set database build/flow/eco_antenna.odb
-        set drc build/flow/eco_antenna_drc.rpt
+        set database build/flow/$name.odb
+        set drc build/flow/${name}_drc.rpt
         set markers $antenna_markers
         set figures $antenna_figures
-        set antenna_rounds 1
+        set antenna_rounds $round
       } else {
-        puts "The antenna round is undone"
+        puts "Antenna round $round is undone"
+        break
       }
     }
     puts "Antenna repair rounds in the ECO: $antenna_rounds"

@@ -55,14 +55,23 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+proc setup_figures {label} {
+  estimate_parasitics -global_routing
+  set scene [sta::find_scene slow]
+  puts [format "Setup at the slow corner %s: %.3f ns, total negative %.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+}
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
+setup_figures "after the repair, on the first route"
+write_db build/flow/grt_repaired.odb
 global_route -start_incremental
 puts "Cells added or resized by the repair: [llength [legalize_changed $block $masters]]"
 global_route -end_incremental -congestion_iterations 30 -allow_congestion \
   -congestion_report_file build/flow/grt_congestion.rpt
+setup_figures "after legal placement and the incremental route"
 
 # Antennas
 # Diodes go in where a net's metal area would break the ratio with 30% to spare, and the router then reroutes the
@@ -79,6 +88,7 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestio
 check_placement -verbose
 global_connect
 check_antennas -report_file build/flow/grt_antennas.rpt
+setup_figures "after the antenna step"
 
 # Overflow by layer
 # The router's own table is in the log. Here we count the gcells whose usage exceeds their capacity on each

@@ -141,6 +141,10 @@ flow_o                e28b75a  sign-off   -3.909    -64.79    -0.048  --        
 trial_o3              note 24  placement  -0.143    -0.962    --      --        --     --        77,530   --
 trial_o3              note 24  CTS        -0.727    -4.204    +0.001  --        --     --        77,530   99,130
 trial_o3              note 24  GRT        -1.807    -68.83    -0.175  0         --     --        77,530   --
+trial_w1              note 25  placement  -1.119    -31.00    --      --        --     --        82,417   --
+trial_w0              9e38a96  placement  -0.143    -0.962    --      --        --     --        77,530   --
+trial_w0              9e38a96  CTS        -0.727    -4.204    +0.001  --        --     --        77,530   99,130
+trial_w0              note 25  GRT        -1.875    -166.4    -0.143  0         --     --        77,530   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -366,6 +370,13 @@ lines that the walk cuts (``10bcd81``) and the timing of its run-start count
     with ``GRT_OVERFLOW_LIMIT=36``. Hold in these rows is the worse of the slow and fast
     corners, except in the sign-off row, where it is the slow corner's. In the route and
     ECO rows the DRC column holds router markers, in the sign-off row the sign-off's DRC
-    markers. Trial ``o3`` is ``0a152f1`` with ``runs/trials/input_number.patch``
+    markers. Trial ``o3`` is ``0a152f1`` with the blocked ``number + 1`` of ``9e38a96``
     applied, from synthesis on an empty build folder, four threads; its route was
-    started after this record was written.
+    started after this record was written and did not finish within the session.
+
+25. Trials ``w0`` and ``w1`` ran from synthesis on empty build folders, four threads
+    each, side by side. ``w0`` is the RTL of ``9e38a96``; its global-route row is the stage
+    of ``06a835c`` (legal placement that frees only the cells near misplaced ones), run
+    on its tree database. ``w1`` is the same RTL with ``runs/trials/walk_read_ahead.patch``
+    (``walk_waits.rst``). Hold in the global-route row is the worse of the slow and fast
+    corners.

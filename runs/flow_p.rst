@@ -1,0 +1,67 @@
+Run flow_p: blocked line number, legal placement near the misplaced cells, release 1.4
+======================================================================================
+
+Release 1.3 (run ``flow_o``) missed setup by -3.909 ns on the input stage's 16-bit
+``number + 1``, and was worse than the earlier releases in clock slew, the port skew of
+``clk`` and the slew limits. Its global-route stage had lost setup from -0.528 ns to
+-2.955 ns after its repair, where legal placement freed 32,097 cells around the new ones,
+and its global route overflowed by 36 tracks. This record covers the trials of the
+session and run ``flow_p``, the layout of release 1.4.
+
+Changes
+-------
+
+- ``rtl/bw_input.sv`` (``9e38a96``): the next line number is formed in 8-bit blocks,
+  the high byte adding one when the low byte is all ones, so no carry ripples through
+  all 16 bits.
+- ``flow/legalize.tcl`` (``06a835c``): when legal placement with the unchanged cells
+  locked leaves cells without a site, the locked cells within 10 um of the misplaced
+  cells, then within 30 um, are freed for another try. Only if both fail are the cells
+  within 10 um of every new and resized cell freed, as before. The stage prints how many
+  unchanged cells moved.
+- ``flow/grt.tcl``: setup is printed after the repair, after legal placement and the
+  incremental route, and after the antenna step, and the repaired database is written
+  before legal placement.
+- ``flow/eco.tcl``: the last timing repair, which also repairs slew, capacitance and
+  fanout on the routed wires, runs unless ``ECO_TOUCHUP`` is 0, and a second antenna
+  round runs while nets are left over the ratio.
+
+Trials w0 and w1
+----------------
+
+Trial ``w0`` ran the RTL of ``9e38a96`` from synthesis to the tree with the flow of
+release 1.3, four threads, beside trial ``w1``, which carried the walk's mend
+(``walk_waits.rst``). Trial ``w0`` repeated trial ``o3``, which had the same inputs, to the
+last figure: 77,530 cells, 69.1% of the free area and -0.143 ns after placement, -0.727 ns
+after the tree, with 387 clock repeaters and 1,762 hold buffers. At the tree the port
+registers of ``clk`` (the registers next to the ``pix_*`` and ``dfx_*`` ports) spread
+from 4.160 to 4.556 ns around a mean of 4.385 ns on placement estimates, and the worst
+clock pin saw 157 ps at the slow corner.
+
+The first global-route stage of ``06a835c`` on ``w0``'s tree stopped: its legal
+placement left ten cells without a site with the rest locked, and the legal placer's
+incremental mode, tried next with every cell free, left eight (``DPL-0036``), all in
+the rows beside the collars of ``rb4`` and ``rb5``. The stage as committed frees the
+locked cells near the misplaced ones instead::
+
+    Setup at the slow corner after the repair, on the first route: -0.708 ns, total negative -12.064 ns
+    Legal placement left 24 cells misplaced; 265 locked cells within 10 um of them are freed
+    Unchanged cells moved by legal placement: 150, the farthest by 78.4 um
+    Setup at the slow corner after legal placement and the incremental route: -1.907 ns, total negative -50.721 ns
+    Setup at the slow corner after the antenna step: -1.875 ns, total negative -166.447 ns
+    Overflow in all: 0 tracks on 0 layers, at most 0 in one gcell, of 5582838 tracks
+
+Legal placement now moves 150 unchanged cells, yet setup still falls by 1.2 ns between
+the repair's view and the incremental route. The loss is on the repaired nets
+themselves: the repair times its new buffers at the places where it puts them and its
+new nets on estimates, and both change once the buffers are legal and the nets routed.
+The worst path at the end of the stage runs from a lane's ``pending`` flag through the
+lanes' readiness to ``u_lanes.buffer_enable[5]``, across six nets of 0.18 to 0.37 pF
+(placement estimates on the stage's database), whose drivers and loads lie far apart
+in the west half of the die. One of them, ``net58675``, is driven by the
+long-wire buffer ``wire58684`` at x 373, y 1,402 um, while its nine loads stand at y 257
+to 321 um, so the buffer splits nothing of its 1,100 um. Hold after the
+stage was -0.131 ns slow and -0.143 ns fast, the repair having stopped short of its
+margin (``RSZ-0064``) on scan data pins. The stage took 24 minutes.
+
+.. image:: pictures/flow_p_grt.png

@@ -28,6 +28,18 @@ pin (251.33 ps against 150 ps) and the port skew of `clk` (0.576 ns against 0.5 
 antenna nets, 78 slew and 12 capacitance pins over the Liberty limits, and the report
 latency of the bench.
 
+Since release 1.3, commit `9e38a96` forms the input stage's next line number in 8-bit
+blocks, and commit `06a835c` changes the flow: the global-route and ECO stages' legal
+placement frees only the cells near those that found no site, the ECO's last repair,
+which also repairs slew and capacitance on the routed wires, is on by default, and the
+ECO runs a second antenna round while nets are left over the ratio. Run `flow_p`,
+`make signoff ROUTE_THREADS=12` from a clean clone of `06a835c` on the build folder of
+trial `w0`, which ran the same sources from synthesis to global route, reached global
+route with no overflow and setup at -1.875 ns (release 1.3: 36 tracks and -2.955 ns), its
+legal placement moving 150 unchanged cells where release 1.3's freed 32,097
+(`runs/flow_p.rst`). Its detailed route had not finished when this README was written,
+so every layout figure below is still release 1.3's, made on the RTL before `9e38a96`.
+
 Release 1.3 changes against release 1.2:
 
 - `bw_counter`, the saturating 32-bit event counter of `LINES`, `OVERFLOW_LINES`,
@@ -48,15 +60,16 @@ Release 1.3 changes against release 1.2:
 
 Three mends of the function's known limits are built as trials but have not landed,
 because the locked outline has no room for them. The placed design of the present RTL
-takes 69.3% of the free area with the wire capacitance that extraction gives (run
-`flow_o`; 68.3% in release 1.2 with the platform's), against a bound of 72% that leaves room for the clock
+takes 69.1% of the free area (trial `w0`), against a bound of 72% that leaves room for the clock
 tree, the hold buffers and the diodes within the 80% that a routed database may take.
 Trial `area_room` found 1.3% of the cell area that release 1.2's RTL can give back without
 a change at its ports (`runs/area_room.rst`), far less than the walk's mend needs.
 
-- Lanes that read one run ahead and skip runs out of reach cut no line of the change
-  request's images, but add 4,852 cells and take placement to 72.7%
-  (`runs/walk_waits.rst`, patch `runs/trials/walk_read_ahead.patch` on `a305b1c`). The
+- Lanes that read one run ahead and skip runs out of reach take the lines of at most
+  512 runs that the bench's walk cases cut from 57 to 5, but on the present RTL they add
+  4,887 cells and take placement to 74.1% and setup after placement from -0.143 to
+  -1.119 ns (trial `w1`, `runs/walk_waits.rst`, patch
+  `runs/trials/walk_read_ahead.patch`, which applies to this RTL). The
   RTL therefore still cuts lines of at most 512 runs where window lines are denser than
   the checked line, and the testbench lists each such line as a known miss (the
   specification's known limit R8).
@@ -77,9 +90,10 @@ repair then takes setup to -0.528 ns in its own view, and its legal placement, w
 freed 32,097 cells around 1,982 new and resized ones, its incremental route and its
 diodes take it to -2.955 ns; routed and extracted, setup is -3.909 ns. The worst paths
 are now the input stage's 16-bit `number + 1`, another ripple of one-drive gates, and
-the lanes' `buffer_address` and `buffer_enable`. The blocked form of `number + 1`
-(`runs/trials/input_number.patch`) took global route to -1.807 ns with no overflow in
-trial `o3`, which has not been routed within this record. Hold is within 50 ps on the routed wires. The
+the lanes' `buffer_address` and `buffer_enable`. With the blocked form of `number + 1`
+(commit `9e38a96`) the worst path at global route runs from the lanes' `pending` flags
+through their readiness to `buffer_enable`, over nets of 0.2 to 0.4 pF between the top and
+the bottom of the west half (run `flow_p`). Hold is within 50 ps on the routed wires. The
 global route of run `flow_o` overflowed by 36 tracks in one region under the top-left
 SRAM row, and the run went on to detailed routing with `GRT_OVERFLOW_LIMIT=36` as its
 one recorded exception; the router and the ECO's rounds left no marker there.
@@ -92,7 +106,7 @@ and the hand-off checks from the same `make signoff`; placement, clock-tree and
 global-route figures come from the stages that it took over (trial `o2`). Bench,
 coverage and mutant figures are those of the sign-off from the project's checkout on the
 same final database (the release commit), whose bench sends the longer burst of one-beat
-lines, and `make ci` passed on a clean clone of `da41a86` (the release record) in 32
+lines. `make ci` passed on a clean clone of `06a835c` (the present RTL and flow) in 27
 minutes with an empty HOME.
 
 | target | limit | measured | status |

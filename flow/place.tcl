@@ -33,6 +33,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # fully blocked, and a soft one can't carry a density, so the blockages are removed after global placement.
 set dense_windows {
   pixel_channel {250 797 800 887}
+  line_channel  {800 797 1500 887}
   under_rb6     {1990 1290 2260 1440}
 }
 set window_blockages {}

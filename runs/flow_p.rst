@@ -65,3 +65,51 @@ stage was -0.131 ns slow and -0.143 ns fast, the repair having stopped short of 
 margin (``RSZ-0064``) on scan data pins. The stage took 24 minutes.
 
 .. image:: pictures/flow_p_grt.png
+
+Route
+-----
+
+The route stage ran on twelve threads from 23:12. Its first five passes left 78,700,
+37,080, 36,510, 11,439 and 8,649 markers, and took 16, 14, 14, 28 and 29 minutes, the
+last two mostly on one thread while the other workers waited. In the report of the fifth
+pass, 5,505 of the 8,649 markers lie in the 200 by 200 um window at x 900 to 1,100 um,
+y 700 to 900 um, between ``lb1`` and ``lb0`` and west of them, and 1,661 more at x 1,400 to
+1,600 um in the same rows. On the global-route database the cells there fill 30,144 of
+the window's 40,000 um2, part of which is ``lb1`` and its halo, and about a sixth of them
+are placement repair buffers (323) and hold buffers (125). Release 1.3's legal placement
+at global route had spread such windows by freeing every cell near a new one, which
+cost setup but left its router 359 markers after 56 minutes.
+
+Trial w2: the line-buffer channel held at placement
+---------------------------------------------------
+
+The placement stage already caps two windows at 80% of their sites during global
+placement, among them the pixel channel at x 250 to 800 um, y 797 to 887 um. The rows of
+the routers' hot window continue that channel east between ``lb1`` and ``lb0``. Trial
+``w2`` added the window ``line_channel`` (x 800 to 1,500 um, same rows) with the same cap
+(the commit of this record) and ran placement, the tree and global route on ``w0``'s grid
+database, four threads, beside the route of ``flow_p``. Cell area over row area in the
+window, counted by cell centres:
+
+==========================  ====================  ====================
+database                    ``w0`` (``flow_p``)   ``w2``
+==========================  ====================  ====================
+placement                   79.6%                 66.0%
+global route                97.0%                 85.9%
+==========================  ====================  ====================
+
+=============================================  ====================  ====================
+figure                                         ``w0`` (``flow_p``)   ``w2``
+=============================================  ====================  ====================
+setup after placement                          -0.143 ns             -0.088 ns
+setup after the tree                           -0.727 ns             -0.109 ns
+hold after the tree, slow and fast             +0.062, +0.001 ns     -0.135, +0.036 ns
+setup after the global-route repair            -0.708 ns             -0.177 ns
+setup at the end of global route               -1.875 ns (TNS -166)  -1.100 ns (TNS -22.7)
+hold at the end of global route, slow, fast    -0.131, -0.143 ns     +0.054, -0.175 ns
+global-route overflow                          none                  none
+=============================================  ====================  ====================
+
+The window is part of the flow from this record on. No route of ``w2`` had finished when
+this record was written.
+

@@ -405,5 +405,7 @@ gives the current status, and each target still missed stands in ``signoff/pendi
 with its figure. Release 1.3 is the final database of run ``flow_o``
 (``runs/release_1.3.rst``), which is not signed off, and the supply, port, scan and BIST
 figures above come from that run's ``make handoff`` and sign-off. Its netlist has the
-present RTL, with the mends of BIST requests around ``rst_n`` and of the ``overflow``
-flag of lines cut early, and the blocked event counter.
+mends of BIST requests around ``rst_n`` and of the ``overflow`` flag of lines cut early,
+and the blocked event counter. The present RTL differs from it only in how the input
+stage forms the next line number (commit ``9e38a96``), which changes no port, register
+or cycle, and no layout of the present RTL has finished yet.

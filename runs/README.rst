@@ -145,6 +145,10 @@ trial_w1              note 25  placement  -1.119    -31.00    --      --        
 trial_w0              9e38a96  placement  -0.143    -0.962    --      --        --     --        77,530   --
 trial_w0              9e38a96  CTS        -0.727    -4.204    +0.001  --        --     --        77,530   99,130
 trial_w0              note 25  GRT        -1.875    -166.4    -0.143  0         --     --        77,530   --
+flow_p                06a835c  GRT        -1.875    -166.4    -0.143  0         --     --        77,530   --
+trial_w2              b84ebe9  placement  -0.088    -0.159    --      --        --     --        77,530   --
+trial_w2              b84ebe9  CTS        -0.109    -0.109    -0.135  --        --     --        77,530   99,163
+trial_w2              b84ebe9  GRT        -1.100    -22.67    -0.175  0         --     --        77,530   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -378,5 +382,9 @@ lines that the walk cuts (``10bcd81``) and the timing of its run-start count
     each, side by side. ``w0`` is the RTL of ``9e38a96``; its global-route row is the stage
     of ``06a835c`` (legal placement that frees only the cells near misplaced ones), run
     on its tree database. ``w1`` is the same RTL with ``runs/trials/walk_read_ahead.patch``
-    (``walk_waits.rst``). Hold in the global-route row is the worse of the slow and fast
-    corners.
+    (``walk_waits.rst``). Hold in the tree and global-route rows is the worse of the slow
+    and fast corners. Run ``flow_p`` is ``make signoff ROUTE_THREADS=12`` from a clean
+    clone of ``06a835c`` on ``w0``'s build folder, whose stages up to global route it took
+    over by their hashes (``flow_p.rst``); its route stage had not finished at the end of
+    the session. Trial ``w2`` ran the sources of ``b84ebe9`` from placement on ``w0``'s
+    grid database, four threads.

@@ -1,12 +1,13 @@
-Run flow_p: blocked line number, legal placement near the misplaced cells, release 1.4
-======================================================================================
+Run flow_p: blocked line number, legal placement near the misplaced cells
+=========================================================================
 
 Release 1.3 (run ``flow_o``) missed setup by -3.909 ns on the input stage's 16-bit
 ``number + 1``, and was worse than the earlier releases in clock slew, the port skew of
 ``clk`` and the slew limits. Its global-route stage had lost setup from -0.528 ns to
 -2.955 ns after its repair, where legal placement freed 32,097 cells around the new ones,
 and its global route overflowed by 36 tracks. This record covers the trials of the
-session and run ``flow_p``, the layout of release 1.4.
+session and run ``flow_p``, the layout of the new RTL and flow, whose route stage had not
+finished at the end of the session, so there is no release 1.4 yet.
 
 Changes
 -------
@@ -113,3 +114,21 @@ global-route overflow                          none                  none
 The window is part of the flow from this record on. No route of ``w2`` had finished when
 this record was written.
 
+
+Not settled
+-----------
+
+- No layout of the present RTL and flow has finished. Run ``flow_p`` was stopped in its
+  route stage, and ``w2``'s ``make signoff`` was started at the end of the session. The
+  routed, extracted setup, hold, clock, electrical and antenna figures of the new flow,
+  and the ECO's last repair on them, are not known.
+- The port skew of ``clk`` and the clock slew of release 1.3 were not traced further. On
+  ``w0``'s tree database the port registers lie within 0.17 ns of their mean and the
+  worst clock pin sees 157 ps at the slow corner on placement estimates, so both misses
+  arise after the tree stage.
+- Setup after the global-route repair still falls on the incremental route of the
+  repaired nets: -0.708 to -1.907 ns in ``w0`` and -0.177 to -1.014 ns in ``w2``.
+- The worst paths are now the walk's loop across the lanes (``target_reach_end`` into
+  ``ready_target`` and ``ready_next``, and ``pending`` into ``buffer_enable`` and
+  ``buffer_address``), about -1.5 ns on placement estimates at global route in ``w0``,
+  then the input stage's frame-error counter and the pixel and defect port paths.

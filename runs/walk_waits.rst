@@ -12,7 +12,7 @@ The lanes that read ahead meet most images of the change request, but they have 
 landed: placed in the outline of RTL freeze, the block takes 74.1% of the free area
 against the bound of 72% (section Carried onto release 1.3's RTL). Their RTL, with the
 lists of known cut lines emptied in ``model/cases.py``, is kept as
-``runs/trials/walk_read_ahead.patch``, which applies to the RTL of release 1.4, and the
+``runs/trials/walk_read_ahead.patch``, which applies to the RTL of ``9e38a96``, and the
 RTL of the checkout still cuts the lines that the specification lists under its known
 limit R8.
 
@@ -150,7 +150,7 @@ Carried onto release 1.3's RTL
 
 The walk's RTL changes touch only ``bw_lane``, ``bw_lanes`` and ``bw_pkg``, which had not
 changed since ``a305b1c``, so they applied unchanged to the RTL of release 1.3 with the
-blocked ``number + 1`` of release 1.4. Trial ``w1`` ran the bench and ``make place`` on
+blocked ``number + 1`` of ``9e38a96``. Trial ``w1`` ran the bench and ``make place`` on
 that RTL, beside trial ``w0`` on the same RTL without the walk's change (four threads
 each, the flow of release 1.3).
 

@@ -32,13 +32,22 @@ Since release 1.3, commit `9e38a96` forms the input stage's next line number in 
 blocks, and commit `06a835c` changes the flow: the global-route and ECO stages' legal
 placement frees only the cells near those that found no site, the ECO's last repair,
 which also repairs slew and capacitance on the routed wires, is on by default, and the
-ECO runs a second antenna round while nets are left over the ratio. Run `flow_p`,
-`make signoff ROUTE_THREADS=12` from a clean clone of `06a835c` on the build folder of
-trial `w0`, which ran the same sources from synthesis to global route, reached global
-route with no overflow and setup at -1.875 ns (release 1.3: 36 tracks and -2.955 ns), its
-legal placement moving 150 unchanged cells where release 1.3's freed 32,097
-(`runs/flow_p.rst`). Its detailed route had not finished when this README was written,
-so every layout figure below is still release 1.3's, made on the RTL before `9e38a96`.
+ECO runs a second antenna round while nets are left over the ratio. Commit `b84ebe9`
+holds the rows between `lb1` and `lb0` to 80% of their sites during global placement.
+No layout of these commits has finished, so every layout figure below is still
+release 1.3's, made on the RTL before `9e38a96` (`runs/flow_p.rst`):
+
+- Run `flow_p`, `make signoff ROUTE_THREADS=12` from a clean clone of `06a835c` on the
+  build folder of trial `w0`, reached global route with no overflow and setup at
+  -1.875 ns (release 1.3: 36 tracks and -2.955 ns), its legal placement moving 150
+  unchanged cells where release 1.3's freed 32,097. Its detailed route then packed
+  thousands of markers into the rows between `lb1` and `lb0`, which the tree and the
+  global-route repairs had filled to 97%, and was still in its last passes at the end
+  of the session.
+- Trial `w2`, the same sources with `b84ebe9`'s window, reached global route with no
+  overflow, setup at -1.100 ns (TNS -22.7 ns) and hold at +0.054 ns slow and -0.175 ns
+  fast, with those rows at 85.9%. Its `make signoff` was started at the end of the
+  session and had not finished.
 
 Release 1.3 changes against release 1.2:
 
@@ -124,7 +133,7 @@ minutes with an empty HOME.
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 44.2% of that 70% (Metal1, VSS, at x 1,284 um, y 813 um), every segment judged (run `flow_o`; release 1.2: 66.7%) | met |
 | Planned size | about 33,000 cells | 77,952 standard cells at depth 6 (release 1.3); 78,676 in release 1.2 | open, see `runs/trial_synthesis.rst` and `runs/area_room.rst` |
 | Outline | 3:2, 53% of the free area at RTL freeze | 2,524.92 x 1,683.28 um, 53.40% at the floorplan, 69.3% placed, 78.60% on the final database (run `flow_o`, at most 80% on a routed database) | met |
-| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | 36 tracks of overflow in one region after repair and antenna step, setup -2.955 ns, hold -0.068 ns (run `flow_o`, taken on to detailed routing with `GRT_OVERFLOW_LIMIT=36`) | open |
+| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | 36 tracks of overflow in one region after repair and antenna step, setup -2.955 ns, hold -0.068 ns (run `flow_o`, taken on to detailed routing with `GRT_OVERFLOW_LIMIT=36`); on the present RTL and flow no overflow, setup -1.100 ns, hold +0.054 ns slow and -0.175 ns fast (trial `w2`) | open |
 | Detailed route | no router marker | route stage 359 markers, 6 after the ECO's antenna round, none after its marker round; the sign-off's routing check finds none (run `flow_o`) | met |
 | DRC and LVS | no marker, no mismatch | no DRC marker, LVS clean (run `flow_o`) | met |
 | Antennas | no net over the ratio | 2 nets on Metal5 into SRAM pins, ratios 212.43 and 239.13 against 200 (run `flow_o`) | open |
@@ -165,13 +174,18 @@ tracks, which no sign-off check judges. Lines of at most 512 runs that the walk
 cuts (known limit R8), a second gap along a wide run (S3), the alias table's capacity
 (S4) and widths across background (S6) stay known limits of the specification: the
 mends of R8, S3 and S6 are built as trials but do not fit the outline, and no design of
-S4 does. Setup is lost from the global-route repair's -0.528 ns to -3.909 ns
-extracted, through the stage's legal placement and incremental route, on ripple
-incrementers and strings of one-drive gates. Nothing repairs setup, hold or the
-electrical limits on the routed wires: the ECO's incremental last repair is off, since
-its reroute sent nets into detours of 0.4 to 1 pF in trials E3 to E5 and in trial
-`eco_size`, which only sized cells. The rows floorplan has not been judged again with true TopMetal1 tracks and
-TopMetal2.
+S4 does. In release 1.3 setup was lost from the global-route repair's -0.528 ns to
+-3.909 ns extracted, through the stage's legal placement and incremental route, on ripple
+incrementers and strings of one-drive gates. On the present RTL and flow the repair's
+view is -0.177 ns and the end of global route -1.100 ns (trial `w2`), and the worst paths
+there run from the linker's `target_reach_end` into the lanes' readiness and from the
+lanes' `pending` flags into `buffer_enable` and `buffer_address`, a loop across the
+lanes that spans the west half of the die. The ECO's incremental last repair, the one
+step that repairs setup, hold and the electrical limits on the routed wires, is now on
+by default and kept only when it improves them; in trials E3 to E5 it sent nets into
+detours of 0.4 to 1 pF, when legal placement still freed every cell near a changed one,
+and it has not run since. The rows floorplan has not been judged again with true
+TopMetal1 tracks and TopMetal2.
 
 The column's overflow has one cause: nets that join two of its channels must cross an
 SRAM. About 550 nets did, the write data and BIST signals that all six run buffers share
@@ -196,11 +210,11 @@ gained (trials R6 and R8 to R13). Its scripts are kept in `runs/trials/`, and
 
 The ECO stage (`make eco`) times the routed database on the sign-off's corner
 parasitics and counts each router marker once. It can repair in rounds that route the
-whole design again (`ECO_ROUNDS`) and in an incremental last repair (`ECO_TOUCHUP=1`);
-both are off by default, since in runs `flow_e` and `flow_f` their reroutes moved
-detours onto critical nets (`runs/eco_rounds.rst`, `runs/flow_e.rst`, `runs/flow_f.rst`).
-Its antenna round, with twelve router passes, a marker round of twelve more passes
-while router markers are left, and its finish step run every time. A timing step that
+whole design again (`ECO_ROUNDS`, off by default, since in runs `flow_e` and `flow_f` its
+reroutes moved detours onto critical nets: `runs/eco_rounds.rst`, `runs/flow_e.rst`,
+`runs/flow_f.rst`) and in an incremental last repair, which runs unless `ECO_TOUCHUP` is
+0. Up to two antenna rounds, with twelve router passes each, a marker round of twelve
+more passes while router markers are left, and its finish step run every time. A timing step that
 makes things worse is undone, and so is an antenna or marker round that costs either
 worst slack more than 50 ps. The
 gap between the old stage's 2,810 markers and the sign-off command's 1,377 is traced: a
@@ -264,8 +278,10 @@ In run `flow_f`, `make signoff` from a clean checkout took about two and a half 
 15 cores: synthesis 2 minutes, placement 14, clock tree 4, global route 4, the route
 stage 48 and the ECO stage 37 on twelve threads (extraction and the antenna round; the
 last repair is off), and finish, GDS, hand-off views, the sign-off command and the own
-checks about 40. The ECO's last repair, with `ECO_TOUCHUP=1`, adds about an hour and a
-half.
+checks about 40. The ECO's last repair, then off, added about an hour and a half
+when it was tried in that run's trials. In run `flow_p` the route stage's first five
+passes took 1 hour and 42 minutes on twelve threads, the last two mostly on one
+thread in the rows between `lb1` and `lb0`.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts (`$FLOW_HOME`) with Yosys and OpenROAD,

@@ -70,9 +70,10 @@ margin (``RSZ-0064``) on scan data pins. The stage took 24 minutes.
 Route
 -----
 
-The route stage ran on twelve threads from 23:12. Its first five passes left 78,700,
-37,080, 36,510, 11,439 and 8,649 markers, and took 16, 14, 14, 28 and 29 minutes, the
-last two mostly on one thread while the other workers waited. In the report of the fifth
+The route stage ran on twelve threads. Its eight passes left 78,700, 37,080, 36,510,
+11,439, 8,649, 7,731, 7,357 and 7,267 markers and took 16, 14, 14, 28, 29, 32, 31 and 28
+minutes, from the fourth pass on mostly on one thread while the other workers waited;
+the stage took 3 hours and 18 minutes (flow_o: 56 minutes and 359 markers). In the report of the fifth
 pass, 5,505 of the 8,649 markers lie in the 200 by 200 um window at x 900 to 1,100 um,
 y 700 to 900 um, between ``lb1`` and ``lb0`` and west of them, and 1,661 more at x 1,400 to
 1,600 um in the same rows. On the global-route database the cells there fill 30,144 of
@@ -80,6 +81,26 @@ the window's 40,000 um2, part of which is ``lb1`` and its halo, and about a sixt
 are placement repair buffers (323) and hold buffers (125). Release 1.3's legal placement
 at global route had spread such windows by freeing every cell near a new one, which
 cost setup but left its router 359 markers after 56 minutes.
+
+The ECO stage's first timing on the extracted wires of the route stage's database::
+
+    Routed: before the ECO: setup -2.821 ns (TNS -531.643) slow, 1.611 ns fast; hold -0.119 ns
+    (TNS -0.335) slow, -0.124 ns (TNS -0.380) fast; slew 267, capacitance 15, fanout 0;
+    antenna nets 79; router markers 7267
+
+Against release 1.3 at the same point (-3.909 ns, TNS -64.6 ns, hold -0.026 and
+-0.038 ns, slew 95, capacitance 12, antenna nets 56, 359 markers), the worst setup slack
+is better by 1.1 ns and every other figure is worse.
+
+The ECO's last repair then ran on those parasitics. Its own view ended at -0.722 ns
+(384 buffers for slew, capacitance and fanout, 207 buffers and 275 resized cells for
+setup, 107 hold buffers, hold met with its margin), but legal placement found no site
+for 14 of its cells with the rest locked, for 4 and 3 of them with the cells within 10
+and 30 um of those freed, and for 2 with the 15,239 cells within 10 um of any changed
+cell freed. The step stopped on ``DPL-0036``, the stage undid it as it is meant to, and
+its antenna round had started when the run was stopped, because with 7,267 markers in
+packed rows the ECO could not have finished within the session, and the cores went to
+trial ``w2``.
 
 Trial w2: the line-buffer channel held at placement
 ---------------------------------------------------
@@ -118,10 +139,13 @@ this record was written.
 Not settled
 -----------
 
-- No layout of the present RTL and flow has finished. Run ``flow_p`` was stopped in its
-  route stage, and ``w2``'s ``make signoff`` was started at the end of the session. The
-  routed, extracted setup, hold, clock, electrical and antenna figures of the new flow,
-  and the ECO's last repair on them, are not known.
+- No layout of the present RTL and flow has finished. Run ``flow_p`` was stopped at the
+  start of its ECO stage, and ``w2``'s ``make signoff`` was started at the end of the
+  session. The routed and extracted figures of ``b84ebe9``'s flow, the ECO's last repair
+  on them, and the clock and antenna checks of either are not known.
+- Legal placement in the ECO's last repair can still fail after its last fallback
+  (two cells without a site in ``flow_p``), and the repair is then lost. A fallback
+  that frees a wider region, or lets the repair use only cells that fit, is needed.
 - The port skew of ``clk`` and the clock slew of release 1.3 were not traced further. On
   ``w0``'s tree database the port registers lie within 0.17 ns of their mean and the
   worst clock pin sees 157 ps at the slow corner on placement estimates, so both misses

@@ -40,10 +40,12 @@ release 1.3's, made on the RTL before `9e38a96` (`runs/flow_p.rst`):
 - Run `flow_p`, `make signoff ROUTE_THREADS=12` from a clean clone of `06a835c` on the
   build folder of trial `w0`, reached global route with no overflow and setup at
   -1.875 ns (release 1.3: 36 tracks and -2.955 ns), its legal placement moving 150
-  unchanged cells where release 1.3's freed 32,097. Its detailed route then packed
-  thousands of markers into the rows between `lb1` and `lb0`, which the tree and the
-  global-route repairs had filled to 97%, and was still in its last passes at the end
-  of the session.
+  unchanged cells where release 1.3's freed 32,097. Its detailed route then left 7,267
+  markers after 3 hours and 18 minutes, most of them in the rows between `lb1` and `lb0`,
+  which the tree and the global-route repairs had filled to 97%. On its extracted wires
+  setup was -2.821 ns (TNS -531.6 ns; release 1.3 at the same point -3.909 ns, TNS
+  -64.6 ns), hold -0.119 ns slow and -0.124 ns fast, with 267 slew and 15 capacitance
+  pins and 79 antenna nets; it was stopped there, at the start of its ECO stage.
 - Trial `w2`, the same sources with `b84ebe9`'s window, reached global route with no
   overflow, setup at -1.100 ns (TNS -22.7 ns) and hold at +0.054 ns slow and -0.175 ns
   fast, with those rows at 85.9%. Its `make signoff` was started at the end of the
@@ -281,7 +283,7 @@ last repair is off), and finish, GDS, hand-off views, the sign-off command and t
 checks about 40. The ECO's last repair, then off, added about an hour and a half
 when it was tried in that run's trials. In run `flow_p` the route stage's first five
 passes took 1 hour and 42 minutes on twelve threads, the last two mostly on one
-thread in the rows between `lb1` and `lb0`.
+thread in the rows between `lb1` and `lb0`, and its eight passes 3 hours and 18 minutes.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts (`$FLOW_HOME`) with Yosys and OpenROAD,

@@ -117,8 +117,8 @@ and the hand-off checks from the same `make signoff`; placement, clock-tree and
 global-route figures come from the stages that it took over (trial `o2`). Bench,
 coverage and mutant figures are those of the sign-off from the project's checkout on the
 same final database (the release commit), whose bench sends the longer burst of one-beat
-lines. `make ci` passed on a clean clone of `06a835c` (the present RTL and flow) in 27
-minutes with an empty HOME.
+lines. `make ci` passed with an empty HOME on a clean clone of `2ad6632`, whose RTL and
+flow are those of the present commit, in 41 minutes beside a route on twelve threads.
 
 | target | limit | measured | status |
 |---|---|---|---|

@@ -246,24 +246,91 @@ switch $step {
     detailed_route_step
   }
 
-  finish {
-    # Filler cells and open nets
-    remove_fillers
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement -verbose
-    check_antennas -report_file build/flow/eco_antennas.rpt
-    set unrouted 0
-    foreach net [signal_nets] {
-      if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-        incr unrouted
+  annotation {
+    # Loaded nets whose extracted parasitics miss a pin
+    # OpenSTA lists each driver whose net has no parasitics, and each driver whose parasitics reach only some of its
+    # loads, with the loads that they miss. Drivers with no load (unread ports and SRAM outputs) are left out, as
+    # the sign-off counts loaded nets only. Every line of the report must parse, and the counts must agree with the
+    # lines, or the step stops.
+    read_spef -corner slow [file rootname $::env(ECO_SPEF)]_slow.spef
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    set section ""
+    set expected [dict create]
+    set drivers [dict create none {} partial {}]
+    foreach line [split [string trimright $report "\n"] "\n"] {
+      if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+        set section none
+        dict set expected none $count
+      } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+        set section partial
+        dict set expected partial $count
+      } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> pin]} {
+        dict lappend drivers $section $pin
+      } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> pin]} {
+        if {![llength [dict get $drivers partial]]} {
+          error "parasitic annotation report: a load before any driver: '$line'"
+        }
+      } else {
+        error "parasitic annotation report: line not understood: '$line'"
       }
     }
-    puts "Signal nets without wires: $unrouted"
-    write_db build/flow/eco.odb
-    if {$unrouted} {
-      error "the ECO left $unrouted signal nets without wires"
+    foreach section {none partial} {
+      if {![dict exists $expected $section]
+          || [dict get $expected $section] != [llength [dict get $drivers $section]]} {
+        error "parasitic annotation report: the count of $section drivers is missing or disagrees with its list"
+      }
     }
+    set nets [dict create]
+    foreach section {none partial} {
+      foreach pin [dict get $drivers $section] {
+        set slash [string last / $pin]
+        if {$slash < 0} {
+          set term [$block findBTerm $pin]
+        } else {
+          set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+          set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        }
+        if {$term eq "NULL"} {
+          error "parasitic annotation report: no pin $pin in the database"
+        }
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
+            && [$net getITermCount] + [$net getBTermCount] > 1} {
+          dict set nets [$net getName] $section
+        }
+      }
+    }
+    set file [open $::env(ECO_NETS) w]
+    dict for {name section} $nets {
+      puts $file "$name $section"
+    }
+    close $file
+    puts "Loaded nets with no or partial parasitics: [dict size $nets]"
+  }
+
+  reconnect {
+    # The nets that the annotation step listed lose their wires, and the detailed router routes them again along
+    # their guides, around the routed design. On the flow's small example design on this kit, a net whose wire
+    # alone was removed came back routed this way.
+    set file [open $::env(ECO_NETS)]
+    set names {}
+    foreach line [split [string trim [read $file]] "\n"] {
+      lappend names [lindex $line 0]
+    }
+    close $file
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "no net $name in the database"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "Nets routed again for their parasitics: [llength $names]"
+    detailed_route_step
   }
 
   drive {
@@ -342,9 +409,9 @@ switch $step {
     }
 
     # A step that routes the database again with twelve router passes, and its markers and figures
-    proc reroute_round {step name database label} {
-      run_step $step [list ECO_DB $database ECO_OUT build/flow/$name.odb ECO_DRC build/flow/${name}_drc.rpt \
-        ECO_PASSES 12]
+    proc reroute_round {step name database label {settings {}}} {
+      run_step $step [concat [list ECO_DB $database ECO_OUT build/flow/$name.odb ECO_DRC build/flow/${name}_drc.rpt \
+        ECO_PASSES 12] $settings]
       set round_markers [count_markers build/flow/${name}_drc.rpt]
       set round_figures [measure $name build/flow/$name.odb]
       report_figures $label $round_figures $round_markers
@@ -453,6 +520,7 @@ switch $step {
       if {[dict get $antenna_figures antennas] < [dict get $figures antennas] && $antenna_markers <= $markers
           && [slack_kept $antenna_figures $figures]} {
         set database build/flow/$name.odb
+        set parasitics build/flow/$name.spef
         set drc build/flow/${name}_drc.rpt
         set markers $antenna_markers
         set figures $antenna_figures
@@ -473,6 +541,7 @@ switch $step {
       lassign [reroute_round clean eco_clean $database "Routed: marker round"] clean_markers clean_figures
       if {$clean_markers < $markers && [slack_kept $clean_figures $figures]} {
         set database build/flow/eco_clean.odb
+        set parasitics build/flow/eco_clean.spef
         set drc build/flow/eco_clean_drc.rpt
         set markers $clean_markers
         set figures $clean_figures
@@ -481,10 +550,58 @@ switch $step {
       }
     }
 
+    # Nets with no or partial parasitics
+    # The sign-off extracts the final layout and fails on every loaded net whose parasitics miss one of its pins. The
+    # nets that the extraction of the chosen database lists so are routed again, in up to two rounds, each kept on
+    # the antenna round's terms with fewer such nets in place of fewer antenna nets.
+    proc annotation_nets {name database parasitics} {
+      run_step annotation [list ECO_DB $database ECO_SPEF $parasitics ECO_NETS build/flow/$name.nets]
+      set file [open build/flow/$name.nets]
+      set nets [lsearch -all -inline -not [split [read $file] "\n"] ""]
+      close $file
+      return $nets
+    }
+    set nets_file build/flow/eco_annotation.nets
+    set open_nets [annotation_nets eco_annotation $database $parasitics]
+    puts "Loaded nets with no or partial parasitics before the reconnect round: [llength $open_nets]\
+      ([lrange $open_nets 0 19])"
+    set reconnect_rounds 0
+    foreach round {1 2} {
+      if {![llength $open_nets]} {
+        break
+      }
+      set name [expr {$round == 1 ? "eco_reconnect" : "eco_reconnect$round"}]
+      if {[catch {reroute_round reconnect $name $database "Routed: reconnect round $round" \
+                    [list ECO_NETS $nets_file]} result]} {
+        puts "Reconnect round $round stopped ($result) and is undone"
+        break
+      }
+      lassign $result reconnect_markers reconnect_figures
+      set reconnect_nets [annotation_nets $name build/flow/$name.odb build/flow/$name.spef]
+      puts "Loaded nets with no or partial parasitics after reconnect round $round: [llength $reconnect_nets]\
+        ([lrange $reconnect_nets 0 19])"
+      if {[llength $reconnect_nets] < [llength $open_nets] && $reconnect_markers <= $markers
+          && [slack_kept $reconnect_figures $figures]} {
+        set database build/flow/$name.odb
+        set parasitics build/flow/$name.spef
+        set drc build/flow/${name}_drc.rpt
+        set markers $reconnect_markers
+        set figures $reconnect_figures
+        set nets_file build/flow/$name.nets
+        set open_nets $reconnect_nets
+        set reconnect_rounds $round
+      } else {
+        puts "Reconnect round $round is undone"
+        break
+      }
+    }
+    puts "Reconnect rounds in the ECO: $reconnect_rounds"
+
     # Final database
     file copy -force $drc build/flow/eco_drc.rpt
     run_step finish [list ECO_DB $database]
     report_figures "Routed: after the ECO" $figures $markers
     puts "Router markers after the ECO: $markers"
+    puts "Loaded nets with no or partial parasitics after the ECO: [llength $open_nets]"
   }
 }

@@ -163,7 +163,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash | $(FLOW_DIR)/route.odb
 	  $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/logs/route_extract.log 2>&1 || \
 	  { tail -n 30 $(FLOW_DIR)/logs/route_extract.log; exit 1; }
 	$(call run_stage,eco,$(ROUTE_THREADS))
-	@grep -E '^(Routed:|Router markers|Nets routed again|Signal nets without|Antenna repair)' \
+	@grep -E '^(Routed:|Router markers|Nets routed again|Signal nets without|Antenna repair|Loaded nets|Reconnect)' \
 	  $(FLOW_DIR)/logs/eco.log
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash | $(FLOW_DIR)/$(FINISH_FROM).odb
 	$(call run_stage,finish)

@@ -408,4 +408,7 @@ figures above come from that run's ``make handoff`` and sign-off. Its netlist ha
 mends of BIST requests around ``rst_n`` and of the ``overflow`` flag of lines cut early,
 and the blocked event counter. The present RTL differs from it only in how the input
 stage forms the next line number (commit ``9e38a96``), which changes no port, register
-or cycle, and no layout of the present RTL has finished yet.
+or cycle. ``make signoff`` from a clean checkout of commit ``90d2935`` runs to the end, and
+its sign-off fails on one net whose extracted parasitics leave out a load that the net's
+wire joins (``runs/flow_q.rst``); that layout is not a release, and its figures past the
+ECO's start have not been measured here.

@@ -424,6 +424,16 @@ switch $step {
                     && [hold_wns $new] >= [hold_wns $old] - 0.050}]
     }
 
+    # The round's database, parasitics, router report, markers and figures become those that later steps start from
+    proc take_round {name round_markers round_figures} {
+      upvar 1 database database parasitics parasitics drc drc markers markers figures figures
+      set database build/flow/$name.odb
+      set parasitics build/flow/$name.spef
+      set drc build/flow/${name}_drc.rpt
+      set markers $round_markers
+      set figures $round_figures
+    }
+
     proc all_met {figures} {
       return [expr {[dict get $figures setup_wns_slow] >= 0 && [hold_wns $figures] >= 0
                     && [dict get $figures slew] == 0 && [dict get $figures capacitance] == 0
@@ -490,11 +500,7 @@ switch $step {
         set touchup_figures [measure eco_touchup build/flow/eco_touchup.odb]
         report_figures "Routed: last timing repair" $touchup_figures $touchup_markers
         if {[improved $touchup_figures $figures] && $touchup_markers <= 1.25 * $markers} {
-          set database build/flow/eco_touchup.odb
-          set parasitics build/flow/eco_touchup.spef
-          set drc build/flow/eco_touchup_drc.rpt
-          set markers $touchup_markers
-          set figures $touchup_figures
+          take_round eco_touchup $touchup_markers $touchup_figures
         } else {
           puts "The last timing repair improved nothing, or left a quarter more router markers, and is undone"
         }
@@ -519,11 +525,7 @@ switch $step {
       lassign [reroute_round antenna $name $database "Routed: antenna round $round"] antenna_markers antenna_figures
       if {[dict get $antenna_figures antennas] < [dict get $figures antennas] && $antenna_markers <= $markers
           && [slack_kept $antenna_figures $figures]} {
-        set database build/flow/$name.odb
-        set parasitics build/flow/$name.spef
-        set drc build/flow/${name}_drc.rpt
-        set markers $antenna_markers
-        set figures $antenna_figures
+        take_round $name $antenna_markers $antenna_figures
         set antenna_rounds $round
       } else {
         puts "Antenna round $round is undone"
@@ -540,11 +542,7 @@ switch $step {
     if {$markers > 0} {
       lassign [reroute_round clean eco_clean $database "Routed: marker round"] clean_markers clean_figures
       if {$clean_markers < $markers && [slack_kept $clean_figures $figures]} {
-        set database build/flow/eco_clean.odb
-        set parasitics build/flow/eco_clean.spef
-        set drc build/flow/eco_clean_drc.rpt
-        set markers $clean_markers
-        set figures $clean_figures
+        take_round eco_clean $clean_markers $clean_figures
       } else {
         puts "The marker round is undone"
       }
@@ -582,11 +580,7 @@ switch $step {
         ([lrange $reconnect_nets 0 19])"
       if {[llength $reconnect_nets] < [llength $open_nets] && $reconnect_markers <= $markers
           && [slack_kept $reconnect_figures $figures]} {
-        set database build/flow/$name.odb
-        set parasitics build/flow/$name.spef
-        set drc build/flow/${name}_drc.rpt
-        set markers $reconnect_markers
-        set figures $reconnect_figures
+        take_round $name $reconnect_markers $reconnect_figures
         set nets_file build/flow/$name.nets
         set open_nets $reconnect_nets
         set reconnect_rounds $round
@@ -596,6 +590,8 @@ switch $step {
       }
     }
     puts "Reconnect rounds in the ECO: $reconnect_rounds"
+    # The nets left, for the check of their routed shapes after the finish stage (make net-shapes-final)
+    file copy -force $nets_file build/flow/eco_open.nets
 
     # Final database
     file copy -force $drc build/flow/eco_drc.rpt

@@ -289,6 +289,13 @@ scan-shift-final: $(FLOW_DIR)/final.odb
 check-floorplan-final: $(FLOW_DIR)/final.odb
 	@$(STAGE_SETTINGS); $(OPENROAD) -db $(FLOW_DIR)/final.odb scripts/check_floorplan.tcl
 
+# The nets that the ECO left with no or partial parasitics, joined to their drivers by their routed shapes
+# (scripts/net_shapes.tcl). The ECO writes the list; a missing list stops the target.
+.PHONY: net-shapes-final
+net-shapes-final: $(FLOW_DIR)/final.odb
+	@test -f $(FLOW_DIR)/eco_open.nets || { echo "$(FLOW_DIR)/eco_open.nets is missing"; exit 1; }
+	DB=$(FLOW_DIR)/final.odb NETS="$$(cut -d' ' -f1 $(FLOW_DIR)/eco_open.nets)" $(OPENROAD) scripts/net_shapes.tcl
+
 # Current density from the sign-off run's current files, with the supply shapes of the same database
 em-check: $(FLOW_DIR)/final.odb
 	@mkdir -p build/owncheck/em
@@ -304,6 +311,7 @@ signoff: handoff
 	$(MAKE) em-check || failed="$$failed em-check"; \
 	$(MAKE) scan-shift-final || failed="$$failed scan-shift-final"; \
 	$(MAKE) check-floorplan-final || failed="$$failed check-floorplan-final"; \
+	$(MAKE) net-shapes-final || failed="$$failed net-shapes-final"; \
 	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
 	$(MAKE) counter-equiv || failed="$$failed counter-equiv"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi

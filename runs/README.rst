@@ -149,6 +149,10 @@ flow_p                06a835c  GRT        -1.875    -166.4    -0.143  0         
 trial_w2              b84ebe9  placement  -0.088    -0.159    --      --        --     --        77,530   --
 trial_w2              b84ebe9  CTS        -0.109    -0.109    -0.135  --        --     --        77,530   99,163
 trial_w2              b84ebe9  GRT        -1.100    -22.67    -0.175  0         --     --        77,530   --
+flow_q                note 26  placement  -0.088    -0.159    --      --        --     --        77,530   --
+flow_q                note 26  CTS        -0.109    -0.109    -0.135  --        --     --        77,530   99,163
+flow_q                note 26  GRT        -0.728    -12.63    -0.536  0         --     --        77,530   --
+flow_q                note 26  route      -1.236    -21.80    -0.412  --        258    --        77,530   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -388,3 +392,10 @@ lines that the walk cuts (``10bcd81``) and the timing of its run-start count
     over by their hashes (``flow_p.rst``); its route stage had not finished at the end of
     the session. Trial ``w2`` ran the sources of ``b84ebe9`` from placement on ``w0``'s
     grid database, four threads.
+
+26. Run ``flow_q`` is ``make signoff ROUTE_THREADS=12`` from a clean clone of ``90d2935``
+    on an empty build folder up to the end of the route stage, and from the ECO stage on
+    ``make signoff ROUTE_THREADS=12`` from a clean clone of ``709dd31`` on the same folder
+    (``flow_q.rst``). Its route row is the ECO's first measurement of the routed database
+    on extracted wires, with the router's markers in the DRC column. Hold in the tree,
+    global-route and route rows is the worse of the slow and fast corners.

@@ -137,3 +137,22 @@ It was run once on a placement database whose floorplan had been sized again for
 a larger netlist (92,775 cells, die 2,620.95 by 1,747.30 um), and it failed with ``FAIL
 die 2620.95 x 1747.30 um is the outline of RTL freeze``. The same check passes on the
 placed database of commit ``c6a264f``.
+
+Parasitic annotation and routed shapes
+--------------------------------------
+
+Two checks came with run ``flow_q`` (``flow_q.rst``), both run by hand on the databases
+of that run's route and global-route stages in its build folder.
+
+==========================  ==============================================  ==========================================
+check                       bad input                                       result
+==========================  ==============================================  ==========================================
+ECO step ``annotation``     the SPEF of the global-route database, on       2 loaded nets with no or partial
+(``flow/eco.tcl``)          placement estimates, with one load's resistor   parasitics: ``_012576_`` partial and
+                            of ``_012576_`` and the whole of ``_012580_``   ``_012580_`` without; 0 on the unedited
+                            removed                                         file
+``net_shapes``              ``net41845`` on the route stage's database      exit 1, 1 of 7 pins not joined to the
+                            with its ninth wire path, the Metal2 segment    driver by the wire, ``_198096_/A2``;
+                            that starts the branch to ``_198096_/A2``,      all 7 joined with every path read
+                            left out (``SKIP_PATH=8``)
+==========================  ==============================================  ==========================================

@@ -1,0 +1,109 @@
+Run flow_q: a net whose extracted parasitics miss a load
+========================================================
+
+``make signoff`` from a clean checkout of ``90d2935`` fails the sign-off's parasitics check
+at all three corners on one of 101,128 loaded nets, ``net41845``, whose extracted
+parasitics do not reach all of its pins. No pending row covers that check. This record
+covers run ``flow_q``, which repeats that layout, the cause as far as it was traced, and
+the ECO round of ``709dd31`` that routes such nets again.
+
+Run
+---
+
+Run ``flow_q`` is ``make signoff ROUTE_THREADS=12`` from a clean clone of ``90d2935`` on an
+empty build folder, with an empty HOME, up to the end of the route stage; that ``make``
+was then stopped, and ``make signoff ROUTE_THREADS=12`` from a clean clone of ``709dd31``
+took the same build folder over from the ECO stage on (the stages up to route have the
+same inputs in both commits, so their hashes matched). Figures of the stages, from their
+logs:
+
+========================  ==========================================================
+stage                     figures
+========================  ==========================================================
+synthesis                 221 s
+placement                 32 min; setup -0.088 ns; 69.1% of the free area;
+                          ``line_channel`` 66.0%
+clock tree                9 min; setup -0.109 ns, hold -0.135 ns slow, +0.036 ns
+                          fast; 99,163 cells, 4,551 clock buffers, 1,736 hold buffers
+global route              27 min; setup -0.177 ns after the repair, -0.523 ns after
+                          legal placement and the incremental route (91 unchanged
+                          cells moved, the farthest by 273.9 um), -0.728 ns (TNS
+                          -12.63 ns) after the antenna step; hold -0.523 ns slow,
+                          -0.536 ns fast; no overflow
+route                     1 h 53 min on twelve threads; eight passes left 69,079,
+                          28,031, 26,640, 3,611, 1,409, 699, 371 and 258 markers;
+                          no net without wires
+ECO, routed database      setup -1.236 ns (TNS -21.80 ns) slow, hold -0.268 ns slow
+                          and -0.412 ns fast, 215 slew and 4 capacitance pins, 64
+                          antenna nets, 258 markers (extracted, the ECO's own view)
+ECO, last timing repair   1,005 cells added or resized, 1,856 nets routed again;
+                          setup -6.754 ns (TNS -468.6 ns), 701 slew pins, 169
+                          antenna nets, 105 markers: undone
+========================  ==========================================================
+
+Placement and the clock tree repeat trial ``w2`` to the last figure. Global route does
+not: trial ``w2`` ended the stage at -1.100 ns with hold at +0.054 ns slow and -0.175 ns
+fast. Trial ``w2`` ran from placement on trial ``w0``'s grid database, and this run from
+synthesis on an empty folder; the difference was not traced further.
+
+The net
+-------
+
+The route stage's database already has the fault, and the ECO leaves the net alone.
+The extraction of ``route.odb`` by the flow's own extraction (``flow/extract.tcl``), read
+by OpenSTA's ``report_parasitic_annotation``, lists one partially annotated driver,
+``place41846/X``, with one load left out, ``_198096_/A2``. The net has seven pins within
+6 by 14 um: ``place41846/X`` (``sg13g2_buf_2``) drives ``place41845/A`` and five gate
+inputs at x 1,759 to 1,765 um, y 1,104 to 1,117 um.
+
+In its SPEF the net's resistors form a tree from ``place41846/X`` to six pins, and two
+more resistors run from ``_198096_/A2`` through two internal nodes that no other resistor
+reaches. Those two are the branch from ``_198096_/A2``: a Metal2 segment at x
+1,764.00 um from y 1,113.42 to 1,115.94 um, Metal3 to x 1,763.04 um, Metal2 down to y
+1,116.78 um and Via1 onto the pin, which the via lands inside. The branch's first
+segment continues the Metal2 segment at x 1,764.00 um that ends at y 1,113.42 um, at the
+point where two more of the net's segments, a Via1 to ``_198059_/A2``, a Via2 and one of
+the router's patch rectangles meet. The shapes touch; the extraction's connectivity
+does not join the branch there. The wire was read from the database with
+``odb::dbWireDecoder``.
+
+So the layout is connected there and the extracted network is not: the extraction drops
+the branch's joint, and the sign-off's extraction, which uses the flow's extraction
+rules, drops it the same way.
+
+The ECO's reconnect round
+-------------------------
+
+From ``709dd31`` the ECO stage extracts the database that it has chosen, lists every
+loaded net whose parasitics are missing or miss a load, removes those nets' wires and
+routes them again along their guides (``flow/eco.tcl``, steps ``annotation`` and
+``reconnect``). A round is kept only with fewer such nets, no more router markers and
+neither worst slack more than 50 ps worse.
+
+- Seen to fail: on a SPEF of the global-route database with one load's resistor and one
+  whole net removed, the annotation step listed both nets, and none on the unedited
+  file. The parse stops on any line that it does not know.
+- On the flow's small example design on this kit, a net whose wire alone was removed
+  came back routed from its guides by ``detailed_route``.
+- Trial ``t1``: the reconnect step on ``route.odb`` with ``net41845`` alone, three threads,
+  four passes. The new wire extracts as the old one did: ``_198096_/A2`` is still left
+  out. Routing the net alone along the same guides, among the same neighbours, gives
+  the same wire, so the round as committed does not mend this net.
+
+The round is kept in the flow for nets whose wires the router builds differently on a
+second try; this run gives no case of that.
+
+Check of routed shapes
+----------------------
+
+The parasitics check stays open as a tool row in ``signoff/pending``, and
+``scripts/net_shapes.tcl`` (``make net-shapes-final``, part of ``make signoff``) stands in
+for the nets that the ECO leaves with missing or partial parasitics, which it lists in
+``build/flow/eco_open.nets``. It reads each such net's wire back from the database, joins
+points where segments of one layer meet or end on each other and across each via, and
+requires every pin to reach the driver. On the route stage's database it finds all 7
+pins of ``net41845`` joined to ``place41846/X`` through 27 wire paths; with the branch's
+first Metal2 segment left out it reports ``_198096_/A2`` cut and exits 1
+(``own_checks.rst``). It leaves the router's patch rectangles out, so it can report a cut
+that a patch would close, never the reverse. It judges connectivity only: the delay of
+the branch to ``_198096_/A2``, which the extraction leaves out, is not timed by any check.

@@ -34,8 +34,9 @@ placement frees only the cells near those that found no site, the ECO's last rep
 which also repairs slew and capacitance on the routed wires, is on by default, and the
 ECO runs a second antenna round while nets are left over the ratio. Commit `b84ebe9`
 holds the rows between `lb1` and `lb0` to 80% of their sites during global placement.
-No layout of these commits has finished, so every layout figure below is still
-release 1.3's, made on the RTL before `9e38a96` (`runs/flow_p.rst`):
+The layout of these commits has no measured figures past the ECO's start, so every
+layout figure below is still release 1.3's, made on the RTL before `9e38a96`, except
+where another run is named (`runs/flow_p.rst`, `runs/flow_q.rst`):
 
 - Run `flow_p`, `make signoff ROUTE_THREADS=12` from a clean clone of `06a835c` on the
   build folder of trial `w0`, reached global route with no overflow and setup at
@@ -48,8 +49,25 @@ release 1.3's, made on the RTL before `9e38a96` (`runs/flow_p.rst`):
   pins and 79 antenna nets; it was stopped there, at the start of its ECO stage.
 - Trial `w2`, the same sources with `b84ebe9`'s window, reached global route with no
   overflow, setup at -1.100 ns (TNS -22.7 ns) and hold at +0.054 ns slow and -0.175 ns
-  fast, with those rows at 85.9%. Its `make signoff` was started at the end of the
-  session and had not finished.
+  fast, with those rows at 85.9%. Its `make signoff` did not finish.
+- `make signoff` from a clean checkout of `90d2935` (the sources of `b84ebe9`) runs to the
+  end, and the sign-off's parasitics check fails at all three corners on one of 101,128
+  loaded nets, `net41845`, whose extracted network leaves out the load `_198096_/A2`.
+  Run `flow_q` (`runs/flow_q.rst`) repeats that layout from an empty build folder: global
+  route with no overflow, setup -0.728 ns (TNS -12.6 ns) and hold -0.523 ns slow and
+  -0.536 ns fast; the route stage in 1 hour 53 minutes with 258 markers; on its extracted
+  wires setup -1.236 ns (TNS -21.8 ns), hold -0.268 ns slow and -0.412 ns fast, 215 slew
+  and 4 capacitance pins and 64 antenna nets. The ECO's last repair took setup to
+  -6.754 ns and was undone. The fault is in the route stage's database already. The
+  net's wire joins all seven pins, and the branch to `_198096_/A2` continues one of the
+  net's Metal2 segments at a point where two more segments, two vias and a router patch
+  meet, but the extraction joins that branch to nothing. Since commit `709dd31` the ECO
+  lists every loaded net whose extracted parasitics are missing or miss a load, and
+  routes those nets again; routed again alone, `net41845` came back with the same wire
+  and the same extraction (trial `t1`), so the check stays open in `signoff/pending`
+  as a tool row, and the project's check of routed shapes (`make net-shapes-final`,
+  `scripts/net_shapes.tcl`) stands in for the nets that the ECO leaves so. The ECO and
+  sign-off of run `flow_q` had not finished when this was written.
 
 Release 1.3 changes against release 1.2:
 
@@ -135,7 +153,8 @@ flow are those of the present commit, in 41 minutes beside a route on twelve thr
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 44.2% of that 70% (Metal1, VSS, at x 1,284 um, y 813 um), every segment judged (run `flow_o`; release 1.2: 66.7%) | met |
 | Planned size | about 33,000 cells | 77,952 standard cells at depth 6 (release 1.3); 78,676 in release 1.2 | open, see `runs/trial_synthesis.rst` and `runs/area_room.rst` |
 | Outline | 3:2, 53% of the free area at RTL freeze | 2,524.92 x 1,683.28 um, 53.40% at the floorplan, 69.3% placed, 78.60% on the final database (run `flow_o`, at most 80% on a routed database) | met |
-| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | 36 tracks of overflow in one region after repair and antenna step, setup -2.955 ns, hold -0.068 ns (run `flow_o`, taken on to detailed routing with `GRT_OVERFLOW_LIMIT=36`); on the present RTL and flow no overflow, setup -1.100 ns, hold +0.054 ns slow and -0.175 ns fast (trial `w2`) | open |
+| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | 36 tracks of overflow in one region after repair and antenna step, setup -2.955 ns, hold -0.068 ns (run `flow_o`, taken on to detailed routing with `GRT_OVERFLOW_LIMIT=36`); on the present RTL and flow no overflow, setup -0.728 ns, hold -0.523 ns slow and -0.536 ns fast (run `flow_q`; trial `w2`, from placement on another grid database: -1.100 ns, +0.054 ns and -0.175 ns) | open |
+| Parasitics | every loaded net extracted at each corner | 1 of 101,128 loaded nets partial at each corner, `net41845`, whose extraction leaves out the load `_198096_/A2` although the net's wire joins it (`make signoff` from a clean checkout of `90d2935`; the same net in run `flow_q`'s route database); the project's check of routed shapes finds all 7 pins joined (`runs/flow_q.rst`) | open (tool row) |
 | Detailed route | no router marker | route stage 359 markers, 6 after the ECO's antenna round, none after its marker round; the sign-off's routing check finds none (run `flow_o`) | met |
 | DRC and LVS | no marker, no mismatch | no DRC marker, LVS clean (run `flow_o`) | met |
 | Antennas | no net over the ratio | 2 nets on Metal5 into SRAM pins, ratios 212.43 and 239.13 against 200 (run `flow_o`) | open |
@@ -169,7 +188,8 @@ project's own checks has been seen to fail on a bad input (`runs/own_checks.rst`
 
 Open, each with a row in `signoff/pending`: from run `flow_o`, setup and hold, two
 antenna nets, clock slew on one pin and the port skew of `clk`, and the electrical
-limits; the cell count (about 2.4 times the plan, limited by the lanes' candidate
+limits; from the layout of `90d2935`, one net whose extracted parasitics leave out a
+load that its wire joins (a tool row, `runs/flow_q.rst`); the cell count (about 2.4 times the plan, limited by the lanes' candidate
 evaluators and alias matching); and from the bench, the report latency (2,565 cycles on
 the last line of case `walk_latency`). The global route of run `flow_o` overflowed by 36
 tracks, which no sign-off check judges. Lines of at most 512 runs that the walk
@@ -216,7 +236,11 @@ whole design again (`ECO_ROUNDS`, off by default, since in runs `flow_e` and `fl
 reroutes moved detours onto critical nets: `runs/eco_rounds.rst`, `runs/flow_e.rst`,
 `runs/flow_f.rst`) and in an incremental last repair, which runs unless `ECO_TOUCHUP` is
 0. Up to two antenna rounds, with twelve router passes each, a marker round of twelve
-more passes while router markers are left, and its finish step run every time. A timing step that
+more passes while router markers are left, up to two reconnect rounds, which route again
+the nets whose extracted parasitics are missing or miss a load (twelve passes each), and
+its finish step run every time. The ECO writes the nets left so to
+`build/flow/eco_open.nets`, and `make net-shapes-final` checks that their routed shapes
+join every pin to the driver. A timing step that
 makes things worse is undone, and so is an antenna or marker round that costs either
 worst slack more than 50 ps. The
 gap between the old stage's 2,810 markers and the sign-off command's 1,377 is traced: a
@@ -263,7 +287,8 @@ memories and with a stuck SRAM cell, on the RTL and on a gate netlist), and
 `make signoff`, which rebuilds everything from a
 clean checkout and runs the sign-off command (which writes its figures to
 `runs/signoff.csv`), the current-density check, the scan shift
-simulation on the final netlist, the floorplan check on the final database, the
+simulation on the final netlist, the floorplan check on the final database, the check
+of routed shapes on the nets that the ECO leaves with partial parasitics, the
 four-state reset check and the counter's equivalence proof. Each stage reruns only when the content of its inputs changes.
 In run `flow_o` (trial `o2` for the stages up to global route, four threads beside other
 runs), synthesis took 2 minutes, placement 24, the clock tree 5, global route 52 (hold

@@ -135,8 +135,9 @@ and the hand-off checks from the same `make signoff`; placement, clock-tree and
 global-route figures come from the stages that it took over (trial `o2`). Bench,
 coverage and mutant figures are those of the sign-off from the project's checkout on the
 same final database (the release commit), whose bench sends the longer burst of one-beat
-lines. `make ci` passed with an empty HOME on a clean clone of `2ad6632`, whose RTL and
-flow are those of the present commit, in 41 minutes beside a route on twelve threads.
+lines. `make ci` passed with an empty HOME on a clean clone of `35e46d5`, whose RTL, flow
+and checks are those of the present commit, in 52 minutes beside an ECO stage on twelve
+threads and a trial route on three.
 
 | target | limit | measured | status |
 |---|---|---|---|

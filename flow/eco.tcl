@@ -313,24 +313,92 @@ switch $step {
   reconnect {
     # The nets that the annotation step listed lose their wires, and the detailed router routes them again along
     # their guides, around the routed design. On the flow's small example design on this kit, a net whose wire
-    # alone was removed came back routed this way.
+    # alone was removed came back routed this way. With ECO_NEAR set, the signal nets of every cell within that many
+    # um of a listed net's pins lose their wires too, clock nets aside, so that the router meets the net among other
+    # wires: routed again alone, net41845 of run flow_q came back with the same wire, and with the 50 nets of the
+    # cells within 5 um of it, with a wire that the extraction follows.
     set file [open $::env(ECO_NETS)]
     set names {}
     foreach line [split [string trim [read $file]] "\n"] {
       lappend names [lindex $line 0]
     }
     close $file
+    set nets [dict create]
     foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         error "no net $name in the database"
       }
+      dict set nets $name $net
+    }
+    set near [expr {[info exists ::env(ECO_NEAR)] ? $::env(ECO_NEAR) : 0}]
+    if {$near > 0} {
+      set reach [expr {round($near * [$block getDbUnitsPerMicron])}]
+      set boxes {}
+      foreach name $names {
+        set box [[$block findNet $name] getTermBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+      foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        set inside 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$cell xMax] >= $x0 && [$cell xMin] <= $x1 && [$cell yMax] >= $y0 && [$cell yMin] <= $y1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} {
+            continue
+          }
+          set clocked 0
+          foreach other [$net getITerms] {
+            if {[[$other getMTerm] getSigType] eq "CLOCK"} {
+              set clocked 1
+              break
+            }
+          }
+          if {!$clocked} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "Nets routed again for their parasitics: [llength $names]"
+    puts "Nets routed again for their parasitics: [llength $names], with [expr {[dict size $nets] - [llength $names]}]\
+      nets of the cells within $near um"
     detailed_route_step
+  }
+
+  finish {
+    # Filler cells and open nets
+    remove_fillers
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    check_antennas -report_file build/flow/eco_antennas.rpt
+    set unrouted 0
+    foreach net [signal_nets] {
+      if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+      }
+    }
+    puts "Signal nets without wires: $unrouted"
+    write_db build/flow/eco.odb
+    if {$unrouted} {
+      error "the ECO left $unrouted signal nets without wires"
+    }
   }
 
   drive {
@@ -550,8 +618,10 @@ switch $step {
 
     # Nets with no or partial parasitics
     # The sign-off extracts the final layout and fails on every loaded net whose parasitics miss one of its pins. The
-    # nets that the extraction of the chosen database lists so are routed again, in up to two rounds, each kept on
-    # the antenna round's terms with fewer such nets in place of fewer antenna nets.
+    # nets that the extraction of the chosen database lists so are routed again alone, and then, if
+    # ECO_RECONNECT_NEAR gives a distance in um, with the nets of the cells within that distance of them (off unless
+    # set: no full run has had it yet). Each round is kept on the antenna round's terms with fewer such nets in place
+    # of fewer antenna nets.
     proc annotation_nets {name database parasitics} {
       run_step annotation [list ECO_DB $database ECO_SPEF $parasitics ECO_NETS build/flow/$name.nets]
       set file [open build/flow/$name.nets]
@@ -564,15 +634,16 @@ switch $step {
     puts "Loaded nets with no or partial parasitics before the reconnect round: [llength $open_nets]\
       ([lrange $open_nets 0 19])"
     set reconnect_rounds 0
-    foreach round {1 2} {
-      if {![llength $open_nets]} {
+    set second_near [expr {[info exists ::env(ECO_RECONNECT_NEAR)] ? $::env(ECO_RECONNECT_NEAR) : 0}]
+    foreach {round near} [list 1 0 2 $second_near] {
+      if {![llength $open_nets] || $near < 0 || ($round == 2 && $near == 0)} {
         break
       }
       set name [expr {$round == 1 ? "eco_reconnect" : "eco_reconnect$round"}]
       if {[catch {reroute_round reconnect $name $database "Routed: reconnect round $round" \
-                    [list ECO_NETS $nets_file]} result]} {
+                    [list ECO_NETS $nets_file ECO_NEAR $near]} result]} {
         puts "Reconnect round $round stopped ($result) and is undone"
-        break
+        continue
       }
       lassign $result reconnect_markers reconnect_figures
       set reconnect_nets [annotation_nets $name build/flow/$name.odb build/flow/$name.spef]
@@ -583,21 +654,28 @@ switch $step {
         take_round $name $reconnect_markers $reconnect_figures
         set nets_file build/flow/$name.nets
         set open_nets $reconnect_nets
-        set reconnect_rounds $round
+        incr reconnect_rounds
       } else {
         puts "Reconnect round $round is undone"
-        break
       }
     }
-    puts "Reconnect rounds in the ECO: $reconnect_rounds"
+    puts "Reconnect rounds kept in the ECO: $reconnect_rounds"
     # The nets left, for the check of their routed shapes after the finish stage (make net-shapes-final)
     file copy -force $nets_file build/flow/eco_open.nets
 
     # Final database
     file copy -force $drc build/flow/eco_drc.rpt
+    file delete -force build/flow/eco.odb
     run_step finish [list ECO_DB $database]
+    if {![file exists build/flow/eco.odb]} {
+      error "the ECO's finish step wrote no build/flow/eco.odb"
+    }
     report_figures "Routed: after the ECO" $figures $markers
     puts "Router markers after the ECO: $markers"
     puts "Loaded nets with no or partial parasitics after the ECO: [llength $open_nets]"
+  }
+
+  default {
+    error "no ECO step $step"
   }
 }

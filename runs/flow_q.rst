@@ -14,8 +14,14 @@ Run ``flow_q`` is ``make signoff ROUTE_THREADS=12`` from a clean clone of ``90d2
 empty build folder, with an empty HOME, up to the end of the route stage; that ``make``
 was then stopped, and ``make signoff ROUTE_THREADS=12`` from a clean clone of ``709dd31``
 took the same build folder over from the ECO stage on (the stages up to route have the
-same inputs in both commits, so their hashes matched). Figures of the stages, from their
-logs:
+same inputs in both commits, so their hashes matched). The ECO stage of ``709dd31`` had
+lost its finish step and ended without ``eco.odb``, so that ``make`` stopped at the finish
+stage. The finish step of ``ab7c959``, which restores it, was then run by hand on the
+ECO's chosen database (``eco_antenna2.odb``) and wrote ``eco.odb`` with no net left
+without wires, the list of nets left partial was copied to ``eco_open.nets`` as the
+ECO of ``ab7c959`` writes it, and ``make -o build/flow/eco.odb signoff ROUTE_THREADS=12``
+from a clean clone of ``ab7c959`` went on from the finish stage on the same folder.
+Figures of the stages, from their logs:
 
 ========================  ==========================================================
 stage                     figures
@@ -39,6 +45,16 @@ ECO, routed database      setup -1.236 ns (TNS -21.80 ns) slow, hold -0.268 ns s
 ECO, last timing repair   1,005 cells added or resized, 1,856 nets routed again;
                           setup -6.754 ns (TNS -468.6 ns), 701 slew pins, 169
                           antenna nets, 105 markers: undone
+ECO, antenna round 1      setup -1.251 ns (TNS -21.81 ns), hold -0.256 ns slow and
+                          -0.408 ns fast, 222 slew and 4 capacitance pins, 1 antenna
+                          net, 65 markers: kept
+ECO, antenna round 2      setup -1.251 ns (TNS -21.89 ns), hold -0.255 ns slow and
+                          -0.407 ns fast, 222 slew and 4 capacitance pins, no
+                          antenna net, no marker: kept; no marker round needed
+ECO, reconnect round 1    ``net41845`` routed again alone: the same figures, and
+                          the extraction still leaves ``_198096_/A2`` out: undone
+ECO stage                 3 h 6 min on twelve threads; its final database is that
+                          of antenna round 2
 ========================  ==========================================================
 
 Placement and the clock tree repeat trial ``w2`` to the last figure. Global route does
@@ -90,8 +106,15 @@ neither worst slack more than 50 ps worse.
   out. Routing the net alone along the same guides, among the same neighbours, gives
   the same wire, so the round as committed does not mend this net.
 
-The round is kept in the flow for nets whose wires the router builds differently on a
-second try; this run gives no case of that.
+In the ECO of run ``flow_q`` the round did the same on the ECO's chosen database: the
+net came back with the same figures and the same extraction, and the round was undone.
+
+Trial ``t2`` routed ``net41845`` again on ``route.odb`` together with the signal nets of
+every cell within 5 um of its pins, clock nets aside (50 nets), in four passes on three
+threads. The new wire extracts whole: no loaded net is left with missing or partial
+parasitics. From ``ab7c959`` the reconnect step can do this (``ECO_NEAR``), and a second
+reconnect round does it when ``ECO_RECONNECT_NEAR`` gives the distance; it is off by
+default, since no full run has had it.
 
 Check of routed shapes
 ----------------------

@@ -64,10 +64,15 @@ where another run is named (`runs/flow_p.rst`, `runs/flow_q.rst`):
   meet, but the extraction joins that branch to nothing. Since commit `709dd31` the ECO
   lists every loaded net whose extracted parasitics are missing or miss a load, and
   routes those nets again; routed again alone, `net41845` came back with the same wire
-  and the same extraction (trial `t1`), so the check stays open in `signoff/pending`
-  as a tool row, and the project's check of routed shapes (`make net-shapes-final`,
-  `scripts/net_shapes.tcl`) stands in for the nets that the ECO leaves so. The ECO and
-  sign-off of run `flow_q` had not finished when this was written.
+  and the same extraction (trial `t1`, and the ECO of run `flow_q`), so the check stays
+  open in `signoff/pending` as a tool row, and the project's check of routed shapes
+  (`make net-shapes-final`, `scripts/net_shapes.tcl`) stands in for the nets that the
+  ECO leaves so. Routed again with the 50 nets of the cells within 5 um of it, the net
+  extracted whole (trial `t2`); a second reconnect round does that when
+  `ECO_RECONNECT_NEAR` is set, off by default until a full run has had it. The ECO of
+  run `flow_q` ended at setup -1.251 ns (TNS -21.9 ns), hold -0.255 ns slow and
+  -0.407 ns fast, 222 slew and 4 capacitance pins, no antenna net and no router marker,
+  after 3 hours 6 minutes. Its sign-off had not finished when this was written.
 
 Release 1.3 changes against release 1.2:
 
@@ -135,9 +140,9 @@ and the hand-off checks from the same `make signoff`; placement, clock-tree and
 global-route figures come from the stages that it took over (trial `o2`). Bench,
 coverage and mutant figures are those of the sign-off from the project's checkout on the
 same final database (the release commit), whose bench sends the longer burst of one-beat
-lines. `make ci` passed with an empty HOME on a clean clone of `35e46d5`, whose RTL, flow
-and checks are those of the present commit, in 52 minutes beside an ECO stage on twelve
-threads and a trial route on three.
+lines. `make ci` passed with an empty HOME on a clean clone of `35e46d5` in 52 minutes,
+beside an ECO stage on twelve threads and a trial route on three; later commits change
+only the ECO stage, which `make ci` does not run, and documents.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -237,9 +242,10 @@ whole design again (`ECO_ROUNDS`, off by default, since in runs `flow_e` and `fl
 reroutes moved detours onto critical nets: `runs/eco_rounds.rst`, `runs/flow_e.rst`,
 `runs/flow_f.rst`) and in an incremental last repair, which runs unless `ECO_TOUCHUP` is
 0. Up to two antenna rounds, with twelve router passes each, a marker round of twelve
-more passes while router markers are left, up to two reconnect rounds, which route again
-the nets whose extracted parasitics are missing or miss a load (twelve passes each), and
-its finish step run every time. The ECO writes the nets left so to
+more passes while router markers are left, a reconnect round, which routes again the
+nets whose extracted parasitics are missing or miss a load (twelve passes), with a
+second one that takes the nets of the cells within `ECO_RECONNECT_NEAR` um along when
+that is set, and its finish step run every time. The ECO writes the nets left so to
 `build/flow/eco_open.nets`, and `make net-shapes-final` checks that their routed shapes
 join every pin to the driver. A timing step that
 makes things worse is undone, and so is an antenna or marker round that costs either

@@ -410,5 +410,7 @@ and the blocked event counter. The present RTL differs from it only in how the i
 stage forms the next line number (commit ``9e38a96``), which changes no port, register
 or cycle. ``make signoff`` from a clean checkout of commit ``90d2935`` runs to the end, and
 its sign-off fails on one net whose extracted parasitics leave out a load that the net's
-wire joins (``runs/flow_q.rst``); that layout is not a release, and its figures past the
-ECO's start have not been measured here.
+wire joins. The ECO now routes such nets again with their neighbours, and on that
+layout's ECO database this gives a wire that the sign-off's extraction follows
+(``runs/flow_q.rst``); no layout of the present commit is a release, and its sign-off
+figures have not been measured.

@@ -618,10 +618,11 @@ switch $step {
 
     # Nets with no or partial parasitics
     # The sign-off extracts the final layout and fails on every loaded net whose parasitics miss one of its pins. The
-    # nets that the extraction of the chosen database lists so are routed again alone, and then, if
-    # ECO_RECONNECT_NEAR gives a distance in um, with the nets of the cells within that distance of them (off unless
-    # set: no full run has had it yet). Each round is kept on the antenna round's terms with fewer such nets in place
-    # of fewer antenna nets.
+    # nets that the extraction of the chosen database lists so are routed again alone, and then with the nets of the
+    # cells within ECO_RECONNECT_NEAR um of them (5 unless set; 0 leaves the second round out). Each round is kept on
+    # the antenna round's terms with fewer such nets in place of fewer antenna nets. On run flow_q's chosen database
+    # the first round gave net41845 the same wire, and the second, with 50 nets, one that the sign-off's extraction
+    # follows (trial t4).
     proc annotation_nets {name database parasitics} {
       run_step annotation [list ECO_DB $database ECO_SPEF $parasitics ECO_NETS build/flow/$name.nets]
       set file [open build/flow/$name.nets]
@@ -634,7 +635,7 @@ switch $step {
     puts "Loaded nets with no or partial parasitics before the reconnect round: [llength $open_nets]\
       ([lrange $open_nets 0 19])"
     set reconnect_rounds 0
-    set second_near [expr {[info exists ::env(ECO_RECONNECT_NEAR)] ? $::env(ECO_RECONNECT_NEAR) : 0}]
+    set second_near [expr {[info exists ::env(ECO_RECONNECT_NEAR)] ? $::env(ECO_RECONNECT_NEAR) : 5}]
     foreach {round near} [list 1 0 2 $second_near] {
       if {![llength $open_nets] || $near < 0 || ($round == 2 && $near == 0)} {
         break

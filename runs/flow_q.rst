@@ -116,13 +116,28 @@ parasitics. From ``ab7c959`` the reconnect step can do this (``ECO_NEAR``), and 
 reconnect round does it when ``ECO_RECONNECT_NEAR`` gives the distance; it is off by
 default, since no full run has had it.
 
+Trial ``t4`` ran that second round by hand exactly as the ECO stage of the present
+commit runs it after an undone first round: the reconnect step with ``ECO_NEAR=5`` on
+``eco_antenna2.odb`` with the list ``eco_annotation.nets``, twelve threads, up to twelve
+passes, then the stage's extraction, timing and annotation steps. It routed ``net41845``
+with the 50 nets of the cells within 5 um, and the router's passes left 228, 21, 13 and
+0 markers. Figures: setup -1.251 ns (TNS -21.894 ns) slow, hold -0.255 ns slow and
+-0.407 ns fast, 222 slew and 4 capacitance pins, no antenna net, no marker, and no
+loaded net with missing or partial parasitics; the round is kept on the stage's terms.
+The ECO's finish step and the finish stage on that database, then ``signoff run
+--only parasitics``, gave ``PASS parasitics 3 of 3 items passed``. The second round is
+therefore on by default (``ECO_RECONNECT_NEAR``, 5 um), and the pending row of the
+parasitics check is gone. No ``make signoff`` of the present commit has run through the
+ECO from a clean checkout; the other sign-off checks have not been run on trial ``t4``'s
+database.
+
 Check of routed shapes
 ----------------------
 
-The parasitics check stays open as a tool row in ``signoff/pending``, and
-``scripts/net_shapes.tcl`` (``make net-shapes-final``, part of ``make signoff``) stands in
-for the nets that the ECO leaves with missing or partial parasitics, which it lists in
-``build/flow/eco_open.nets``. It reads each such net's wire back from the database, joins
+``scripts/net_shapes.tcl`` (``make net-shapes-final``, part of ``make signoff``) judges
+the nets that the ECO leaves with missing or partial parasitics, which it lists in
+``build/flow/eco_open.nets``, for a pending row of the parasitics check to rest on; with
+the second reconnect round the list is empty on trial ``t4``'s database. It reads each such net's wire back from the database, joins
 points where segments of one layer meet or end on each other and across each via, and
 requires every pin to reach the driver. On the route stage's database it finds all 7
 pins of ``net41845`` joined to ``place41846/X`` through 27 wire paths; with the branch's

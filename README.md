@@ -63,16 +63,18 @@ where another run is named (`runs/flow_p.rst`, `runs/flow_q.rst`):
   net's Metal2 segments at a point where two more segments, two vias and a router patch
   meet, but the extraction joins that branch to nothing. Since commit `709dd31` the ECO
   lists every loaded net whose extracted parasitics are missing or miss a load, and
-  routes those nets again; routed again alone, `net41845` came back with the same wire
-  and the same extraction (trial `t1`, and the ECO of run `flow_q`), so the check stays
-  open in `signoff/pending` as a tool row, and the project's check of routed shapes
-  (`make net-shapes-final`, `scripts/net_shapes.tcl`) stands in for the nets that the
-  ECO leaves so. Routed again with the 50 nets of the cells within 5 um of it, the net
-  extracted whole (trial `t2`); a second reconnect round does that when
-  `ECO_RECONNECT_NEAR` is set, off by default until a full run has had it. The ECO of
-  run `flow_q` ended at setup -1.251 ns (TNS -21.9 ns), hold -0.255 ns slow and
-  -0.407 ns fast, 222 slew and 4 capacitance pins, no antenna net and no router marker,
-  after 3 hours 6 minutes. Its sign-off had not finished when this was written.
+  routes those nets again; it now does so first alone and then with the nets of the
+  cells within 5 um of them. Routed again alone, `net41845` came back with the same wire and the same
+  extraction (trial `t1`, and the ECO of run `flow_q`). The second round, run by hand on
+  that ECO's chosen database exactly as the stage now runs it (trial `t4`), routed it
+  with 50 nearby nets in four passes to no router marker, at the same setup, hold,
+  slew and capacitance figures; on that database, finished, the sign-off's parasitics
+  check passes at all three corners. The project's check of routed shapes
+  (`make net-shapes-final`, `scripts/net_shapes.tcl`) judges any net that the ECO still
+  leaves so. The ECO of run `flow_q` (first round only) ended at setup -1.251 ns (TNS
+  -21.9 ns), hold -0.255 ns slow and -0.407 ns fast, 222 slew and 4 capacitance pins,
+  no antenna net and no router marker, after 3 hours 6 minutes. No `make signoff` of the
+  present commit has run through the ECO from a clean checkout.
 
 Release 1.3 changes against release 1.2:
 
@@ -160,7 +162,7 @@ only the ECO stage, which `make ci` does not run, and documents.
 | Planned size | about 33,000 cells | 77,952 standard cells at depth 6 (release 1.3); 78,676 in release 1.2 | open, see `runs/trial_synthesis.rst` and `runs/area_room.rst` |
 | Outline | 3:2, 53% of the free area at RTL freeze | 2,524.92 x 1,683.28 um, 53.40% at the floorplan, 69.3% placed, 78.60% on the final database (run `flow_o`, at most 80% on a routed database) | met |
 | Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | 36 tracks of overflow in one region after repair and antenna step, setup -2.955 ns, hold -0.068 ns (run `flow_o`, taken on to detailed routing with `GRT_OVERFLOW_LIMIT=36`); on the present RTL and flow no overflow, setup -0.728 ns, hold -0.523 ns slow and -0.536 ns fast (run `flow_q`; trial `w2`, from placement on another grid database: -1.100 ns, +0.054 ns and -0.175 ns) | open |
-| Parasitics | every loaded net extracted at each corner | 1 of 101,128 loaded nets partial at each corner, `net41845`, whose extraction leaves out the load `_198096_/A2` although the net's wire joins it (`make signoff` from a clean checkout of `90d2935`; the same net in run `flow_q`'s route database); the project's check of routed shapes finds all 7 pins joined (`runs/flow_q.rst`) | open (tool row) |
+| Parasitics | every loaded net extracted at each corner | `90d2935`: 1 of 101,128 loaded nets partial at each corner, `net41845`, whose extraction leaves out the load `_198096_/A2` although the net's wire joins it; the ECO's second reconnect round on run `flow_q`'s database (trial `t4`): the sign-off's parasitics check passes, 3 of 3 (`runs/flow_q.rst`) | met on trial `t4`'s database; no full run of the present commit |
 | Detailed route | no router marker | route stage 359 markers, 6 after the ECO's antenna round, none after its marker round; the sign-off's routing check finds none (run `flow_o`) | met |
 | DRC and LVS | no marker, no mismatch | no DRC marker, LVS clean (run `flow_o`) | met |
 | Antennas | no net over the ratio | 2 nets on Metal5 into SRAM pins, ratios 212.43 and 239.13 against 200 (run `flow_o`) | open |
@@ -194,8 +196,7 @@ project's own checks has been seen to fail on a bad input (`runs/own_checks.rst`
 
 Open, each with a row in `signoff/pending`: from run `flow_o`, setup and hold, two
 antenna nets, clock slew on one pin and the port skew of `clk`, and the electrical
-limits; from the layout of `90d2935`, one net whose extracted parasitics leave out a
-load that its wire joins (a tool row, `runs/flow_q.rst`); the cell count (about 2.4 times the plan, limited by the lanes' candidate
+limits; the cell count (about 2.4 times the plan, limited by the lanes' candidate
 evaluators and alias matching); and from the bench, the report latency (2,565 cycles on
 the last line of case `walk_latency`). The global route of run `flow_o` overflowed by 36
 tracks, which no sign-off check judges. Lines of at most 512 runs that the walk
@@ -242,10 +243,10 @@ whole design again (`ECO_ROUNDS`, off by default, since in runs `flow_e` and `fl
 reroutes moved detours onto critical nets: `runs/eco_rounds.rst`, `runs/flow_e.rst`,
 `runs/flow_f.rst`) and in an incremental last repair, which runs unless `ECO_TOUCHUP` is
 0. Up to two antenna rounds, with twelve router passes each, a marker round of twelve
-more passes while router markers are left, a reconnect round, which routes again the
-nets whose extracted parasitics are missing or miss a load (twelve passes), with a
-second one that takes the nets of the cells within `ECO_RECONNECT_NEAR` um along when
-that is set, and its finish step run every time. The ECO writes the nets left so to
+more passes while router markers are left, two reconnect rounds, which route again
+the nets whose extracted parasitics are missing or miss a load, alone and then with the
+nets of the cells within `ECO_RECONNECT_NEAR` um (5 by default) of them, twelve passes
+each, and its finish step run every time. The ECO writes the nets left so to
 `build/flow/eco_open.nets`, and `make net-shapes-final` checks that their routed shapes
 join every pin to the driver. A timing step that
 makes things worse is undone, and so is an antenna or marker round that costs either

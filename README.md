@@ -165,7 +165,7 @@ only the ECO stage, which `make ci` does not run, and documents.
 | Parasitics | every loaded net extracted at each corner | `90d2935`: 1 of 101,128 loaded nets partial at each corner, `net41845`, whose extraction leaves out the load `_198096_/A2` although the net's wire joins it; the ECO's second reconnect round on run `flow_q`'s database (trial `t4`): the sign-off's parasitics check passes, 3 of 3 (`runs/flow_q.rst`) | met on trial `t4`'s database; no full run of the present commit |
 | Detailed route | no router marker | route stage 359 markers, 6 after the ECO's antenna round, none after its marker round; the sign-off's routing check finds none (run `flow_o`) | met |
 | DRC and LVS | no marker, no mismatch | no DRC marker, LVS clean (run `flow_o`) | met |
-| Antennas | no net over the ratio | 2 nets on Metal5 into SRAM pins, ratios 212.43 and 239.13 against 200 (run `flow_o`) | open |
+| Antennas | no net over the ratio | none: the sign-off's antenna check passes on run `flow_q`'s layout (the ECO's two antenna rounds took 64 nets to 1 and to none; its sign-off on the database of the first reconnect round, before the second round was on by default); release 1.3: 2 nets on Metal5 into SRAM pins, ratios 212.43 and 239.13 against 200 (run `flow_o`) | met on run `flow_q` |
 | Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 251.33 ps at the typical corner on 1 pin; port skew of `clk` 0.576 ns against 0.5 ns on 8 of 110 port registers; 78 slew and 12 capacitance pins over at the slow corner, worst on a shared SRAM net that spans the die's height, no fanout miss (run `flow_o`) | open |
 | Scan | eight balanced chains | 8 chains of 1,501 and 1,502 flops, 1 lockup latch; shift simulation passes every chain of the final netlist (run `flow_o`) | met |
 | Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles (run `flow_o`) | met at RTL |
@@ -194,9 +194,9 @@ sign-off, `make signoff` from a clean checkout through every stage (runs `flow_i
 lines that the walk cuts are mended in the RTL, tested and laid out. Each of the
 project's own checks has been seen to fail on a bad input (`runs/own_checks.rst`).
 
-Open, each with a row in `signoff/pending`: from run `flow_o`, setup and hold, two
-antenna nets, clock slew on one pin and the port skew of `clk`, and the electrical
-limits; the cell count (about 2.4 times the plan, limited by the lanes' candidate
+Open, each with a row in `signoff/pending`: from run `flow_o`, setup and hold, clock
+slew on one pin and the port skew of `clk`, and the electrical limits (release 1.3's
+two antenna nets are gone in run `flow_q`, whose sign-off passes the antenna check); the cell count (about 2.4 times the plan, limited by the lanes' candidate
 evaluators and alias matching); and from the bench, the report latency (2,565 cycles on
 the last line of case `walk_latency`). The global route of run `flow_o` overflowed by 36
 tracks, which no sign-off check judges. Lines of at most 512 runs that the walk

@@ -145,3 +145,19 @@ first Metal2 segment left out it reports ``_198096_/A2`` cut and exits 1
 (``own_checks.rst``). It leaves the router's patch rectangles out, so it can report a cut
 that a patch would close, never the reverse. It judges connectivity only: the delay of
 the branch to ``_198096_/A2``, which the extraction leaves out, is not timed by any check.
+
+Sign-off of the layout without the second round
+-----------------------------------------------
+
+``make -o build/flow/eco.odb signoff ROUTE_THREADS=12`` from a clean clone of ``ab7c959``
+on this run's build folder (the ECO's chosen database, ``eco_antenna2.odb``, finished by
+the restored finish step) ran the finish stage, GDS, the hand-off views and the
+sign-off. Of the checks that had reported when this was written: design, size,
+structure, bench, coverage, crossings, equiv, placement, grid, corners, exceptions,
+constrained, sdc, power, routing, macros and ir passed; slack, electrical, clocks and
+parasitics were open under their pending rows (parasitics on ``net41845`` alone); and
+antenna failed only because its pending row had nothing under it, the ECO's antenna
+rounds having left no net over the ratio, so that row is removed. DRC, LVS and the
+remaining checks had not reported. This layout is not the one that the present ECO
+builds, whose second reconnect round changes the wires of 51 nets around ``net41845``
+(trial ``t4``).

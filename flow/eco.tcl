@@ -312,11 +312,9 @@ switch $step {
 
   reconnect {
     # The nets that the annotation step listed lose their wires, and the detailed router routes them again along
-    # their guides, around the routed design. On the flow's small example design on this kit, a net whose wire
-    # alone was removed came back routed this way. With ECO_NEAR set, the signal nets of every cell within that many
-    # um of a listed net's pins lose their wires too, clock nets aside, so that the router meets the net among other
-    # wires: routed again alone, net41845 of run flow_q came back with the same wire, and with the 50 nets of the
-    # cells within 5 um of it, with a wire that the extraction follows.
+    # their guides, around the routed design. With ECO_NEAR set, the signal nets of every cell within that many um
+    # of a listed net's pins lose their wires too, clock nets aside: a net routed again alone can come back with the
+    # wire that it had, and routed together with its neighbours' nets it gets a new one.
     set file [open $::env(ECO_NETS)]
     set names {}
     foreach line [split [string trim [read $file]] "\n"] {
@@ -620,9 +618,7 @@ switch $step {
     # The sign-off extracts the final layout and fails on every loaded net whose parasitics miss one of its pins. The
     # nets that the extraction of the chosen database lists so are routed again alone, and then with the nets of the
     # cells within ECO_RECONNECT_NEAR um of them (5 unless set; 0 leaves the second round out). Each round is kept on
-    # the antenna round's terms with fewer such nets in place of fewer antenna nets. On run flow_q's chosen database
-    # the first round gave net41845 the same wire, and the second, with 50 nets, one that the sign-off's extraction
-    # follows (trial t4).
+    # the antenna round's terms with fewer such nets in place of fewer antenna nets.
     proc annotation_nets {name database parasitics} {
       run_step annotation [list ECO_DB $database ECO_SPEF $parasitics ECO_NETS build/flow/$name.nets]
       set file [open build/flow/$name.nets]

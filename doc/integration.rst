@@ -119,7 +119,7 @@ west pins, so the chip must deliver the pixel inputs within 5.65 ns and take
 from registers at their edge. Each input and output port meets one buffer at its pin,
 put in by the placement stage, so the port timing does not depend on where the logic
 behind it lands. The clock ports are left to the tree. On the final database of
-release 1.3, 149 of the 216 signal ports meet one buffer and 39 meet one delay cell that
+release 1.4, 153 of the 216 signal ports meet one buffer and 35 meet one delay cell that
 hold repair chose, the four response outputs come from tie cells, and the 24 inputs that
 no register reads meet nothing.
 
@@ -156,18 +156,18 @@ from its planned x.
 
 The current per tap is reported by the hand-off in ``bowline_wgc_em.rpt`` at 1.25 times
 peak load. The figures below are from ``make handoff`` on the final database of release
-1.3 (run ``flow_o``, ``runs/flow_o.rst``), which is not signed off.
+1.4 (run ``flow_r``, ``runs/flow_r.rst``), which is not signed off.
 
 =====  ======  ==============================  ======================
 rail   edge    tap x (um)                      mA at 1.25x
 =====  ======  ==============================  ======================
-VDD    north   381.90, 1,281.90, 2,091.90      16.50, 16.41, 16.35
-VDD    south   651.90, 1,911.90                23.82, 26.40
-VSS    north   426.90, 1,236.90, 2,136.90      16.68, 16.82, 16.92
-VSS    south   606.90, 1,866.90                22.09, 26.99
+VDD    north   381.90, 1,281.90, 2,091.90      16.27, 16.24, 16.50
+VDD    south   651.90, 1,911.90                23.39, 26.31
+VSS    north   426.90, 1,236.90, 2,136.90      16.46, 16.65, 17.01
+VSS    south   606.90, 1,866.90                21.75, 26.82
 =====  ======  ==============================  ======================
 
-The taps carry 99.49 mA (VDD) and 99.49 mA (VSS) of the 99.48 mA that is 1.25 times the
+The taps carry 98.71 mA (VDD) and 98.70 mA (VSS) of the 98.75 mA that is 1.25 times the
 current at peak load on the typical corner, at 1.2 V. The south taps carry more than the
 north ones.
 
@@ -186,21 +186,21 @@ using the block's measured figure where it is known and its 2% where a bound is 
 =====================================  ================  ================  ====================
 figure at 1.25 times peak load         VDD               VSS               limit
 =====================================  ================  ================  ====================
-worst static drop                      8.16 mV (0.68%)   7.98 mV (0.67%)   24 mV (2%)
-worst current density                  43.9% of the      44.2% of the      70% of the DC limit
+worst static drop                      7.35 mV (0.61%)   7.93 mV (0.66%)   24 mV (2%)
+worst current density                  46.2% of the      42.6% of the      70% of the DC limit
                                        allowed           allowed
 =====================================  ================  ================  ====================
 
-These figures come from ``make handoff`` on release 1.3's final database (run
-``flow_o``). The worst drop and the worst current density of both rails are on Metal1
-rails, the worst densities at x 1,249 um, y 816 um (VDD) and x 1,284 um, y 813 um (VSS),
-just above ``lb1``.
+These figures come from ``make handoff`` on release 1.4's final database (run
+``flow_r``). The worst drop and the worst current density of both rails are on Metal1
+rails near y 800 um, the worst densities at x 452 um, y 801 um (VDD) and x 1,203 um,
+y 805 um (VSS).
 
 Scan
 ----
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced to
-one flop. Release 1.3 has 1,502 flops in each of five chains and 1,501 in the others,
+one flop. Release 1.4 has 1,502 flops in each of five chains and 1,501 in the others,
 and one lockup latch (``sg13g2_dllrq_1``, open while ``s_axil_aclk`` is low) in
 the one chain that passes from the ``s_axil_aclk`` flops to the ``clk`` flops. The SRAMs
 are not in the chains, since memory BIST tests them. The chain order is in the hand-off
@@ -216,9 +216,10 @@ there, which also covers a capture at the shift rate (``test_mode`` at 1, ``scan
 0). A capture at speed is not timed. A load or unload takes 1,502 shift cycles. In
 functional use ``scan_en`` and ``test_mode`` must be held at 0, which is how the
 ``func`` mode is timed. ``make scan-shift-final`` simulates a shift through each chain
-of the final database, and passed on release 1.3 (run ``flow_o``). There ``scan_en``
-has +17.73 ns of setup slack at the slow corner and +0.270 ns of hold slack at the fast
-one.
+of the final database, and passed on release 1.4 (run ``flow_r``). There ``scan_en``
+has +17.45 ns of setup slack at the slow corner, and misses hold by 0.010 ns at the fast
+corner into two registers of ``u_lanes.crossed``, whose clock arrives late. That miss is
+listed in ``signoff/pending``.
 
 Memory BIST
 -----------
@@ -288,15 +289,15 @@ netlist is simulated with the kit's cell models and no delays except 100 ps from
 output at every flop and latch, so the run checks function and not timing.
 ``make bist-netlist BIST_NETLIST=file`` runs the same simulation on any netlist of the
 block. The sign-off's gate-level simulation also runs the testbench's ``bist`` run on the
-final netlist, with fault-free memories and the invert bit, and passed on release 1.3
-(run ``flow_o``).
+final netlist, with fault-free memories and the invert bit, and passed on release 1.4
+(run ``flow_r``).
 
 The four runs pass on the RTL of commit ``d80e556`` in 16 s. In Icarus they pass on two
 netlists of that commit written from the flow's databases: the placed netlist with its
 scan chains (91,055 cells) in 67 s, and the clock-tree netlist (96,759 cells, 4,119 of
 them clock buffers) in 84 s, each build included and with the four runs side by side.
-On the hand-off netlist of release 1.3 (run ``flow_o``, 102,792 cells) the four runs
-pass in 43 s side by side. Each run ends 10,246 to 10,249
+On the hand-off netlist of release 1.4 (run ``flow_r``, 102,281 cells) the four runs
+pass side by side. Each run ends 10,246 to 10,249
 cycles after its request, the fault-free runs with ``MBIST_FAIL`` 0 and ``mbist_fail``
 0, and the stuck cells with ``MBIST_FAIL`` 0x0020 (``rb3``) and 0x0400 (``lt1``) and
 ``mbist_fail`` 1.
@@ -402,15 +403,10 @@ Status
 
 The block is not signed off. The README's table of targets against measured results
 gives the current status, and each target still missed stands in ``signoff/pending``
-with its figure. Release 1.3 is the final database of run ``flow_o``
-(``runs/release_1.3.rst``), which is not signed off, and the supply, port, scan and BIST
-figures above come from that run's ``make handoff`` and sign-off. Its netlist has the
-mends of BIST requests around ``rst_n`` and of the ``overflow`` flag of lines cut early,
-and the blocked event counter. The present RTL differs from it only in how the input
-stage forms the next line number (commit ``9e38a96``), which changes no port, register
-or cycle. ``make signoff`` from a clean checkout of commit ``90d2935`` runs to the end, and
-its sign-off fails on one net whose extracted parasitics leave out a load that the net's
-wire joins. The ECO now routes such nets again with their neighbours, and on that
-layout's ECO database this gives a wire that the sign-off's extraction follows
-(``runs/flow_q.rst``); no layout of the present commit is a release, and its sign-off
-figures have not been measured.
+with its figure. Release 1.4 is the final database of run ``flow_r``
+(``runs/release_1.4.rst``), which is not signed off, and the supply, port, scan and BIST
+figures above come from that run's ``make handoff`` and sign-off. Its sign-off fails on
+nothing outside the pending list: setup, hold, clock slew, the port skew of ``clk`` in
+``shift``, the electrical limits and the report latency are open. Hold in particular is
+missed by up to 0.407 ns at the fast corner inside the block, and by 0.010 ns on
+``scan_en`` in ``shift``.

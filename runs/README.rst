@@ -153,6 +153,11 @@ flow_q                note 26  placement  -0.088    -0.159    --      --        
 flow_q                note 26  CTS        -0.109    -0.109    -0.135  --        --     --        77,530   99,163
 flow_q                note 26  GRT        -0.728    -12.63    -0.536  0         --     --        77,530   --
 flow_q                note 26  route      -1.236    -21.80    -0.412  --        258    --        77,530   --
+flow_r                note 27  ECO        -1.251    -21.89    -0.407  --        0      --        77,530   --
+flow_r                note 27  sign-off   -1.251    -22.15    -0.407  --        0      1.725     77,530   102,281
+trial_q2              note 28  placement  -0.088    -0.159    --      --        --     --        77,530   --
+trial_q2              note 28  CTS        -0.109    -0.109    -0.135  --        --     --        77,530   99,163
+trial_q2              note 28  GRT        -0.809    -19.79    -0.260  0         --     --        77,530   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -399,3 +404,13 @@ lines that the walk cuts (``10bcd81``) and the timing of its run-start count
     (``flow_q.rst``). Its route row is the ECO's first measurement of the routed database
     on extracted wires, with the router's markers in the DRC column. Hold in the tree,
     global-route and route rows is the worse of the slow and fast corners.
+
+27. Run ``flow_r`` is ``make signoff ROUTE_THREADS=12`` from a clean clone of ``c258deb``
+    on a copy of run ``flow_q``'s build folder, whose stages from synthesis to route it
+    took over by their hashes (``flow_r.rst``). Its final database is release 1.4. The
+    ECO row is the ECO's own figure after its second reconnect round, and the sign-off
+    row the sign-off command's, with its DRC markers in the DRC column.
+
+28. Trial ``q2`` is ``make grt`` from a clean clone of ``c258deb`` on an empty build
+    folder, four threads, beside run ``flow_r``'s ECO. Its placement and tree repeat run
+    ``flow_q``'s, and its global route does not (``flow_r.rst``).

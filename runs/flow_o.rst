@@ -180,7 +180,8 @@ Not settled
 -----------
 
 - Setup: the next ripple is the input stage's ``number + 1``. Its blocked form
-  (``runs/trials/input_number.patch``) passes the bench, and trial ``o3`` (``0a152f1``
+  (``runs/trials/input_number.patch``, removed when commit ``9e38a96`` put the same change
+  in the RTL) passes the bench, and trial ``o3`` (``0a152f1``
   with the patch, from synthesis, four threads) placed it at -0.143 ns, -0.727 ns after
   the tree and -1.807 ns (TNS -68.8 ns) after global route, with no overflow and hold at
   -0.057 ns slow and -0.175 ns fast. It has not been routed within this record. Between the global-route repair's own view and the stage's end

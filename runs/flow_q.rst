@@ -161,3 +161,6 @@ rounds having left no net over the ratio, so that row is removed. DRC, LVS and t
 remaining checks had not reported. This layout is not the one that the present ECO
 builds, whose second reconnect round changes the wires of 51 nets around ``net41845``
 (trial ``t4``).
+
+Run ``flow_r`` (``flow_r.rst``) took this run's build folder through the route stage and ran
+the ECO of ``c258deb``, with both reconnect rounds, through the sign-off.

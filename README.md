@@ -8,91 +8,58 @@ Runs closer than the programmed gap or width limit produce 64-bit defect records
 AXI4-Stream output. The block is flat in IHP SG13G2 at 115 MHz, with 13 SRAMs, memory
 BIST and an AXI4-Lite register file.
 
-![Routed design, run flow_o](runs/pictures/flow_o_final.png)
+![Routed design, run flow_r](runs/pictures/flow_r_final.png)
 
 The design is **not signed off**. The outline is fixed at 2,524.92 by 1,683.28 um, as at
-RTL freeze. The layout, sign-off and hand-off figures below come from run `flow_o`
-(`runs/flow_o.rst`), `make signoff ROUTE_THREADS=12` from a clean clone of commit
-`e28b75a` with `GRT_OVERFLOW_LIMIT=36`, on the build folder in which the sources of commit
-`8136b03` had run from synthesis to global route (trial `o2`; `e28b75a` changes only the
-global-route stage's overflow gate); it took those stages over by their content hashes. Its final database is release 1.3 (`runs/release_1.3.rst`), the
-handed-over database. The sign-off command in that run gave SIGNOFF FAIL with 20 checks
-passing: routing, DRC and LVS failed only because their pending rows had nothing left
-under them (the rows are gone), and antenna failed on two nets (now a pending row). From
-the project's checkout on the same final database, with the present pending list and
-bench, `signoff run -j 10 --record` gave SIGNOFF OPEN with 24 checks passing.
-Routing, DRC and LVS are clean, for the first time: no router marker, no DRC marker and
-no LVS mismatch. Open are setup (-3.909 ns at the slow corner on 106 endpoints, TNS
--64.8 ns), hold (-0.048 ns slow, -0.046 ns fast, on 1 to 3 endpoints), clock slew on one
-pin (251.33 ps against 150 ps) and the port skew of `clk` (0.576 ns against 0.5 ns), two
-antenna nets, 78 slew and 12 capacitance pins over the Liberty limits, and the report
-latency of the bench.
+RTL freeze. The layout, sign-off and hand-off figures below come from run `flow_r`
+(`runs/flow_r.rst`), `make signoff ROUTE_THREADS=12` from a clean clone of commit
+`c258deb`. Its stages from synthesis to detailed route have the same inputs as in run
+`flow_q`, which ran them from an empty build folder (`runs/flow_q.rst`), and `flow_r`
+took them over from that folder by their content hashes. The ECO, the finish stage,
+GDS, the hand-off views and the sign-off ran in `flow_r` itself. Its final database is
+release 1.4 (`runs/release_1.4.rst`), the handed-over database.
 
-Since release 1.3, commit `9e38a96` forms the input stage's next line number in 8-bit
-blocks, and commit `06a835c` changes the flow: the global-route and ECO stages' legal
-placement frees only the cells near those that found no site, the ECO's last repair,
-which also repairs slew and capacitance on the routed wires, is on by default, and the
-ECO runs a second antenna round while nets are left over the ratio. Commit `b84ebe9`
-holds the rows between `lb1` and `lb0` to 80% of their sites during global placement.
-The layout of these commits has no measured figures past the ECO's start, so every
-layout figure below is still release 1.3's, made on the RTL before `9e38a96`, except
-where another run is named (`runs/flow_p.rst`, `runs/flow_q.rst`):
+The sign-off command in that `make signoff` gave SIGNOFF OPEN with 24 checks passing,
+and every check that fails stands under a row of `signoff/pending`. Routing, DRC, LVS,
+antennas and parasitics are clean: no router marker, no DRC marker, no LVS mismatch, no
+net over the antenna ratio, and every loaded net extracted at all three corners. The
+project's own checks in the same run pass. Open are setup (-1.251 ns at the slow corner
+on 139 endpoints, TNS -22.15 ns), hold (-0.255 ns slow, -0.335 ns typical and -0.407 ns
+fast), the hold of `scan_en` in shift mode (-0.010 ns at the fast corner), clock slew on
+one pin (261.68 ps against 150 ps), the port skew of `clk` in shift mode (1.918 ns
+against 1.2 ns), 221 slew and 4 capacitance pins over the Liberty limits at the slow
+corner, the cell count and the report latency of the bench. Setup is better than in
+every earlier release. Hold, the hold of `scan_en`, the clock slew and the slew pins are
+worse than in release 1.3 (hold -0.048 ns slow and -0.046 ns fast, `scan_en` +0.270 ns,
+251.33 ps, 78 slew pins), and hold is worse than in release 1.1 too (-0.167 ns slow,
+-0.138 ns fast). The handed-over
+commit differs from `c258deb` in documents, run records and the texts of the pending
+rows.
 
-- Run `flow_p`, `make signoff ROUTE_THREADS=12` from a clean clone of `06a835c` on the
-  build folder of trial `w0`, reached global route with no overflow and setup at
-  -1.875 ns (release 1.3: 36 tracks and -2.955 ns), its legal placement moving 150
-  unchanged cells where release 1.3's freed 32,097. Its detailed route then left 7,267
-  markers after 3 hours and 18 minutes, most of them in the rows between `lb1` and `lb0`,
-  which the tree and the global-route repairs had filled to 97%. On its extracted wires
-  setup was -2.821 ns (TNS -531.6 ns; release 1.3 at the same point -3.909 ns, TNS
-  -64.6 ns), hold -0.119 ns slow and -0.124 ns fast, with 267 slew and 15 capacitance
-  pins and 79 antenna nets; it was stopped there, at the start of its ECO stage.
-- Trial `w2`, the same sources with `b84ebe9`'s window, reached global route with no
-  overflow, setup at -1.100 ns (TNS -22.7 ns) and hold at +0.054 ns slow and -0.175 ns
-  fast, with those rows at 85.9%. Its `make signoff` did not finish.
-- `make signoff` from a clean checkout of `90d2935` (the sources of `b84ebe9`) runs to the
-  end, and the sign-off's parasitics check fails at all three corners on one of 101,128
-  loaded nets, `net41845`, whose extracted network leaves out the load `_198096_/A2`.
-  Run `flow_q` (`runs/flow_q.rst`) repeats that layout from an empty build folder: global
-  route with no overflow, setup -0.728 ns (TNS -12.6 ns) and hold -0.523 ns slow and
-  -0.536 ns fast; the route stage in 1 hour 53 minutes with 258 markers; on its extracted
-  wires setup -1.236 ns (TNS -21.8 ns), hold -0.268 ns slow and -0.412 ns fast, 215 slew
-  and 4 capacitance pins and 64 antenna nets. The ECO's last repair took setup to
-  -6.754 ns and was undone. The fault is in the route stage's database already. The
-  net's wire joins all seven pins, and the branch to `_198096_/A2` continues one of the
-  net's Metal2 segments at a point where two more segments, two vias and a router patch
-  meet, but the extraction joins that branch to nothing. Since commit `709dd31` the ECO
-  lists every loaded net whose extracted parasitics are missing or miss a load, and
-  routes those nets again; it now does so first alone and then with the nets of the
-  cells within 5 um of them. Routed again alone, `net41845` came back with the same wire and the same
-  extraction (trial `t1`, and the ECO of run `flow_q`). The second round, run by hand on
-  that ECO's chosen database exactly as the stage now runs it (trial `t4`), routed it
-  with 50 nearby nets in four passes to no router marker, at the same setup, hold,
-  slew and capacitance figures; on that database, finished, the sign-off's parasitics
-  check passes at all three corners. The project's check of routed shapes
-  (`make net-shapes-final`, `scripts/net_shapes.tcl`) judges any net that the ECO still
-  leaves so. The ECO of run `flow_q` (first round only) ended at setup -1.251 ns (TNS
-  -21.9 ns), hold -0.255 ns slow and -0.407 ns fast, 222 slew and 4 capacitance pins,
-  no antenna net and no router marker, after 3 hours 6 minutes. No `make signoff` of the
-  present commit has run through the ECO from a clean checkout.
+The global-route stage does not repeat exactly. From the same clock-tree database its
+legal placement left 10 cells unplaced in run `flow_q` and 11 in a run from an empty
+build folder of `c258deb` (trial `q2`), and the stage ended at setup -0.728 and
+-0.809 ns. A `make signoff` from an empty build folder therefore builds another layout
+from global route on, and no such layout of the present flow has been through the ECO
+and the sign-off.
 
-Release 1.3 changes against release 1.2:
+Release 1.4 changes against release 1.3:
 
-- `bw_counter`, the saturating 32-bit event counter of `LINES`, `OVERFLOW_LINES`,
-  `OVERRUN_LINES`, `ALIAS_OVERFLOW_LINES`, `DISCARDED_RECORDS` and `FRAME_ERRORS`,
-  forms its sum in 8-bit blocks, so that no carry ripples through all 32 bits (commit
-  `5481031`). `make counter-equiv` proves it sequentially equivalent to the one-sum
-  form for each amount width in use, and the bench's burst of one-beat lines now takes
-  two counts past bit 14.
-- Placement, the tree, global route and the ECO's estimates take the wire capacitance
-  that extraction gives on this block (`flow/wire_rc.tcl`), where the platform's values
-  were about a quarter low and had none for TopMetal1 and TopMetal2.
-- Every clock-net load more than 250 um from its driver gets repeaters, one for each
-  250 um after the first, placed off the SRAMs.
-- The global-route stage repairs hold as well, and its legal placement moves only new
-  and resized cells unless some find no site.
-- The ECO stage adds a marker round, which routes the database again while router
-  markers are left; in run `flow_o` it took them from 6 to none.
+- The input stage forms the next line number, a 16-bit `number + 1`, in 8-bit blocks
+  (commit `9e38a96`). No port, register or cycle changes.
+- The legal placement of the global-route and ECO stages frees only the cells near those
+  that found no site. The ECO's last timing repair is on by default and is kept only
+  when it improves the figures, and a second antenna round runs while nets are left
+  over the ratio (commit `06a835c`).
+- The rows between `lb1` and `lb0` are held to 80% of their sites during global
+  placement (commit `b84ebe9`).
+- The ECO extracts the database that it has chosen, lists every loaded net whose
+  parasitics are missing or miss a load, and routes those nets again, first alone and
+  then with the signal nets of the cells within 5 um of them (commits `709dd31`,
+  `ab7c959` and `11dd444`). `make net-shapes-final` checks the routed shapes of any net
+  that it leaves so.
+
+Release 1.3's changes against release 1.2 are listed in `runs/release_1.3.rst`.
 
 Three mends of the function's known limits are built as trials but have not landed,
 because the locked outline has no room for them. The placed design of the present RTL
@@ -118,61 +85,58 @@ a change at its ports (`runs/area_room.rst`), far less than the walk's mend need
   (`doc/design_review.rst`, case A1). The table keeps 32 entries, and the specification's
   known limit S4 states its capacity.
 
-What limits the layout is logic depth on routed wires. With estimates that match
-extraction, release 1.2's worst paths moved up to the tree stage, where they can be
-repaired: the counters' 32-bit ripple was the worst path there (-2.161 ns in trial `o1`),
-and the blocked counter met setup after the tree (+0.003 ns). The global-route stage's
-repair then takes setup to -0.528 ns in its own view, and its legal placement, which
-freed 32,097 cells around 1,982 new and resized ones, its incremental route and its
-diodes take it to -2.955 ns; routed and extracted, setup is -3.909 ns. The worst paths
-are now the input stage's 16-bit `number + 1`, another ripple of one-drive gates, and
-the lanes' `buffer_address` and `buffer_enable`. With the blocked form of `number + 1`
-(commit `9e38a96`) the worst path at global route runs from the lanes' `pending` flags
-through their readiness to `buffer_enable`, over nets of 0.2 to 0.4 pF between the top and
-the bottom of the west half (run `flow_p`). Hold is within 50 ps on the routed wires. The
-global route of run `flow_o` overflowed by 36 tracks in one region under the top-left
-SRAM row, and the run went on to detailed routing with `GRT_OVERFLOW_LIMIT=36` as its
-one recorded exception; the router and the ECO's rounds left no marker there.
+What limits the layout is logic depth on routed wires. In release 1.4 the worst setup
+paths run from the lanes' `head_valid` flags into `buffer_address` and `buffer_enable`
+(-1.251 ns), then from the pixel input `pix_tlast` into `pix_tready` (-0.769 ns) and
+from memory BIST's `bist_invert` into the collars' `bist_fail` (-0.742 ns). The
+global-route stage's repair reaches -0.177 ns in its own view, its legal placement and
+incremental route take setup to -0.523 ns and its diodes to -0.728 ns, and routed and
+extracted it is -1.236 ns. The ECO's last timing repair, the one step that repairs
+setup, hold and the electrical limits on the routed wires, took setup to -6.754 ns and
+was undone, so no step repairs hold or the electrical limits after global route. Hold is
+missed from the run buffers' `read_data` registers into the lanes' `crossed` registers,
+whose clock arrives 1.24 ns after the collar's on the worst path at the fast corner. In
+release 1.3, with the input stage's ripple `number + 1`, setup was lost from the
+global-route repair's -0.528 ns to -3.909 ns extracted, through a legal placement that
+freed 32,097 cells.
 
 ## Targets and results
 
-Layout, sign-off and hand-off figures come from run `flow_o` (`make signoff` from a clean
-clone of commit `e28b75a`, `runs/flow_o.rst`, release 1.3), with the project's own checks
-and the hand-off checks from the same `make signoff`; placement, clock-tree and
-global-route figures come from the stages that it took over (trial `o2`). Bench,
-coverage and mutant figures are those of the sign-off from the project's checkout on the
-same final database (the release commit), whose bench sends the longer burst of one-beat
-lines. `make ci` passed with an empty HOME on a clean clone of `35e46d5` in 52 minutes,
-beside an ECO stage on twelve threads and a trial route on three; later commits change
-only the ECO stage, which `make ci` does not run, and documents.
+Layout, sign-off and hand-off figures, bench, coverage and mutants come from run `flow_r`
+(`make signoff` from a clean clone of `c258deb`, `runs/flow_r.rst`, release 1.4), with the
+project's own checks and the hand-off checks from the same `make signoff`; placement,
+clock-tree, global-route and route figures come from the stages that it took over (run
+`flow_q`). `make ci` passed with an empty HOME on a clean clone of `35e46d5` in
+52 minutes, and the later commits change the ECO stage, which `make ci` does not run, the
+pending rows' texts and documents.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | Throughput (`bench_line_cycles`, peak run) | at most 1,150 cycles a line | 1,150 | met |
-| Report latency (`bench_max_report_latency_cycles`) | at most 2,400 cycles | 2,565, the last line of case `walk_latency` (known limit R8); 567 in every run without it | open |
+| Report latency (`bench_max_report_latency_cycles`) | at most 2,400 cycles | 2,565, the last line of case `walk_latency` (known limit R8); 567 in every run without it (run `flow_r`) | open |
 | Lines of at most 512 runs checked whole | no overrun | 57 lines of the change request's images and of the review's bus case cut by the walk, listed as known misses (known limit R8) | open, see `runs/walk_waits.rst` |
-| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -3.909 ns, 106 endpoints, TNS -64.8 ns, worst the input stage's `number + 1` (run `flow_o`; release 1.2: -3.874 ns, TNS -1,075 ns; release 1.1: -2.507 ns, TNS -199 ns) | open |
-| Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | -0.048 ns slow (1 endpoint), -0.051 ns typical (2), -0.046 ns fast (3), all into `u_lb1`'s `A_DIN[11]` (run `flow_o`; release 1.2: -0.476 ns; release 1.1: -0.167 ns) | open |
-| Pixel input and `pix_tready` budget | 5.65 ns | in the SDC; timed within the setup figure | open |
+| Setup, slow corner 1.08 V 125 C, 0.25 ns uncertainty | slack at least 0 | -1.251 ns, 139 endpoints, TNS -22.15 ns, worst the lanes' `head_valid` into `buffer_address` (run `flow_r`; release 1.3: -3.909 ns, TNS -64.8 ns; release 1.2: -3.874 ns; release 1.1: -2.507 ns) | open |
+| Hold, slow and fast corners, 50 ps uncertainty | slack at least 0 | -0.255 ns slow (12 endpoints), -0.335 ns typical (44), -0.407 ns fast (218), the run buffers' `read_data` into the lanes' `crossed` registers (run `flow_r`); worse than release 1.3 (-0.048 ns slow, -0.046 ns fast) and release 1.1 (-0.167 ns, -0.138 ns) | open |
+| Pixel input and `pix_tready` budget | 5.65 ns | `pix_tlast` into `pix_tready`: setup -0.769 ns at the slow corner, within the setup figure (run `flow_r`) | open |
 | Defect output budget | 3.9 ns | in the SDC; timed within the setup figure | open |
 | AXI4-Lite budget | 8.7 ns | in the SDC; timed within the setup figure | open |
-| Test pins | 40% of their clock | `scan_en` timed as a data input in shift mode (16 ns of 40 ns): setup +17.73 ns at the slow corner, hold +0.270 ns at the fast corner (run `flow_o`); `test_mode` static, held by case analysis in both modes | met |
-| Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.544% (6.53 mV) on VDD at 95.51 mW in the sign-off; 0.68% (8.16 mV) on VDD at 1.25 times in the hand-off report (run `flow_o`) | met |
-| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 44.2% of that 70% (Metal1, VSS, at x 1,284 um, y 813 um), every segment judged (run `flow_o`; release 1.2: 66.7%) | met |
-| Planned size | about 33,000 cells | 77,952 standard cells at depth 6 (release 1.3); 78,676 in release 1.2 | open, see `runs/trial_synthesis.rst` and `runs/area_room.rst` |
-| Outline | 3:2, 53% of the free area at RTL freeze | 2,524.92 x 1,683.28 um, 53.40% at the floorplan, 69.3% placed, 78.60% on the final database (run `flow_o`, at most 80% on a routed database) | met |
-| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | 36 tracks of overflow in one region after repair and antenna step, setup -2.955 ns, hold -0.068 ns (run `flow_o`, taken on to detailed routing with `GRT_OVERFLOW_LIMIT=36`); on the present RTL and flow no overflow, setup -0.728 ns, hold -0.523 ns slow and -0.536 ns fast (run `flow_q`; trial `w2`, from placement on another grid database: -1.100 ns, +0.054 ns and -0.175 ns) | open |
-| Parasitics | every loaded net extracted at each corner | `90d2935`: 1 of 101,128 loaded nets partial at each corner, `net41845`, whose extraction leaves out the load `_198096_/A2` although the net's wire joins it; the ECO's second reconnect round on run `flow_q`'s database (trial `t4`): the sign-off's parasitics check passes, 3 of 3 (`runs/flow_q.rst`) | met on trial `t4`'s database; no full run of the present commit |
-| Detailed route | no router marker | route stage 359 markers, 6 after the ECO's antenna round, none after its marker round; the sign-off's routing check finds none (run `flow_o`) | met |
-| DRC and LVS | no marker, no mismatch | no DRC marker, LVS clean (run `flow_o`) | met |
-| Antennas | no net over the ratio | none: the sign-off's antenna check passes on run `flow_q`'s layout (the ECO's two antenna rounds took 64 nets to 1 and to none; its sign-off on the database of the first reconnect round, before the second round was on by default); release 1.3: 2 nets on Metal5 into SRAM pins, ratios 212.43 and 239.13 against 200 (run `flow_o`) | met on run `flow_q` |
-| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 251.33 ps at the typical corner on 1 pin; port skew of `clk` 0.576 ns against 0.5 ns on 8 of 110 port registers; 78 slew and 12 capacitance pins over at the slow corner, worst on a shared SRAM net that spans the die's height, no fanout miss (run `flow_o`) | open |
-| Scan | eight balanced chains | 8 chains of 1,501 and 1,502 flops, 1 lockup latch; shift simulation passes every chain of the final netlist (run `flow_o`) | met |
-| Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles (run `flow_o`) | met at RTL |
+| Test pins | 40% of their clock | `scan_en` timed as a data input in shift mode (16 ns of 40 ns): setup +17.45 ns at the slow corner, hold -0.010 ns at the fast corner into `u_lanes.crossed[145]` and `[141]`, within the hold figure (run `flow_r`; release 1.3: +0.270 ns); `test_mode` static, held by case analysis in both modes | open |
+| Static IR drop at 1.25 times peak load | 2% per rail (1.6% at peak load) | 0.53% on VSS and 0.49% on VDD at 94.76 mW in the sign-off; 0.66% (7.93 mV) on VSS and 0.61% (7.35 mV) on VDD at 1.25 times in the hand-off report (run `flow_r`) | met |
+| Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 46.2% of that 70% (Metal1, VDD, at x 452 um, y 801 um), every segment judged (run `flow_r`; release 1.3: 44.2%) | met |
+| Planned size | about 33,000 cells | 77,530 standard cells at depth 6 (release 1.4); 77,952 in release 1.3 | open, see `runs/trial_synthesis.rst` and `runs/area_room.rst` |
+| Outline | 3:2, 53% of the free area at RTL freeze | 2,524.92 x 1,683.28 um, 53.2% at the floorplan, 69.1% placed, 77.91% on the final database (run `flow_r`, at most 80% on a routed database) | met |
+| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow, setup -0.728 ns, hold -0.523 ns slow and -0.536 ns fast (run `flow_q`, taken over by run `flow_r`); the stage does not repeat exactly: from the same tree database trial `q2` ended at -0.809 ns, +0.040 ns and -0.260 ns | open |
+| Parasitics | every loaded net extracted at each corner | every loaded net at all three corners; the ECO's second reconnect round routed the one partial net again with the 50 signal nets of the cells within 5 um (run `flow_r`) | met |
+| Detailed route | no router marker | route stage 258 markers, none after the ECO's second antenna round; the sign-off's routing check finds none (run `flow_r`) | met |
+| DRC and LVS | no marker, no mismatch | no DRC marker with the kit's main rules, LVS clean (run `flow_r`) | met |
+| Antennas | no net over the ratio | none: the ECO's two antenna rounds took 64 nets to 1 and to none, and the sign-off's antenna check passes (run `flow_r`; release 1.3: 2 nets) | met |
+| Clock and electrical limits | within Liberty and 150 ps clock slew | clock slew 261.68 ps at the typical corner on 1 pin; port skew of `clk` in shift mode 1.918 ns against 1.2 ns on 16 of 11,936 port registers, functional port skew met; 221 slew and 4 capacitance pins over at the slow corner, worst an SRAM bit-mask pin (1.868 ns against 0.595 ns), no fanout miss (run `flow_r`; release 1.3: 251.33 ps, functional port skew 0.576 ns, 78 slew and 12 capacitance pins) | open |
+| Scan | eight balanced chains | 8 chains of 1,501 and 1,502 flops, 1 lockup latch; shift simulation passes every chain of the final netlist (run `flow_r`) | met |
+| Four-state reset simulation | no control output unknown after reset | `make reset-xcheck`: 11 outputs known over 20,678 cycles (run `flow_r`) | met at RTL |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (26 by the design's own bench alone), 19 of 20; survivors `rtl/bw_mem_rb.sv:31` and `rtl/bw_link.sv:802` change no port or register by the reasoning in `runs/bench_tests.rst`, which the check's proof did not settle, and `rtl/bw_counter.sv:28` changes a count only past bit 16, out of any bench run's reach; `make counter-equiv` proves the counter equivalent to its one-sum form instead | met |
-| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL; 24 of 24 on the synthesized and final netlists of release 1.3 (run `flow_o`); known misses: S3 and S6 in run `shapes`, S4 in `labels`, R8 in five cases of `overrun_r8` | met |
-| Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database (run `flow_o`) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (26 by the design's own bench alone), 19 of 20 (run `flow_r`); survivors `rtl/bw_mem_rb.sv:31` and `rtl/bw_link.sv:802` change no port or register by the reasoning in `runs/bench_tests.rst`, which the check's proof did not settle, and `rtl/bw_counter.sv:28` changes a count only past bit 16, out of any bench run's reach; `make counter-equiv` proves the counter equivalent to its one-sum form instead | met |
+| Bench and gate-level simulation | twelve runs pass | 12 of 12 at RTL; 24 of 24 on the synthesized and final netlists of release 1.4 (run `flow_r`); known misses: S3 and S6 in run `shapes`, S4 in `labels`, R8 in five cases of `overrun_r8` | met |
+| Netlist checks (equivalence, RTL, structure, crossings) | pass | pass on the final database (run `flow_r`) | met |
 
 ## Closed and open
 
@@ -188,33 +152,27 @@ memory BIST on the hand-off netlist by register and by pin, with good memories a
 a stuck cell (`make handoff`), the current-density check, the counter's equivalence
 proof, routing, DRC and LVS on the final database, the test-pin budget of `scan_en` at
 sign-off, `make signoff` from a clean checkout through every stage (runs `flow_i`,
-`flow_m`, `flow_n` and `flow_o`), and releases 1.0 (run `flow_f`), 1.1 (run `flow_i`),
-1.2 (run `flow_n`) and 1.3 (run `flow_o`), not signed off (`runs/release_1.0.rst` to
-`runs/release_1.3.rst`). BIST requests made around `rst_n` and the `overflow` flag of
+`flow_m`, `flow_n`, `flow_o` and `flow_r`), the parasitics of every loaded net, and
+releases 1.0 (run `flow_f`), 1.1 (run `flow_i`), 1.2 (run `flow_n`), 1.3 (run `flow_o`)
+and 1.4 (run `flow_r`), not signed off (`runs/release_1.0.rst` to
+`runs/release_1.4.rst`). BIST requests made around `rst_n` and the `overflow` flag of
 lines that the walk cuts are mended in the RTL, tested and laid out. Each of the
 project's own checks has been seen to fail on a bad input (`runs/own_checks.rst`).
 
-Open, each with a row in `signoff/pending`: from run `flow_o`, setup and hold, clock
-slew on one pin and the port skew of `clk`, and the electrical limits (release 1.3's
-two antenna nets are gone in run `flow_q`, whose sign-off passes the antenna check); the cell count (about 2.4 times the plan, limited by the lanes' candidate
-evaluators and alias matching); and from the bench, the report latency (2,565 cycles on
-the last line of case `walk_latency`). The global route of run `flow_o` overflowed by 36
-tracks, which no sign-off check judges. Lines of at most 512 runs that the walk
-cuts (known limit R8), a second gap along a wide run (S3), the alias table's capacity
-(S4) and widths across background (S6) stay known limits of the specification: the
-mends of R8, S3 and S6 are built as trials but do not fit the outline, and no design of
-S4 does. In release 1.3 setup was lost from the global-route repair's -0.528 ns to
--3.909 ns extracted, through the stage's legal placement and incremental route, on ripple
-incrementers and strings of one-drive gates. On the present RTL and flow the repair's
-view is -0.177 ns and the end of global route -1.100 ns (trial `w2`), and the worst paths
-there run from the linker's `target_reach_end` into the lanes' readiness and from the
-lanes' `pending` flags into `buffer_enable` and `buffer_address`, a loop across the
-lanes that spans the west half of the die. The ECO's incremental last repair, the one
-step that repairs setup, hold and the electrical limits on the routed wires, is now on
-by default and kept only when it improves them; in trials E3 to E5 it sent nets into
-detours of 0.4 to 1 pF, when legal placement still freed every cell near a changed one,
-and it has not run since. The rows floorplan has not been judged again with true
-TopMetal1 tracks and TopMetal2.
+Open, each with a row in `signoff/pending`: from run `flow_r`, setup and hold (the hold
+of `scan_en` in shift mode among them), clock slew on one pin and the port skew of `clk`
+in shift mode, and the electrical limits; the cell count (about 2.3 times the plan,
+limited by the lanes' candidate evaluators and alias matching); and from the bench, the
+report latency (2,565 cycles on the last line of case `walk_latency`). Lines of at most
+512 runs that the walk cuts (known limit R8), a second gap along a wide run (S3), the
+alias table's capacity (S4) and widths across background (S6) stay known limits of the
+specification: the mends of R8, S3 and S6 are built as trials but do not fit the
+outline, and no design of S4 does. The global-route stage does not repeat exactly from
+the same tree database (trial `q2`), so a rebuild from an empty build folder gives
+another layout from global route on, which has not been through the ECO and the
+sign-off. No check times the branch of a net that an extraction leaves out; the ECO
+routes such nets again until the extraction is whole. The rows floorplan has not been
+judged again with true TopMetal1 tracks and TopMetal2.
 
 The column's overflow has one cause: nets that join two of its channels must cross an
 SRAM. About 550 nets did, the write data and BIST signals that all six run buffers share
@@ -271,6 +229,26 @@ review table (`doc/design_review.rst`) gives each finding with the run that cove
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 
+## Trial scripts and patches
+
+`runs/trials/` keeps the scripts and patches of trials that the present flow and RTL no
+longer use. Neither the build nor CI runs them. Each runs on, or applies to, the commit
+given here, which the run records name except where the note says otherwise.
+
+| file | trial | commit |
+|---|---|---|
+| `grt_column_obstruction.tcl` | global route with a TopMetal1 obstruction over the west column (trials T1 and P3b) | `a4b088d` |
+| `place_p3b.tcl` | placement with a region over the column and pair buffers (trial P3b) | `a4b088d` |
+| `column.tcl` | netlist and cell moves in the west column after global placement (trials P4 to P4c; P4g on the stages of `7f1f35d`) | `ff3ccb8` |
+| `channel_blockages.tcl` | partial blockages over the west column's channels (trial P5; P5b on the stages of `7f1f35d`) | `ff3ccb8` |
+| `floorplan_rows.tcl` | the rows floorplan in trial R2's arrangement (R5 to R13 on the stages of `837a6e6`) | `e16162e` |
+| `check_floorplan_rows.tcl` | floorplan check of the rows floorplan | `ed47979`, the commit that added it; no record names one |
+| `remove_chains_probe.tcl` | probe S1, strings of rebuffer cells removed on a clock-tree database | `ab1e189`, the commit that added it with `flow/buffer_chains.tcl`; no record names one |
+| `wire_rc/` | wire capacitance fitted to extraction (trial RC; `trial_rc2` on the stages of `183ea96`) | `ea7399d` (run `flow_j`) |
+| `lane_length.patch` | run lengths formed from the run's ends (trial `area_room`) | `c6bd8db` |
+| `gap_records.patch` | gap records for every pair, widths across solid copper | `a305b1c` |
+| `walk_read_ahead.patch` | lanes that read one run ahead (trial `w1`) | `9e38a96` |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
@@ -298,6 +276,11 @@ clean checkout and runs the sign-off command (which writes its figures to
 simulation on the final netlist, the floorplan check on the final database, the check
 of routed shapes on the nets that the ECO leaves with partial parasitics, the
 four-state reset check and the counter's equivalence proof. Each stage reruns only when the content of its inputs changes.
+In runs `flow_q` and `flow_r`, on 15 cores, synthesis took 4 minutes, placement 32, the
+clock tree 9, global route 27 and the route stage 1 hour 53 minutes on twelve threads;
+the ECO stage took 3 hours 12 minutes on twelve threads (its last repair about 90 of
+them, then undone, and each antenna or reconnect round 20 to 40), the finish stage 5,
+and GDS, the hand-off views, the sign-off command and the own checks 78.
 In run `flow_o` (trial `o2` for the stages up to global route, four threads beside other
 runs), synthesis took 2 minutes, placement 24, the clock tree 5, global route 52 (hold
 repair on global-route parasitics about 20 of them), the route stage 56 on twelve

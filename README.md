@@ -106,9 +106,8 @@ Layout, sign-off and hand-off figures, bench, coverage and mutants come from run
 (`make signoff` from a clean clone of `c258deb`, `runs/flow_r.rst`, release 1.4), with the
 project's own checks and the hand-off checks from the same `make signoff`; placement,
 clock-tree, global-route and route figures come from the stages that it took over (run
-`flow_q`). `make ci` passed with an empty HOME on a clean clone of `35e46d5` in
-52 minutes, and the later commits change the ECO stage, which `make ci` does not run, the
-pending rows' texts and documents.
+`flow_q`). `make ci` passed with an empty HOME on a clean clone of `a8b2d7f` in
+51 minutes, beside a sign-off run; the later commits change only documents.
 
 | target | limit | measured | status |
 |---|---|---|---|

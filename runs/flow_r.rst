@@ -147,4 +147,8 @@ Not checked
 - The kit's extra DRC rules and the density rules were not run (the sign-off
   configuration leaves them out above 10,000 cells).
 - The handed-over commit differs from ``c258deb`` in documents, run records and the
-  texts of the pending rows, which no stage reads.
+  texts of the pending rows, which no stage reads. ``make signoff ROUTE_THREADS=12`` from
+  a clean clone of ``20cfb63``, on a copy of this run's build folder, took every stage
+  through finish over by its hash and ran the hand-off, the sign-off and the own checks
+  again: SIGNOFF OPEN with 24 checks passing, the same open checks and figures, and
+  every own check passing.

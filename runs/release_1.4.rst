@@ -52,7 +52,9 @@ The sign-off command in run ``flow_r``'s ``make signoff``::
     goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Every check that fails stands under its row of ``signoff/pending``, and every row has a
-miss under it. The lock is not applicable in a clone.
+miss under it. The lock is not applicable in a clone. ``make signoff`` from a clean
+clone of ``20cfb63`` on a copy of the run's build folder, with the release's pending
+rows, gave the same verdict (``flow_r.rst``).
 
 Open items
 ----------

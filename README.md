@@ -34,7 +34,9 @@ worse than in release 1.3 (hold -0.048 ns slow and -0.046 ns fast, `scan_en` +0.
 251.33 ps, 78 slew pins), and hold is worse than in release 1.1 too (-0.167 ns slow,
 -0.138 ns fast). The handed-over
 commit differs from `c258deb` in documents, run records and the texts of the pending
-rows.
+rows. `make signoff` from a clean clone of `20cfb63`, on a copy of run `flow_r`'s build
+folder whose stages it took over by their hashes, ran the hand-off, the sign-off and the
+own checks again with the same verdict and figures.
 
 The global-route stage does not repeat exactly. From the same clock-tree database its
 legal placement left 10 cells unplaced in run `flow_q` and 11 in a run from an empty

@@ -1,8 +1,9 @@
 Walk waits: lanes that read ahead and probe
 ===========================================
 
-Run ``walk_waits`` is the testbench on the RTL of release 1.1 (``a305b1c``) and on the RTL
-of ``b1cef8b``, driven by images written with the model's ``Canvas`` outside the
+Run ``walk_waits`` is the testbench on the RTL of release 1.1 (``a305b1c``) and on that RTL
+with the lanes that read ahead (``runs/trials/walk_read_ahead.patch`` as committed in
+``bec263c``, which applies to ``a305b1c``; called ``read-ahead`` below), driven by images written with the model's ``Canvas`` outside the
 repository and run as case ``overrun_r8``, whose checks allow a line to be cut. Both
 clocks ran at their rated periods, lines came every 1,150 cycles and ``dfx_tready``
 stayed high. A monitor bound into ``bw_link`` counted, for each line, the walk's cycles,
@@ -34,7 +35,7 @@ Fix
 Each lane keeps a ninth tail slot for the next run past the reach, counts itself ready
 with one run at the front that leaves the reach at the step (it leaves in the step's own
 cycle), and in lanes 2 to 6 probes 16 runs apart while it is not ready, so that it can
-skip runs that no later checked run can use. The same line on ``b1cef8b``, where the walk
+skip runs that no later checked run can use. The same line on ``read-ahead``, where the walk
 now waits mostly for the line to arrive::
 
     WALK line 9 cycles 1027 a 464 b 357 lane_wait 73 room_wait 15 token_wait 114
@@ -55,7 +56,7 @@ seven lines, 320 dense runs, latency            1, 0       3,086, 1,515      1,3
 random runs, three frames of 24 lines           5, 0       1,399, 50         505, 79
 ==============================================  =========  ================  =================
 
-Each pair is release 1.1, then ``b1cef8b``. A dash means that the case makes no records.
+Each pair is release 1.1, then ``read-ahead``. A dash means that the case makes no records.
 
 Choices
 -------
@@ -79,7 +80,7 @@ Synthesis (``make synth``, four threads), cells less ABC buffers and ties:
 commit      logic cells   flops   clock gates
 ==========  ============  ======  ===========
 a305b1c     75,583        11,985  199
-b1cef8b     80,207        12,841  205
+read-ahead  80,207        12,841  205
 ==========  ============  ======  ===========
 
 ABC's count moves by up to about 1,700 cells with the netlist's shape between
@@ -87,10 +88,10 @@ arrangements of the same function (78,519 to 80,209 for ``73b13cc`` and ``756912
 
 OpenSTA at the slow corner, worst slack at each group of registers, first on the
 synthesized netlists (ideal clocks, no wires and no repair), then after ``make place``
-of ``b1cef8b`` (placement parasitics, four threads):
+of ``read-ahead`` (placement parasitics, four threads):
 
 =================================  ===========  ===========  ===========
-registers                          a305b1c      b1cef8b      b1cef8b
+registers                          a305b1c      read-ahead   read-ahead
                                    synthesized  synthesized  placed
 =================================  ===========  ===========  ===========
 lane readiness (``ready_next``)    -0.89 ns     1.23 ns      0.287 ns

@@ -108,7 +108,7 @@ ci-flow:
 # Clock tree and global route
 CTS_INPUTS = $(FLOW_DIR)/place.hash flow/cts.tcl flow/wire_rc.tcl flow/buffer_chains.tcl flow/corners.tcl constraints/flow.sdc \
              constraints/func_ports.sdc constraints/common.sdc
-GRT_INPUTS = $(FLOW_DIR)/cts.hash flow/grt.tcl flow/wire_rc.tcl flow/legalize.tcl flow/corners.tcl constraints/flow.sdc \
+GRT_INPUTS = $(FLOW_DIR)/cts.hash flow/grt.tcl flow/wire_rc.tcl flow/legalize.tcl flow/legalize_run.tcl flow/corners.tcl constraints/flow.sdc \
              constraints/func_ports.sdc constraints/common.sdc
 
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.hash FORCE
@@ -139,7 +139,7 @@ scan-shift: $(FLOW_DIR)/place.odb
 
 # Detailed route, final database and GDS
 ROUTE_INPUTS = $(FLOW_DIR)/grt.hash flow/route.tcl flow/wire_rc.tcl flow/corners.tcl
-ECO_INPUTS = $(FLOW_DIR)/route.hash flow/eco.tcl flow/wire_rc.tcl flow/legalize.tcl flow/buffer_chains.tcl flow/extract.tcl flow/corners.tcl constraints/flow.sdc
+ECO_INPUTS = $(FLOW_DIR)/route.hash flow/eco.tcl flow/wire_rc.tcl flow/legalize.tcl flow/legalize_run.tcl flow/buffer_chains.tcl flow/extract.tcl flow/corners.tcl constraints/flow.sdc
 # The finish stage takes the ECO stage's database. FINISH_FROM=route finishes the route stage's database as it is,
 # for a first look at a routed design while the ECO stage has not run.
 FINISH_FROM ?= eco

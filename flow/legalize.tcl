@@ -37,12 +37,65 @@ proc misplaced_cells {block} {
   return [dict keys $misplaced]
 }
 
-# masters: the master of each instance before the repair, by instance name. Cells with the same master as before stay
-# locked during legal placement, so that only new and resized cells move. Where some of them find no free site, the
-# locked cells within 10 um of those, then within 30 um, are freed for another try, and only if that fails too
-# every locked cell within 10 um of any new or resized cell. That last way freed 32,097 cells in run flow_o, and
-# setup at global route went from the repair's -0.528 ns to -2.955 ns. Returns the new and resized cells.
+# masters: the master of each instance before the repair, by instance name. Returns the new and resized cells.
+# Legal placement runs in an openroad process of its own (flow/legalize_run.tcl) on the database as it stands, and
+# the cells that it moved take their new places here, in the order of the block's instances. Run inside a stage
+# after the global route and the repair, the placer gave different places from the same database from one run to
+# the next; in a process that has just read the database it gives the same places each time (runs/grt_repeat.rst).
 proc legalize_changed {block masters} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {!([dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName])} {
+      lappend changed $inst
+    }
+  }
+  set dir build/flow/legalize
+  file mkdir $dir
+  file delete -force $dir/places.txt
+  write_db $dir/in.odb
+  set file [open $dir/masters.txt w]
+  dict for {name master} $masters {
+    puts $file [list $name $master]
+  }
+  close $file
+  # The run's log goes into this stage's log; a failed run stops the stage.
+  set log [exec [info nameofexecutable] -exit -no_init -threads 4 flow/legalize_run.tcl 2>@1]
+  puts $log
+  set file [open $dir/places.txt]
+  set places [dict create]
+  while {[gets $file line] >= 0} {
+    lassign $line name x y orient status
+    dict set places $name [list $x $y $orient $status]
+  }
+  close $file
+  if {[dict size $places] != [llength [$block getInsts]]} {
+    error "legal placement gave [dict size $places] places for [llength [$block getInsts]] instances"
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    lassign [dict get $places [$inst getName]] x y orient status
+    if {[$inst getOrient] ne $orient} {
+      $inst setOrient $orient
+    }
+    if {[$inst getLocation] ne [list $x $y]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+    if {[$inst getPlacementStatus] ne $status} {
+      $inst setPlacementStatus $status
+    }
+  }
+  puts "Cells moved by legal placement, taken from its own process: $moved"
+  return $changed
+}
+
+# Legal placement in the running process. Cells with the same master as before stay locked, so that only new and
+# resized cells move. Where some of them find no free site, the locked cells within 10 um of those, then within
+# 30 um, are freed for another try, and only if that fails too every locked cell within 10 um of any new or resized
+# cell. That last way freed 32,097 cells in run flow_o, and setup at global route went from the repair's -0.528 ns
+# to -2.955 ns. Returns the new and resized cells.
+proc legalize_in_place {block masters} {
   set dbu [$block getDbUnitsPerMicron]
   set changed {}
   set locked {}

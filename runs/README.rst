@@ -158,6 +158,17 @@ flow_r                note 27  sign-off   -1.251    -22.15    -0.407  --        
 trial_q2              note 28  placement  -0.088    -0.159    --      --        --     --        77,530   --
 trial_q2              note 28  CTS        -0.109    -0.109    -0.135  --        --     --        77,530   99,163
 trial_q2              note 28  GRT        -0.809    -19.79    -0.260  0         --     --        77,530   --
+trial_q3              b348c1e  placement  -0.088    -0.159    --      --        --     --        77,530   --
+trial_q3              b348c1e  CTS        -0.109    -0.109    -0.135  --        --     --        77,530   99,163
+trial_q3              b348c1e  GRT        -0.728    -12.63    -0.536  0         --     --        77,530   --
+trial_q4              note 29  GRT        -0.728    -12.63    -0.536  0         --     --        77,530   --
+trial_q5              note 29  GRT        -1.100    -22.67    -0.175  0         --     --        77,530   --
+trial_q6              note 29  GRT        -0.728    -12.63    -0.536  0         --     --        77,530   --
+trial_q7              note 29  GRT        -0.728    -12.63    -0.536  0         --     --        77,530   --
+flow_s                d058920  placement  -0.088    -0.159    --      --        --     --        77,530   --
+flow_s                d058920  CTS        -0.109    -0.109    -0.135  --        --     --        77,530   99,163
+flow_s                d058920  GRT        -0.728    -12.63    -0.536  0         --     --        77,530   --
+flow_s                note 30  route      -1.236    -21.80    -0.412  --        258    --        77,530   --
 ====================  =======  =========  ========  ========  ======  ========  =====  ========  =======  =======
 
 Notes on the commits. Runs before the first commit of the flow came from the working
@@ -414,3 +425,16 @@ lines that the walk cuts (``10bcd81``) and the timing of its run-start count
 28. Trial ``q2`` is ``make grt`` from a clean clone of ``c258deb`` on an empty build
     folder, four threads, beside run ``flow_r``'s ECO. Its placement and tree repeat run
     ``flow_q``'s, and its global route does not (``flow_r.rst``).
+
+29. Trials ``q3`` to ``q7`` run the global-route stage on run ``flow_q``'s clock-tree
+    database (``grt_repeat.rst``). ``q3`` is ``make signoff ROUTE_THREADS=12`` of
+    ``b348c1e`` from a clean clone on an empty build folder, stopped by hand at the start
+    of its route stage. ``q4`` and ``q5`` are ``make grt`` of ``b348c1e``, and ``q6`` and
+    ``q7`` ``make grt`` of ``b348c1e`` with the change that ``d058920`` commits (legal
+    placement in a process of its own), each from a clean clone whose build folder held
+    ``flow_q``'s databases up to the tree, four threads, two side by side.
+
+30. Run ``flow_s`` is ``make signoff ROUTE_THREADS=12`` from a clean clone of ``d058920``
+    on an empty build folder (``flow_s.rst``). Its route row is the ECO's first
+    measurement of the routed database on extracted wires, with the router's markers in
+    the DRC column, as in note 26. Its ECO had not finished when this table was written.

@@ -82,6 +82,10 @@ the same sources, fits that. The cause inside the placer was not traced. A
 ``make signoff`` from an empty build folder therefore builds another layout from global
 route on, and trial ``q2`` was not taken further.
 
+``grt_repeat.rst`` finds the step: legal placement inside the stage, after the global
+route and the repair. From ``d058920`` it runs in a process of its own, and the stage
+repeats ``flow_q``'s layout.
+
 Sign-off
 --------
 

@@ -95,8 +95,11 @@ Building it again
 
 ``make signoff ROUTE_THREADS=12`` from a clean checkout of the release commit rebuilds
 the final database and the hand-off views (``build/handoff``), and runs the sign-off
-command and the project's own checks. The global-route stage does not repeat exactly
-(trial ``q2``, ``flow_r.rst``), so from an empty build folder it gives another layout
-than this release's, whose ECO and sign-off have not been run. ``make handoff`` alone
+command and the project's own checks. On the release commit the global-route stage
+does not repeat exactly (trial ``q2``, ``flow_r.rst``), and from an empty build folder
+it may give another layout than this release's. From ``d058920`` on it repeats
+(``grt_repeat.rst``), and ``make signoff`` of ``d058920`` from an empty build folder
+(run ``flow_s``) gave this release's layout through detailed route; its later stages
+had not reported when this was written. ``make handoff`` alone
 writes the views from an existing final database. See the README for the targets and
 the tools that they need.

@@ -32,18 +32,32 @@ corner, the cell count and the report latency of the bench. Setup is better than
 every earlier release. Hold, the hold of `scan_en`, the clock slew and the slew pins are
 worse than in release 1.3 (hold -0.048 ns slow and -0.046 ns fast, `scan_en` +0.270 ns,
 251.33 ps, 78 slew pins), and hold is worse than in release 1.1 too (-0.167 ns slow,
--0.138 ns fast). The handed-over
-commit differs from `c258deb` in documents, run records and the texts of the pending
-rows. `make signoff` from a clean clone of `20cfb63`, on a copy of run `flow_r`'s build
-folder whose stages it took over by their hashes, ran the hand-off, the sign-off and the
-own checks again with the same verdict and figures.
+-0.138 ns fast). The present
+commit differs from `c258deb` in the global-route and ECO stages' legal placement, which
+runs in a process of its own (below), and in documents, run records and the texts of
+the pending rows. `make signoff` from a clean clone of `20cfb63`, which differs from
+`c258deb` only in documents, on a copy of run `flow_r`'s build folder whose stages it
+took over by their hashes, ran the hand-off, the sign-off and the own checks again with
+the same verdict and figures.
 
-The global-route stage does not repeat exactly. From the same clock-tree database its
-legal placement left 10 cells unplaced in run `flow_q` and 11 in a run from an empty
-build folder of `c258deb` (trial `q2`), and the stage ended at setup -0.728 and
--0.809 ns. A `make signoff` from an empty build folder therefore builds another layout
-from global route on, and no such layout of the present flow has been through the ECO
-and the sign-off.
+The global-route stage repeats from commit `d058920` on (`runs/grt_repeat.rst`). Its
+legal placement of the repair's cells now runs in an `openroad` process of its own,
+because inside the stage it gave other places from the same repaired database: of five
+runs of the stage as it was on the same clock-tree database, three took run `flow_q`'s
+layout and two ended elsewhere (setup -0.809 ns in trial `q2`, -1.100 ns in trial `q5`).
+With the change, trials `q6` and `q7` wrote the same global-route database, which has
+run `flow_q`'s layout and figures and lacks only the placer's marker category of cells
+that it failed to place at the first try.
+
+Run `flow_s` (`runs/flow_s.rst`) is `make signoff ROUTE_THREADS=12` from a clean clone
+of `d058920` on an empty build folder. Through detailed route its databases are run
+`flow_q`'s: the same MD5 sums up to the clock tree, and global-route and routed
+databases that differ from `flow_q`'s only by the placer's marker category (the routed
+database written as DEF is the same file). The ECO measured its routed database at run
+`flow_r`'s figures. When these figures were written its ECO was running, and its
+finish stage, GDS, hand-off, sign-off and own checks had not run. Until they have,
+release 1.4 from run `flow_r` stays the handed-over database, and its figures stand
+below.
 
 Release 1.4 changes against release 1.3:
 
@@ -108,8 +122,8 @@ Layout, sign-off and hand-off figures, bench, coverage and mutants come from run
 (`make signoff` from a clean clone of `c258deb`, `runs/flow_r.rst`, release 1.4), with the
 project's own checks and the hand-off checks from the same `make signoff`; placement,
 clock-tree, global-route and route figures come from the stages that it took over (run
-`flow_q`). `make ci` passed with an empty HOME on a clean clone of `a8b2d7f` in
-51 minutes, beside a sign-off run; the later commits change only documents.
+`flow_q`). `make ci` passed with an empty HOME on a clean clone of `d058920` in
+45 minutes, beside run `flow_s`; the later commits change only documents.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -126,7 +140,7 @@ clock-tree, global-route and route figures come from the stages that it took ove
 | Supply current density at 1.25 times peak load | under 70% of the LEF's DC limit | worst 46.2% of that 70% (Metal1, VDD, at x 452 um, y 801 um), every segment judged (run `flow_r`; release 1.3: 44.2%) | met |
 | Planned size | about 33,000 cells | 77,530 standard cells at depth 6 (release 1.4); 77,952 in release 1.3 | open, see `runs/trial_synthesis.rst` and `runs/area_room.rst` |
 | Outline | 3:2, 53% of the free area at RTL freeze | 2,524.92 x 1,683.28 um, 53.2% at the floorplan, 69.1% placed, 77.91% on the final database (run `flow_r`, at most 80% on a routed database) | met |
-| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow, setup -0.728 ns, hold -0.523 ns slow and -0.536 ns fast (run `flow_q`, taken over by run `flow_r`); the stage does not repeat exactly: from the same tree database trial `q2` ended at -0.809 ns, +0.040 ns and -0.260 ns | open |
+| Global route | no overflow, then setup within about 5% (-0.43 ns) before detailed routing | no overflow, setup -0.728 ns, hold -0.523 ns slow and -0.536 ns fast (run `flow_q`, taken over by run `flow_r`); from `d058920` the stage repeats these figures and `flow_q`'s layout (trials `q6` and `q7` and run `flow_s`, `runs/grt_repeat.rst`) | open |
 | Parasitics | every loaded net extracted at each corner | every loaded net at all three corners; the ECO's second reconnect round routed the one partial net again with the 50 signal nets of the cells within 5 um (run `flow_r`) | met |
 | Detailed route | no router marker | route stage 258 markers, none after the ECO's second antenna round; the sign-off's routing check finds none (run `flow_r`) | met |
 | DRC and LVS | no marker, no mismatch | no DRC marker with the kit's main rules, LVS clean (run `flow_r`) | met |
@@ -152,8 +166,10 @@ supply entry at the taps (review case S5), the hand-off views with their checks 
 memory BIST on the hand-off netlist by register and by pin, with good memories and with
 a stuck cell (`make handoff`), the current-density check, the counter's equivalence
 proof, routing, DRC and LVS on the final database, the test-pin budget of `scan_en` at
-sign-off, `make signoff` from a clean checkout through every stage (runs `flow_i`,
-`flow_m`, `flow_n`, `flow_o` and `flow_r`), the parasitics of every loaded net, and
+sign-off, `make signoff` from a clean checkout through the sign-off (runs `flow_i`,
+`flow_m`, `flow_n`, `flow_o` and `flow_r`, most of them on build folders whose early
+stages they took over by their hashes), a global-route stage that repeats
+(`runs/grt_repeat.rst`), the parasitics of every loaded net, and
 releases 1.0 (run `flow_f`), 1.1 (run `flow_i`), 1.2 (run `flow_n`), 1.3 (run `flow_o`)
 and 1.4 (run `flow_r`), not signed off (`runs/release_1.0.rst` to
 `runs/release_1.4.rst`). BIST requests made around `rst_n` and the `overflow` flag of
@@ -168,10 +184,10 @@ report latency (2,565 cycles on the last line of case `walk_latency`). Lines of 
 512 runs that the walk cuts (known limit R8), a second gap along a wide run (S3), the
 alias table's capacity (S4) and widths across background (S6) stay known limits of the
 specification: the mends of R8, S3 and S6 are built as trials but do not fit the
-outline, and no design of S4 does. The global-route stage does not repeat exactly from
-the same tree database (trial `q2`), so a rebuild from an empty build folder gives
-another layout from global route on, which has not been through the ECO and the
-sign-off. No check times the branch of a net that an extraction leaves out; the ECO
+outline, and no design of S4 does. `make signoff` from an empty build folder (run `flow_s` of
+`d058920`) had not finished when these figures were written: its ECO, finish stage,
+hand-off and sign-off had not reported, so it is not yet shown that the command builds
+release 1.4 from nothing. No check times the branch of a net that an extraction leaves out; the ECO
 routes such nets again until the extraction is whole. The rows floorplan has not been
 judged again with true TopMetal1 tracks and TopMetal2.
 
@@ -249,6 +265,7 @@ given here, which the run records name except where the note says otherwise.
 | `lane_length.patch` | run lengths formed from the run's ends (trial `area_room`) | `c6bd8db` |
 | `gap_records.patch` | gap records for every pair, widths across solid copper | `a305b1c` |
 | `walk_read_ahead.patch` | lanes that read one run ahead (trial `w1`) | `9e38a96` |
+| `legalize_probe.tcl` | legal placement of the global-route repair in a new process (`runs/grt_repeat.rst`) | `b348c1e` |
 
 ## Building and testing
 

@@ -57,14 +57,18 @@ Where the run stands
 The ECO stage began at 05:33 UTC. Its last timing repair (the touchup step) placed the
 repair's 1,005 new and resized cells through the placement's own process with run
 ``flow_r``'s figures: one cell not placed at the first try, 36 locked cells freed
-around it, 9 unchanged cells moved, the farthest by 39.2 um.
+around it, 9 unchanged cells moved, the farthest by 39.2 um. At 06:42 UTC, when this
+record was written, the router's marker reports of that step after its passes 2, 4, 6
+and 8 (``build/flow/eco_touchup_drc.rpt-N.rpt``) were the same files as run
+``flow_r``'s.
 
 The antenna and reconnect rounds, the finish stage, GDS, the hand-off views, the
 sign-off command and the project's own checks had not run when this record was
 written, so the run has not yet shown that ``make signoff`` from an empty build folder
 builds release 1.4, nor given its sign-off verdict. The stages that have run stay in
 the run's build folder, and ``make signoff ROUTE_THREADS=12`` in the same clone and
-folder takes them over by their hashes and runs the rest.
+folder takes them over by their hashes and runs the rest; a stage that had not
+finished runs again from its start.
 
 Excerpt of the route stage's log::
 
